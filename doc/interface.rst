@@ -1,0 +1,446 @@
+Tabor-TIA interface
+===================
+
+Tabor-TIA is seen by the outside world through three groups of pins: four TDC edge streams on the north edge, an AHB-Lite slave port with an interrupt on the south edge, and the test pins. All host-visible state sits in the ``clk_meas`` domain. This note gives every port and register, and the outcome wherever two requests can meet on one address or resource.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_meas``
+     - in
+     - 1
+     -
+     - measurement clock, 117.6 MHz, southwest corner
+   * - ``rst_meas_n``
+     - in
+     - 1
+     - async
+     - measurement-domain reset, asserted low, any time
+   * - ``tdcK_valid``, K = 0..3
+     - in
+     - 1
+     - ``clk_meas``
+     - an edge is present in this cycle
+   * - ``tdcK_edge``
+     - in
+     - 1
+     - ``clk_meas``
+     - polarity of the edge (1 rising, 0 falling)
+   * - ``tdcK_code``
+     - in
+     - 8
+     - ``clk_meas``
+     - raw TDC fine code of the edge
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 50 MHz, asynchronous to ``clk_meas``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, asserted low, released synchronously to ``hclk``
+   * - ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs, each from a register
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, active high, from a register
+   * - ``clk_test``
+     - in
+     - 1
+     -
+     - 100 MHz test clock, divided into the four shift clocks
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects the shift clocks and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in a pattern
+     - 1 shifts, 0 captures
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``
+     - in, out
+     - 35
+     - ``clk_shiftK``
+     - scan chains, see below
+   * - ``scan_phase``
+     - out
+     - 1
+     - ``clk_shift0``
+     - toggles at every rising edge of ``clk_shift0`` in test mode, low otherwise
+
+``hsel`` qualifies a transfer as usual. ``hburst``, ``hprot`` and ``hmastlock`` are accepted and ignored, so every beat of a burst is an ordinary single transfer.
+
+Scan chains ``scan_in[8K+7:8K]`` and ``scan_out[8K+7:8K]`` belong to partition K and shift on ``clk_shiftK``. Chains 32 to 34 hold the top's own flops and shift on ``clk_shift0``. The chain count per partition is ``SCAN_CHAINS`` and that of the top ``TOP_SCAN_CHAINS`` (package ``tia_pkg``). Scan outputs are tied low in the RTL; the flow stitches the chains.
+
+Partition ports
+---------------
+
+Each ``tia_channel`` has the ports below. The functional buses are registered on both sides of the boundary, so a value that leaves a top register in cycle c is in the partition's boundary register in cycle c+1. Clock, reset and test signals pass without a boundary register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - ``clk_meas`` in func, ``clk_shiftK`` in test modes; reset already synchronized
+   * - ``tdc_valid``, ``tdc_edge``, ``tdc_code``
+     - in
+     - 1, 1, 8
+     - edge input, straight from the top pins
+   * - ``tb_time``
+     - in
+     - 40
+     - the time base, one top register behind the counter: it holds t(c-1) in cycle c
+   * - ``acq_run``, ``acq_gate``
+     - in
+     - 1
+     - channel runs, and the gate window contains ``tb_time``; both aligned with ``tb_time``
+   * - ``acq_clear``
+     - in
+     - 1
+     - one-cycle pulse: clear the tables, statistics, flags and PLL
+   * - ``acq_busy``
+     - out
+     - 1
+     - the clear is under way; rises within 3 cycles of the pulse at the port
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 11, 32
+     - register access, a one-cycle request; one outstanding at a time
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata``
+     - out
+     - 1, 1, 32
+     - a one-cycle response to each request, within 16 cycles
+   * - ``bist_en``, ``bist_port_b``
+     - in
+     - 1
+     - the collar drives the SRAMs' BIST pins, on port A or on port B
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_data``, ``bist_check``
+     - in
+     - 1, 1, 1, 9, 1, 1
+     - one March operation per cycle; write data and expected read data are ``bist_data`` on every bit
+   * - ``bist_clear``
+     - in
+     - 1
+     - clear the fail flags
+   * - ``bist_fail``
+     - out
+     - 3
+     - sticky fail flags: histogram, sums, counts
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - test controls and this partition's chains
+
+Test clocks and their phase
+---------------------------
+
+A two-flop Johnson counter on ``clk_test`` makes four 25 MHz shift clocks. ``clk_shift0`` rises at the first ``clk_test`` rising edge after the counter leaves its held state, and ``clk_shift1`` to ``clk_shift3`` follow 10, 20 and 30 ns later. While ``test_mode`` is low the counter is held at its start state. ``test_mode`` is taken through a two-flop synchronizer on ``clk_test``, so the counter starts at the third ``clk_test`` rising edge after ``test_mode`` rises, and ``clk_shift0`` rises one ``clk_test`` period later. ``scan_phase`` gives the tester the phase in any case. It toggles at each rising edge of ``clk_shift0``, so the tester applies ``scan_in`` against the edge of ``scan_phase``.
+
+In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizers are bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset.
+
+Time base and slots
+-------------------
+
+The time base counts ``clk_meas`` cycles. After ``rst_meas_n`` rises, its synchronizer releases the domain at the second rising edge of ``clk_meas``, and the time base reads 0 in the cycle that follows that edge, 1 after the third edge, and so on. An edge belongs to the cycle at whose end the ``tdcK_*`` pins are sampled, and its coarse time is the time base value of that cycle. A simulation that releases ``rst_meas_n`` away from a clock edge can therefore place every edge at a known coarse time.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it leaves
+   * - ``rst_meas_n`` low
+     - every ``clk_meas`` register: the time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` side, interrupt status and enable, and all channel registers, calibration table, PLL and statistics
+     - SRAM contents, and the ``hclk`` side
+   * - ``hresetn`` low
+     - the AHB slave and the bridge's ``hclk`` side; the bridge's ``clk_meas`` side drops its handshake state through its own synchronizer
+     - every ``clk_meas`` register, and an access that the bridge has already issued to the register bus
+
+``rst_meas_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. The ``hclk`` side learns that the domain is in or out of reset through a two-flop synchronizer, so a transfer whose address phase lies within 2 ``clk_meas`` periods plus 3 ``hclk`` periods (77 ns) after ``rst_meas_n`` rises may still end with ERROR. Every transfer that starts later completes normally. A transfer under way when ``rst_meas_n`` falls ends with ERROR. A write that ends with ERROR this way may or may not have taken effect before the reset.
+
+``hresetn`` is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. If the bridge had issued an access to the register bus before ``hresetn`` fell, that access completes on the register bus, and its response is discarded. The bridge starts the next access only after that. An interrupted write therefore either completes whole or, if it had not been issued, has no effect.
+
+AHB-Lite transfers
+------------------
+
+Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. A read takes about 12 ``hclk`` cycles, most of it in the synchronizers. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
+
+- ``hsize`` is not a word (2), or ``haddr[1:0]`` is not 0,
+- the address is not mapped,
+- the ``clk_meas`` domain is in reset,
+- a rule of the register map below refuses the access.
+
+An ERROR response has no effect on any register or memory. Read data is 0 with ERROR.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``haddr[17:14]``
+     - window
+   * - 0
+     - top registers, ``haddr[13:2]`` is the word index
+   * - 4 to 7
+     - channel 0 to 3, ``haddr[12:2]`` is the word index (``haddr[13]`` must be 0)
+   * - others
+     - not mapped
+
+``haddr[31:18]`` are ignored, so the fabric's decoder places the block.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5449_4101
+     - fixed identifier
+   * - 0x001
+     - ``CTRL``
+     - WO
+     - 0
+     - bit 0 ``ARM``, bit 1 ``CLEAR``, bit 2 ``ABORT``; write 1 to act, reads 0
+   * - 0x002
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 2:0 sequencer state (0 idle, 1 clear, 2 armed, 3 drain), bit 4 BIST running
+   * - 0x003
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 0 acquisition done, bit 1 BIST done, bit 2 clear done
+   * - 0x004
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - enables for the bits of ``IRQ_STATUS``
+   * - 0x005
+     - ``TIME_LO``
+     - RO
+     - 
+     - time base bits 31:0; reading it captures bits 39:32 into ``TIME_HI``
+   * - 0x006
+     - ``TIME_HI``
+     - RO
+     - 0
+     - bits 7:0 the time base bits 39:32 captured by the last read of ``TIME_LO``
+   * - 0x007
+     - ``GATE_START_LO``
+     - RW
+     - 0
+     - gate window start, time base bits 31:0
+   * - 0x008
+     - ``GATE_START_HI``
+     - RW
+     - 0
+     - bits 7:0, gate window start bits 39:32
+   * - 0x009
+     - ``GATE_LENGTH``
+     - RW
+     - 0
+     - gate window length in cycles
+   * - 0x00A
+     - ``CH_ENABLE``
+     - RW
+     - 0xF
+     - bits 3:0, channel K takes part in acquisition
+   * - 0x00B
+     - ``BIST_CTRL``
+     - WO
+     - 0
+     - bit 0 ``START``; write 1 to act
+   * - 0x00C
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - bit 0 running, bit 1 done, bit 2 any fail; bits 27:16 fail flags, bit 16+3K+M for channel K and memory M (0 histogram, 1 sums, 2 counts)
+
+Writes to ``GATE_*``, ``CH_ENABLE`` and ``IRQ_ENABLE`` are accepted in any state. Gate and enable values are sampled when the acquisition is armed.
+
+Sequencer
+---------
+
+The time base counts ``clk_meas`` cycles from 0 after reset and wraps at 2^40. An acquisition runs as follows:
+
+1. ``CTRL.CLEAR`` (state clear) zeroes every histogram bin, pattern sum and count, the statistics, the saturation flags and the PLL of every channel, which takes 520 cycles. It sets ``IRQ_STATUS`` bit 2 at the end.
+2. ``CTRL.ARM`` (state armed) starts the PLLs of the enabled channels. The first valid edge of each channel starts its PLL. A channel's tables are updated for each later edge whose coarse time lies inside the gate window, ``GATE_START`` <= t < ``GATE_START`` + ``GATE_LENGTH`` (modulo 2^40).
+3. When the time base reaches the window's end, or on ``CTRL.ABORT``, the sequencer waits 32 cycles for the pipelines to empty (state drain), stops the PLLs, returns to idle and sets ``IRQ_STATUS`` bit 0.
+
+A window that starts before the arm is cut at the arm. ``CTRL.ARM`` and ``CTRL.CLEAR`` are refused with ERROR outside the idle state and while BIST runs. ``CTRL.ABORT`` in idle or clear has no effect. A write with several ``CTRL`` bits set is refused with ERROR.
+
+Channel registers
+-----------------
+
+Each channel window holds its three tables, its calibration table and its registers. The word index is ``haddr[12:2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000 to 0x1FF
+     - ``HIST[bin]``
+     - RW, idle only
+     - not reset
+     - 32-bit bin count
+   * - 0x200 to 0x2FF
+     - ``PAT_SUM[index]``
+     - RW, idle only
+     - not reset
+     - 32-bit sum of TIE, two's complement
+   * - 0x300 to 0x3FF
+     - ``PAT_COUNT[index]``
+     - RW, idle only
+     - not reset
+     - bits 15:0 edge count, reads 0 above
+   * - 0x400 to 0x47F
+     - ``CAL[segment]``
+     - RW, idle only
+     - identity
+     - bits 9:0 ``BASE``, bits 23:16 ``SLOPE``; only segments below ``CAL_ENTRIES`` exist
+   * - 0x500
+     - ``CONFIG``
+     - RW, idle only
+     - 0
+     - bits 3:0 ``HIST_SHIFT``
+   * - 0x501
+     - ``GAIN_P``
+     - RW, idle only
+     - 0x0000_0440
+     - bits 7:0 ``KP``, bits 11:8 ``KP_SHIFT``
+   * - 0x502
+     - ``GAIN_I``
+     - RW, idle only
+     - 0x0000_0801
+     - bits 7:0 ``KI``, bits 11:8 ``KI_SHIFT``
+   * - 0x503
+     - ``UI_INIT``
+     - RW, idle only
+     - 0x0004_0000
+     - bits 23:0, initial unit interval, fine units with 8 fraction bits
+   * - 0x504
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 PLL started, bit 1 a histogram bin saturated, bit 2 a pattern count saturated
+   * - 0x505
+     - ``UI``
+     - RO
+     - 0
+     - bits 23:0, the NCO's present unit interval
+   * - 0x506
+     - ``EDGE_COUNT``
+     - RO
+     - 0
+     - edges counted in the gate window, saturating
+   * - 0x507, 0x508
+     - ``TIE_SUM_LO``, ``_HI``
+     - RO
+     - 0
+     - 48-bit sum of TIE, bits 31:0 and 47:32 (sign-extended)
+   * - 0x509, 0x50A
+     - ``TIE_SQ_LO``, ``_HI``
+     - RO
+     - 0
+     - 64-bit sum of TIE squared, bits 31:0 and 63:32
+   * - 0x50B
+     - ``TIE_MIN``
+     - RO
+     - 0x0001_FFFF
+     - smallest TIE, sign-extended
+   * - 0x50C
+     - ``TIE_MAX``
+     - RO
+     - 0xFFFE_0000
+     - largest TIE, sign-extended
+   * - 0x50D, 0x50E
+     - ``TS_FIRST_LO``, ``_HI``
+     - RO
+     - 0
+     - timestamp of the first counted edge, bits 31:0 and 39:32
+   * - 0x50F, 0x510
+     - ``TS_LAST_LO``, ``_HI``
+     - RO
+     - 0
+     - timestamp of the last counted edge
+
+"Idle only" means that the access is answered with ERROR while the sequencer is not idle or BIST runs. Reads of the read-only registers are answered in any state. Writes to read-only registers and accesses to unlisted words of a window end with ERROR. The statistics and ``STATUS`` bits 1 and 2 are cleared by ``CTRL.CLEAR`` and by reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - edges in consecutive cycles, or 2 or 3 cycles apart, on one histogram bin or pattern entry
+     - every edge is counted; each update sees all earlier ones
+   * - host access to an SRAM or the calibration table during clear, acquisition or BIST
+     - ERROR, no effect
+   * - ``CTRL.ARM`` or ``CTRL.CLEAR`` while BIST runs
+     - ERROR, no effect
+   * - ``BIST_CTRL.START`` while the sequencer is not idle, or while BIST runs
+     - ERROR, no effect
+   * - a register read while an acquisition updates it
+     - the value of some cycle during the access; the order is free
+   * - ``CTRL.ABORT`` during the drain
+     - no effect
+   * - TDC edges while idle or in clear
+     - ignored
+   * - ``hresetn`` with an access issued to the register bus
+     - that access completes, its response is dropped, the next access follows it
+   * - ``rst_meas_n`` during a transfer
+     - ERROR; a write may or may not have taken effect
+   * - a bin count or pattern count at its maximum
+     - it stays there; the pattern sum stops with its count; the sticky flag in ``STATUS`` is set
+
+Memory BIST
+-----------
+
+``BIST_CTRL.START`` runs March C- on all twelve SRAMs at once, first on port A with port B disabled, then on port B with port A disabled. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over addresses 0 to 511. The 256-word SRAMs take part only at addresses 0 to 255. Memory enables are low for one cycle before and after each change of a macro's ``BIST_EN``. A run takes about 10,300 cycles. At its end ``BIST_STATUS`` gives one sticky fail flag for each SRAM and ``IRQ_STATUS`` bit 1 is set. The test overwrites every table.

@@ -1,0 +1,23 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS BY MODE
+[[timing.clock]]
+name = "clk_meas"
+modes = ["func"]
+period_ns = 8.503
+uncertainty_ns = [0.05, 0.256]
+
+[[timing.clock]]
+name = "clk_shift"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
