@@ -304,9 +304,9 @@ Sequencer
 
 The time base counts ``clk_meas`` cycles from 0 after reset and wraps at 2^40. An acquisition runs as follows:
 
-1. ``CTRL.CLEAR`` (state clear) zeroes every histogram bin, pattern sum and count, the statistics, the saturation flags and the PLL of every channel, which takes 520 cycles. It sets ``IRQ_STATUS`` bit 2 at the end.
+1. ``CTRL.CLEAR`` (state clear) zeroes every histogram bin, pattern sum and count, returns the statistics and ``UI`` to their reset values, and clears the saturation flags and the PLL of every channel, which takes at most 520 cycles. It sets ``IRQ_STATUS`` bit 2 at the end.
 2. ``CTRL.ARM`` (state armed) starts the PLLs of the enabled channels. The first valid edge of each channel starts its PLL. A channel's tables are updated for each later edge whose coarse time lies inside the gate window, ``GATE_START`` <= t < ``GATE_START`` + ``GATE_LENGTH`` (modulo 2^40).
-3. When the time base reaches the window's end, or on ``CTRL.ABORT``, the sequencer waits 32 cycles for the pipelines to empty (state drain), stops the PLLs, returns to idle and sets ``IRQ_STATUS`` bit 0.
+3. When the time base reaches the window's end, or on ``CTRL.ABORT``, which closes the window at once, the sequencer waits 32 cycles for the pipelines to empty (state drain), stops the PLLs, returns to idle and sets ``IRQ_STATUS`` bit 0.
 
 A window that starts before the arm is cut at the arm. ``CTRL.ARM`` and ``CTRL.CLEAR`` are refused with ERROR outside the idle state and while BIST runs. ``CTRL.ABORT`` in idle or clear has no effect. A write with several ``CTRL`` bits set is refused with ERROR.
 

@@ -53,7 +53,7 @@ While the channel runs, each slot k does, in this order:
        U = clamp(U + dU[k-3], 1024 * 256, 2^24 - 1)
        N = (N + step) mod 2^16
 
-So a correction made by the edge of slot k is first seen by the phase detector of slot k+4. That is the loop delay of the pipeline below. When the channel stops running, ``started`` falls and corrections still in flight are dropped.
+So a correction made by the edge of slot k is first seen by the phase detector of slot k+4. That is the loop delay of the pipeline below. When the channel stops running, ``started`` falls and corrections still in flight are dropped. ``U`` keeps its last value, which ``UI`` reads, until the next start edge, a clear or a reset sets it again. A clear or reset sets ``U`` to 0.
 
 Tables and statistics
 ~~~~~~~~~~~~~~~~~~~~~
@@ -112,7 +112,7 @@ The PLL loop, from the port register to the updated prediction, takes 8 of the 1
 Read-modify-write
 ~~~~~~~~~~~~~~~~~
 
-The histogram SRAM reads on port A and writes on port B in every cycle. An edge's bin is read in one cycle, its data is registered at the macro's pins in the next, and the sum is written in the cycle after. Up to three updates are between read and write at any time. Each edge compares its address with the three updates ahead of it and, where one matches, takes the newest matching value in place of the SRAM's data. The SRAM's read data for an address that is written in the same cycle is never used. The pattern table does the same with its sums and counts SRAMs, which share one address. Consecutive pattern indices differ in their last bit, so pattern repeats come at distances two and three, while histogram bins repeat at any distance.
+The histogram SRAM reads on port A and writes on port B in every cycle. An edge's bin is read in one cycle, its data is registered at the macro's pins in the next, and the sum is written in the cycle after. Up to three updates are between read and write at any time. Each edge compares its address with the three updates ahead of it and, where one matches, takes the newest matching value in place of the SRAM's data. The SRAM's read data for an address that is written in the same cycle is never used. The pattern table does the same with its sums and counts SRAMs, which share one address. Consecutive pattern indices differ in their last bit when polarities alternate and the run length is at least one, so with a well-formed edge stream pattern repeats come at distances two and three. Two edges of one polarity in a row, or a run length of zero, repeat an index at distance one, and histogram bins repeat at any distance, so both tables forward at every distance.
 
 Clocks and modes
 ----------------
@@ -142,3 +142,323 @@ Clocks and modes
      - shift, capture
 
 The partition has one clock port, ``clk``. Its constraints name the clock ``clk_meas`` in func and ``clk_shift`` in shift and capture. Modes are func (``test_mode`` 0, ``scan_en`` 0), shift (1, 1) and capture (1, 0). Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+Timing budgets
+--------------
+
+Every budget here is taken at the slow corner (1.08 V, 125 C) with 5% early and late derates on cells and nets. Hold is checked at the fast corner (1.32 V) as well. On ``clk_meas`` the setup uncertainty is 0.256 ns. Cell figures come from the kit's slow and fast Liberty at a clock slew of 0.2 ns (slow) and 0.1 ns (fast). Every flop is counted as the scan flop ``sg13g2_sdfrbp_1``, whose setup time on D is 0.31 ns at the slow corner for a data slew of 0.07 ns. The plain ``sg13g2_dfrbp_1`` needs 0.17 ns.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The histogram's read is the longest path in the partition. ``DOUT`` goes straight into a flop placed at the macro's pin edge, and the add starts in the next cycle. The table gives clock to ``DOUT`` from the slow Liberty at a load of 5 fF (one flop and a short wire), the same with the 5% late derate, and what is left of the period after the flop's setup time and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clock to ``DOUT`` (ns)
+     - with late derate (ns)
+     - left for wire and skew (ns)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 6.62
+     - 6.95
+     - 0.99
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 5.33
+     - 5.60
+     - 2.34
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 5.15
+     - 5.41
+     - 2.53
+
+The 0.99 ns of the histogram covers the wire from ``DOUT`` to its flop and the skew between the macro's clock pin and that flop, which leaves no room for logic ahead of the flop.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The SRAMs' input hold times are long, and longest at the slow corner. The table gives them from the Liberty at a data slew of 0.1 ns (slow) and 0.06 ns (fast). ``ADDR`` is the same on all three macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - ``DIN`` of the 512x32 and 256x32
+     - 1.01
+     - 0.37
+   * - ``DIN`` of the 256x16
+     - 0.79
+     - 0.29
+   * - ``ADDR``
+     - 0.94
+     - 0.37
+
+A flop's clock to Q is 0.37 ns at the slow corner and 0.16 ns at the fast one. With the early derate and the 50 ps hold uncertainty, a histogram ``DIN`` bit therefore needs about 0.71 ns of added delay at the slow corner and 0.27 ns at the fast one. The slow corner binds, so the flow repairs hold at both corners. One ``sg13g2_dlygate4sd3_1`` gives about 0.6 ns at the slow corner.
+
+PLL loop
+~~~~~~~~
+
+The loop from the port register to the NCO is fixed by the pipeline (Channel pipeline) and by the arithmetic, which applies the corrections of slot k-3. It stays two cycles inside the requirement's limit. A further stage in the loop would change that arithmetic and the reference model with it, so the filter's two-stage multiply must close as it stands.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, at every corner, so the clock's insertion delay enters none of them. Every minimum delay is 0.0 ns. What remains inside the block is the period less the outside delay and the setup uncertainty, and for inputs less the flop's setup time as well. For outputs it covers the register's clock to Q, the output buffer and the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ns)
+     - uncertainty (ns)
+     - inside (ns)
+   * - ``tdcK_*``
+     - ``clk_meas``
+     - 3.4
+     - 0.256
+     - 4.54
+   * - AHB inputs
+     - ``clk_fab``
+     - 10.0
+     - 0.6
+     - 9.09
+   * - AHB outputs, ``irq``
+     - ``clk_fab``
+     - 10.0
+     - 0.6
+     - 9.40
+   * - ``scan_in``
+     - ``clk_shiftK``
+     - 16.0
+     - 1.2
+     - 22.49
+   * - ``scan_out``
+     - ``clk_shiftK``
+     - 16.0
+     - 1.2
+     - 22.80
+
+The TDC pins lie 12 um from the partition's TDC ports, so most of the 4.54 ns is spare. Their 0.0 ns minimum is taken at the port register's own clock, because the front end's coarse counter is balanced to the same insertion delay as our registers. At the fast corner the scan flop's hold time on D is about -0.09 ns, so the input buffer covers the hold uncertainty for a register near the mean arrival.
+
+Clock tree
+----------
+
+``clk_meas`` enters at the southwest corner and runs east along the south strip to the die centre. From there a balanced tree feeds the four partition clock muxes (``tia_clock_mux``, one under each partition) and the top's leaf clusters. The branches to the inner partitions are padded to match the outer ones, and the top's leaves are delayed by the mux and partition latency, so every leaf of the domain sits at about the same insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - length
+     - budget, slow (ns)
+     - shared by all leaves
+   * - trunk, pin to die centre
+     - 3.2 mm
+     - 1.15
+     - yes
+   * - branch, centre to an outer clock mux
+     - 2.3 mm
+     - 0.85
+     - no
+   * - clock mux
+     -
+     - 0.40
+     - no
+   * - partition tree
+     -
+     - 1.50
+     - no
+   * - total
+     -
+     - 3.90
+     -
+   * - with the 5% late derate
+     -
+     - 4.10
+     -
+
+This stays 1.0 ns inside the 5.1 ns insertion limit. The front end's coarse counter is balanced to the insertion delay that is built, not to the limit.
+
+We build the trunk and the branches by hand, with a ``sg13g2_buf_16`` every 500 um on Metal5 at twice the minimum width. We take the wire's capacitance at twice the technology LEF's 0.09 fF/um to allow for coupling. A stage then takes 0.155 ns at the slow corner (0.147 ns in the buffer and 8 ps in the wire) with a 65 ps slew, which is 0.31 ns/mm. By this estimate the trunk takes 0.99 ns and an outer branch 0.71 ns, inside their budgets. With a buffer every 200 um, as the tree builder places them on this kit, the same line runs at 0.61 ns/mm and takes 3.3 ns from the pin to an outer mux, so the trunk must not be left to it.
+
+Skew
+~~~~
+
+Skew is judged at the slow corner with the derates. It is the latest late arrival less the earliest early arrival over every flop and SRAM clock pin of the domain, with common path pessimism removed, so the trunk drops out. If U is the unshared latency of each leaf and s the nominal spread, the derated skew is 1.05 (U + s) - 0.95 U = 0.1 U + 1.05 s. With U = 2.75 ns (branch, mux and partition), s may be at most 0.40 ns, which gives 0.695 ns against the 0.7 ns limit. We split the spread as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spread
+     - nominal (ns)
+   * - inside a partition
+     - 0.15
+   * - between the partitions' clock ports
+     - 0.10
+   * - between the top's leaves and the partitions' leaves
+     - 0.15
+   * - total
+     - 0.40
+
+The split leaves 5 ps, so the 0.40 ns total is a hard limit for the tree. Each 0.1 ns taken off the unshared latency frees about 10 ps of spread.
+
+Shift clocks
+~~~~~~~~~~~~
+
+The two-flop Johnson counter on ``clk_test`` (100 MHz) makes the four 25 MHz shift clocks, rising 10 ns apart. Each partition's clock mux passes its ``clk_shiftK`` into the same partition tree that carries ``clk_meas``, and the top's flops of both functional domains take ``clk_shift0``. A chain holds flops of one shift group only.
+
+A shift is correct when every flop takes the value that its predecessor held before the predecessor's own edge. In a chain confined to one group every flop has the same edge, so its hold checks are ordinary same-edge checks with that group's own skew, and the stagger never enters them. The flow repairs them at both corners like any other hold path.
+
+Between groups the stagger decides, with phases counted from the edge of ``clk_shift0``. At the fast corner, data launched on an earlier phase reaches a flop of a later phase about 0.2 ns after the launch, long before that flop's edge 10 ns later, so the flop takes the new value and the chain loses a bit at the crossing. Keeping the old value would take 10 ns of hold, which no repair provides. The timer sees only a 10 ns setup path and reports no hold violation, so the chain check and the scan shift simulation must catch such a crossing. From a later phase to an earlier one the receiving flop samples at least 10 ns before the sender's next edge, which is a correct shift. A chain that ever has to cross goes that way, through a lockup latch on the sending clock.
+
+Power grid and IR drop
+----------------------
+
+The partition's grid has Metal1 rails along the rows, TopMetal1 straps running north-south at a 75.6 um pitch and joined down to Metal1, and Metal5 straps running east-west across the SRAMs' Metal4 supply pins. The TopMetal1 straps are the partition's supply pins.
+
+The top's grid is on TopMetal1 and TopMetal2. TopMetal2 straps run east-west over the partitions and join the partitions' TopMetal1 pins. TopMetal1 over a partition belongs to the partition, so the top's north-south current runs in TopMetal1 straps in the channels, at both ends and across the whole south strip. Each rail has six taps on TopMetal2, three on the north edge and three on the south, lined up with the three channels. The taps are the sources of the top's IR analysis.
+
+Budget
+~~~~~~
+
+The limit is 2% at 1.25 times a workload's power. The drop scales with the current, so at the workload's own power, where sign-off measures, the limit is 1.6%. The drops of the two levels add, and we split them as follows, for each rail and each workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 1.2 V
+   * - partition
+     - 0.3%
+     - 3.6 mV
+   * - top
+     - 1.3%
+     - 15.6 mV
+
+Functional peak
+~~~~~~~~~~~~~~~
+
+The SRAMs' share of a partition's current in the functional peak is known from the kit's typical Liberty. There, a read on port A and a write on port B take 78.3 pJ in the histogram, 59.5 pJ in the sums and 32.6 pJ in the counts. At 117.6 MHz that is 20.0 mW per partition, or 16.7 mA at 1.2 V. We take the partition at twice that, about 33 mA, until the first power run (estimate).
+
+The end partitions have no tap at their outer edge, so the channel between partitions 0 and 1 carries all of partition 0's current and about half of partition 1's, about 50 mA. The 40 um channel holds a 15 um TopMetal1 strap for each rail. Each strap is 1,212 um long, 1.70 ohm at the technology LEF's 0.021 ohm/sq. Fed from both ends with the current drawn evenly along it, the strap would drop I R / 8 = 10.6 mV. The current is drawn only along the 920 um beside the partitions, though, so the south tap's share first crosses the south strip. Summed along the strap, the drop then peaks 640 um from the south edge, as the table gives. From the channel, TopMetal2 carries partition 0's current 1,470 um west. With TopMetal2 covering a third of the area for each rail (0.044 ohm/sq in effect), partition 0 drops 1.2 mV more at its west edge. Vias are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - drop (mV)
+     - at 1.2 V
+   * - channel strap, TopMetal1
+     - 12.5
+     - 1.04%
+   * - TopMetal2 across partition 0
+     - 1.2
+     - 0.10%
+   * - top, total
+     - 13.7
+     - 1.14%
+
+The top closes with 1.9 mV to spare against its 1.3%, so the channel straps must be at least 15 um wide for each rail, and a partition current above 38 mA would break the top's share. Current that runs north-south in a partition's own TopMetal1 straps is a parallel path that the top's analysis leaves out, so its figure is on the safe side.
+
+Inside the partition a Metal1 rail between two TopMetal1 straps 75.6 um apart drops 0.02 mV at 33 mA spread evenly, so nearly all of the 0.3% is left for the via stacks and for the denser current at the SRAMs.
+
+Shift workload
+~~~~~~~~~~~~~~
+
+In shift the SRAM wrappers hold the macros off, and the clocks run at 25 MHz, but the logic behind every scanned flop toggles with random data. We expect well under the functional peak (estimate). The staggered clocks put one partition's edge on each ``clk_test`` edge, which lowers the peak current but not the static drop. The shift workload gets the same split and its own IR run at both levels.
+
+Scan
+----
+
+Every scanned flop belongs to exactly one chain, and a chain holds flops of one shift group. Partition K's chains shift on ``clk_shiftK`` and the top's chains on ``clk_shift0``. No top flop sits in a partition's chain, because the partition's test signals pass from pin to port through buffers only. Scan ports stand in the RTL with outputs tied low, and the flow stitches the chains by placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops (estimate)
+     - chains
+     - flops per chain
+     - shift clock
+   * - partition, each
+     - 3,000
+     - 8 (``SCAN_CHAINS``)
+     - 375
+     - ``clk_shiftK``
+   * - top
+     - 1,200
+     - 3 (``TOP_SCAN_CHAINS``)
+     - 400
+     - ``clk_shift0``
+
+A chain may hold at most 400 flops, and all chains of the chip must lie within 10% of each other. Here the longest is 1.067 times the shortest. The flop counts are estimates, and both chain counts in ``tia_pkg`` are set again from the first synthesis. The top's chains sit at the 400 limit, so one more top flop calls for a fourth chain. With partition chains of L flops, the top's chains must lie between L / 1.1 and the smaller of 400 and 1.1 L, so a fourth top chain of about 300 flops would move the partitions to 10 chains.
+
+In both test modes the SRAM wrappers hold ``*_MEN``, ``*_BIST_EN`` and ``*_BIST_MEN`` low after the last flop. ``BIST_EN`` selects the BIST controls inside the macro, so holding ``*_MEN`` alone would leave the macro open to scan data. The SRAMs then neither read nor write while patterns shift.
+
+In capture the flops behind each SRAM's ``DOUT`` take an unknown value, because the macro is held off and a bypass mux would sit on the binding read path. Test patterns must treat those captured bits as unknown. The flops still shift, so the logic that they feed is tested.
+
+Floorplan
+---------
+
+The partition is sized from its cell estimate and its SRAMs. Utilization counts cells and SRAMs over the core, and the SRAM sizes come from the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - contents
+     - size (um)
+     - area (um2)
+   * - cells (estimate)
+     -
+     - 400,000
+   * - histogram, 512x32
+     - 685.49 x 219.77
+     - 150,650
+   * - sums, 256x32
+     - 702.83 x 136.97
+     - 96,267
+   * - counts, 256x16
+     - 419.95 x 136.97
+     - 57,521
+   * - total
+     -
+     - 704,437
+
+At 52% this needs a core of 1,354,700 um2, which at 1.6:1 is 1,472 x 920 um. We take 1,470 x 920 um (1,352,400 um2, 52.1%). The cells fill 38% of the area outside the SRAMs, which leaves room for what scan, the clock tree and repair add. Every figure that rests on the cell estimate is corrected after the first synthesis.
+
+Partition
+~~~~~~~~~
+
+- The sums and counts SRAMs stand side by side along the north edge in orientation R0, so their pins face south. They take 1,122.8 um of the edge and leave 347.2 um for the TDC ports.
+- The histogram SRAM stands along the south edge, mirrored about the x axis (MX), so its pins face north. It leaves 784.5 um of the south edge for the other 163 ports.
+- Logic fills the 563.3 um band between the two rows of macros and the free spans beside them.
+- The TDC ports sit on the north edge and every other port on the south edge.
+
+Top
+~~~
+
+The top is 6,060 x 1,212 um (5:1). The four partitions stand in a row along the north edge in orientation R0, and the south strip holds the top's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - made up of (um)
+     - total (um)
+   * - west to east
+     - 30 end, 4 x 1,470 partitions, 3 x 40 channels, 30 end
+     - 6,060
+   * - north to south
+     - 12 margin, 920 partition, 280 south strip
+     - 1,212
+
+- The channels are 40 um wide, the most allowed, and hold only the two TopMetal1 straps. The ends hold the end straps.
+- The host, sequencer, BIST and scan units sit at the centre of the south strip, where the clock trunk ends. Each partition's boundary registers and clock mux sit under it, beside its south ports.
+- At the partition's average cell size the top's 12,000 cells need about 267,000 um2, 16% of the strip (estimate). The rest carries the clock trunk, the test-signal buffers and the straps.
+- TDC pins sit on the north edge directly above their partition's TDC ports, 12 um of wire away.
+- ``clk_meas`` sits at the southwest corner. Host, interrupt, reset and test pins sit on the south edge near the centre, and each partition's ``scan_in`` and ``scan_out`` sit under that partition.

@@ -1,0 +1,132 @@
+Tabor-TIA design review
+=======================
+
+The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. No covering test or run has been made yet, so every status below is planned or open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - With the IR limit split evenly between the levels, the top cannot close. The TopMetal1 strap in the channel beside partition 0 alone drops about 0.9% before any other term of the top.
+     - high
+     - 0.3% in the partition and 1.3% in the top at the workload's power. TopMetal1 also runs north-south across the whole south strip.
+     - signoff ``ir``, both workloads, both levels
+     - planned
+   * - R2
+     - With the test signals registered at the partition boundary, a partition's scan enable follows chain data. A top flop on ``clk_shift0`` at the head of a partition 1 chain makes that chain one stage short.
+     - high
+     - Only the functional buses are registered at the boundary. Test signals pass from pin to port through buffers, and no top flop sits in a partition's chain.
+     - ``scripts/scan_shift_sim``, ``scripts/check_chains``
+     - planned
+   * - R3
+     - With ``hresetn`` released through a synchronizer, a write in the first cycle after release is ignored and still answered OKAY.
+     - high
+     - ``tia_ahb_slave`` uses ``hresetn`` directly, timed as an AHB input. Only the bridge's ``clk_meas`` side synchronizes it.
+     - bench ``reset_fab`` and ``reset_meas``, signoff ``slack``
+     - planned
+   * - R4
+     - March C- on both ports at once writes one word from both ports in one cycle, and a dead port B write path passes because port A's writes land.
+     - medium
+     - March C- on port A with port B disabled, then on port B with port A disabled.
+     - bench ``bist`` on the final netlist, with ``tests/faults/bist_port_b_write.patch``
+     - planned
+   * - R5
+     - In test modes scanned flops drive ``BIST_EN`` and ``BIST_MEN``, so the SRAMs read and write at random. BIST started during acquisition drops updates, and a host SRAM write during BIST is dropped but answered OKAY.
+     - medium
+     - The wrapper holds the SRAM enables low in test modes. BIST and acquisition exclude each other, and host SRAM access during BIST ends with ERROR.
+     - bench ``conflicts`` and ``bist``, signoff ``ir`` in the shift workload
+     - planned
+   * - R6
+     - TDC inputs registered in the south strip send 40 nets down the channels and back, about 100 mm of wire in channels that the power grid needs.
+     - medium
+     - The TDC pins abut the partition's north ports, and its port register takes the 3.4 ns budget.
+     - signoff ``slack``, ``scripts/check_floorplan.py``
+     - planned
+   * - R7
+     - The skew budget was nominal. The 5% derates on about 2.75 ns of unshared latency add 0.28 ns, 0.98 ns in all against 0.7 ns.
+     - medium
+     - Skew is judged with the derates and with common path pessimism removed, and the nominal spread is held to 0.4 ns.
+     - ``scripts/clock_report``, signoff ``clocks``
+     - planned
+   * - S1
+     - The tester cannot know the phase of the divided shift clocks. After some power-ups ``scan_in`` changes at the real ``clk_shift0`` edge.
+     - high
+     - The counter is held in its start state while ``test_mode`` is low, and a new output ``scan_phase`` toggles at every ``clk_shift0`` rising edge.
+     - bench ``scan_shift``
+     - planned
+   * - S2
+     - TDC inputs were said to miss hold by the clock latency outside the partition, with no room to repair it in the top.
+     - medium
+     - None needed, by reading. The 0.0 ns minimum counts from the mean clock arrival at the port registers, not from the ``clk_meas`` pin.
+     - signoff ``slack`` on the partition, flat timing at the top
+     - open until the flat timing run
+   * - S3
+     - After ``hresetn`` alone, an old register-bus response could answer the first new access.
+     - high
+     - The bridge's ``clk_meas`` side finishes an access it has issued and discards its response before it starts another.
+     - bench ``reset_fab``
+     - planned
+
+R1 IR split
+-----------
+
+The top's current enters at six edge taps and runs north-south only in TopMetal1. The channel between partitions 0 and 1 carries about 50 mA over 1,212 um. Drawn evenly along it, that current drops 10.6 mV in the strap alone, 0.88% at 1.2 V before the TopMetal2 and south strip terms. The partition, fed over its TopMetal1 pins at a 75.6 um pitch, drops far less. We moved the split to 0.3% and 1.3%, which add to 1.6% at the workload's power, or 2.0% at 1.25 times. The estimate is worked in the specification under Power grid and IR drop.
+
+R2 Test signals at the boundary
+-------------------------------
+
+A scanned boundary register on ``scan_en`` shifts chain data into the partition's scan enable, so the partition loads functional data in about half the shift cycles. A top flop at the head of a partition chain crosses from ``clk_shift0`` to a later phase, and that crossing takes the new value 10 ns before the receiving edge. Clock, reset, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` now pass without a boundary register.
+
+R3 First AHB transfer after the fabric reset
+--------------------------------------------
+
+A synchronizer on the fabric reset keeps the slave in reset for two ``hclk`` edges after ``hresetn`` rises. A NONSEQ write in the first cycle is then lost, while the reset flops answer with ``hreadyout`` high and OKAY. ``hresetn`` already rises synchronously to ``hclk``, so the slave uses it directly and the recovery and removal checks on it are part of the slow and fast corner timing.
+
+R4 BIST on both ports at once
+-----------------------------
+
+Driving March C- on ports A and B together writes the same word from both ports in one cycle, which the macro does not support. If port B's write path is stuck off, port A's writes still land, every read matches and the fail flag stays clear, although port B carries every functional write. March C- now runs on one port at a time, and the planted fault disables port B's write path and must make the ``bist`` run fail.
+
+R5 SRAMs in test mode, and BIST interlock
+-----------------------------------------
+
+Inside the macro ``BIST_EN`` selects the BIST controls, so holding ``*_MEN`` low does nothing while scanned flops drive ``BIST_EN`` and ``BIST_MEN`` high. In shift the SRAMs would then read and write at random, against the datasheet's rule around ``BIST_EN`` changes, and add to the shift workload's power. The wrapper now holds ``*_MEN``, ``*_BIST_EN`` and ``*_BIST_MEN`` low after the last flop in test modes. The interlock between BIST, acquisition and host access is in the interface note.
+
+R6 TDC round trip
+-----------------
+
+A TDC register in the south strip puts each of the 40 TDC nets through a channel twice, about 2.5 mm of wire each. The channels are needed for the top's power straps (R1). The TDC pins now sit on the north edge over the partition's TDC ports.
+
+R7 Skew and OCV
+---------------
+
+The first skew budget (0.25, 0.15 and 0.30 ns) was nominal. About 2.75 ns of each leaf's latency is not shared (0.85 ns of top tree, 0.4 ns of clock mux and 1.5 ns in the partition), so the 5% early and late derates add 0.28 ns. The derivation of the 0.4 ns nominal spread is in the specification under Clock tree.
+
+S1 Phase of the shift clocks
+----------------------------
+
+The Johnson counter had no stated reset, and no top port carried a shift clock or its phase. After some power-ups the counter starts in another state, and ``scan_in`` then changes at the real ``clk_shift0`` edge. The counter is now held in its start state while ``test_mode`` is low and released synchronously to ``clk_test``, and ``scan_phase`` gives the tester the phase in any case.
+
+S2 TDC hold against the clock latency
+-------------------------------------
+
+The case counted the 0.0 ns minimum input delay from the ``clk_meas`` pin, while the port register is clocked about 3.9 ns later, so every TDC input would need 3.9 ns of hold delay. The port budgets count from the mean clock arrival at the port registers, and the constraints use that reference at every corner. The front end's coarse counter is balanced to the same insertion delay, so the 0.0 ns minimum is taken at the register's own clock. We made no change. The fast-corner hold on the TDC port registers in the partition's timing and in flat timing at the top settles it, and the finding stays open until the flat timing run.
+
+S3 Stale response after the fabric reset
+----------------------------------------
+
+``hresetn`` clears the slave and the bridge's ``hclk`` side but not an access that the bridge has already issued on the register bus. Its response could return after the reset and answer the first new access. The bridge's ``clk_meas`` side now finishes any access it has issued and discards its response before it starts another, so an interrupted write either completes whole or has no effect.
+
+Checked without a fault
+-----------------------
+
+- The read-modify-write has three updates in flight, and forwarding covers distances one to three. Consecutive pattern indices differ in their last bit, so pattern repeats come only at distances two and three.
+- The PLL loop fits its cycle limit with two cycles to spare.
+- The histogram's read path, partition utilization, aspect ratios and macro fit close with the estimates.
