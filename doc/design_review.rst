@@ -128,5 +128,5 @@ Checked without a fault
 -----------------------
 
 - The read-modify-write has three updates in flight, and forwarding covers distances one to three. Consecutive pattern indices differ in their last bit, so pattern repeats come only at distances two and three.
-- The PLL loop fits its cycle limit with two cycles to spare.
+- The PLL loop fits its cycle limit with three cycles to spare.
 - The histogram's read path, partition utilization, aspect ratios and macro fit close with the estimates.

@@ -129,7 +129,7 @@ Each ``tia_channel`` has the ports below. The functional buses are registered on
    * - ``acq_busy``
      - out
      - 1
-     - the clear is under way; rises within 3 cycles of the pulse at the port
+     - the clear is under way; rises within 3 cycles of the pulse at the port (the top first looks 5 cycles after the pulse)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 11, 32
@@ -153,7 +153,7 @@ Each ``tia_channel`` has the ports below. The functional buses are registered on
    * - ``bist_fail``
      - out
      - 3
-     - sticky fail flags: histogram, sums, counts
+     - sticky fail flags: histogram, sums, counts; a failing read shows within 16 cycles of its ``bist_check``
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 8, 8
@@ -162,9 +162,9 @@ Each ``tia_channel`` has the ports below. The functional buses are registered on
 Test clocks and their phase
 ---------------------------
 
-A two-flop Johnson counter on ``clk_test`` makes four 25 MHz shift clocks. ``clk_shift0`` rises at the first ``clk_test`` rising edge after the counter leaves its held state, and ``clk_shift1`` to ``clk_shift3`` follow 10, 20 and 30 ns later. While ``test_mode`` is low the counter is held at its start state. ``test_mode`` is taken through a two-flop synchronizer on ``clk_test``, so the counter starts at the third ``clk_test`` rising edge after ``test_mode`` rises, and ``clk_shift0`` rises one ``clk_test`` period later. ``scan_phase`` gives the tester the phase in any case. It toggles at each rising edge of ``clk_shift0``, so the tester applies ``scan_in`` against the edge of ``scan_phase``.
+A two-flop Johnson counter on ``clk_test`` makes the four 25 MHz shift clocks. ``clk_shift0`` and ``clk_shift1`` are its two flops and ``clk_shift2`` and ``clk_shift3`` their inverses, each driven by a kit buffer or inverter after the flop, so they rise 0, 10, 20 and 30 ns after a rising edge of ``clk_shift0``. While ``test_mode`` or ``rst_meas_n`` is low, the counter is held at its start state, with ``clk_shift0`` and ``clk_shift1`` low and ``clk_shift2`` and ``clk_shift3`` high. ``test_mode`` is taken through a two-flop synchronizer on ``clk_test`` that is cleared by the same condition, so ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high. ``scan_phase`` is low until then and toggles at each rising edge of ``clk_shift0``, so the tester finds the phase from its edges. ``scan_phase`` is low whenever ``test_mode`` is low.
 
-In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizers are bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset.
+In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizer is bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset. The shift clocks stop while ``rst_meas_n`` is low, and both ``rst_meas_n`` and ``hresetn`` must be high while the chains shift. ``test_mode`` should change only while ``rst_meas_n`` is low, because the clock muxes switch without glitch protection.
 
 Time base and slots
 -------------------
@@ -187,14 +187,14 @@ Resets
      - the AHB slave and the bridge's ``hclk`` side; the bridge's ``clk_meas`` side drops its handshake state through its own synchronizer
      - every ``clk_meas`` register, and an access that the bridge has already issued to the register bus
 
-``rst_meas_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. The ``hclk`` side learns that the domain is in or out of reset through a two-flop synchronizer, so a transfer whose address phase lies within 2 ``clk_meas`` periods plus 3 ``hclk`` periods (77 ns) after ``rst_meas_n`` rises may still end with ERROR. Every transfer that starts later completes normally. A transfer under way when ``rst_meas_n`` falls ends with ERROR. A write that ends with ERROR this way may or may not have taken effect before the reset.
+``rst_meas_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. The ``hclk`` side learns that the domain is in or out of reset through a two-flop synchronizer, so a transfer whose address phase lies within 5 ``clk_meas`` periods plus 1 ``hclk`` period (63 ns) after ``rst_meas_n`` rises may still end with ERROR. Every transfer that starts later completes normally. A transfer whose response has not left the ``clk_meas`` domain when ``rst_meas_n`` falls ends with ERROR. A write that ends with ERROR this way may or may not have taken effect before the reset.
 
-``hresetn`` is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. If the bridge had issued an access to the register bus before ``hresetn`` fell, that access completes on the register bus, and its response is discarded. The bridge starts the next access only after that. An interrupted write therefore either completes whole or, if it had not been issued, has no effect.
+``hresetn`` must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. If the bridge had issued an access to the register bus before ``hresetn`` fell, that access completes on the register bus, and its response is discarded. The bridge starts the next access only after that. An interrupted write therefore either completes whole or, if it had not been issued, has no effect.
 
 AHB-Lite transfers
 ------------------
 
-Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. A read takes about 12 ``hclk`` cycles, most of it in the synchronizers. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
+Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. A read takes 6 ``hclk`` cycles for a top register and 9 to 14 for a channel register, most of it in the synchronizers. The first transfer after ``hresetn`` takes about 2 cycles more. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
 
 - ``hsize`` is not a word (2), or ``haddr[1:0]`` is not 0,
 - the address is not mapped,
@@ -290,7 +290,7 @@ Top registers
      - ``BIST_CTRL``
      - WO
      - 0
-     - bit 0 ``START``; write 1 to act
+     - bit 0 ``START``; write 1 to act, reads 0
    * - 0x00C
      - ``BIST_STATUS``
      - RO
@@ -308,7 +308,7 @@ The time base counts ``clk_meas`` cycles from 0 after reset and wraps at 2^40. A
 2. ``CTRL.ARM`` (state armed) starts the PLLs of the enabled channels. The first valid edge of each channel starts its PLL. A channel's tables are updated for each later edge whose coarse time lies inside the gate window, ``GATE_START`` <= t < ``GATE_START`` + ``GATE_LENGTH`` (modulo 2^40).
 3. When the time base reaches the window's end, or on ``CTRL.ABORT``, which closes the window at once, the sequencer waits 32 cycles for the pipelines to empty (state drain), stops the PLLs, returns to idle and sets ``IRQ_STATUS`` bit 0.
 
-A window that starts before the arm is cut at the arm. ``CTRL.ARM`` and ``CTRL.CLEAR`` are refused with ERROR outside the idle state and while BIST runs. ``CTRL.ABORT`` in idle or clear has no effect. A write with several ``CTRL`` bits set is refused with ERROR.
+The window is taken from the second time base value after the arm, so a window that starts earlier is cut there. A window whose end has already passed at that point is taken as the next one, 2^40 cycles later, so such an acquisition ends only with ``CTRL.ABORT``. ``CTRL.ARM`` and ``CTRL.CLEAR`` are refused with ERROR outside the idle state and while BIST runs. ``CTRL.ABORT`` in idle or clear has no effect. A write with several ``CTRL`` bits set is refused with ERROR.
 
 Channel registers
 -----------------
@@ -443,4 +443,4 @@ Where requests meet
 Memory BIST
 -----------
 
-``BIST_CTRL.START`` runs March C- on all twelve SRAMs at once, first on port A with port B disabled, then on port B with port A disabled. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over addresses 0 to 511. The 256-word SRAMs take part only at addresses 0 to 255. Memory enables are low for one cycle before and after each change of a macro's ``BIST_EN``. A run takes about 10,300 cycles. At its end ``BIST_STATUS`` gives one sticky fail flag for each SRAM and ``IRQ_STATUS`` bit 1 is set. The test overwrites every table.
+``BIST_CTRL.START`` runs March C- on all twelve SRAMs at once, first on port A with port B disabled, then on port B with port A disabled. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over addresses 0 to 511. The 256-word SRAMs take part only at addresses 0 to 255. Memory enables are low for one cycle before and after each change of a macro's ``BIST_EN``. A run takes 10,261 cycles. At its end ``BIST_STATUS`` gives one sticky fail flag for each SRAM and ``IRQ_STATUS`` bit 1 is set. The test overwrites every table.

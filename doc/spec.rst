@@ -42,7 +42,7 @@ While the channel runs, each slot k does, in this order:
        fill = 1 - polarity
        H = (fill ? 0xFF : 0x00)                          if n >= 8
        H = ((H << n) | (fill ? 2^n - 1 : 0)) mod 256     otherwise
-       dP = (TIE * KP) >>> KP_SHIFT
+       dP = (TIE * KP) >>> KP_SHIFT                            KP and KI unsigned
        dU = (TIE * KI) >>> KI_SHIFT
 
    The pattern index of the edge is the new ``H``: its last ``n`` bits are the run that ends at this edge, which is low before a rising edge. The corrections ``dP`` and ``dU`` belong to slot k.
@@ -68,7 +68,7 @@ An edge is counted when its PLL had already started and the gate window contains
 Channel pipeline
 ----------------
 
-The pipeline takes one edge per cycle. Cycle 0 is the port register.
+The pipeline takes one edge per cycle. Cycle 0 is the port register of the edge of slot k, and cycle j is absolute cycle k+j.
 
 .. list-table::
    :header-rows: 1
@@ -78,36 +78,33 @@ The pipeline takes one edge per cycle. Cycle 0 is the port register.
      - work
    * - 0
      - ``tia_tdc_input``
-     - register ``tdc_valid``, ``tdc_edge``, ``tdc_code`` at the port
+     - port register
    * - 1
      - ``tia_timestamp``
-     - select the calibration segment
+     - select the calibration segment (host reads of the table share this multiplexer)
    * - 2
      - ``tia_timestamp``
-     - interpolate inside the segment
+     - interpolate and cap at 1023; the slot's run and gate bits join here
    * - 3
-     - ``tia_timestamp``
-     - form the 40-bit timestamp against the aligned time base
+     - ``tia_dpll``
+     - phase detector, TIE clamp and M = N + sel, and the NCO step of the same slot
    * - 4
-     - ``tia_dpll``
-     - phase detector against the NCO state of this slot
-   * - 5, 6
-     - ``tia_dpll``
-     - loop filter, two-stage multiply
-   * - 7
-     - ``tia_dpll``
-     - NCO update, seen by the phase detector in cycle 8
+     - ``tia_tie``, ``tia_dpll``
+     - run length, history, bin and pattern index; loop filter, first stage
    * - 5
-     - ``tia_tie``
-     - TIE, run length, bit history, bin and pattern index
-   * - 6 to 9
+     - ``tia_dpll``
+     - loop filter, second stage, into the correction register
+   * - 6
+     - ``tia_dpll``
+     - the NCO step of slot k+3 adds the correction, which the phase detector of slot k+4 sees in cycle 7
+   * - 5 to 8
      - ``tia_hist``, ``tia_pattern``
-     - SRAM read, read data register, add, write
-   * - 6 to 9
+     - SRAM read on port A, read data register, add with forwarding, write on port B
+   * - 5 to 7
      - ``tia_stats``
-     - sums, square, minimum, maximum, edge count
+     - timestamp, sums, extremes, edge count and the square in three slices
 
-The PLL loop, from the port register to the updated prediction, takes 8 of the 10 cycles that the plan allows.
+The NCO keeps its phase relative to the start of the slot, P - S(k), so the phase detector needs only the corrected fine code f, and the NCO steps back one period in every slot. The full timestamp T is formed in ``tia_stats`` from the aligned time base. This matches the arithmetic above because the time base counts by one in every cycle. The PLL loop, from the port register to the updated prediction, takes 7 of the 10 cycles that the requirements allow.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~
@@ -201,7 +198,7 @@ A flop's clock to Q is 0.37 ns at the slow corner and 0.16 ns at the fast one. W
 PLL loop
 ~~~~~~~~
 
-The loop from the port register to the NCO is fixed by the pipeline (Channel pipeline) and by the arithmetic, which applies the corrections of slot k-3. It stays two cycles inside the requirement's limit. A further stage in the loop would change that arithmetic and the reference model with it, so the filter's two-stage multiply must close as it stands.
+The loop from the port register to the NCO is fixed by the pipeline (Channel pipeline) and by the arithmetic, which applies the corrections of slot k-3. It stays three cycles inside the requirement's limit. A further stage in the loop would change that arithmetic and the reference model with it, so the filter's two-stage multiply must close as it stands.
 
 Port budgets
 ~~~~~~~~~~~~

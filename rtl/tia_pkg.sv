@@ -15,6 +15,19 @@ package tia_pkg;
   // MEMORIES
   localparam int HIST_WORDS = 512;
   localparam int PAT_WORDS = 256;
+  localparam int HIST_ADDR_BITS = $clog2(HIST_WORDS);
+  localparam int PAT_ADDR_BITS = $clog2(PAT_WORDS);
+  localparam int COUNT_BITS = 16;                       // pattern count word
+
+  // CHANNEL PLL
+  localparam int COARSE_BITS = TS_BITS - FINE_BITS;     // time base bits inside a timestamp
+  localparam int PHASE_BITS = 48;                       // NCO phase, FRAC_BITS fraction bits
+  localparam int UI_BITS = 24;
+  localparam int EDGE_INDEX_BITS = 16;
+  localparam int GAIN_BITS = 8;
+  localparam int GAIN_SHIFT_BITS = 4;
+  localparam int PRODUCT_BITS = TIE_BITS + GAIN_BITS;   // TIE times a gain, signed
+  localparam int SLOT_PHASE = 1 << (FINE_BITS + FRAC_BITS);  // one clock period in phase units
 
   // REGISTER BUS
   localparam int REG_ADDR_BITS = 11;                    // word address inside a channel window
@@ -23,5 +36,10 @@ package tia_pkg;
   localparam int SCAN_CHAINS = 8;                       // chains in each channel partition
   localparam int TOP_SCAN_CHAINS = 3;                   // chains of the top's own flops
   localparam int SCAN_PORTS = 4 * SCAN_CHAINS + TOP_SCAN_CHAINS;
+
+  // TOP
+  localparam int TIME_BITS = 40;                        // coarse time base
+  localparam int HOST_ADDR_BITS = 16;                   // AHB word address, haddr[17:2]
+  localparam int BIST_ADDR_BITS = $clog2(HIST_WORDS);
 
 endpackage

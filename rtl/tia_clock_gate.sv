@@ -1,0 +1,16 @@
+// Clock gate for rarely written register banks, built on the latch-based gating cell of the kit.
+module tia_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (scan_en)
+  );
+
+endmodule
