@@ -1,0 +1,89 @@
+{
+  "top": "tia_channel",
+  "files": [
+    "rtl/tia_pkg.sv",
+    "rtl/tia_clock_gate.sv",
+    "rtl/tia_tdc_input.sv",
+    "rtl/tia_timestamp.sv",
+    "rtl/tia_dpll.sv",
+    "rtl/tia_tie.sv",
+    "rtl/tia_sram_512x32.sv",
+    "rtl/tia_sram_256x32.sv",
+    "rtl/tia_sram_256x16.sv",
+    "rtl/tia_hist.sv",
+    "rtl/tia_pattern.sv",
+    "rtl/tia_stats.sv",
+    "rtl/tia_bist_collar.sv",
+    "rtl/tia_acq_ctrl.sv",
+    "rtl/tia_channel_regs.sv",
+    "rtl/tia_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.503,
+      "target_ns": 8.503
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tia_tb",
+    "files": [
+      "rtl/tia_sync.sv",
+      "rtl/tia_reset_sync.sv",
+      "rtl/tia_clock_buffer.sv",
+      "rtl/tia_clock_inverter.sv",
+      "rtl/tia_clock_mux.sv",
+      "rtl/tia_scan_ctrl.sv",
+      "rtl/tia_time_base.sv",
+      "rtl/tia_sequencer.sv",
+      "rtl/tia_mbist.sv",
+      "rtl/tia_regbus.sv",
+      "rtl/tia_ahb_slave.sv",
+      "rtl/tia_ahb_bridge_fab.sv",
+      "rtl/tia_ahb_bridge_meas.sv",
+      "rtl/tia_irq.sv",
+      "rtl/tia_boundary.sv",
+      "rtl/tia_top.sv",
+      "tb/tia_ahb_master.sv",
+      "tb/tia_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 21,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tia_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tia_channel/config.mk",
+    "sdc": [
+      "constraints/tia_channel/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_edge_rate_meps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1382 @@
+// Self-checking top-level testbench of Tabor-TIA.
+module tia_tb;
+
+  import tia_pkg::*;
+
+  // RESPONSES OF THE MASTER
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+
+  // TOP REGISTER WORDS
+  localparam int ID = 'h000;
+  localparam int CTRL = 'h001;
+  localparam int STATUS = 'h002;
+  localparam int IRQ_STATUS = 'h003;
+  localparam int IRQ_ENABLE = 'h004;
+  localparam int TIME_LO = 'h005;
+  localparam int TIME_HI = 'h006;
+  localparam int GATE_START_LO = 'h007;
+  localparam int GATE_START_HI = 'h008;
+  localparam int GATE_LENGTH = 'h009;
+  localparam int CH_ENABLE = 'h00A;
+  localparam int BIST_CTRL = 'h00B;
+  localparam int BIST_STATUS = 'h00C;
+
+  localparam logic [31:0] ID_VALUE = 32'h5449_4101;
+  localparam logic [31:0] ARM = 32'h1;
+  localparam logic [31:0] CLEAR = 32'h2;
+  localparam logic [31:0] ABORT = 32'h4;
+
+  // CHANNEL WORDS
+  localparam int HIST = 'h000;
+  localparam int PAT_SUM = 'h200;
+  localparam int PAT_COUNT = 'h300;
+  localparam int CAL = 'h400;
+  localparam int CONFIG = 'h500;
+  localparam int GAIN_P = 'h501;
+  localparam int GAIN_I = 'h502;
+  localparam int UI_INIT = 'h503;
+  localparam int CH_STATUS = 'h504;
+  localparam int EDGE_COUNT = 'h506;
+  localparam int TIE_MIN = 'h50B;
+  localparam int TS_FIRST_LO = 'h50D;
+  localparam int TS_FIRST_HI = 'h50E;
+  localparam int TS_LAST_LO = 'h50F;
+  localparam int TS_LAST_HI = 'h510;
+  localparam int RESULT_WORDS = 13;                     // 0x504 to 0x510
+
+  localparam int CASE_WORDS = 512 + 256 + 256 + RESULT_WORDS;
+  localparam real HCLK_PERIOD_NS = 20.0;
+
+  // CLOCKS
+  real period_ns = 8.503;
+  logic clk_meas = 1'b0;
+  logic hclk = 1'b0;
+  logic clk_test = 1'b0;
+  logic clk_test_on = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_meas = ~clk_meas;
+  end
+
+  initial begin
+    #3.3;
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    forever begin
+      wait (clk_test_on);
+      #5.0 clk_test = 1'b1;
+      #5.0 clk_test = 1'b0;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic        rst_meas_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        tdc_valid [4];
+  logic        tdc_edge [4];
+  logic [7:0]  tdc_code [4];
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  logic [SCAN_PORTS-1:0] scan_out;
+  logic        scan_phase;
+  logic        irq;
+
+  logic        hsel;
+  logic [31:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic        hmastlock;
+  logic [31:0] hwdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      tdc_valid[k] = 1'b0;
+      tdc_edge[k] = 1'b0;
+      tdc_code[k] = 8'h0;
+    end
+  end
+
+  tia_top dut (
+    .clk_meas   (clk_meas),
+    .rst_meas_n (rst_meas_n),
+    .tdc0_valid (tdc_valid[0]),
+    .tdc0_edge  (tdc_edge[0]),
+    .tdc0_code  (tdc_code[0]),
+    .tdc1_valid (tdc_valid[1]),
+    .tdc1_edge  (tdc_edge[1]),
+    .tdc1_code  (tdc_code[1]),
+    .tdc2_valid (tdc_valid[2]),
+    .tdc2_edge  (tdc_edge[2]),
+    .tdc2_code  (tdc_code[2]),
+    .tdc3_valid (tdc_valid[3]),
+    .tdc3_edge  (tdc_edge[3]),
+    .tdc3_code  (tdc_code[3]),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hmastlock  (hmastlock),
+    .hwdata     (hwdata),
+    .hready     (hreadyout),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .irq        (irq),
+    .clk_test   (clk_test),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .scan_phase (scan_phase)
+  );
+
+  tia_ahb_master master (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hmastlock (hmastlock),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  // TIME BASE OF THE BENCH
+  // The domain leaves reset at the second rising edge after rst_meas_n rises, and the time base
+  // reads 0 in the cycle after it, so the count starts at -2.
+  longint meas_time = -2;                               // time base value of the present cycle
+  longint window_first = -1;
+  longint window_after = -1;
+  real    window_start_ns = 0.0;
+  real    window_end_ns = 0.0;
+
+  always @(posedge clk_meas or negedge rst_meas_n) begin
+    if (!rst_meas_n) begin
+      meas_time <= -2;
+    end else begin
+      meas_time <= meas_time + 1;
+      if (meas_time + 1 == window_first)
+        window_start_ns = $realtime;
+      if (meas_time + 1 == window_after)
+        window_end_ns = $realtime;
+    end
+  end
+
+  // EDGE STIMULUS
+  localparam int STIM_OFF = 0;
+  localparam int STIM_CASE = 1;
+  localparam int STIM_RANDOM = 2;
+
+  int          stim_mode = STIM_OFF;
+  longint      stim_first = 0;
+  longint      stim_last = -1;
+  logic [47:0] case_stim [32768];
+
+  logic [3:0]  random_mask = 4'h0;
+  logic        random_dense = 1'b0;                     // an edge in every slot
+  longint      count_first = 0;
+  longint      count_after = 0;
+  int          random_counts [4];
+  longint      random_first_counted [4];
+  longint      random_last_counted [4];
+
+  // Pins change at the falling edge, so the slot of coarse time t is driven in the cycle where
+  // the time base reads t and sampled at the edge that ends it. A random stream always starts
+  // with an edge, which starts the PLL and is not counted.
+  always @(negedge clk_meas) begin
+    logic [9:0] lane;
+    logic       valid;
+    for (int k = 0; k < 4; k++) begin
+      valid = 1'b0;
+      lane = 10'h0;
+      if (stim_mode == STIM_CASE && meas_time >= stim_first && meas_time <= stim_last) begin
+        lane = case_stim[meas_time - stim_first][10 * k +: 10];
+        valid = lane[9];
+      end else if (stim_mode == STIM_RANDOM && random_mask[k] && meas_time >= stim_first && meas_time <= stim_last) begin
+        valid = (meas_time == stim_first) || random_dense || ($urandom % 4 != 0);
+        lane = {valid, 1'($urandom), 8'($urandom)};
+        if (valid && meas_time > stim_first && meas_time >= count_first && meas_time < count_after) begin
+          if (random_counts[k] == 0)
+            random_first_counted[k] = meas_time;
+          random_last_counted[k] = meas_time;
+          random_counts[k]++;
+        end
+      end
+      tdc_valid[k] = valid;
+      tdc_edge[k] = valid ? lane[8] : 1'b0;
+      tdc_code[k] = valid ? lane[7:0] : 8'h0;
+    end
+  end
+
+  // CHECKS
+  int errors = 0;
+  int checks = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 60)
+      $display("%t ERROR %s", $realtime, text);
+  endtask
+
+  task automatic finish_bench();
+    errors += master.protocol_errors;
+    $display("checks %0d, errors %0d (AHB protocol %0d)", checks, errors, master.protocol_errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] want);
+    checks++;
+    if (got !== want)
+      fail($sformatf("%s: expected 0x%08h, got 0x%08h", what, want, got));
+  endtask
+
+  task automatic expect_true(input string what, input logic condition);
+    checks++;
+    if (condition !== 1'b1)
+      fail(what);
+  endtask
+
+  function automatic string resp_name(input int resp);
+    case (resp)
+      OKAY: return "OKAY";
+      ERROR: return "ERROR";
+      default: return "no response";
+    endcase
+  endfunction
+
+  // ADDRESSES
+  function automatic logic [31:0] top_addr(input int word);
+    return 32'(word) << 2;
+  endfunction
+
+  function automatic logic [31:0] channel_addr(input int channel, input int word);
+    return (32'(4 + channel) << 14) | (32'(word) << 2);
+  endfunction
+
+  // REGISTER ACCESS
+  // Every single access goes through one process, so that each call site stays small.
+  logic        access_busy = 1'b0;
+  logic        access_write = 1'b0;
+  logic [31:0] access_addr = 32'h0;
+  logic [31:0] access_data = 32'h0;
+  int          access_want = OKAY;
+  logic        access_compare = 1'b0;
+  logic [31:0] access_expect = 32'h0;
+  string       access_label = "";
+  logic [31:0] access_rdata = 32'h0;
+
+  initial begin
+    forever begin
+      int resp;
+      wait (access_busy);
+      if (access_write)
+        master.write(access_addr, access_data, resp);
+      else
+        master.read(access_addr, access_rdata, resp);
+      checks++;
+      if (resp != access_want)
+        fail($sformatf("%s of 0x%08h %s: expected %s, got %s", access_write ? "write" : "read", access_addr, access_label,
+                       resp_name(access_want), resp_name(resp)));
+      else if (access_compare)
+        expect_equal(access_label, access_rdata, access_expect);
+      access_busy = 1'b0;
+    end
+  end
+
+  task automatic access(input logic write, input logic [31:0] addr, input logic [31:0] data, input int want,
+                        input logic compare, input string label);
+    access_write = write;
+    access_addr = addr;
+    access_data = data;
+    access_want = want;
+    access_compare = compare;
+    access_expect = data;
+    access_label = label;
+    access_busy = 1'b1;
+    wait (!access_busy);
+  endtask
+
+  task automatic reg_write(input logic [31:0] addr, input logic [31:0] data, input int want = OKAY);
+    access(1'b1, addr, data, want, 1'b0, "");
+  endtask
+
+  task automatic reg_read(input logic [31:0] addr, output logic [31:0] data, input int want = OKAY);
+    access(1'b0, addr, 32'h0, want, 1'b0, "");
+    data = access_rdata;
+  endtask
+
+  task automatic reg_check(input logic [31:0] addr, input logic [31:0] want, input string what);
+    access(1'b0, addr, want, OKAY, 1'b1, what);
+  endtask
+
+  // Reads count words from consecutive addresses into readback, several transfers in flight.
+  logic [31:0] readback [4096];
+
+  task automatic read_block(input logic [31:0] addr, input int count, input int offset);
+    int done = 0;
+    while (done < count) begin
+      int batch = (count - done > 32) ? 32 : count - done;
+      master.queue_count = 0;
+      for (int i = 0; i < batch; i++)
+        master.push(1'b0, addr + 32'((done + i) * 4), 32'h0, 3'd2);
+      master.execute();
+      for (int i = 0; i < batch; i++) begin
+        checks++;
+        if (master.queue_resp[i] != OKAY)
+          fail($sformatf("read of 0x%08h: expected OKAY, got %s", addr + 32'((done + i) * 4), resp_name(master.queue_resp[i])));
+        readback[offset + done + i] = master.queue_rdata[i];
+      end
+      done += batch;
+    end
+  endtask
+
+  // RESETS
+  task automatic reset_all();
+    stim_mode = STIM_OFF;
+    rst_meas_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+
+    @(posedge hclk);
+    #1.0 hresetn = 1'b1;
+
+    @(posedge clk_meas);
+    #(period_ns / 3.0) rst_meas_n = 1'b1;
+
+    #200.0;
+  endtask
+
+  task automatic wait_meas(input longint value);
+    while (meas_time < value)
+      @(posedge clk_meas);
+  endtask
+
+  // SEQUENCER STEPS
+  task automatic wait_irq_status(input int bit_index, input int limit);
+    logic [31:0] data;
+    int polls = 0;
+    data = 32'h0;
+    while (!data[bit_index] && polls < limit) begin
+      reg_read(top_addr(IRQ_STATUS), data);
+      polls++;
+    end
+    expect_true($sformatf("IRQ_STATUS bit %0d set within %0d polls", bit_index, limit), data[bit_index]);
+  endtask
+
+  task automatic clear_tables();
+    reg_write(top_addr(CTRL), CLEAR);
+    wait_irq_status(2, 200);
+    reg_write(top_addr(IRQ_STATUS), 32'h4);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    logic [31:0] data;
+    int polls = 0;
+    data = 32'h7;
+    while (data[2:0] != 3'd0 && polls < limit) begin
+      reg_read(top_addr(STATUS), data);
+      polls++;
+    end
+    expect_true($sformatf("sequencer idle within %0d polls", limit), data[2:0] == 3'd0);
+  endtask
+
+  task automatic wait_irq_pin(input logic level, input int limit);
+    int count = 0;
+    while (irq !== level && count < limit) begin
+      @(negedge hclk);
+      count++;
+    end
+    expect_true($sformatf("irq %0d within %0d hclk cycles", level, limit), irq === level);
+  endtask
+
+  // Gate window of the given length, starting margin cycles from now, armed at once.
+  task automatic arm_window(input longint margin, input longint length, input logic [3:0] enable, output longint start);
+    start = meas_time + margin;
+    reg_write(top_addr(GATE_START_LO), start[31:0]);
+    reg_write(top_addr(GATE_START_HI), {24'h0, start[39:32]});
+    reg_write(top_addr(GATE_LENGTH), length[31:0]);
+    reg_write(top_addr(CH_ENABLE), {28'h0, enable});
+    reg_write(top_addr(CTRL), ARM);
+    if (meas_time >= start - 32)
+      fail($sformatf("arm finished at time base %0d, too close to the window at %0d", meas_time, start));
+  endtask
+
+  task automatic start_random(input logic [3:0] mask, input longint first, input longint last, input longint gate_first, input longint gate_after);
+    for (int k = 0; k < 4; k++) begin
+      random_counts[k] = 0;
+      random_first_counted[k] = 0;
+      random_last_counted[k] = 0;
+    end
+    random_mask = mask;
+    stim_first = first;
+    stim_last = last;
+    count_first = gate_first;
+    count_after = gate_after;
+    stim_mode = STIM_RANDOM;
+  endtask
+
+  // MODEL CASES
+  logic [31:0] case_params [16];
+  logic [35:0] case_setup [8192];
+  logic [35:0] case_expect [4096 + 64];
+
+  task automatic load_case(input string name, output logic good);
+    string prefix = {"tests/cases/", name};
+    int setup_words;
+    good = 1'b1;
+
+    for (int i = 0; i < 16; i++)
+      case_params[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < 8192; i++)
+      case_setup[i] = {4'hF, 32'h0};
+    for (int i = 0; i < 4096 + 64; i++)
+      case_expect[i] = {4'hF, 32'h0};
+    for (int i = 0; i < 32768; i++)
+      case_stim[i] = {8'hFF, 40'h0};
+
+    $readmemh({prefix, "_params.hex"}, case_params);
+    if (case_params[8] === 32'hFFFF_FFFF || case_params[1] == 0 || case_params[1] > 32768 || case_params[6] > 4096) begin
+      fail($sformatf("case %s: %s_params.hex missing, short or out of range", name, prefix));
+      good = 1'b0;
+      return;
+    end
+
+    setup_words = 2 * int'(case_params[6]);
+    if (setup_words > 0) begin
+      $readmemh({prefix, "_setup.hex"}, case_setup);
+      if (case_setup[setup_words - 1][35:32] != 4'h0) begin
+        fail($sformatf("case %s: %s_setup.hex holds fewer than %0d words", name, prefix, setup_words));
+        good = 1'b0;
+      end
+    end
+
+    $readmemh({prefix, "_stim.hex"}, case_stim);
+    if (case_stim[case_params[1] - 1][47:40] != 8'h0) begin
+      fail($sformatf("case %s: %s_stim.hex holds fewer than %0d slots", name, prefix, case_params[1]));
+      good = 1'b0;
+    end
+
+    $readmemh({prefix, "_expect.hex"}, case_expect);
+    if (case_expect[4 * CASE_WORDS - 1][35:32] != 4'h0) begin
+      fail($sformatf("case %s: %s_expect.hex holds fewer than %0d words", name, prefix, 4 * CASE_WORDS));
+      good = 1'b0;
+    end
+  endtask
+
+  function automatic string word_name(input int word);
+    string names [RESULT_WORDS] = '{"STATUS", "UI", "EDGE_COUNT", "TIE_SUM_LO", "TIE_SUM_HI", "TIE_SQ_LO", "TIE_SQ_HI",
+                                    "TIE_MIN", "TIE_MAX", "TS_FIRST_LO", "TS_FIRST_HI", "TS_LAST_LO", "TS_LAST_HI"};
+    if (word < 512)
+      return $sformatf("HIST[%0d]", word);
+    if (word < 768)
+      return $sformatf("PAT_SUM[%0d]", word - 512);
+    if (word < 1024)
+      return $sformatf("PAT_COUNT[%0d]", word - 768);
+    return names[word - 1024];
+  endfunction
+
+  task automatic run_case(input string name);
+    logic        good;
+    longint      t0;
+    longint      slots;
+    longint      gate_start;
+    longint      gate_length;
+    logic [3:0]  enable;
+    int          setup_count;
+    logic [31:0] flags;
+    logic [31:0] data;
+    longint      hist_total;
+    int          mismatches;
+
+    load_case(name, good);
+    if (!good)
+      return;
+
+    t0 = longint'(case_params[0]);
+    slots = longint'(case_params[1]);
+    gate_start = {24'h0, case_params[3][7:0], case_params[2]};
+    gate_length = longint'(case_params[4]);
+    enable = case_params[5][3:0];
+    setup_count = int'(case_params[6]);
+    flags = case_params[7];
+    $display("CHECK case %s against the model: %0d slots from time base %0d, gate %0d for %0d cycles, channels 0x%h, %0d setup writes, HIST_SHIFT %0d",
+             name, slots, t0, gate_start, gate_length, enable, setup_count, case_params[8]);
+
+    reset_all();
+    clear_tables();
+
+    for (int i = 0; i < setup_count; i++)
+      reg_write(case_setup[2 * i][31:0], case_setup[2 * i + 1][31:0]);
+    reg_write(top_addr(GATE_START_LO), gate_start[31:0]);
+    reg_write(top_addr(GATE_START_HI), {24'h0, gate_start[39:32]});
+    reg_write(top_addr(GATE_LENGTH), gate_length[31:0]);
+    reg_write(top_addr(CH_ENABLE), {28'h0, enable});
+
+    window_first = gate_start;
+    window_after = gate_start + gate_length;
+    stim_first = t0;
+    stim_last = t0 + slots - 1;
+    stim_mode = STIM_CASE;
+    reg_write(top_addr(CTRL), ARM);
+    if (meas_time >= t0 - 1) begin
+      fail($sformatf("case %s: time base is %0d after ARM, past t0 - 1 = %0d; the case needs a later t0", name, meas_time, t0 - 1));
+      stim_mode = STIM_OFF;
+      return;
+    end
+
+    wait_meas(t0 + slots);
+    stim_mode = STIM_OFF;
+    if (!flags[0]) begin
+      wait_meas(t0 + slots + 16);
+      reg_write(top_addr(CTRL), ABORT);
+    end
+    wait_idle(2000);
+    reg_read(top_addr(IRQ_STATUS), data);
+    expect_true("IRQ_STATUS bit 0 set at the end of the acquisition", data[0]);
+
+    mismatches = 0;
+    hist_total = 0;
+    for (int k = 0; k < 4; k++) begin
+      read_block(channel_addr(k, HIST), 1024, 0);
+      read_block(channel_addr(k, CH_STATUS), RESULT_WORDS, 1024);
+      for (int i = 0; i < CASE_WORDS; i++) begin
+        logic [31:0] want = case_expect[k * CASE_WORDS + i][31:0];
+        checks++;
+        if (readback[i] !== want) begin
+          mismatches++;
+          fail($sformatf("case %s channel %0d %s: expected 0x%08h, got 0x%08h", name, k, word_name(i), want, readback[i]));
+        end
+        if (i < 512)
+          hist_total += longint'(readback[i]);
+      end
+    end
+    $display("case %s: %0d words compared, %0d mismatches, %0d histogram counts", name, 4 * CASE_WORDS, mismatches, hist_total);
+
+    if (name == "workload") begin
+      $display("FIGURE edge_rate_meps %0.2f", real'(hist_total) * 1000.0 / (real'(gate_length) * period_ns));
+      $display("FIGURE workload_start_ns %0.3f", window_start_ns);
+      $display("FIGURE workload_end_ns %0.3f", window_end_ns);
+    end
+
+    if (name == "gate")
+      check_gate_edges(t0, slots, gate_start, gate_length, enable);
+  endtask
+
+  // The first and last counted edges, found from the stimulus alone, against the timestamps. A
+  // channel with edges before the window counts the window's first and last cycles.
+  task automatic check_gate_edges(input longint t0, input longint slots, input longint gate_start, input longint gate_length,
+                                  input logic [3:0] enable);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [39:0] stamp;
+    longint      first_counted;
+    longint      last_counted;
+    longint      counted;
+    logic        started;
+
+    for (int k = 0; k < 4; k++) begin
+      if (!enable[k])
+        continue;
+      started = 1'b0;
+      first_counted = -1;
+      last_counted = -1;
+      counted = 0;
+      for (longint i = 0; i < slots; i++) begin
+        longint t = t0 + i;
+        if (!case_stim[i][10 * k + 9])
+          continue;
+        if (!started) begin
+          started = 1'b1;
+          continue;
+        end
+        if (t >= gate_start && t < gate_start + gate_length) begin
+          if (first_counted < 0)
+            first_counted = t;
+          last_counted = t;
+          counted++;
+        end
+      end
+      $display("CHECK gate channel %0d: first counted edge at %0d, last at %0d, %0d edges, window %0d to %0d",
+               k, first_counted, last_counted, counted, gate_start, gate_start + gate_length - 1);
+
+      reg_read(channel_addr(k, TS_FIRST_LO), low);
+      reg_read(channel_addr(k, TS_FIRST_HI), high);
+      stamp = {high[7:0], low};
+      expect_equal($sformatf("channel %0d TS_FIRST coarse part", k), {2'b0, stamp[39:10]}, {2'b0, 30'(first_counted)});
+      reg_read(channel_addr(k, TS_LAST_LO), low);
+      reg_read(channel_addr(k, TS_LAST_HI), high);
+      stamp = {high[7:0], low};
+      expect_equal($sformatf("channel %0d TS_LAST coarse part", k), {2'b0, stamp[39:10]}, {2'b0, 30'(last_counted)});
+      reg_check(channel_addr(k, EDGE_COUNT), 32'(counted), $sformatf("channel %0d EDGE_COUNT", k));
+    end
+  endtask
+
+  // RESET VALUES
+  function automatic logic [31:0] cal_identity(input int segment);
+    return (32'd64 << 16) | (32'(segment) << (CAL_OFS_BITS + 2));
+  endfunction
+
+  task automatic check_top_reset_values();
+    reg_check(top_addr(ID), ID_VALUE, "ID");
+    reg_check(top_addr(CTRL), 32'h0, "CTRL");
+    reg_check(top_addr(STATUS), 32'h0, "STATUS");
+    reg_check(top_addr(IRQ_STATUS), 32'h0, "IRQ_STATUS");
+    reg_check(top_addr(IRQ_ENABLE), 32'h0, "IRQ_ENABLE");
+    reg_check(top_addr(TIME_HI), 32'h0, "TIME_HI");
+    reg_check(top_addr(GATE_START_LO), 32'h0, "GATE_START_LO");
+    reg_check(top_addr(GATE_START_HI), 32'h0, "GATE_START_HI");
+    reg_check(top_addr(GATE_LENGTH), 32'h0, "GATE_LENGTH");
+    reg_check(top_addr(CH_ENABLE), 32'hF, "CH_ENABLE");
+    reg_check(top_addr(BIST_CTRL), 32'h0, "BIST_CTRL");
+    reg_check(top_addr(BIST_STATUS), 32'h0, "BIST_STATUS");
+  endtask
+
+  task automatic check_channel_reset_values(input int k, input logic all_segments);
+    string       names [4] = '{"CONFIG", "GAIN_P", "GAIN_I", "UI_INIT"};
+    logic [31:0] values [RESULT_WORDS + 4] = '{32'h0, 32'h0440, 32'h0801, 32'h0004_0000,
+                                               32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                                               32'h0001_FFFF, 32'hFFFE_0000, 32'h0, 32'h0, 32'h0, 32'h0};
+    for (int i = 0; i < RESULT_WORDS + 4; i++)
+      reg_check(channel_addr(k, CONFIG + i), values[i], $sformatf("channel %0d %s", k, i < 4 ? names[i] : word_name(1024 + i - 4)));
+    for (int s = 0; s < CAL_ENTRIES; s++)
+      if (all_segments || s % 16 == 5)
+        reg_check(channel_addr(k, CAL + s), cal_identity(s), $sformatf("channel %0d CAL[%0d]", k, s));
+  endtask
+
+  // RUN: REGS
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] cal_values [CAL_ENTRIES];
+    logic        good;
+    longint      time_before;
+    longint      start;
+    int          resp;
+
+    $display("CHECK regs: ID and reset values of the top and channel 1, RW read-back, ERROR for RO writes, unmapped words and windows, sizes and alignment");
+    reset_all();
+    check_top_reset_values();
+    check_channel_reset_values(1, 1'b1);
+    for (int k = 0; k < 4; k++)
+      if (k != 1)
+        check_channel_reset_values(k, 1'b0);
+
+    // time base read
+    time_before = meas_time;
+    reg_read(top_addr(TIME_LO), data);
+    expect_true($sformatf("TIME_LO %0d inside the transfer's time base span %0d to %0d", data, time_before, meas_time),
+                longint'(data) >= time_before && longint'(data) <= meas_time);
+    reg_check(top_addr(TIME_HI), 32'h0, "TIME_HI after a TIME_LO read");
+
+    // read-write registers
+    value = $urandom;
+    reg_write(top_addr(GATE_START_LO), value);
+    reg_check(top_addr(GATE_START_LO), value, "GATE_START_LO");
+    reg_write(top_addr(GATE_START_HI), 32'hA5);
+    reg_check(top_addr(GATE_START_HI), 32'hA5, "GATE_START_HI");
+    value = $urandom;
+    reg_write(top_addr(GATE_LENGTH), value);
+    reg_check(top_addr(GATE_LENGTH), value, "GATE_LENGTH");
+    reg_write(top_addr(CH_ENABLE), 32'h5);
+    reg_check(top_addr(CH_ENABLE), 32'h5, "CH_ENABLE");
+    reg_write(top_addr(IRQ_ENABLE), 32'h6);
+    reg_check(top_addr(IRQ_ENABLE), 32'h6, "IRQ_ENABLE");
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] gains = {20'h0, 4'($urandom), 8'($urandom)};
+      reg_write(channel_addr(k, CONFIG), 32'(k + 9));
+      reg_check(channel_addr(k, CONFIG), 32'(k + 9), $sformatf("channel %0d CONFIG", k));
+      reg_write(channel_addr(k, GAIN_P), gains);
+      reg_check(channel_addr(k, GAIN_P), gains, $sformatf("channel %0d GAIN_P", k));
+      gains = {20'h0, 4'($urandom), 8'($urandom)};
+      reg_write(channel_addr(k, GAIN_I), gains);
+      reg_check(channel_addr(k, GAIN_I), gains, $sformatf("channel %0d GAIN_I", k));
+      value = {8'h0, 24'($urandom)};
+      reg_write(channel_addr(k, UI_INIT), value);
+      reg_check(channel_addr(k, UI_INIT), value, $sformatf("channel %0d UI_INIT", k));
+    end
+
+    // read-only registers refuse writes
+    reg_write(top_addr(ID), 32'h0, ERROR);
+    reg_write(top_addr(STATUS), 32'h3, ERROR);
+    reg_write(top_addr(TIME_LO), 32'h0, ERROR);
+    reg_write(top_addr(TIME_HI), 32'h1, ERROR);
+    reg_write(top_addr(BIST_STATUS), 32'h2, ERROR);
+    for (int word = CH_STATUS; word <= TS_LAST_HI; word++)
+      reg_write(channel_addr(2, word), 32'h1234_5678, ERROR);
+    reg_check(top_addr(ID), ID_VALUE, "ID after a refused write");
+    reg_check(top_addr(STATUS), 32'h0, "STATUS after a refused write");
+    reg_check(channel_addr(2, EDGE_COUNT), 32'h0, "channel 2 EDGE_COUNT after a refused write");
+    reg_check(channel_addr(2, TIE_MIN), 32'h0001_FFFF, "channel 2 TIE_MIN after a refused write");
+
+    // unmapped words and windows
+    reg_read(top_addr('h00D), data, ERROR);
+    reg_write(top_addr('h00D), 32'h1, ERROR);
+    reg_read(top_addr('h100), data, ERROR);
+    reg_read(top_addr('hFFF), data, ERROR);
+    reg_read(channel_addr(0, 'h480), data, ERROR);
+    reg_read(channel_addr(1, 'h4FF), data, ERROR);
+    reg_read(channel_addr(2, 'h511), data, ERROR);
+    reg_write(channel_addr(3, 'h511), 32'h1, ERROR);
+    reg_read(channel_addr(3, 'h7FF), data, ERROR);
+    if (CAL_ENTRIES < 128)
+      reg_read(channel_addr(0, CAL + CAL_ENTRIES), data, ERROR);
+    reg_read(channel_addr(1, CONFIG) | 32'h2000, data, ERROR);
+    reg_write(channel_addr(1, CONFIG) | 32'h2000, 32'h0, ERROR);
+    for (int window = 1; window < 16; window++)
+      if (window < 4 || window > 7)
+        reg_read((32'(window) << 14) | 32'h14, data, ERROR);
+    reg_check(32'hABCC_0000 | top_addr(ID), ID_VALUE, "ID with haddr[31:18] set");
+    reg_check(32'h5550_0000 | channel_addr(1, CONFIG), 32'd10, "channel 1 CONFIG with haddr[31:18] set");
+
+    // sizes and alignment
+    value = 32'h0BAD_0000;
+    reg_write(top_addr(GATE_LENGTH), 32'h0000_7777);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      master.sized(1'b1, top_addr(GATE_LENGTH), value, 3'(size), resp);
+      expect_true($sformatf("write with hsize %0d ends with ERROR", size), resp == ERROR);
+      master.sized(1'b0, top_addr(GATE_LENGTH), 32'h0, 3'(size), resp);
+      expect_true($sformatf("read with hsize %0d ends with ERROR", size), resp == ERROR);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      master.sized(1'b1, top_addr(GATE_LENGTH) + 32'(offset), value, 3'd2, resp);
+      expect_true($sformatf("write at byte offset %0d ends with ERROR", offset), resp == ERROR);
+      master.sized(1'b0, top_addr(ID) + 32'(offset), 32'h0, 3'd2, resp);
+      expect_true($sformatf("read at byte offset %0d ends with ERROR", offset), resp == ERROR);
+    end
+    reg_check(top_addr(GATE_LENGTH), 32'h0000_7777, "GATE_LENGTH after refused sizes and offsets");
+
+    // IDLE and BUSY
+    master.idle_transfer(1'b0, top_addr(GATE_LENGTH), good);
+    expect_true("IDLE gets a zero-wait OKAY", good);
+    master.idle_transfer(1'b1, top_addr(GATE_LENGTH), good);
+    expect_true("BUSY gets a zero-wait OKAY", good);
+    reg_check(top_addr(GATE_LENGTH), 32'h0000_7777, "GATE_LENGTH after IDLE and BUSY");
+
+    // calibration table of one channel
+    for (int s = 0; s < CAL_ENTRIES; s++) begin
+      cal_values[s] = {8'h0, 8'($urandom), 6'h0, 10'($urandom)};
+      reg_write(channel_addr(2, CAL + s), cal_values[s]);
+    end
+    for (int s = 0; s < CAL_ENTRIES; s++)
+      reg_check(channel_addr(2, CAL + s), cal_values[s], $sformatf("channel 2 CAL[%0d]", s));
+    reg_check(channel_addr(3, CAL + 3), cal_identity(3), "channel 3 CAL[3] beside a written channel");
+
+    // interrupt
+    $display("CHECK regs: IRQ_STATUS, IRQ_ENABLE, write-one-to-clear and the irq pin");
+    reg_write(top_addr(IRQ_ENABLE), 32'h0);
+    reg_write(top_addr(CTRL), ABORT);
+    reg_check(top_addr(STATUS), 32'h0, "STATUS after CTRL.ABORT in idle");
+    reg_write(top_addr(CTRL), CLEAR);
+    reg_check(top_addr(STATUS), 32'h1, "STATUS during the clear");
+    wait_irq_status(2, 200);
+    master.cycles(10);
+    expect_true("irq low with IRQ_ENABLE 0", irq === 1'b0);
+    reg_write(top_addr(IRQ_ENABLE), 32'h4);
+    wait_irq_pin(1'b1, 10);
+    reg_write(top_addr(IRQ_STATUS), 32'h3);
+    reg_check(top_addr(IRQ_STATUS), 32'h4, "IRQ_STATUS after clearing other bits");
+    reg_write(top_addr(IRQ_STATUS), 32'h4);
+    reg_check(top_addr(IRQ_STATUS), 32'h0, "IRQ_STATUS after write-one-to-clear");
+    wait_irq_pin(1'b0, 10);
+    reg_write(top_addr(IRQ_ENABLE), 32'h1);
+
+    arm_window(400, 40, 4'hF, start);
+    reg_check(top_addr(STATUS), 32'h2, "STATUS while armed");
+    reg_write(top_addr(CTRL), ABORT, OKAY);
+    wait_idle(200);
+    reg_check(top_addr(IRQ_STATUS), 32'h1, "IRQ_STATUS after an aborted acquisition");
+    wait_irq_pin(1'b1, 10);
+    reg_write(top_addr(IRQ_STATUS), 32'h1);
+    wait_irq_pin(1'b0, 10);
+
+    arm_window(300, 40, 4'hF, start);
+    wait_meas(start + 40);
+    wait_idle(200);
+    reg_check(top_addr(IRQ_STATUS), 32'h1, "IRQ_STATUS after the window ended");
+    wait_irq_pin(1'b1, 10);
+    reg_write(top_addr(IRQ_ENABLE), 32'h0);
+    wait_irq_pin(1'b0, 10);
+    reg_check(top_addr(IRQ_STATUS), 32'h1, "IRQ_STATUS kept with its enable cleared");
+  endtask
+
+  // RUN: WINDOW
+  // EDGE_COUNT, TS_FIRST and TS_LAST of every channel against the random streams' own counts.
+  task automatic check_counted(input logic [3:0] counted, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [39:0] stamp;
+    for (int k = 0; k < 4; k++) begin
+      int want = counted[k] ? random_counts[k] : 0;
+      reg_check(channel_addr(k, EDGE_COUNT), 32'(want), $sformatf("%s: channel %0d EDGE_COUNT", what, k));
+      reg_check(channel_addr(k, CH_STATUS), 32'h0, $sformatf("%s: channel %0d STATUS", what, k));
+      if (want == 0)
+        continue;
+      reg_read(channel_addr(k, TS_FIRST_LO), low);
+      reg_read(channel_addr(k, TS_FIRST_HI), high);
+      stamp = {high[7:0], low};
+      expect_equal($sformatf("%s: channel %0d TS_FIRST coarse part", what, k), {2'b0, stamp[39:10]}, {2'b0, 30'(random_first_counted[k])});
+      reg_read(channel_addr(k, TS_LAST_LO), low);
+      reg_read(channel_addr(k, TS_LAST_HI), high);
+      stamp = {high[7:0], low};
+      expect_equal($sformatf("%s: channel %0d TS_LAST coarse part", what, k), {2'b0, stamp[39:10]}, {2'b0, 30'(random_last_counted[k])});
+    end
+  endtask
+
+  task automatic test_window();
+    logic [31:0] data;
+    longint      start;
+    longint      armed;
+
+    $display("CHECK window: edges while idle and in clear, a window that starts before the arm, values sampled at the arm, a one-cycle window, a far window ended by ABORT");
+    reset_all();
+
+    // edges while idle and during the clear
+    start_random(4'hF, meas_time + 2, meas_time + 1200, 0, 0);
+    wait_meas(stim_first + 100);
+    clear_tables();
+    wait_meas(stim_last + 2);
+    stim_mode = STIM_OFF;
+    check_counted(4'h0, "edges while idle and in clear");
+
+    // window that starts before the arm
+    for (int k = 0; k < 4; k++)
+      reg_write(channel_addr(k, CONFIG), 32'(15 - k));
+    start = meas_time - 200;
+    reg_write(top_addr(GATE_START_LO), start[31:0]);
+    reg_write(top_addr(GATE_START_HI), {24'h0, start[39:32]});
+    reg_write(top_addr(GATE_LENGTH), 32'd1000);
+    reg_write(top_addr(CH_ENABLE), 32'hF);
+    reg_write(top_addr(CTRL), ARM);
+    armed = meas_time;
+    expect_true($sformatf("arm at %0d leaves room in the window from %0d", armed, start), armed + 200 < start + 1000);
+    start_random(4'hF, armed + 20, start + 1100, start, start + 1000);
+    wait_meas(stim_last + 2);
+    stim_mode = STIM_OFF;
+    wait_idle(200);
+    reg_check(top_addr(IRQ_STATUS), 32'h1, "IRQ_STATUS after a window that started before the arm");
+    reg_write(top_addr(IRQ_STATUS), 32'h1);
+    check_counted(4'hF, "window that started before the arm");
+
+    // With a unit interval of one period the TIE stays far below 2^12, so a HIST_SHIFT of 12
+    // to 15 puts every counted edge into bin 255 or 256.
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] below;
+      logic [31:0] above;
+      reg_check(channel_addr(k, HIST + 254), 32'h0, $sformatf("channel %0d HIST[254] with HIST_SHIFT %0d", k, 15 - k));
+      reg_check(channel_addr(k, HIST + 257), 32'h0, $sformatf("channel %0d HIST[257] with HIST_SHIFT %0d", k, 15 - k));
+      reg_read(channel_addr(k, HIST + 255), below);
+      reg_read(channel_addr(k, HIST + 256), above);
+      expect_equal($sformatf("channel %0d HIST[255] + HIST[256] with HIST_SHIFT %0d", k, 15 - k), below + above, 32'(random_counts[k]));
+    end
+
+    // gate and enable values are taken at the arm
+    clear_tables();
+    arm_window(300, 500, 4'h5, start);
+    reg_write(top_addr(CH_ENABLE), 32'hF);
+    reg_write(top_addr(GATE_LENGTH), 32'd3);
+    reg_write(top_addr(GATE_START_LO), start[31:0] + 32'd100);
+    random_dense = 1'b1;
+    start_random(4'hF, start - 10, start + 520, start, start + 500);
+    wait_meas(stim_last + 2);
+    stim_mode = STIM_OFF;
+    random_dense = 1'b0;
+    wait_idle(200);
+    check_counted(4'h5, "values changed after the arm");
+
+    // one-cycle window
+    clear_tables();
+    arm_window(300, 1, 4'hF, start);
+    random_dense = 1'b1;
+    start_random(4'hF, start - 10, start + 10, start, start + 1);
+    wait_meas(stim_last + 2);
+    stim_mode = STIM_OFF;
+    random_dense = 1'b0;
+    wait_idle(200);
+    check_counted(4'hF, "one-cycle window");
+    for (int k = 0; k < 4; k++)
+      expect_true($sformatf("one-cycle window counts one edge on channel %0d", k), random_counts[k] == 1);
+
+    // window 2^32 cycles away, ended by ABORT
+    clear_tables();
+    reg_write(top_addr(IRQ_STATUS), 32'h7);
+    reg_write(top_addr(GATE_START_LO), meas_time[31:0] + 32'd300);
+    reg_write(top_addr(GATE_START_HI), {24'h0, meas_time[39:32] + 8'd1});
+    reg_write(top_addr(GATE_LENGTH), 32'd100);
+    reg_write(top_addr(CTRL), ARM);
+    start_random(4'hF, meas_time + 10, meas_time + 400, meas_time + 300, meas_time + 400);
+    wait_meas(stim_first + 100);
+    reg_check(channel_addr(1, CH_STATUS), 32'h1, "channel 1 STATUS with its PLL started");
+    wait_meas(stim_last + 2);
+    stim_mode = STIM_OFF;
+    reg_check(top_addr(STATUS), 32'h2, "STATUS armed before a far window");
+    reg_write(top_addr(CTRL), ABORT);
+    wait_idle(200);
+    reg_read(top_addr(IRQ_STATUS), data);
+    expect_equal("IRQ_STATUS after ABORT", data, 32'h1);
+    check_counted(4'h0, "far window ended by ABORT");
+  endtask
+
+  // RUN: RESET_MEAS
+  task automatic test_reset_meas();
+    logic [31:0] data;
+    longint      start;
+    real         release_ns;
+    real         bound_ns = 2.0 * period_ns + 3.0 * HCLK_PERIOD_NS;
+    int          resp [2];
+
+    $display("CHECK reset_meas: rst_meas_n alone during an acquisition and a transfer, ERROR while in reset, first transfers after %0.0f ns, reset values, SRAM contents kept", bound_ns);
+    reset_all();
+    reg_write(top_addr(IRQ_ENABLE), 32'h7);
+    reg_write(top_addr(CTRL), CLEAR);
+    wait_irq_status(2, 200);
+    wait_irq_pin(1'b1, 10);
+
+    reg_write(channel_addr(3, HIST + 5), 32'hCAFE_0005);
+    reg_write(channel_addr(3, PAT_SUM + 7), 32'h1234_5678);
+    reg_write(channel_addr(3, PAT_COUNT + 9), 32'h0000_BEEF);
+    reg_write(channel_addr(0, CONFIG), 32'h2);
+    reg_write(channel_addr(1, GAIN_P), 32'h0321);
+    reg_write(channel_addr(2, CAL + 5), 32'h0077_0155);
+
+    arm_window(200, 3000, 4'h7, start);
+    start_random(4'h7, start - 20, start + 3100, start, start + 3000);
+    wait_meas(start + 500);
+
+    // reset during a read
+    fork
+      master.read(channel_addr(0, EDGE_COUNT), data, resp[0]);
+      begin
+        @(negedge hclk iff hreadyout === 1'b0);
+        @(negedge hclk);
+        @(posedge clk_meas);
+        #(period_ns * 0.4);
+        rst_meas_n = 1'b0;
+        stim_mode = STIM_OFF;
+      end
+    join
+    expect_true($sformatf("read under way at rst_meas_n ends with ERROR (got %s)", resp_name(resp[0])), resp[0] == ERROR);
+
+    // the hclk side answers while the clk_meas domain is in reset
+    reg_read(top_addr(ID), data, ERROR);
+    reg_write(top_addr(GATE_LENGTH), 32'h55, ERROR);
+    reg_read(channel_addr(3, HIST + 5), data, ERROR);
+    reg_write(top_addr(CTRL), CLEAR, ERROR);
+    begin
+      logic good;
+      master.idle_transfer(1'b0, top_addr(ID), good);
+      expect_true("IDLE gets a zero-wait OKAY while rst_meas_n is low", good);
+    end
+    #300.0;
+
+    @(posedge clk_meas);
+    #(period_ns * 0.6);
+    rst_meas_n = 1'b1;
+    release_ns = $realtime;
+
+    // first transfer after the bound: a write and a read in one pipeline
+    while ($realtime <= release_ns + bound_ns)
+      @(posedge hclk);
+    master.queue_count = 0;
+    master.push(1'b1, top_addr(GATE_LENGTH), 32'h0000_1357, 3'd2);
+    master.push(1'b0, top_addr(GATE_LENGTH), 32'h0, 3'd2);
+    master.execute();
+    expect_true($sformatf("write %0.1f ns after release completes OKAY (got %s)", $realtime - release_ns, resp_name(master.queue_resp[0])),
+                master.queue_resp[0] == OKAY);
+    expect_true($sformatf("read after it completes OKAY (got %s)", resp_name(master.queue_resp[1])), master.queue_resp[1] == OKAY);
+    expect_equal("GATE_LENGTH read in the first transfers after release", master.queue_rdata[1], 32'h0000_1357);
+
+    // reset values
+    reg_check(top_addr(ID), ID_VALUE, "ID");
+    reg_check(top_addr(STATUS), 32'h0, "STATUS after rst_meas_n");
+    reg_check(top_addr(IRQ_STATUS), 32'h0, "IRQ_STATUS after rst_meas_n");
+    reg_check(top_addr(IRQ_ENABLE), 32'h0, "IRQ_ENABLE after rst_meas_n");
+    reg_check(top_addr(GATE_START_LO), 32'h0, "GATE_START_LO after rst_meas_n");
+    reg_check(top_addr(CH_ENABLE), 32'hF, "CH_ENABLE after rst_meas_n");
+    reg_check(top_addr(BIST_STATUS), 32'h0, "BIST_STATUS after rst_meas_n");
+    for (int k = 0; k < 4; k++)
+      check_channel_reset_values(k, 1'b0);
+    reg_check(channel_addr(2, CAL + 5), cal_identity(5), "channel 2 CAL[5] after rst_meas_n");
+    wait_irq_pin(1'b0, 10);
+
+    // SRAM contents
+    reg_check(channel_addr(3, HIST + 5), 32'hCAFE_0005, "channel 3 HIST[5] kept through rst_meas_n");
+    reg_check(channel_addr(3, PAT_SUM + 7), 32'h1234_5678, "channel 3 PAT_SUM[7] kept through rst_meas_n");
+    reg_check(channel_addr(3, PAT_COUNT + 9), 32'h0000_BEEF, "channel 3 PAT_COUNT[9] kept through rst_meas_n");
+
+    // the domain works again
+    clear_tables();
+    reg_check(channel_addr(3, HIST + 5), 32'h0, "channel 3 HIST[5] after a clear");
+  endtask
+
+  // RUN: RESET_FAB
+  task automatic pulse_hresetn_during(input logic write, input logic [31:0] addr, input logic [31:0] wdata, input int delay,
+                                      input int low_cycles, output int resp, output logic [31:0] data);
+    data = 32'h0;
+    fork
+      if (write)
+        master.write(addr, wdata, resp);
+      else
+        master.read(addr, data, resp);
+      begin
+        repeat (delay) @(posedge hclk);
+        #1.0 hresetn = 1'b0;
+      end
+    join
+    repeat (low_cycles) @(posedge hclk);
+    #1.0 hresetn = 1'b1;
+  endtask
+
+  task automatic test_reset_fab();
+    logic [31:0] data;
+    longint      start;
+    int          resp;
+    int          cut = 0;
+
+    $display("CHECK reset_fab: hresetn alone during SRAM reads and an acquisition, transfers in the first cycle after release, clk_meas side kept");
+    reset_all();
+    clear_tables();
+    reg_write(channel_addr(2, HIST + 100), 32'h1111_2222);
+    reg_write(channel_addr(2, HIST + 200), 32'h3333_4444);
+    reg_write(channel_addr(1, PAT_SUM + 10), 32'h5555_6666);
+    reg_write(top_addr(GATE_LENGTH), 32'h0000_0123);
+
+    // hresetn during a slow SRAM read, then a read and a write at once
+    for (int delay = 1; delay <= 10; delay++) begin
+      pulse_hresetn_during(1'b0, channel_addr(2, HIST + 100), 32'h0, delay, 1 + delay % 2, resp, data);
+      expect_true($sformatf("read with hresetn after %0d cycles is cut or OKAY (got %s)", delay, resp_name(resp)), resp != ERROR);
+      if (resp == ABORTED)
+        cut++;
+      else
+        expect_equal("HIST[100] read that finished before hresetn", data, 32'h1111_2222);
+      master.queue_count = 0;
+      if (delay % 2 == 0) begin
+        master.push(1'b0, channel_addr(2, HIST + 200), 32'h0, 3'd2);
+        master.push(1'b1, top_addr(GATE_LENGTH), 32'h0000_0400 + 32'(delay), 3'd2);
+      end else begin
+        master.push(1'b1, top_addr(GATE_LENGTH), 32'h0000_0400 + 32'(delay), 3'd2);
+        master.push(1'b0, channel_addr(2, HIST + 200), 32'h0, 3'd2);
+      end
+      master.execute();
+      for (int j = 0; j < 2; j++)
+        expect_true($sformatf("transfer %0d in the first cycle after hresetn completes OKAY (got %s)", j, resp_name(master.queue_resp[j])),
+                    master.queue_resp[j] == OKAY);
+      expect_equal("HIST[200] read in the first cycle after hresetn", master.queue_rdata[delay % 2 == 0 ? 0 : 1], 32'h3333_4444);
+      reg_check(top_addr(GATE_LENGTH), 32'h0000_0400 + 32'(delay), "GATE_LENGTH written in the first cycle after hresetn");
+    end
+    $display("reset_fab: hresetn cut %0d of 10 SRAM reads in flight", cut);
+    expect_true($sformatf("hresetn cut %0d of 10 reads in flight", cut), cut >= 5);
+    reg_check(channel_addr(2, HIST + 100), 32'h1111_2222, "HIST[100] after its reads were cut");
+
+    // hresetn during a write: it completes whole or has no effect
+    pulse_hresetn_during(1'b1, channel_addr(1, PAT_SUM + 10), 32'h7777_8888, 4, 2, resp, data);
+    reg_read(channel_addr(1, PAT_SUM + 10), data);
+    expect_true($sformatf("PAT_SUM[10] after a cut write is the old or the new word (got 0x%08h)", data),
+                data == 32'h5555_6666 || data == 32'h7777_8888);
+
+    // hresetn during an acquisition
+    reg_write(channel_addr(0, CONFIG), 32'h3);
+    reg_write(top_addr(IRQ_ENABLE), 32'h1);
+    arm_window(200, 1500, 4'hF, start);
+    start_random(4'hF, start - 16, start + 1520, start, start + 1500);
+    wait_meas(start + 300);
+    pulse_hresetn_during(1'b0, channel_addr(0, EDGE_COUNT), 32'h0, 5, 2, resp, data);
+    master.queue_count = 0;
+    master.push(1'b1, top_addr(GATE_LENGTH), 32'h0000_0007, 3'd2);
+    master.push(1'b0, top_addr(GATE_START_LO), 32'h0, 3'd2);
+    master.execute();
+    expect_true("write in the first cycle after hresetn during acquisition completes OKAY", master.queue_resp[0] == OKAY);
+    expect_true("read in the first cycle after hresetn during acquisition completes OKAY", master.queue_resp[1] == OKAY);
+    expect_equal("GATE_START_LO read in the first cycle after hresetn", master.queue_rdata[1], start[31:0]);
+    wait_meas(start + 900);
+    pulse_hresetn_during(1'b0, top_addr(STATUS), 32'h0, 3, 1, resp, data);
+    wait_meas(start + 1540);
+    stim_mode = STIM_OFF;
+    wait_idle(200);
+
+    reg_check(top_addr(IRQ_STATUS), 32'h1, "IRQ_STATUS after the acquisition");
+    wait_irq_pin(1'b1, 10);
+    for (int k = 0; k < 4; k++)
+      reg_check(channel_addr(k, EDGE_COUNT), 32'(random_counts[k]), $sformatf("channel %0d EDGE_COUNT after hresetn pulses", k));
+    reg_check(top_addr(GATE_LENGTH), 32'h0000_0007, "GATE_LENGTH");
+    reg_check(top_addr(GATE_START_LO), start[31:0], "GATE_START_LO");
+    reg_check(top_addr(IRQ_ENABLE), 32'h1, "IRQ_ENABLE");
+    reg_check(channel_addr(0, CONFIG), 32'h3, "channel 0 CONFIG");
+  endtask
+
+  // RUN: CONFLICTS
+  task automatic test_conflicts();
+    logic [31:0] data;
+    logic [31:0] first_count;
+    longint      start;
+
+    $display("CHECK conflicts: SRAM, calibration, CTRL and BIST_CTRL requests during clear, acquisition and BIST");
+    reset_all();
+    clear_tables();
+
+    // edges while idle are ignored
+    start_random(4'h7, meas_time + 2, meas_time + 300, 0, 0);
+    wait_meas(stim_last + 4);
+    stim_mode = STIM_OFF;
+    reg_check(channel_addr(0, CH_STATUS), 32'h0, "channel 0 STATUS after edges while idle");
+    reg_check(channel_addr(0, EDGE_COUNT), 32'h0, "channel 0 EDGE_COUNT after edges while idle");
+
+    reg_write(channel_addr(3, HIST + 17), 32'h0BAD_F00D);
+    reg_write(channel_addr(3, PAT_SUM + 3), 32'h5A5A_0003);
+    reg_write(channel_addr(3, CAL + 9), 32'h0042_0123);
+    reg_write(channel_addr(3, CONFIG), 32'h2);
+
+    // during acquisition
+    arm_window(400, 1200, 4'hF, start);
+    start_random(4'h7, start - 16, start + 1216, start, start + 1200);
+    wait_meas(start + 40);
+    reg_check(top_addr(STATUS), 32'h2, "STATUS during acquisition");
+    reg_write(channel_addr(3, HIST + 17), 32'h1, ERROR);
+    reg_read(channel_addr(3, HIST + 17), data, ERROR);
+    reg_write(channel_addr(3, PAT_SUM + 3), 32'h1, ERROR);
+    reg_read(channel_addr(3, PAT_COUNT + 3), data, ERROR);
+    reg_write(channel_addr(3, CAL + 9), 32'h1, ERROR);
+    reg_read(channel_addr(0, CAL), data, ERROR);
+    reg_write(channel_addr(3, CONFIG), 32'h5, ERROR);
+    reg_write(top_addr(BIST_CTRL), 32'h1, ERROR);
+    reg_check(top_addr(BIST_STATUS), 32'h0, "BIST_STATUS after a refused start");
+    reg_write(top_addr(CTRL), ARM, ERROR);
+    reg_write(top_addr(CTRL), CLEAR, ERROR);
+    reg_write(top_addr(CTRL), ARM | ABORT, ERROR);
+    reg_write(top_addr(CTRL), CLEAR | ABORT, ERROR);
+    reg_check(top_addr(STATUS), 32'h2, "STATUS after refused CTRL writes");
+    reg_read(channel_addr(0, EDGE_COUNT), first_count);
+    reg_read(channel_addr(0, EDGE_COUNT), data);
+    expect_true($sformatf("EDGE_COUNT read during acquisition grows (%0d, then %0d)", first_count, data), data > first_count);
+    reg_check(channel_addr(0, CH_STATUS), 32'h1, "channel 0 STATUS during acquisition");
+    reg_check(channel_addr(3, CH_STATUS), 32'h0, "channel 3 STATUS during acquisition without edges");
+    reg_write(top_addr(GATE_LENGTH), 32'h5);
+    wait_meas(start + 1230);
+    stim_mode = STIM_OFF;
+    wait_idle(200);
+
+    reg_check(top_addr(IRQ_STATUS), 32'h1, "IRQ_STATUS after the acquisition");
+    for (int k = 0; k < 4; k++)
+      reg_check(channel_addr(k, EDGE_COUNT), 32'(random_counts[k]), $sformatf("channel %0d EDGE_COUNT", k));
+    reg_check(channel_addr(3, HIST + 17), 32'h0BAD_F00D, "channel 3 HIST[17] after refused writes");
+    reg_check(channel_addr(3, PAT_SUM + 3), 32'h5A5A_0003, "channel 3 PAT_SUM[3] after refused writes");
+    reg_check(channel_addr(3, CAL + 9), 32'h0042_0123, "channel 3 CAL[9] after refused writes");
+    reg_check(channel_addr(3, CONFIG), 32'h2, "channel 3 CONFIG after refused writes");
+    reg_write(top_addr(CTRL), ABORT);
+    reg_write(top_addr(IRQ_STATUS), 32'h7);
+
+    // during clear
+    reg_write(top_addr(CTRL), CLEAR);
+    reg_read(channel_addr(0, HIST + 1), data, ERROR);
+    reg_write(channel_addr(1, CAL + 2), 32'h1, ERROR);
+    reg_write(top_addr(CTRL), ARM, ERROR);
+    reg_write(top_addr(BIST_CTRL), 32'h1, ERROR);
+    reg_write(top_addr(CTRL), ABORT);
+    wait_irq_status(2, 200);
+    reg_check(top_addr(IRQ_STATUS), 32'h4, "IRQ_STATUS after a clear with refused requests");
+    reg_check(channel_addr(1, CAL + 2), cal_identity(2), "channel 1 CAL[2] after a refused write");
+    reg_write(top_addr(IRQ_STATUS), 32'h7);
+
+    // during BIST
+    reg_write(top_addr(BIST_CTRL), 32'h1);
+    reg_check(top_addr(STATUS), 32'h10, "STATUS while BIST runs");
+    reg_write(top_addr(CTRL), ARM, ERROR);
+    reg_write(top_addr(CTRL), CLEAR, ERROR);
+    reg_write(top_addr(BIST_CTRL), 32'h1, ERROR);
+    reg_write(channel_addr(3, HIST + 17), 32'h1, ERROR);
+    reg_read(channel_addr(1, PAT_COUNT + 4), data, ERROR);
+    reg_write(channel_addr(3, CAL + 9), 32'h1, ERROR);
+    reg_write(channel_addr(2, CONFIG), 32'h7, ERROR);
+    reg_write(top_addr(GATE_START_LO), 32'h0000_0999);
+    reg_read(channel_addr(0, EDGE_COUNT), data);
+    wait_bist(1500);
+    reg_check(top_addr(BIST_STATUS), 32'h2, "BIST_STATUS after a run with refused requests");
+    reg_check(top_addr(IRQ_STATUS), 32'h2, "IRQ_STATUS after BIST with refused CTRL requests");
+    reg_check(top_addr(STATUS), 32'h0, "STATUS after BIST");
+    reg_check(top_addr(GATE_START_LO), 32'h0000_0999, "GATE_START_LO written during BIST");
+    reg_check(channel_addr(3, CAL + 9), 32'h0042_0123, "channel 3 CAL[9] after BIST");
+    reg_check(channel_addr(2, CONFIG), 32'h0, "channel 2 CONFIG after a refused write");
+    reg_check(channel_addr(3, HIST + 17), 32'h0, "channel 3 HIST[17] after BIST");
+  endtask
+
+  // RUN: BIST
+  task automatic wait_bist(input int limit);
+    logic [31:0] data;
+    int polls = 0;
+    data = 32'h0;
+    while (!data[1] && polls < limit) begin
+      reg_read(top_addr(BIST_STATUS), data);
+      polls++;
+    end
+    expect_true($sformatf("BIST done within %0d polls", limit), data[1]);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+    longint      start;
+    longint      bist_cycles;
+    int          words [3] = '{512, 256, 256};
+    int          bases [3] = '{HIST, PAT_SUM, PAT_COUNT};
+    string       names [3] = '{"HIST", "PAT_SUM", "PAT_COUNT"};
+    logic [31:0] masks [3] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF};
+
+    $display("CHECK bist: March C- on all twelve SRAMs, done without fail flags, tables overwritten, cycle count");
+    reset_all();
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++) begin
+        reg_write(channel_addr(k, bases[m]), 32'hA5A5_5A5A & masks[m]);
+        reg_write(channel_addr(k, bases[m] + words[m] - 1), 32'h5A5A_A5A5 & masks[m]);
+        reg_check(channel_addr(k, bases[m]), 32'hA5A5_5A5A & masks[m], $sformatf("channel %0d %s[0] before BIST", k, names[m]));
+        reg_check(channel_addr(k, bases[m] + words[m] - 1), 32'h5A5A_A5A5 & masks[m],
+                  $sformatf("channel %0d %s[%0d] before BIST", k, names[m], words[m] - 1));
+      end
+    reg_write(top_addr(IRQ_ENABLE), 32'h2);
+
+    reg_write(top_addr(BIST_CTRL), 32'h1);
+    start = meas_time;
+    reg_check(top_addr(BIST_STATUS), 32'h1, "BIST_STATUS while running");
+    reg_check(top_addr(STATUS), 32'h10, "STATUS while BIST runs");
+    while (irq !== 1'b1 && meas_time < start + 20000)
+      @(posedge clk_meas);
+    bist_cycles = meas_time - start;
+    expect_true("irq rises at the end of BIST", irq === 1'b1);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    expect_true($sformatf("BIST takes %0d cycles, within 5%% of 10,300", bist_cycles), bist_cycles >= 9785 && bist_cycles <= 10815);
+
+    reg_check(top_addr(BIST_STATUS), 32'h2, "BIST_STATUS: done, no fail flag");
+    reg_check(top_addr(IRQ_STATUS), 32'h2, "IRQ_STATUS after BIST");
+    reg_check(top_addr(STATUS), 32'h0, "STATUS after BIST");
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++) begin
+        reg_check(channel_addr(k, bases[m]), 32'h0, $sformatf("channel %0d %s[0] after BIST", k, names[m]));
+        reg_check(channel_addr(k, bases[m] + words[m] - 1), 32'h0, $sformatf("channel %0d %s[%0d] after BIST", k, names[m], words[m] - 1));
+      end
+    reg_write(top_addr(IRQ_STATUS), 32'h2);
+    wait_irq_pin(1'b0, 10);
+
+    // the tables work again
+    clear_tables();
+    reg_write(channel_addr(1, HIST + 300), 32'h0000_0300);
+    reg_check(channel_addr(1, HIST + 300), 32'h0000_0300, "channel 1 HIST[300] after BIST");
+  endtask
+
+  // RUN: SCAN_SHIFT
+  task automatic test_scan_shift();
+    int  edges = 0;
+    int  shift_cycles = 400;
+    logic [31:0] data;
+
+    $display("CHECK scan_shift: random scan data for %0d shift cycles, scan_phase once per 40 ns from the third clk_test edge, functional again after reset", shift_cycles);
+    reset_all();
+    reg_check(top_addr(ID), ID_VALUE, "ID before test mode");
+    expect_true("scan_phase low in functional mode", scan_phase === 1'b0);
+
+    clk_test_on = 1'b1;
+    repeat (4) @(posedge clk_test);
+    @(negedge clk_test);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = SCAN_PORTS'({$urandom, $urandom});
+    window_start_ns = $realtime;
+
+    // Rising edges are counted from the one after test_mode rises. The synchronizer puts the
+    // first rise of clk_shift0, and so the first toggle of scan_phase, at the third.
+    while (edges < 4 * shift_cycles + 3) begin
+      int group;
+      @(posedge clk_test);
+      edges++;
+      @(negedge clk_test);
+      checks++;
+      if (scan_phase !== 1'(((edges + 1) / 4) % 2))
+        fail($sformatf("scan_phase %b after clk_test edge %0d of test mode, expected %b", scan_phase, edges, 1'(((edges + 1) / 4) % 2)));
+      group = (edges - 3) % 4;
+      if (edges >= 3) begin
+        scan_in[8 * group +: 8] = 8'($urandom);
+        if (group == 0)
+          scan_in[SCAN_PORTS - 1:32] = TOP_SCAN_CHAINS'($urandom);
+      end
+    end
+    $display("FIGURE shift_start_ns %0.3f", window_start_ns);
+    $display("FIGURE shift_end_ns %0.3f", $realtime);
+
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    repeat (8) @(posedge clk_test);
+    @(negedge clk_test);
+    expect_true("scan_phase low after test mode", scan_phase === 1'b0);
+    clk_test_on = 1'b0;
+
+    reset_all();
+    reg_check(top_addr(ID), ID_VALUE, "ID after test mode and reset");
+    reg_write(top_addr(GATE_LENGTH), 32'h0000_4321);
+    reg_check(top_addr(GATE_LENGTH), 32'h0000_4321, "GATE_LENGTH after test mode and reset");
+    clear_tables();
+    reg_write(channel_addr(2, HIST + 7), 32'h0000_0777);
+    reg_check(channel_addr(2, HIST + 7), 32'h0000_0777, "channel 2 HIST[7] after test mode and reset");
+    reg_read(top_addr(STATUS), data);
+    expect_equal("STATUS after test mode and reset", data, 32'h0);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #5_000_000.0;
+    $display("%t ERROR watchdog: the run did not finish in 5 ms of simulated time", $realtime);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // RUN SELECTION
+  initial begin
+    string test_name;
+    $timeformat(-9, 1, " ns", 12);
+    test_name = "";
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test= plusarg");
+    $display("run %s, clk_meas period %0.3f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload", "forward", "tracking", "gate", "saturation": run_case(test_name);
+      "reset_meas": test_reset_meas();
+      "reset_fab": test_reset_fab();
+      "conflicts": test_conflicts();
+      "bist": test_bist();
+      "scan_shift": test_scan_shift();
+      "regs": test_regs();
+      "window": test_window();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    master.cycles(4);
+    finish_bench();
+  end
+
+endmodule
