@@ -1,0 +1,34 @@
+# Tabor-TIA build: model, cases, testbench, flow and sign-off.
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 8
+
+export TMPDIR ?= /tmp
+
+.PHONY: all ci model-test cases-check cases bench mutants
+
+all: ci
+
+include mk/flow.mk
+
+# MODEL AND CASES
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases-check:
+	$(PYTHON) tests/cases/gen_cases.py --check
+
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+# TESTBENCH ON RTL
+bench:
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/tia_top.bench
+	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/tia_channel.bench
+
+mutants:
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/tia_top.mutants
+
+# CONTINUOUS INTEGRATION
+ci: model-test cases-check bench mutants channel-place channel-check channel-early top-early

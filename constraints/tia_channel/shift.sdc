@@ -1,0 +1,29 @@
+# CLOCK
+# In test modes the top's clock mux gives this partition its own 25 MHz shift phase.
+create_clock -name clk_shift -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_shift]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_shift]
+
+# MODE
+# Scan shift: test clock selected, chains enabled.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] .. environment.sdc]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_shift]
+
+# ALL PORTS
+# Test pins are timed against the tester on every port, 16 ns each way.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {test_mode scan_en}} {
+    lappend inputs $port
+  }
+}
+set_input_delay {*}$outside -max 16.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+
+set_output_delay {*}$outside -max 16.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

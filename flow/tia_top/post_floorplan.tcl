@@ -1,0 +1,2 @@
+# PINS
+source $::env(FLOORPLAN_OUT)/pins.tcl
