@@ -96,7 +96,8 @@
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "tia_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -18,6 +18,10 @@ export SYNTH_BLACKBOXES = tia_channel
 CHANNEL_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/tia_channel/tia_channel.lef
 export ADDITIONAL_LEFS += $(CHANNEL_ABSTRACT)
 
+# Keep each partition's boundary registers as their own module. Flat synthesis merges the
+# four equal copies into one set of flops, which cannot sit under every partition.
+export SYNTH_KEEP_MODULES = tia_boundary$$tia_top.u_boundary0 tia_boundary$$tia_top.u_boundary1 tia_boundary$$tia_top.u_boundary2 tia_boundary$$tia_top.u_boundary3
+
 # FLOORPLAN
 # scripts/top_floorplan.py places the partitions and pins from the partition's size and ports.
 -include $(FLOORPLAN_OUT)/outline.mk
