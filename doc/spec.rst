@@ -459,3 +459,49 @@ The top is 6,060 x 1,212 um (5:1). The four partitions stand in a row along the 
 - At the partition's average cell size the top's 12,000 cells need about 267,000 um2, 16% of the strip (estimate). The rest carries the clock trunk, the test-signal buffers and the straps.
 - TDC pins sit on the north edge directly above their partition's TDC ports, 12 um of wire away.
 - ``clk_meas`` sits at the southwest corner. Host, interrupt, reset and test pins sit on the south edge near the centre, and each partition's ``scan_in`` and ``scan_out`` sit under that partition.
+
+Measured sizes
+--------------
+
+The first synthesis replaced the estimates above. ``CAL_ENTRIES`` stays at 64, the setting that brings the partition nearest its planned 18,000 cells. The top's own logic came out at a third of its estimate, so its measured count is now its planned size. We neither pad the top nor cut its function to meet the old figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate (cells)
+     - synthesized (cells)
+     - flops
+     - std-cell area (um2)
+   * - partition, ``CAL_ENTRIES`` = 32
+     - 18,000
+     - 16,141
+     - 2,058
+     - 241,100
+   * - partition, ``CAL_ENTRIES`` = 64
+     - 18,000
+     - 17,477
+     - 2,633
+     - 281,500
+   * - partition, ``CAL_ENTRIES`` = 128
+     - 18,000
+     - 19,092
+     - 3,784
+     - 351,800
+   * - top, own logic
+     - 12,000
+     - 3,899
+     - 1,079
+     - 77,100
+
+The partition counts come from Yosys on the slow Liberty, before scan. The flow's own synthesis of the same RTL gives 17,416 cells without its buffers, and after the scan swap, port buffers and placement repair the placed partition holds 20,693 cells in 338,300 um2. The top's count keeps each partition's boundary registers apart (``tia_boundary``), which flat synthesis would merge.
+
+Outline of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow sizes the outline from the synthesized area. The cells take 255,700 um2, and the scan swap adds 52,600 um2, so with the SRAMs' 304,400 um2 the content is 612,600 um2. At 52% and 1.6:1 the core is 1,373.3 x 858.1 um (1,178,400 um2) and the die 1,382.9 x 865.6 um. After placement the utilization is 54.5%, because of the port and repair buffers. The top made from this partition is 5,730.7 x 1,149.1 um with 39.84 um channels, the widest on the site grid under 40 um. These outlines are fixed at RTL freeze.
+
+Chains
+~~~~~~
+
+The partition has 2,633 flops in 8 chains of 329 and 330. The top has 1,079 flops, of which the two divider flops, the two ``test_mode`` synchronizer flops and the ``scan_phase`` flop are not scanned, so its 3 chains hold about 358 flops each. The longest chain of the chip is then 1.09 times the shortest, inside the 10% limit.
