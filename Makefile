@@ -28,7 +28,8 @@ bench:
 	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/tia_channel.bench
 
 mutants:
-	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/tia_top.mutants
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_top.mutants
+	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_channel.mutants
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check bench mutants channel-place channel-check channel-early top-early

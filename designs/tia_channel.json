@@ -61,7 +61,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=tracking",
+      "+test=gate",
+      "+test=saturation",
+      "+test=reset_meas",
+      "+test=reset_fab",
+      "+test=conflicts",
+      "+test=bist",
+      "+test=scan_shift",
+      "+test=regs",
+      "+test=window"
     ]
   },
   "spec": "doc/spec.rst",

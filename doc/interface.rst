@@ -184,7 +184,7 @@ Resets
      - every ``clk_meas`` register: the time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` side, interrupt status and enable, and all channel registers, calibration table, PLL and statistics
      - SRAM contents, and the ``hclk`` side
    * - ``hresetn`` low
-     - the AHB slave and the bridge's ``hclk`` side; the bridge's ``clk_meas`` side drops its handshake state through its own synchronizer
+     - the AHB slave, the bridge's ``hclk`` side and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low; the bridge's ``clk_meas`` side drops its handshake state through its own synchronizer
      - every ``clk_meas`` register, and an access that the bridge has already issued to the register bus
 
 ``rst_meas_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. The ``hclk`` side learns that the domain is in or out of reset through a two-flop synchronizer, so a transfer whose address phase lies within 5 ``clk_meas`` periods plus 1 ``hclk`` period (63 ns) after ``rst_meas_n`` rises may still end with ERROR. Every transfer that starts later completes normally. A transfer whose response has not left the ``clk_meas`` domain when ``rst_meas_n`` falls ends with ERROR. A write that ends with ERROR this way may or may not have taken effect before the reset.

@@ -38,8 +38,10 @@ module tia_tb;
   localparam int GAIN_I = 'h502;
   localparam int UI_INIT = 'h503;
   localparam int CH_STATUS = 'h504;
+  localparam int UI = 'h505;
   localparam int EDGE_COUNT = 'h506;
   localparam int TIE_MIN = 'h50B;
+  localparam int TIE_MAX = 'h50C;
   localparam int TS_FIRST_LO = 'h50D;
   localparam int TS_FIRST_HI = 'h50E;
   localparam int TS_LAST_LO = 'h50F;
@@ -108,6 +110,37 @@ module tia_tb;
     end
   end
 
+  // SHIFT CLOCK 0 OF THE BENCH
+  // The divider's first flop rises at the third clk_test edge after test_mode and rst_meas_n
+  // are both high and then every fourth edge, for two clk_test periods.
+  int   test_edges = 0;
+  logic shift_clock = 1'b0;
+  real  shift_rise_ns = -1.0;
+
+  always @(posedge clk_test or negedge test_mode or negedge rst_meas_n) begin
+    if (!test_mode || !rst_meas_n) begin
+      test_edges = 0;
+      shift_clock = 1'b0;
+    end else begin
+      test_edges++;
+      if (test_edges >= 3) begin
+        shift_clock = (test_edges - 3) % 4 < 2;
+        if ((test_edges - 3) % 4 == 0)
+          shift_rise_ns = $realtime;
+      end
+    end
+  end
+
+  // In test modes the host port runs on clk_shift0, so the bench's master follows it.
+  logic shift_bus = 1'b0;
+  logic bus_clock;
+  real  hclk_rise_ns = -1.0;
+
+  assign bus_clock = shift_bus ? shift_clock : hclk;
+
+  always @(posedge hclk)
+    hclk_rise_ns = $realtime;
+
   tia_top dut (
     .clk_meas   (clk_meas),
     .rst_meas_n (rst_meas_n),
@@ -148,7 +181,7 @@ module tia_tb;
   );
 
   tia_ahb_master master (
-    .hclk      (hclk),
+    .hclk      (bus_clock),
     .hresetn   (hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -191,6 +224,7 @@ module tia_tb;
   localparam int STIM_RANDOM = 2;
 
   int          stim_mode = STIM_OFF;
+  logic [3:0]  manual_lanes = 4'h0;                     // lanes that a run drives itself
   longint      stim_first = 0;
   longint      stim_last = -1;
   logic [47:0] case_stim [32768];
@@ -210,6 +244,8 @@ module tia_tb;
     logic [9:0] lane;
     logic       valid;
     for (int k = 0; k < 4; k++) begin
+      if (manual_lanes[k])
+        continue;
       valid = 1'b0;
       lane = 10'h0;
       if (stim_mode == STIM_CASE && meas_time >= stim_first && meas_time <= stim_last) begin
@@ -250,6 +286,26 @@ module tia_tb;
       $display("BENCH FAIL %0d errors", errors);
     $finish;
   endtask
+
+  // HOST PORT OUTPUTS
+  // Every AHB output comes from a register on hclk, or on clk_shift0 in test modes. A change is
+  // noted and judged at the next falling edge of the bus clock, when the edge time is settled.
+  real output_change_ns = -1.0;
+
+  always @(hreadyout or hresp or hrdata)
+    if (hresetn)
+      output_change_ns = $realtime;
+
+  always @(negedge bus_clock) begin
+    real   rise_ns;
+    string clock_name;
+    rise_ns = shift_bus ? shift_rise_ns : hclk_rise_ns;
+    clock_name = shift_bus ? "clk_shift0" : "hclk";
+    if (output_change_ns >= 0.0 && output_change_ns != rise_ns)
+      fail($sformatf("AHB output changed at %0.1f ns, away from the rising edge of %s at %0.1f ns", output_change_ns,
+                     clock_name, rise_ns));
+    output_change_ns = -1.0;
+  end
 
   task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] want);
     checks++;
@@ -674,6 +730,7 @@ module tia_tb;
   task automatic test_regs();
     logic [31:0] data;
     logic [31:0] value;
+    logic [31:0] value_start;
     logic [31:0] cal_values [CAL_ENTRIES];
     logic        good;
     longint      time_before;
@@ -696,9 +753,9 @@ module tia_tb;
     reg_check(top_addr(TIME_HI), 32'h0, "TIME_HI after a TIME_LO read");
 
     // read-write registers
-    value = $urandom;
-    reg_write(top_addr(GATE_START_LO), value);
-    reg_check(top_addr(GATE_START_LO), value, "GATE_START_LO");
+    value_start = $urandom;
+    reg_write(top_addr(GATE_START_LO), value_start);
+    reg_check(top_addr(GATE_START_LO), value_start, "GATE_START_LO");
     reg_write(top_addr(GATE_START_HI), 32'hA5);
     reg_check(top_addr(GATE_START_HI), 32'hA5, "GATE_START_HI");
     value = $urandom;
@@ -708,6 +765,11 @@ module tia_tb;
     reg_check(top_addr(CH_ENABLE), 32'h5, "CH_ENABLE");
     reg_write(top_addr(IRQ_ENABLE), 32'h6);
     reg_check(top_addr(IRQ_ENABLE), 32'h6, "IRQ_ENABLE");
+    reg_check(top_addr(GATE_START_LO), value_start, "GATE_START_LO read again");
+    reg_check(top_addr(GATE_START_HI), 32'hA5, "GATE_START_HI read again");
+    reg_check(top_addr(GATE_LENGTH), value, "GATE_LENGTH read again");
+    reg_check(top_addr(CH_ENABLE), 32'h5, "CH_ENABLE read again");
+    reg_check(top_addr(IRQ_ENABLE), 32'h6, "IRQ_ENABLE read again");
     for (int k = 0; k < 4; k++) begin
       logic [31:0] gains = {20'h0, 4'($urandom), 8'($urandom)};
       reg_write(channel_addr(k, CONFIG), 32'(k + 9));
@@ -855,8 +917,9 @@ module tia_tb;
     logic [31:0] data;
     longint      start;
     longint      armed;
+    int          indices [4] = '{1, 2, 5, 10};
 
-    $display("CHECK window: edges while idle and in clear, a window that starts before the arm, values sampled at the arm, a one-cycle window, a far window ended by ABORT");
+    $display("CHECK window: edges while idle and in clear, a window that starts before the arm, values sampled at the arm, a one-cycle window, a far window ended by ABORT, UI and TIE clamps, a second start without a clear");
     reset_all();
 
     // edges while idle and during the clear
@@ -943,6 +1006,72 @@ module tia_tb;
     reg_read(top_addr(IRQ_STATUS), data);
     expect_equal("IRQ_STATUS after ABORT", data, 32'h1);
     check_counted(4'h0, "far window ended by ABORT");
+
+    // Channel 0 gets an edge every 64 cycles, 100 fine units after the slot start, against a
+    // unit interval just under 64 cycles, so its integral gain drives the unit interval to
+    // 2^24 - 1, where it must stay. Channel 1 runs dense edges with the largest proportional
+    // gain, which makes its loop unstable until the TIE reaches both clamps.
+    clear_tables();
+    reg_write(top_addr(IRQ_STATUS), 32'h7);
+    reg_write(channel_addr(0, GAIN_P), 32'h0);
+    reg_write(channel_addr(0, GAIN_I), 32'h0FF);
+    reg_write(channel_addr(0, UI_INIT), 32'h00FF_F000);
+    reg_write(channel_addr(1, GAIN_P), 32'h0FF);
+    reg_write(channel_addr(1, GAIN_I), 32'h0);
+    arm_window(300, 800, 4'h3, start);
+    random_dense = 1'b1;
+    start_random(4'h2, start - 10, start + 800, start, start + 800);
+    manual_lanes = 4'h1;
+    fork
+      for (int i = 0; i < 12; i++) begin
+        wait_meas(start - 10 + 64 * i);
+        @(negedge clk_meas);
+        tdc_valid[0] = 1'b1;
+        tdc_edge[0] = 1'(i % 2);
+        tdc_code[0] = (i == 0) ? 8'd0 : 8'd25;
+        @(negedge clk_meas);
+        tdc_valid[0] = 1'b0;
+      end
+    join
+    manual_lanes = 4'h0;
+    wait_meas(start + 802);
+    stim_mode = STIM_OFF;
+    random_dense = 1'b0;
+    wait_idle(200);
+    reg_check(channel_addr(0, UI), 32'h00FF_FFFF, "channel 0 UI held at its maximum");
+    reg_check(channel_addr(1, TIE_MAX), 32'h0001_FFFF, "channel 1 TIE_MAX at the upper clamp");
+    reg_check(channel_addr(1, TIE_MIN), 32'hFFFE_0000, "channel 1 TIE_MIN at the lower clamp");
+
+    // A start edge sets the run length origin and the history to zero, also in a second
+    // acquisition without a clear. Channel 2 first runs its PLL on edges before a window, then
+    // gets a start edge and four edges in a row at code 0, falling and rising in turn. Each has
+    // a run of one, so the pattern indices are 1, 2, 5 and 10, and every TIE is 0.
+    clear_tables();
+    reg_write(top_addr(IRQ_STATUS), 32'h7);
+    arm_window(300, 100, 4'h4, start);
+    start_random(4'h4, start - 150, start - 1, start, start + 100);
+    wait_meas(start + 100);
+    stim_mode = STIM_OFF;
+    wait_idle(200);
+    arm_window(300, 100, 4'h4, start);
+    manual_lanes = 4'h4;
+    for (int i = -1; i < 4; i++) begin
+      wait_meas(start + i);
+      @(negedge clk_meas);
+      tdc_valid[2] = 1'b1;
+      tdc_edge[2] = i % 2 != 0;
+      tdc_code[2] = 8'h0;
+    end
+    @(negedge clk_meas);
+    tdc_valid[2] = 1'b0;
+    tdc_edge[2] = 1'b0;
+    manual_lanes = 4'h0;
+    wait_idle(200);
+    reg_check(channel_addr(2, EDGE_COUNT), 32'd4, "channel 2 EDGE_COUNT of the second acquisition");
+    reg_check(channel_addr(2, HIST + 256), 32'd4, "channel 2 HIST[256] of the second acquisition");
+    for (int i = 0; i < 4; i++)
+      reg_check(channel_addr(2, PAT_COUNT + indices[i]), 32'd1,
+                $sformatf("channel 2 PAT_COUNT[%0d] of the second acquisition", indices[i]));
   endtask
 
   // RUN: RESET_MEAS
@@ -952,6 +1081,7 @@ module tia_tb;
     real         release_ns;
     real         bound_ns = 2.0 * period_ns + 3.0 * HCLK_PERIOD_NS;
     int          resp [2];
+    longint      fall_time;
 
     $display("CHECK reset_meas: rst_meas_n alone during an acquisition and a transfer, ERROR while in reset, first transfers after %0.0f ns, reset values, SRAM contents kept", bound_ns);
     reset_all();
@@ -1035,6 +1165,50 @@ module tia_tb;
     // the domain works again
     clear_tables();
     reg_check(channel_addr(3, HIST + 5), 32'h0, "channel 3 HIST[5] after a clear");
+
+    // An edge of slot k is written to its bin in cycle k + 8, so when rst_meas_n falls in cycle c
+    // the SRAM keeps the counts of slots up to c - 9. HIST_SHIFT 15 puts every edge into bin 255
+    // or 256.
+    reg_write(channel_addr(0, CONFIG), 32'hF);
+    arm_window(200, 2000, 4'h1, start);
+    random_dense = 1'b1;
+    start_random(4'h1, start - 10, start + 2000, start, start + 2000);
+    wait_meas(start + 300);
+    @(posedge clk_meas);
+    #(period_ns * 0.4);
+    fall_time = meas_time;
+    rst_meas_n = 1'b0;
+    stim_mode = STIM_OFF;
+    random_dense = 1'b0;
+    #100.0;
+    @(posedge clk_meas);
+    #(period_ns * 0.6) rst_meas_n = 1'b1;
+    #200.0;
+    begin
+      logic [31:0] below;
+      logic [31:0] above;
+      reg_read(channel_addr(0, HIST + 255), below);
+      reg_read(channel_addr(0, HIST + 256), above);
+      expect_equal($sformatf("HIST[255] + HIST[256] kept after rst_meas_n in cycle %0d of a window from %0d", fall_time, start),
+                   below + above, 32'(fall_time - 9 - start + 1));
+      reg_check(channel_addr(0, HIST + 254), 32'h0, "HIST[254] after rst_meas_n during acquisition");
+      reg_check(channel_addr(0, HIST + 257), 32'h0, "HIST[257] after rst_meas_n during acquisition");
+    end
+
+    // A transfer while the domain is in reset, once after an odd and once after an even number
+    // of transfers, because the bridge refuses it by a different path in each case.
+    for (int round = 0; round < 2; round++) begin
+      repeat (round + 1)
+        reg_read(top_addr(ID), data);
+      @(posedge clk_meas);
+      #(period_ns * 0.5) rst_meas_n = 1'b0;
+      #100.0;
+      reg_read(top_addr(GATE_LENGTH), data, ERROR);
+      @(posedge clk_meas);
+      #(period_ns * 0.5) rst_meas_n = 1'b1;
+      #200.0;
+      reg_check(top_addr(ID), ID_VALUE, $sformatf("ID after a reset in round %0d", round));
+    end
   endtask
 
   // RUN: RESET_FAB
@@ -1064,6 +1238,25 @@ module tia_tb;
     $display("CHECK reset_fab: hresetn alone during SRAM reads and an acquisition, transfers in the first cycle after release, clk_meas side kept");
     reset_all();
     clear_tables();
+
+    // irq during hresetn: low while hresetn is low, back once the enabled status shows again
+    reg_write(top_addr(CTRL), CLEAR);
+    wait_irq_status(2, 200);
+    reg_write(top_addr(IRQ_ENABLE), 32'h4);
+    wait_irq_pin(1'b1, 10);
+    @(posedge hclk);
+    #1.0 hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    #1.0;
+    checks++;
+    if (irq !== 1'b0)
+      fail($sformatf("irq %b while hresetn is low, expected 0", irq));
+    hresetn = 1'b1;
+    wait_irq_pin(1'b1, 10);
+    reg_write(top_addr(IRQ_ENABLE), 32'h0);
+    reg_write(top_addr(IRQ_STATUS), 32'h4);
+    wait_irq_pin(1'b0, 10);
+
     reg_write(channel_addr(2, HIST + 100), 32'h1111_2222);
     reg_write(channel_addr(2, HIST + 200), 32'h3333_4444);
     reg_write(channel_addr(1, PAT_SUM + 10), 32'h5555_6666);
@@ -1095,6 +1288,32 @@ module tia_tb;
     $display("reset_fab: hresetn cut %0d of 10 SRAM reads in flight", cut);
     expect_true($sformatf("hresetn cut %0d of 10 reads in flight", cut), cut >= 5);
     reg_check(channel_addr(2, HIST + 100), 32'h1111_2222, "HIST[100] after its reads were cut");
+
+    // one-cycle hresetn during a read or idle, then transfers after a gap
+    for (int delay = 0; delay <= 9; delay++)
+      for (int gap = 0; gap <= 3; gap++) begin
+        if (delay < 2) begin
+          repeat (delay + 1)
+            reg_read(top_addr(ID), data);
+          master.cycles(gap);
+          @(posedge hclk);
+          #1.0 hresetn = 1'b0;
+          @(posedge hclk);
+          #1.0 hresetn = 1'b1;
+        end else begin
+          pulse_hresetn_during(1'b0, channel_addr(2, HIST + 100), 32'h0, delay, 1, resp, data);
+        end
+        master.cycles(gap);
+        master.queue_count = 0;
+        master.push(1'b0, top_addr(GATE_LENGTH), 32'h0, 3'd2);
+        master.push(1'b0, channel_addr(2, HIST + 200), 32'h0, 3'd2);
+        master.execute();
+        for (int j = 0; j < 2; j++)
+          expect_true($sformatf("read %0d, %0d cycles after an hresetn at cycle %0d, completes OKAY (got %s)", j, gap, delay,
+                                resp_name(master.queue_resp[j])), master.queue_resp[j] == OKAY);
+        expect_equal($sformatf("GATE_LENGTH read %0d cycles after hresetn", gap), master.queue_rdata[0], 32'h0000_040A);
+        expect_equal($sformatf("HIST[200] read %0d cycles after hresetn", gap), master.queue_rdata[1], 32'h3333_4444);
+      end
 
     // hresetn during a write: it completes whole or has no effect
     pulse_hresetn_during(1'b1, channel_addr(1, PAT_SUM + 10), 32'h7777_8888, 4, 2, resp, data);
@@ -1239,6 +1458,53 @@ module tia_tb;
     expect_true($sformatf("BIST done within %0d polls", limit), data[1]);
   endtask
 
+  // A BIST cut by rst_meas_n leaves the SRAMs as the March left them. In up(r0,w1) of port A the
+  // addresses below some b hold ones and the rest zeros, with b the same in every SRAM.
+  task automatic cut_bist(input longint cut, input int words [3], input int bases [3], input string names [3],
+                          input logic [31:0] masks [3], output int boundary);
+    longint start;
+    longint nominal;
+    int     low = 0;
+    int     high = 512;
+    logic [31:0] data;
+
+    reg_write(top_addr(BIST_CTRL), 32'h1);
+    start = meas_time;
+    wait_meas(start + cut);
+    @(posedge clk_meas);
+    #(period_ns * 0.3) rst_meas_n = 1'b0;
+    #100.0;
+    @(posedge clk_meas);
+    #(period_ns * 0.6) rst_meas_n = 1'b1;
+    #200.0;
+    reg_check(top_addr(BIST_STATUS), 32'h0, "BIST_STATUS after a cut BIST");
+
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      reg_read(channel_addr(0, HIST + middle), data);
+      if (data == 32'hFFFF_FFFF)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    nominal = (cut - 512) / 2;
+    $display("BIST cut %0d cycles after the start: ones below address %0d, nominal %0d", cut, low, nominal);
+    expect_true($sformatf("BIST cut after %0d cycles leaves ones below address %0d, near %0d", cut, low, nominal),
+                low >= nominal - 8 && low <= nominal + 8);
+
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++) begin
+        int first = low - 8;
+        read_block(channel_addr(k, bases[m] + first), 16, 0);
+        for (int i = 0; i < 16; i++) begin
+          logic [31:0] want = (first + i < low) ? masks[m] : 32'h0;
+          expect_equal($sformatf("channel %0d %s[%0d] after a BIST cut with ones below %0d", k, names[m], first + i, low),
+                       readback[i], want);
+        end
+      end
+    boundary = low;
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
     longint      start;
@@ -1247,6 +1513,7 @@ module tia_tb;
     int          bases [3] = '{HIST, PAT_SUM, PAT_COUNT};
     string       names [3] = '{"HIST", "PAT_SUM", "PAT_COUNT"};
     logic [31:0] masks [3] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF};
+    int          boundary;
 
     $display("CHECK bist: March C- on all twelve SRAMs, done without fail flags, tables overwritten, cycle count");
     reset_all();
@@ -1282,6 +1549,20 @@ module tia_tb;
     reg_write(top_addr(IRQ_STATUS), 32'h2);
     wait_irq_pin(1'b0, 10);
 
+    // the host reaches every SRAM again
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++) begin
+        logic [31:0] value = (32'h1357_9BDF + 32'(k * 3 + m)) & masks[m];
+        reg_write(channel_addr(k, bases[m] + 77), value);
+        reg_check(channel_addr(k, bases[m] + 77), value, $sformatf("channel %0d %s[77] written after BIST", k, names[m]));
+      end
+
+    // BIST cut by rst_meas_n, repeated until one cut ends on an odd address
+    boundary = 0;
+    for (int i = 0; i < 6 && !boundary[0]; i++)
+      cut_bist(720 + 3 * i, words, bases, names, masks, boundary);
+    expect_true("a BIST cut ended on an odd address", boundary[0]);
+
     // the tables work again
     clear_tables();
     reg_write(channel_addr(1, HIST + 300), 32'h0000_0300);
@@ -1289,26 +1570,57 @@ module tia_tb;
   endtask
 
   // RUN: SCAN_SHIFT
+  // Sends edges in consecutive shift clock cycles, rising first and then falling and rising in
+  // turn, as short pulses on every TDC valid pin around its own sampling instant, which is
+  // offset_ns after the rising edge of that partition's shift clock.
+  task automatic pulse_tdc(input real offset_ns, input int count);
+    @(posedge shift_clock);
+    for (int k = 0; k < 4; k++)
+      fork
+        automatic int channel = k;
+        begin
+          #(40.0 + 10.0 * channel + offset_ns - 4.0);
+          for (int i = 0; i < count; i++) begin
+            tdc_valid[channel] = 1'b1;
+            tdc_edge[channel] = i % 2 == 0;
+            tdc_code[channel] = 8'h0;
+            #8.0;
+            tdc_valid[channel] = 1'b0;
+            tdc_edge[channel] = 1'b0;
+            #32.0;
+          end
+        end
+      join_none
+    #(40.0 * count + 80.0);
+  endtask
+
   task automatic test_scan_shift();
-    int  edges = 0;
-    int  shift_cycles = 400;
+    int          edges = 0;
+    int          shift_cycles = 400;
     logic [31:0] data;
+    int          indices [4] = '{1, 2, 5, 10};
 
     $display("CHECK scan_shift: random scan data for %0d shift cycles, scan_phase once per 40 ns from the third clk_test edge, functional again after reset", shift_cycles);
     reset_all();
+    clear_tables();
     reg_check(top_addr(ID), ID_VALUE, "ID before test mode");
     expect_true("scan_phase low in functional mode", scan_phase === 1'b0);
 
     clk_test_on = 1'b1;
+    rst_meas_n = 1'b0;
     repeat (4) @(posedge clk_test);
-    @(negedge clk_test);
     test_mode = 1'b1;
     scan_en = 1'b1;
+    shift_bus = 1'b1;
+    output_change_ns = -1.0;
     scan_in = SCAN_PORTS'({$urandom, $urandom});
+    @(negedge clk_test);
+    rst_meas_n = 1'b1;
     window_start_ns = $realtime;
 
-    // Rising edges are counted from the one after test_mode rises. The synchronizer puts the
-    // first rise of clk_shift0, and so the first toggle of scan_phase, at the third.
+    // Rising edges are counted from the one after test_mode and rst_meas_n are both high. The
+    // synchronizer puts the first rise of clk_shift0, and so the first toggle of scan_phase, at
+    // the third.
     while (edges < 4 * shift_cycles + 3) begin
       int group;
       @(posedge clk_test);
@@ -1327,16 +1639,64 @@ module tia_tb;
     $display("FIGURE shift_start_ns %0.3f", window_start_ns);
     $display("FIGURE shift_end_ns %0.3f", $realtime);
 
+    // CAPTURE MODE
+    // The host port and the sequencer run on clk_shift0 and partition K on clk_shiftK, so each
+    // partition takes its TDC pins 10K ns after the rising edge of clk_shift0 and at no other
+    // phase. The PLL started flag shows whether a pulse was taken.
+    $display("CHECK scan_shift: host port on clk_shift0 in capture mode, TDC pins taken at the phase of each partition's shift clock");
+    rst_meas_n = 1'b0;
+    hresetn = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
+    #50.0;
+    hresetn = 1'b1;
+    @(negedge clk_test);
+    rst_meas_n = 1'b1;
+    repeat (12) @(posedge shift_clock);
+
+    reg_check(top_addr(ID), ID_VALUE, "ID in capture mode");
+    reg_write(top_addr(GATE_LENGTH), 32'hFFFF_FFFF);
+    reg_write(top_addr(CTRL), ARM);
+    reg_check(top_addr(STATUS), 32'h2, "STATUS armed in capture mode");
+
+    manual_lanes = 4'hF;
+    for (int wrong = 1; wrong < 4; wrong++)
+      pulse_tdc(10.0 * wrong, 1);
+    for (int k = 0; k < 4; k++)
+      reg_check(channel_addr(k, CH_STATUS), 32'h0, $sformatf("channel %0d STATUS after TDC pulses at other phases", k));
+    // The saturation flags follow the unknown read data, so only the started flag is judged.
+    pulse_tdc(0.0, 5);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(channel_addr(k, CH_STATUS), data);
+      expect_true($sformatf("channel %0d PLL started after TDC pulses at its own phase", k), data[0]);
+      reg_check(channel_addr(k, EDGE_COUNT), 32'd4, $sformatf("channel %0d EDGE_COUNT in capture mode", k));
+    end
+    manual_lanes = 4'h0;
+
+    hresetn = 1'b0;
+    rst_meas_n = 1'b0;
+    #50.0;
+    test_mode = 1'b0;
+    shift_bus = 1'b0;
+    output_change_ns = -1.0;
     repeat (8) @(posedge clk_test);
     @(negedge clk_test);
     expect_true("scan_phase low after test mode", scan_phase === 1'b0);
     clk_test_on = 1'b0;
 
+    // The counted edges of capture mode would have gone to HIST[256] and to pattern entries 1,
+    // 2, 5 and 10, but the SRAMs are held in test modes.
     reset_all();
     reg_check(top_addr(ID), ID_VALUE, "ID after test mode and reset");
+    for (int k = 0; k < 4; k++) begin
+      reg_check(channel_addr(k, HIST + 256), 32'h0, $sformatf("channel %0d HIST[256] after capture mode", k));
+      for (int i = 0; i < 4; i++) begin
+        reg_check(channel_addr(k, PAT_COUNT + indices[i]), 32'h0,
+                  $sformatf("channel %0d PAT_COUNT[%0d] after capture mode", k, indices[i]));
+        reg_check(channel_addr(k, PAT_SUM + indices[i]), 32'h0,
+                  $sformatf("channel %0d PAT_SUM[%0d] after capture mode", k, indices[i]));
+      end
+    end
     reg_write(top_addr(GATE_LENGTH), 32'h0000_4321);
     reg_check(top_addr(GATE_LENGTH), 32'h0000_4321, "GATE_LENGTH after test mode and reset");
     clear_tables();
