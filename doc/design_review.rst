@@ -1,7 +1,7 @@
 Tabor-TIA design review
 =======================
 
-The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. No covering test or run has been made yet, so every status below is planned or open.
+The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. The status column gives the state at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -24,31 +24,31 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - high
      - Only the functional buses are registered at the boundary. Test signals pass from pin to port through buffers, and no top flop sits in a partition's chain.
      - ``scripts/scan_shift_sim``, ``scripts/check_chains``
-     - planned
+     - RTL rule in place; scan simulation planned
    * - R3
      - With ``hresetn`` released through a synchronizer, a write in the first cycle after release is ignored and still answered OKAY.
      - high
      - ``tia_ahb_slave`` uses ``hresetn`` directly, timed as an AHB input. Only the bridge's ``clk_meas`` side synchronizes it.
      - bench ``reset_fab`` and ``reset_meas``, signoff ``slack``
-     - planned
+     - bench runs pass (commit b6026fa)
    * - R4
      - March C- on both ports at once writes one word from both ports in one cycle, and a dead port B write path passes because port A's writes land.
      - medium
      - March C- on port A with port B disabled, then on port B with port A disabled.
      - bench ``bist`` on the final netlist, with ``tests/faults/bist_port_b_write.patch``
-     - planned
+     - bench ``bist`` passes; the planted fault fails it
    * - R5
      - In test modes scanned flops drive ``BIST_EN`` and ``BIST_MEN``, so the SRAMs read and write at random. BIST started during acquisition drops updates, and a host SRAM write during BIST is dropped but answered OKAY.
      - medium
      - The wrapper holds the SRAM enables low in test modes. BIST and acquisition exclude each other, and host SRAM access during BIST ends with ERROR.
      - bench ``conflicts`` and ``bist``, signoff ``ir`` in the shift workload
-     - planned
+     - bench runs pass; IR planned
    * - R6
      - TDC inputs registered in the south strip send 40 nets down the channels and back, about 100 mm of wire in channels that the power grid needs.
      - medium
      - The TDC pins abut the partition's north ports, and its port register takes the 3.4 ns budget.
      - signoff ``slack``, ``scripts/check_floorplan.py``
-     - planned
+     - pin sides pass at placement (channel_place_1)
    * - R7
      - The skew budget was nominal. The 5% derates on about 2.75 ns of unshared latency add 0.28 ns, 0.98 ns in all against 0.7 ns.
      - medium
@@ -60,19 +60,19 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - high
      - The counter is held in its start state while ``test_mode`` is low, and a new output ``scan_phase`` toggles at every ``clk_shift0`` rising edge.
      - bench ``scan_shift``
-     - planned
+     - bench ``scan_shift`` passes
    * - S2
      - TDC inputs were said to miss hold by the clock latency outside the partition, with no room to repair it in the top.
      - medium
      - None needed, by reading. The 0.0 ns minimum counts from the mean clock arrival at the port registers, not from the ``clk_meas`` pin.
      - signoff ``slack`` on the partition, flat timing at the top
-     - open until the flat timing run
+     - fast-corner hold +0.144 ns at placement (channel_place_1); open until the flat timing run
    * - S3
      - After ``hresetn`` alone, an old register-bus response could answer the first new access.
      - high
      - The bridge's ``clk_meas`` side finishes an access it has issued and discards its response before it starts another.
      - bench ``reset_fab``
-     - planned
+     - bench ``reset_fab`` passes
 
 R1 IR split
 -----------
