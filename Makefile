@@ -11,6 +11,7 @@ export TMPDIR ?= /tmp
 all: ci
 
 include mk/flow.mk
+include mk/checks.mk
 
 # MODEL AND CASES
 model-test:
@@ -32,4 +33,4 @@ mutants:
 	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_channel.mutants
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check bench mutants channel-place channel-check channel-early top-early
+ci: model-test cases-check four-state-sim bench mutants channel-place channel-check channel-early top-early

@@ -1,0 +1,185 @@
+# PROJECT CHECKS AND THEIR INPUTS
+CHECKS_WORK ?= $(CURDIR)/build/checks
+CHECKS_THREADS ?= 2
+CHECKS_PYTHON ?= python3
+
+CHECKS_CHANNEL_RESULTS = $(CURDIR)/build/flow/tia_channel/results/ihp-sg13g2/tia_channel/base
+CHECKS_CHANNEL_REPORTS = $(CURDIR)/build/flow/tia_channel/reports/ihp-sg13g2/tia_channel/base
+CHECKS_TOP_RESULTS = $(CURDIR)/build/flow/tia_top/results/ihp-sg13g2/tia_top/base
+CHECKS_TOP_REPORTS = $(CURDIR)/build/flow/tia_top/reports/ihp-sg13g2/tia_top/base
+
+# The latest database of a level is the one written last, since a rerun from an earlier stage
+# leaves the later ones stale. Recipes expand this only when they run, so a database that the
+# flow writes earlier in the same make is found.
+# $(1) results folder, $(2) stages to choose from.
+CHECKS_STAGES_ROUTED = 6_final 5_3_fillcell 5_2_route 5_1_grt
+CHECKS_STAGES_TREE = $(CHECKS_STAGES_ROUTED) 4_cts
+CHECKS_STAGES_PLACED = $(CHECKS_STAGES_TREE) 3_5_place_dp 3_4_place_resized 3_3_place_gp 3_2_place_iop 3_1_place_gp_skip_io
+CHECKS_STAGES_MACROS = $(CHECKS_STAGES_PLACED) 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell 2_2_floorplan_macro
+checks_latest = $(or $(shell ls -t $(wildcard $(foreach stage,$(2),$(1)/$(stage).odb)) /dev/null 2>/dev/null | grep -v '^/dev/null' | head -1),$(1)/no_database.odb)
+
+CHECKS_OPENROAD_PYTHON = openroad -python -exit -threads $(CHECKS_THREADS)
+CHECKS_STA = sta -no_init -no_splash -exit
+
+# $(1) log name, $(2) command. The log keeps the tool's output, and the summary lines are
+# printed. A run that ends without a verdict fails.
+define checks_run
+	@mkdir -p $(CHECKS_WORK)
+	@$(2) > $(CHECKS_WORK)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|error|clock_report|insertion|skew|nominal)' $(CHECKS_WORK)/$(1).log; \
+	grep -qE '^(PASS|FAIL)' $(CHECKS_WORK)/$(1).log || { echo "FAIL $(1): no verdict, see $(CHECKS_WORK)/$(1).log"; status=1; }; \
+	exit $$status
+endef
+
+.PHONY: checks check-chains scan-shift-sim scan-shift-sim-channel scan-shift-sim-top four-state-sim \
+	clock-report clock-report-channel clock-report-top hold-buffers check-channels flat-timing check-faults
+
+checks: check-chains scan-shift-sim four-state-sim clock-report hold-buffers check-channels flat-timing
+
+# SCAN CHAINS
+# The flow stitches the chains in placement, so the latest placed database of each level is read.
+check-chains:
+	$(call checks_run,check_chains,$(CHECKS_OPENROAD_PYTHON) scripts/check_chains.py \
+		--channel $(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_PLACED)) --channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt \
+		--top $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED)) --top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt)
+
+# SCAN SHIFT SIMULATION
+# Each level's final netlist when it is routed, else its latest placed database, written out
+# as Verilog.
+checks_channel_netlist = $(or $(wildcard $(CHECKS_CHANNEL_RESULTS)/6_final.v),$(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_PLACED)))
+checks_top_netlist = $(or $(wildcard $(CHECKS_TOP_RESULTS)/6_final.v),$(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED)))
+
+scan-shift-sim: scan-shift-sim-channel scan-shift-sim-top
+
+scan-shift-sim-channel:
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_channel --channel $(checks_channel_netlist) \
+		--channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt --work $(CHECKS_WORK)/scan_shift_channel
+
+scan-shift-sim-top:
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_top --channel $(checks_channel_netlist) \
+		--channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt --top $(checks_top_netlist) \
+		--top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt --work $(CHECKS_WORK)/scan_shift_top
+
+# FOUR-STATE RESET SIMULATION
+four-state-sim:
+	scripts/four_state_sim.sh $(CHECKS_WORK)/four_state
+
+# FINAL VIEWS
+# Each level's final netlist and SPEF. The top is timed flat, with the partition's netlist
+# and SPEF under every instance. A trial may point these elsewhere, and "none" in place of
+# the SPEF files leaves the wires out.
+CHECKS_INSTANCES = u_channel0 u_channel1 u_channel2 u_channel3
+CHECKS_CHANNEL_NETLIST ?= $(CHECKS_CHANNEL_RESULTS)/6_final.v
+CHECKS_CHANNEL_SPEF ?= $(CHECKS_CHANNEL_RESULTS)/6_final.spef
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
+CHECKS_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef
+CHECKS_CHANNEL_SPEFS ?= $(CHECKS_CHANNEL_SPEF)
+CHECKS_FLAT_NETLISTS ?= $(CHECKS_TOP_NETLIST) $(CHECKS_CHANNEL_NETLIST)
+CHECKS_FLAT_SPEFS ?= $(CHECKS_TOP_SPEF) $(foreach instance,$(CHECKS_INSTANCES),$(instance)=$(CHECKS_CHANNEL_SPEF))
+
+# CLOCK INSERTION AND SKEW
+# At the slow corner, for the partition alone and flat across the hierarchy.
+
+clock-report: clock-report-channel clock-report-top
+
+clock-report-channel:
+	$(call checks_run,clock_report_channel,env DESIGN=tia_channel ROOT_PORT=clk SDC=constraints/tia_channel/func.sdc \
+		NETLISTS="$(CHECKS_CHANNEL_NETLIST)" SPEFS="$(CHECKS_CHANNEL_SPEFS)" \
+		$(CHECKS_STA) scripts/clock_report.tcl)
+
+clock-report-top:
+	$(call checks_run,clock_report_top,env DESIGN=tia_top ROOT_PORT=clk_meas SDC=constraints/tia_top/func.sdc \
+		NETLISTS="$(CHECKS_FLAT_NETLISTS)" SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/clock_report.tcl)
+
+# HOLD BUFFER AREA
+hold-buffers:
+	$(call checks_run,hold_buffers,$(CHECKS_OPENROAD_PYTHON) scripts/hold_buffers.py \
+		--channel $(CHECKS_CHANNEL_RESULTS)/6_final.odb --top $(CHECKS_TOP_RESULTS)/6_final.odb)
+
+# CHANNELS AND UTILIZATION
+# Utilization is a floorplan figure, so it is read on the placed partition, before the tree
+# and the repairs add their cells.
+check-channels:
+	$(call checks_run,check_channels,$(CHECKS_OPENROAD_PYTHON) scripts/check_channels.py \
+		--top $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_MACROS)) --channel $(CHECKS_CHANNEL_RESULTS)/3_3_place_gp.odb)
+
+# FLAT TIMING
+# One session for each mode and corner. Every combination runs, and the target fails if any fails.
+CHECKS_MODES = func shift capture
+CHECKS_CORNERS = slow fast
+
+flat-timing:
+	@mkdir -p $(CHECKS_WORK)/flat_timing
+	@failed=0; for mode in $(CHECKS_MODES); do for corner in $(CHECKS_CORNERS); do \
+		env DESIGN=tia_top MODE=$$mode CORNER=$$corner SDC=constraints/tia_top/$$mode.sdc \
+		NETLISTS="$(CHECKS_FLAT_NETLISTS)" SPEFS="$(CHECKS_FLAT_SPEFS)" REPORT=$(CHECKS_WORK)/flat_timing/$${mode}_$${corner}.rpt \
+		$(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_WORK)/flat_timing/$${mode}_$${corner}.log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/flat_timing/$${mode}_$${corner}.log || { echo "FAIL flat_timing: $$mode $$corner gave no result"; failed=1; }; \
+	done; done; exit $$failed
+
+# PLANTED FAULTS
+# Each check runs on a good input and must pass, then on a copy with a planted fault and must
+# fail. The faults are made in build/checks/faults from each level's latest placed database,
+# the clock fault from the partition's latest one with a clock tree and the channel fault from
+# the top's latest one with the partitions placed. Flat timing is shown on the partition alone,
+# with a clock fault in its final views.
+CHECKS_FAULTS = $(CHECKS_WORK)/faults
+CHECKS_FAULT_CHANNEL = $(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_PLACED))
+CHECKS_FAULT_CHANNEL_TREE = $(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_TREE))
+CHECKS_FAULT_TOP = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_MACROS))
+CHECKS_FAULT_TOP_PLACED = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED))
+CHECKS_FAULT_REPORT = $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt
+
+check-faults:
+	@mkdir -p $(CHECKS_FAULTS)
+	@echo "faults made from $(CHECKS_FAULT_CHANNEL), $(CHECKS_FAULT_CHANNEL_TREE), $(CHECKS_FAULT_TOP_PLACED) and $(CHECKS_FAULT_TOP)"
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_fault.py --kind skip $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/scan_skip.odb > $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_fault.py --kind clock $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/scan_clock.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_fault.py --kind cross $(CHECKS_FAULT_TOP_PLACED) $(CHECKS_FAULTS)/scan_cross.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_fault.py --kind first_stage $(CHECKS_FAULT_TOP_PLACED) $(CHECKS_FAULTS)/scan_first_stage.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/hold_fault.py $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/hold.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/channel_fault.py $(CHECKS_FAULT_TOP) $(CHECKS_FAULTS)/channel.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/clock_fault.py $(CHECKS_FAULT_CHANNEL_TREE) $(CHECKS_FAULTS)/clock.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/clock_fault.py $(CHECKS_CHANNEL_RESULTS)/6_final.odb $(CHECKS_FAULTS)/timing.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@printf 'read_db %s\nwrite_verilog %s\n' $(CHECKS_FAULTS)/timing.odb $(CHECKS_FAULTS)/timing.v > $(CHECKS_FAULTS)/timing_write.tcl
+	@openroad -no_init -no_splash -exit $(CHECKS_FAULTS)/timing_write.tcl >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@failed=0; \
+	expect() { wanted=$$1; name=$$2; shift 2; "$$@" > $(CHECKS_FAULTS)/$$name.log 2>&1; status=$$?; \
+		verdict=$$(grep -E '^(PASS|FAIL)' $(CHECKS_FAULTS)/$$name.log | tail -1); \
+		if [ $$wanted = pass ] && [ $$status -eq 0 ] && [ -n "$$verdict" ]; then echo "good $$name: $$verdict"; \
+		elif [ $$wanted = fail ] && [ $$status -ne 0 ] && [ -n "$$verdict" ]; then echo "caught $$name: $$verdict"; \
+		else echo "FAIL check-faults: $$name should $$wanted, gave status $$status: $$verdict"; failed=1; fi; }; \
+	chains() { $(CHECKS_OPENROAD_PYTHON) scripts/check_chains.py --channel $$1 --channel-report $(CHECKS_FAULT_REPORT) --channel-only; }; \
+	chip_chains() { $(CHECKS_OPENROAD_PYTHON) scripts/check_chains.py --channel $(CHECKS_FAULT_CHANNEL) --channel-report $(CHECKS_FAULT_REPORT) \
+		--top $$1 --top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt; }; \
+	shift_sim() { $(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_channel --channel $$1 --channel-report $(CHECKS_FAULT_REPORT) --work $$2; }; \
+	chip_shift_sim() { $(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_top --channel $(CHECKS_FAULT_CHANNEL) --channel-report $(CHECKS_FAULT_REPORT) \
+		--top $$1 --top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt --work $$2; }; \
+	clocks() { env DESIGN=tia_channel ROOT_PORT=clk SDC=constraints/tia_channel/func.sdc DATABASE=$$1 \
+		openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl; }; \
+	timing() { env DESIGN=tia_channel MODE=func CORNER=slow SDC=constraints/tia_channel/func.sdc NETLISTS=$$1 SPEFS=$(CHECKS_CHANNEL_SPEF) \
+		$(CHECKS_STA) scripts/flat_timing.tcl; }; \
+	holds() { $(CHECKS_OPENROAD_PYTHON) scripts/hold_buffers.py --channel $$1 --top $(CHECKS_FAULT_TOP); }; \
+	channels() { $(CHECKS_OPENROAD_PYTHON) scripts/check_channels.py --top $$1 --channel $(CHECKS_CHANNEL_RESULTS)/3_3_place_gp.odb; }; \
+	expect pass chains chains $(CHECKS_FAULT_CHANNEL); \
+	expect fail chains_skip chains $(CHECKS_FAULTS)/scan_skip.odb; \
+	expect fail chains_clock chains $(CHECKS_FAULTS)/scan_clock.odb; \
+	expect pass chip_chains chip_chains $(CHECKS_FAULT_TOP_PLACED); \
+	expect fail chip_chains_cross chip_chains $(CHECKS_FAULTS)/scan_cross.odb; \
+	expect fail chip_chains_first_stage chip_chains $(CHECKS_FAULTS)/scan_first_stage.odb; \
+	expect pass scan_shift shift_sim $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/scan_shift; \
+	expect fail scan_shift_skip shift_sim $(CHECKS_FAULTS)/scan_skip.odb $(CHECKS_FAULTS)/scan_shift_skip; \
+	expect fail scan_shift_clock shift_sim $(CHECKS_FAULTS)/scan_clock.odb $(CHECKS_FAULTS)/scan_shift_clock; \
+	expect pass chip_scan_shift chip_shift_sim $(CHECKS_FAULT_TOP_PLACED) $(CHECKS_FAULTS)/chip_scan_shift; \
+	expect fail chip_scan_shift_cross chip_shift_sim $(CHECKS_FAULTS)/scan_cross.odb $(CHECKS_FAULTS)/chip_scan_shift_cross; \
+	expect pass four_state scripts/four_state_sim.sh $(CHECKS_FAULTS)/four_state; \
+	expect fail four_state_reset scripts/four_state_sim.sh $(CHECKS_FAULTS)/four_state_reset tests/cases/four_state_hreadyout_reset.patch; \
+	expect pass clock_report clocks $(CHECKS_FAULT_CHANNEL_TREE); \
+	expect fail clock_report_delay clocks $(CHECKS_FAULTS)/clock.odb; \
+	expect pass flat_timing timing $(CHECKS_CHANNEL_NETLIST); \
+	expect fail flat_timing_delay timing $(CHECKS_FAULTS)/timing.v; \
+	expect pass hold_buffers holds $(CHECKS_FAULT_CHANNEL); \
+	expect fail hold_buffers_added holds $(CHECKS_FAULTS)/hold.odb; \
+	expect pass check_channels channels $(CHECKS_FAULT_TOP); \
+	expect fail check_channels_wide channels $(CHECKS_FAULTS)/channel.odb; \
+	exit $$failed
