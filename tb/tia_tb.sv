@@ -1616,6 +1616,13 @@ module tia_tb;
     scan_in = SCAN_PORTS'({$urandom, $urandom});
     @(negedge clk_test);
     rst_meas_n = 1'b1;
+
+    // Pulse rst_meas_n again in test mode before shifting. A simulation that starts from random
+    // flop states needs an asserting edge on the divider's reset, since its clock is still held.
+    repeat (2) @(negedge clk_test);
+    rst_meas_n = 1'b0;
+    repeat (2) @(negedge clk_test);
+    rst_meas_n = 1'b1;
     window_start_ns = $realtime;
 
     // Rising edges are counted from the one after test_mode and rst_meas_n are both high. The
