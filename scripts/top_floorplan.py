@@ -15,7 +15,9 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = 1 * ROW_HEIGHT
-HALO = 20.0                     # keep-out around each partition, cut from the rows
+HALO_X = 20.0                   # keep-out beside each partition, which empties the channels of rows
+HALO_Y = 1 * ROW_HEIGHT         # keep-out above and below each partition
+NORTH_ROWS = 2                  # one row above the halo holds the TDC input buffers
 
 # PINS
 PIN_LAYER = "Metal4"
@@ -94,13 +96,14 @@ def main():
     die_height = snap_up(die_width / ASPECT, ROW_HEIGHT)
     die = (0.0, 0.0, die_width, die_height)
     core = (MARGIN_X, MARGIN_Y, die_width - MARGIN_X, die_height - MARGIN_Y)
-    south_strip = core[3] - height - core[1]
+    partition_y = core[3] - NORTH_ROWS * ROW_HEIGHT - height
+    south_strip = partition_y - core[1]
 
     # PARTITIONS
     placements = []
     for index, inst in enumerate(partitions):
         x = END_GAP + index * (width + CHANNEL_GAP)
-        placements.append({"instance": inst.getName(), "x": round(x, 3), "y": round(core[3] - height, 3),
+        placements.append({"instance": inst.getName(), "x": round(x, 3), "y": round(partition_y, 3),
                            "width": width, "height": height, "orientation": "R0"})
 
     # PINS ABOVE AND UNDER THE PARTITIONS
@@ -147,7 +150,7 @@ def main():
         return " ".join(f"{value:.3f}" for value in values)
 
     (out_dir / "outline.mk").write_text(f"export DIE_AREA = {box(die)}\nexport CORE_AREA = {box(core)}\n"
-                                        f"export MACRO_PLACE_HALO = {HALO} {HALO}\n")
+                                        f"export MACRO_PLACE_HALO = {HALO_X} {HALO_Y}\n")
     (out_dir / "macros.tcl").write_text("".join(
         f"place_macro -macro_name {{{place['instance']}}} -location {{{place['x']:.3f} {place['y']:.3f}}} "
         f"-orientation {place['orientation']} -exact\n" for place in placements))

@@ -19,13 +19,20 @@ sdc = ["constraints/tia_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/tia_top/capture.sdc"]
 
-# TEST CLOCK IN FUNCTIONAL MODE
-# The pin may toggle in functional mode, where test_mode holds the divider in reset.
+# TEST CLOCKS IN FUNCTIONAL MODE
+# The pin may toggle in functional mode, where test_mode holds the divider in reset. clk_shift0
+# is named there only for the scan_phase flop.
 [[timing.clock]]
 name = "clk_test"
 modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk_shift0"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
 
 # PORT BUDGETS
 # The scan pins are idle in functional mode, and their SDC keeps them timed there too.
@@ -54,3 +61,81 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the top's own chains 32 to 34 by placement; their scan_out pins are tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_fab.request_toggle*", "hresetn"]
+to = ["u_bridge_meas.u_request_sync.stage1*", "u_bridge_meas.u_fab_reset_sync.stage1*"]
+reason = "the bridge's request toggle and the fabric reset enter clk_meas through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_meas.response_toggle*", "u_bridge_meas.ready*", "u_regbus.irq_level*"]
+to = ["u_bridge_fab.u_response_sync.stage1*", "u_bridge_fab.u_ready_sync.stage1*", "u_irq.u_level_sync.stage1*"]
+reason = "the response toggle, the clk_meas side's ready flag and the interrupt level enter clk_fab through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fab.request_write*", "u_bridge_fab.request_address*", "u_bridge_fab.request_wdata*"]
+reason = "loaded only while no request is outstanding, and taken into u_bridge_meas.host_* once the synchronized request toggle has moved"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_meas.response_error*", "u_bridge_meas.response_rdata*"]
+reason = "held from the answer until the next request, and taken into the slave's output registers once the synchronized response toggle has moved"
+
+[[crossing]]
+scheme = "other"
+from = ["u_scan_ctrl.phase_marker"]
+to = ["scan_phase"]
+modes = ["func"]
+reason = "scan_phase is phase_marker gated by test_mode, which holds the pin low in functional mode, where the divider and phase_marker are held in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_meas_n"]
+modes = ["func"]
+reason = "asserted at any time and released through the two-flop reset synchronizer u_scan_ctrl.u_meas_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_meas_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset synchronizer is bypassed and the tester drives rst_meas_n directly, held high while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["shift", "capture"]
+reason = "in the test modes hresetn is a tester pin held high while the chains shift, and it clears the clk_fab registers, which then run on clk_shift0, directly"
+
+[[crossing]]
+scheme = "other"
+from = ["clk_meas", "hclk"]
+modes = ["shift", "capture"]
+reason = "the functional clock pins reach only the A0 inputs of the clock muxes, which test_mode deselects in the test modes"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]",
+         "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "the interface accepts and ignores hburst, hprot and hmastlock, and leaves haddr[31:18] to the fabric's decoder"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, and the slave treats each pair alike: every beat is a single transfer, and IDLE and BUSY both get a zero-wait OKAY"
+
+# POWER AND IR
+# The chip's ring feeds six taps a rail on TopMetal2, three on the north edge and three on the
+# south, on the TopMetal2 straps nearest each edge where they cross the channel straps.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["TopMetal2", 1434.79, 15.78], ["TopMetal2", 2857.51, 15.78], ["TopMetal2", 4280.23, 15.78],
+               ["TopMetal2", 1434.79, 1095.78], ["TopMetal2", 2857.51, 1095.78], ["TopMetal2", 4280.23, 1095.78]]
+sources.VSS = [["TopMetal2", 1450.49, 45.78], ["TopMetal2", 2873.21, 45.78], ["TopMetal2", 4295.93, 45.78],
+               ["TopMetal2", 1450.49, 1125.78], ["TopMetal2", 2873.21, 1125.78], ["TopMetal2", 4295.93, 1125.78]]

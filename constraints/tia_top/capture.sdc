@@ -51,3 +51,11 @@ set_input_delay {*}$tester -min 0.0 $other_inputs
 set other_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_phase scan_out[32] scan_out[33] scan_out[34]}]
 set_output_delay {*}$tester -max 16.0 $other_outputs
 set_output_delay {*}$tester -min 0.0 $other_outputs
+
+# SHIFT CLOCK DIVIDER RESET
+# rst_meas_n releases the divider and the test_mode synchronizer on clk_test at any time, and
+# the synchronizer decides the first shift edge. The bound counts from the tester's edge, so it
+# holds the 16 ns outside the block and one clk_test period inside.
+set divider_flops [get_cells {u_scan_ctrl.phase0* u_scan_ctrl.phase1* u_scan_ctrl.u_test_sync.*}]
+set_max_delay 26.0 -ignore_clock_latency -from [get_ports rst_meas_n] -to $divider_flops
+set_false_path -hold -from [get_ports rst_meas_n] -to $divider_flops

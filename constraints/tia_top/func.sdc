@@ -12,6 +12,12 @@ create_clock -name clk_test -period 10.0 [get_ports clk_test]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_test]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
 
+# The scan_phase flop runs on clk_shift0, which test_mode holds still here. Its clock is
+# named so that no register of this mode is left without one.
+create_generated_clock -name clk_shift0 -source [get_ports clk_test] -edges {1 5 9} [get_pins u_scan_ctrl.u_shift0_buffer.u_buffer/X]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_shift0]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_shift0]
+
 # MODE
 # Functional mode: test_mode selects the functional clocks at every clock mux, and the divider is held.
 set_case_analysis 0 [get_ports test_mode]
@@ -24,9 +30,12 @@ set meas [at_mean_arrival clk_meas]
 set fab [at_mean_arrival clk_fab]
 
 # CROSSINGS
-# The bridge and the interrupt pass handshakes through synchronizers and hold their data
-# while they do. The data must arrive within one clk_meas period, so that it is settled
-# before the synchronized handshake in either domain.
+# clk_meas and clk_fab are unrelated. Every path between them ends on a synchronizer's first
+# stage (request, fabric reset, response, ready and interrupt) or on the bridge's request and
+# response registers, which hold still while a synchronized toggle passes. The bound of one
+# clk_meas period lets such data settle before the toggle is seen, and hold has no meaning
+# across the two clocks. The bound is set between the clocks, because the flow's scan swap
+# replaces every register and would empty an exception that names them.
 set_max_delay 8.503 -ignore_clock_latency -from [get_clocks clk_meas] -to [get_clocks clk_fab]
 set_max_delay 8.503 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_meas]
 set_false_path -hold -from [get_clocks clk_meas] -to [get_clocks clk_fab]
@@ -41,6 +50,10 @@ set_input_delay {*}$meas -min 0.0 $tdc_inputs
 set host_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready}]
 set_input_delay {*}$fab -max 10.0 $host_inputs
 set_input_delay {*}$fab -min 0.0 $host_inputs
+
+# hresetn also reaches the clk_meas side, through a synchronizer. The bound counts from the
+# fabric's clock edge, so it holds the 10 ns outside the block and one clk_meas period inside.
+set_max_delay 18.503 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_meas]
 
 set host_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
 set_output_delay {*}$fab -max 10.0 $host_outputs

@@ -29,3 +29,20 @@ export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/post_global_place.tcl
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds clock nets too. Leaf clusters hold 8 sinks at most, and
+# the trunk is buffered every 100 um, which puts the insertion delay near its 1.5 ns budget.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(CHANNEL_FLOW)/pre_cts.tcl
+# Timing is repaired in the hook, after the port delays have been set against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHANNEL_FLOW)/post_cts.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/pre_global_route.tcl
+
+# DETAILED ROUTE AND FILL
+# Decap cells beside the routed cells break Metal1 spacing in the kit's deck.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

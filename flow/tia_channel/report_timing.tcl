@@ -9,10 +9,28 @@ foreach corner {slow fast} {
 }
 
 # CONSTRAINTS
-# Clocks stay ideal before the tree, and wires are estimated from placement.
+# Clocks stay ideal before the tree. Once it is built, the port delays take their reference
+# pins from the propagated arrivals.
+set built [expr {$::env(STAGE) ne "place"}]
+set ::clock_tree_built $built
 read_sdc $::env(PROJECT_ROOT)/constraints/tia_channel/$::env(MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# Wires are estimated from placement, then from the global routes. The routed database is
+# timed from the flow's own extraction, since extract_parasitics in a session with two
+# corners left most wire capacitance out.
+switch $::env(STAGE) {
+  routed {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  }
+  grt {
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
 
 set report [open $::env(REPORT) w]
 
@@ -26,6 +44,52 @@ foreach corner {slow fast} {
   puts $report $line
   puts $line
 }
+
+# CLOCK ARRIVAL
+# Latency of every register and SRAM clock pin, midway between early and late, without the
+# derates' spread. The spread is the nominal one that the tree is held to.
+if {$built} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend arrivals "$clock $corner" [sta::time_sta_ui $time]
+      }
+    }
+  }
+  dict for {key times} $arrivals {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "clock %s: %d sinks, insertion min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
+      $key [llength $times] $low $mean $high [expr {$high - $low}]]
+    puts $report $line
+    puts $line
+  }
+}
+
+# HOLD BUFFERS
+set block [ord::get_db_block]
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set line [format "hold buffers: %d cells, %.0f um2 of %.0f um2 cell area (%.2f%%)" \
+  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+puts $report $line
+puts $line
 close $report
 
 # WORST PATHS

@@ -10,13 +10,27 @@ export DESIGN_NICKNAME = tia_top
 TOP_SOURCES ?= $(addprefix $(PROJECT_ROOT)/,$(shell cd $(PROJECT_ROOT) && python3 -c "import json; print(*json.load(open('design.json'))['files'])"))
 export VERILOG_FILES = $(TOP_SOURCES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tia_top/flow.sdc
+export TOP_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8503
 
-# The partition enters as a black box with the abstract of its placed database. The SRAMs'
+# PARTITION
+# The partition enters as a black box with the views that mk/flow.mk hands over: the abstract
+# of its placed database until it is routed, then its routed LEF, Liberty and GDS. The SRAMs'
 # views stay in the lists because the partition's sources name them.
 export SYNTH_BLACKBOXES = tia_channel
-CHANNEL_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/tia_channel/tia_channel.lef
-export ADDITIONAL_LEFS += $(CHANNEL_ABSTRACT)
+PARTITION_LEF ?= $(WORK_HOME)/channel/tia_channel.lef
+export ADDITIONAL_LEFS += $(PARTITION_LEF)
+ifneq ($(PARTITION_GDS),)
+export ADDITIONAL_GDS += $(PARTITION_GDS)
+else
+export GDS_ALLOW_EMPTY = tia_channel
+endif
+ifneq ($(PARTITION_LIB_SLOW),)
+export SLOW_LIB_FILES += $(PARTITION_LIB_SLOW)
+export FAST_LIB_FILES += $(PARTITION_LIB_FAST)
+export TYP_LIB_FILES += $(PARTITION_LIB_TYP)
+export LIB_FILES += $(PARTITION_LIB_SLOW)
+endif
 
 # Keep each partition's boundary registers as their own module. Flat synthesis merges the
 # four equal copies into one set of flops, which cannot sit under every partition.
@@ -28,7 +42,34 @@ export SYNTH_KEEP_MODULES = tia_boundary$$tia_top.u_boundary0 tia_boundary$$tia_
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/rows.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/post_tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
+# The cells fill 7% of the rows, so the placer's routability loop only inflates cells around
+# the partitions' pin rows and stalls near 60% overflow. Placement is timing-driven only.
 export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/post_place_skip_io.tcl
+
+# CLOCK TREE
+# pre_cts.tcl builds the clk_meas trunk and its branches to the clock muxes. The tree builder
+# works only on the nets named here, below the muxes and on the test clock. Liberty's fanout
+# limit of 8 binds the tree too.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 -sink_clustering_size 8 \
+	-clk_nets {meas_clock fab_clock clk_test u_scan_ctrl.clk_shift0}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
+# FINISHING
+# Decap cells are left out of the fill, as the kit's closing notes advise.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
