@@ -39,6 +39,30 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 
      - 3,577
      - 61,700
+   * - `channel_route_1`_
+     - 1e8c2d3
+     - ``tia_channel``
+     - routed, GDS, whole signoff run
+     - +0.557
+     - 0.000
+     - +0.049 / -0.015
+     - 0
+     - 0 (router), 0 (KLayout deck)
+     - 22,004
+     - 381,100
+   * - `top_route_1`_
+     - 1e8c2d3
+     - ``tia_top``
+     - routed, GDS without the partition's layout, signoff run stopped at the decks
+     - +2.414
+     - 0.000
+     - +0.716 / +0.228 (func)
+     - 0
+     - 0 (router)
+     - 
+     - 96,700
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
+.. _channel_route_1: channel_route_1.rst
+.. _top_route_1: top_route_1.rst
