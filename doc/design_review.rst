@@ -18,13 +18,13 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - high
      - 0.3% in the partition and 1.3% in the top at the workload's power. TopMetal1 also runs north-south across the whole south strip.
      - signoff ``ir``, both workloads, both levels
-     - planned
+     - partition 0.13% (channel_route_1); top not measured yet
    * - R2
      - With the test signals registered at the partition boundary, a partition's scan enable follows chain data. A top flop on ``clk_shift0`` at the head of a partition 1 chain makes that chain one stage short.
      - high
      - Only the functional buses are registered at the boundary. Test signals pass from pin to port through buffers, and no top flop sits in a partition's chain.
      - ``scripts/scan_shift_sim``, ``scripts/check_chains``
-     - RTL rule in place; scan simulation planned
+     - scan shift simulation passes on both final netlists; chain check fails on partition 0's cloned shift clock buffer (top_route_1)
    * - R3
      - With ``hresetn`` released through a synchronizer, a write in the first cycle after release is ignored and still answered OKAY.
      - high
@@ -54,7 +54,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - Skew is judged with the derates and with common path pessimism removed, and the nominal spread is held to 0.4 ns.
      - ``scripts/clock_report``, signoff ``clocks``
-     - planned
+     - flat skew 0.614 ns derated, 0.359 ns nominal (top_route_1)
    * - S1
      - The tester cannot know the phase of the divided shift clocks. After some power-ups ``scan_in`` changes at the real ``clk_shift0`` edge.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - None needed, by reading. The 0.0 ns minimum counts from the mean clock arrival at the port registers, not from the ``clk_meas`` pin.
      - signoff ``slack`` on the partition, flat timing at the top
-     - fast-corner hold +0.144 ns at placement (channel_place_1); open until the flat timing run
+     - flat timing shows hold -0.103 ns on tdcK_code into partition 1 (top_route_1); open
    * - S3
      - After ``hresetn`` alone, an old register-bus response could answer the first new access.
      - high
@@ -117,7 +117,7 @@ The Johnson counter had no stated reset, and no top port carried a shift clock o
 S2 TDC hold against the clock latency
 -------------------------------------
 
-The case counted the 0.0 ns minimum input delay from the ``clk_meas`` pin, while the port register is clocked about 3.9 ns later, so every TDC input would need 3.9 ns of hold delay. The port budgets count from the mean clock arrival at the port registers, and the constraints use that reference at every corner. The front end's coarse counter is balanced to the same insertion delay, so the 0.0 ns minimum is taken at the register's own clock. We made no change. The fast-corner hold on the TDC port registers in the partition's timing and in flat timing at the top settles it, and the finding stays open until the flat timing run.
+The case counted the 0.0 ns minimum input delay from the ``clk_meas`` pin, while the port register is clocked about 3.9 ns later, so every TDC input would need 3.9 ns of hold delay. The port budgets count from the mean clock arrival at the port registers, and the constraints use that reference at every corner. The front end's coarse counter is balanced to the same insertion delay, so the 0.0 ns minimum is taken at the register's own clock. We made no change to the plan. The partition's own timing holds these registers at every corner (channel_route_1). The first flat timing run, made with an estimated partition latency, shows a hold miss of 0.103 ns on ``tdcK_code`` into partition 1's port registers. That is far from the 3.9 ns of the case, but it is a miss, so the finding stays open until the top is run on the partition's routed views.
 
 S3 Stale response after the fabric reset
 ----------------------------------------
