@@ -50,6 +50,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0 (router), 0 (KLayout deck)
      - 22,004
      - 381,100
+   * - `channel_route_2`_
+     - 1e8c2d3
+     - ``tia_channel``
+     - routed, GDS, flow timing only
+     - +0.745
+     - 0.000
+     - -0.022 / +0.005
+     - 0
+     - 0 (router)
+     - 
+     - 
    * - `top_route_1`_
      - 1e8c2d3
      - ``tia_top``
@@ -66,3 +77,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
 .. _top_route_1: top_route_1.rst
+.. _channel_route_2: channel_route_2.rst
