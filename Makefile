@@ -6,7 +6,7 @@ SIGNOFF_THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test cases-check cases bench mutants
+.PHONY: all ci model-test cases-check cases bench mutants signoff
 
 all: ci
 
@@ -34,3 +34,11 @@ mutants:
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check four-state-sim bench mutants channel-place channel-check channel-early top-early
+
+# WHOLE BUILD AND SIGN-OFF
+# Every level from its sources to GDS, the signoff command on each level, then the project's
+# own checks. It takes hours, so it stays out of CI.
+signoff: channel-final channel-views top-gds
+	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --out build/signoff/tia_channel
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/tia_top
+	$(MAKE) checks

@@ -53,6 +53,7 @@ make channel-place  # tia_channel through global placement
 make bench          # testbench on RTL through signoff
 make checks         # the project's own checks on the latest layouts
 make check-faults   # each own check on a planted fault, which must fail
+make signoff        # every level to GDS, the signoff command on each, then the own checks
 ```
 
 `make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels.
@@ -62,4 +63,4 @@ make check-faults   # each own check on a planted fault, which must fail
 - The RTL freeze, and the outlines that it fixes, are still to be declared.
 - The channel's three fast-corner hold misses and one slew, for a scripted ECO on the routed database.
 - The top's next run: the partition's routed views and typical Liberty in its configuration, the crossings, the electrical limits, `hrdata` output hold, the clone of the `clk_shift0` buffer that leaves partition 0 unclocked in the shift constraints, the flat timing misses, IR for both workloads, DRC and LVS with the partition's layout merged.
-- `make signoff` as one command from a clean checkout, and `runs/signoff.csv`.
+- `make signoff` has not yet been run from a clean checkout, and `runs/signoff.csv` has no row.
