@@ -496,10 +496,33 @@ The first synthesis replaced the estimates above. ``CAL_ENTRIES`` stays at 64, t
 
 The partition counts come from Yosys on the slow Liberty, before scan. The flow's own synthesis of the same RTL gives 17,416 cells without its buffers, and after the scan swap, port buffers and placement repair the placed partition holds 20,693 cells in 338,300 um2. The top's count keeps each partition's boundary registers apart (``tia_boundary``), which flat synthesis would merge.
 
-Outline of the partition
-~~~~~~~~~~~~~~~~~~~~~~~~
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
 
-The flow sizes the outline from the synthesized area. The cells take 255,700 um2, and the scan swap adds 52,600 um2, so with the SRAMs' 304,400 um2 the content is 612,600 um2. At 52% and 1.6:1 the core is 1,373.3 x 858.1 um (1,178,400 um2) and the die 1,382.9 x 865.6 um. After placement the utilization is 54.5%, because of the port and repair buffers. The top made from this partition is 5,730.7 x 1,149.1 um with 39.84 um channels, the widest on the site grid under 40 um. These outlines are fixed at RTL freeze.
+The RTL is frozen, and the outlines below are fixed with it. The partition is sized from the frozen netlist. Its cells take 255,700 um2 and the scan swap adds 52,600 um2, so with the SRAMs' 304,400 um2 the content is 612,600 um2. At 52% this needs a core of 1,178,100 um2, which at 1.6:1 and on the site and row grid (0.48 x 3.78 um) is 1,373.28 x 858.06 um. The die adds 4.80 um at each side and 3.78 um at the top and bottom for the pins. ``scripts/floorplan.py`` now holds this core and prints the one that the current netlist would need, so a change of size shows.
+
+The top follows from the partition. Four partition dies and five gaps of 39.84 um (three channels and two ends, the widest on the site grid under 40 um) give the width, and the height is a fifth of it, rounded up to whole rows. The partitions sit two rows below the core's north edge, which leaves a south strip of 268.38 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - ``tia_channel``
+     - 1,382.88 x 865.62
+     - 1,197,049
+     - 1,373.28 x 858.06
+     - 1,178,357
+   * - ``tia_top``
+     - 5,730.72 x 1,149.12
+     - 6,585,285
+     - 5,721.12 x 1,141.56
+     - 6,531,002
+
+After placement the partition's utilization is about 54.5%, because of the port and repair buffers, and the routed partition reaches about 58%. Any RTL change after the freeze needs a reason from a report, a review finding or a failing test, and is recorded in the run records.
 
 Chains
 ~~~~~~

@@ -32,7 +32,7 @@ endef
 
 .PHONY: FORCE channel-synth channel-floorplan channel-place channel-check channel-timing channel-early \
 	channel-abstract channel-picture channel-detail-place channel-cts channel-grt \
-	channel-route channel-final channel-views top-synth top-floorplan top-early
+	channel-route channel-eco channel-final channel-views top-synth top-floorplan top-early
 
 # FLOW VARIABLES
 # One snapshot before the floorplan is sized, one after, since the outline enters the variables.
@@ -54,7 +54,7 @@ $(CHANNEL_DIGESTS)/variables.sh: $(CHANNEL_FLOORPLAN)/outline.mk FORCE
 
 # SYNTHESIS
 $(CHANNEL_DIGESTS)/1_synth: $(CHANNEL_DIGESTS)/variables_synth.sh FORCE
-	$(call step_digest,$@,$<,$(notdir $@),$(CHANNEL_SOURCES) constraints/environment.sdc constraints/tia_channel/ports_meas.sdc)
+	$(call step_digest,$@,$<,$(notdir $@),$(CHANNEL_SOURCES) constraints/environment.sdc constraints/tia_channel/flow.sdc constraints/tia_channel/ports_meas.sdc)
 
 $(CHANNEL_RESULTS)/1_synth.odb: $(CHANNEL_DIGESTS)/1_synth
 	$(ORFS_CHANNEL) do-yosys-canonicalize do-yosys do-1_synth
@@ -165,12 +165,30 @@ $(CHANNEL_RESULTS)/5_route.odb: $(CHANNEL_DIGESTS)/5_2_route
 
 channel-route: $(CHANNEL_RESULTS)/5_route.odb
 
+# ECO ON THE ROUTED DATABASE
+# Hold and slew misses that the extracted layout shows are repaired on the routed database,
+# and only the nets of new, resized or moved cells are routed again. The result takes the
+# place of the flow's fill step, whose density fill the kit does not use.
+$(CHANNEL_DIGESTS)/6_1_eco: $(CHANNEL_DIGESTS)/variables.sh $(CHANNEL_RESULTS)/5_route.odb FORCE
+	$(call step_digest,$@,$<,$(notdir $@),$(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_route.sdc \
+		$(CHANNEL_LATE_INPUTS) flow/tia_channel/eco.tcl)
+
+$(CHANNEL_RESULTS)/6_1_fill.odb: $(CHANNEL_DIGESTS)/6_1_eco
+	@mkdir -p $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base
+	( . $(CHANNEL_DIGESTS)/variables.sh && cd $(FLOW_HOME) && \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/tia_channel/eco.tcl ) \
+	  > $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base/6_1_eco.log 2>&1 \
+	  || { tail -20 $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base/6_1_eco.log; exit 1; }
+	grep -E '^eco' $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base/6_1_eco.log
+
+channel-eco: $(CHANNEL_RESULTS)/6_1_fill.odb
+
 # FINAL DATABASE AND GDS
-$(CHANNEL_DIGESTS)/6_report: $(CHANNEL_DIGESTS)/variables.sh $(CHANNEL_RESULTS)/5_route.odb FORCE
-	$(call step_digest,$@,$<,$(notdir $@),$(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_route.sdc $(CHANNEL_LATE_INPUTS))
+$(CHANNEL_DIGESTS)/6_report: $(CHANNEL_DIGESTS)/variables.sh $(CHANNEL_RESULTS)/6_1_fill.odb FORCE
+	$(call step_digest,$@,$<,$(notdir $@),$(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_RESULTS)/5_route.sdc $(CHANNEL_LATE_INPUTS))
 
 $(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_DIGESTS)/6_report
-	$(ORFS_CHANNEL) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_CHANNEL) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
 	$(ORFS_CHANNEL) do-gds

@@ -9,6 +9,12 @@ import odb
 UTILIZATION = 0.52              # cells and SRAMs over the core
 ASPECT = 1.6                    # core width over height
 
+# FROZEN OUTLINE
+# Fixed at RTL freeze from the netlist of that day at 52% and 1.6:1. The outline that the
+# current netlist would get is still printed, so that a change of size shows.
+CORE_WIDTH = 1373.28
+CORE_HEIGHT = 858.06
+
 # GRID
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -104,6 +110,8 @@ def main():
     core_area = (placed_area + sram_area) / UTILIZATION
     width = snap_up(math.sqrt(core_area * ASPECT), SITE_WIDTH)
     height = snap_up(core_area / width, ROW_HEIGHT)
+    print(f"floorplan: this netlist at {UTILIZATION:.0%} would take a core of {width:.2f} x {height:.2f} um")
+    width, height = CORE_WIDTH, CORE_HEIGHT
 
     north_width = sum(size_of(name)[0] for name in NORTH_ROW) + NORTH_GAP * (len(NORTH_ROW) - 1)
     north_height = max(size_of(name)[1] for name in NORTH_ROW)

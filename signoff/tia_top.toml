@@ -1,5 +1,20 @@
 include = "signoff/tia_top.limits.toml"
 design = "design.json"
+name = "tia_top$variant"
+patience = 3
+
+# WORKLOADS
+# The functional peak is the default. The shift workload runs as a variant, with the bench's
+# clock at the shift period and each partition's power from its own shift run:
+#   signoff run signoff/tia_top.toml -D variant=-shift -D power_mode=shift \
+#     -D 'workload=+test=scan_shift +period_ns=40' -D window_start=shift_start_ns -D window_end=shift_end_ns
+[vars]
+variant = ""
+power_mode = "func"
+workload = "test=workload"
+window_start = "workload_start_ns"
+window_end = "workload_end_ns"
+channel = "build/flow/tia_channel"
 
 [files]
 synth = "build/flow/tia_top/results/ihp-sg13g2/tia_top/base/1_2_yosys.v"
@@ -45,6 +60,10 @@ output_ns = [0.0, 4.0]
 # PARTITION AND ITS SRAMS
 [[macro]]
 name = "tia_channel"
+lef = "$channel/views/tia_channel.lef"
+gds = "$channel/results/ihp-sg13g2/tia_channel/base/6_final.gds"
+lib = { slow = "$channel/views/tia_channel_slow.lib", typical = "$channel/views/tia_channel_typ.lib", fast = "$channel/views/tia_channel_fast.lib" }
+report = "build/signoff/tia_channel$variant/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -132,10 +151,16 @@ reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, and the slave trea
 # The chip's ring feeds six taps a rail on TopMetal2, three on the north edge and three on the
 # south, on the TopMetal2 straps nearest each edge where they cross the channel straps.
 [power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+mode = "$power_mode"
+workload = "$workload"
+from_ns = "$window_start"
+to_ns = "$window_end"
 sources.VDD = [["TopMetal2", 1434.79, 15.78], ["TopMetal2", 2857.51, 15.78], ["TopMetal2", 4280.23, 15.78],
                ["TopMetal2", 1434.79, 1095.78], ["TopMetal2", 2857.51, 1095.78], ["TopMetal2", 4280.23, 1095.78]]
 sources.VSS = [["TopMetal2", 1450.49, 45.78], ["TopMetal2", 2873.21, 45.78], ["TopMetal2", 4295.93, 45.78],
                ["TopMetal2", 1450.49, 1125.78], ["TopMetal2", 2873.21, 1125.78], ["TopMetal2", 4295.93, 1125.78]]
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/bist_port_b_write.patch"
+fails = "bench:run/test=bist"

@@ -4,10 +4,12 @@ set outside [at_mean_arrival clk_meas]
 
 # TDC EDGE INPUTS
 # The front end's coarse counter is balanced to the clk_meas insertion delay, so its
-# outputs move with the clock at our registers and the 0.0 minimum is taken there.
+# outputs move with the mean clock arrival over the chip. The four partitions' registers
+# see the top's tree up to about 0.1 ns apart, so the partition holds its TDC inputs to
+# 0.15 ns before its own mean.
 set tdc_inputs [get_ports {tdc_valid tdc_edge tdc_code[*]}]
 set_input_delay {*}$outside -max 3.4 $tdc_inputs
-set_input_delay {*}$outside -min 0.0 $tdc_inputs
+set_input_delay {*}$outside -min -0.15 $tdc_inputs
 
 # REGISTERED BUSES
 # Time base, acquisition, register bus and BIST leave a top register in the south strip

@@ -23,12 +23,12 @@ source [file join [file dirname [info script]] .. environment.sdc]
 
 source /opt/signoff/sdc.tcl
 
-# PARTITION CHAINS
-# Chains 8K to 8K+7 belong to partition K and shift on clk_shiftK.
+# PARTITION PINS
+# Chains 8K to 8K+7 and the tdcK pins belong to partition K, which runs on clk_shiftK.
 for {set partition 0} {$partition < 4} {incr partition} {
   set tester [at_mean_arrival clk_shift$partition]
   set first [expr {8 * $partition}]
-  set chain_inputs {}
+  set chain_inputs [get_ports "tdc${partition}_*"]
   set chain_outputs {}
   for {set chain $first} {$chain < $first + 8} {incr chain} {
     lappend chain_inputs [get_ports "scan_in\[$chain\]"]
@@ -43,7 +43,7 @@ for {set partition 0} {$partition < 4} {incr partition} {
 # ALL OTHER PORTS
 # The top's own flops shift on clk_shift0, and the tester times every other pin against it.
 set tester [at_mean_arrival clk_shift0]
-set other_inputs [get_ports {rst_meas_n tdc* hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock
+set other_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock
     hwdata[*] hready scan_in[32] scan_in[33] scan_in[34]}]
 set_input_delay {*}$tester -max 16.0 $other_inputs
 set_input_delay {*}$tester -min 0.0 $other_inputs
@@ -52,10 +52,10 @@ set other_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_phase scan_out[
 set_output_delay {*}$tester -max 16.0 $other_outputs
 set_output_delay {*}$tester -min 0.0 $other_outputs
 
-# SHIFT CLOCK DIVIDER RESET
-# rst_meas_n releases the divider and the test_mode synchronizer on clk_test at any time, and
-# the synchronizer decides the first shift edge. The bound counts from the tester's edge, so it
-# holds the 16 ns outside the block and one clk_test period inside.
-set divider_flops [get_cells {u_scan_ctrl.phase0* u_scan_ctrl.phase1* u_scan_ctrl.u_test_sync.*}]
-set_max_delay 26.0 -ignore_clock_latency -from [get_ports rst_meas_n] -to $divider_flops
-set_false_path -hold -from [get_ports rst_meas_n] -to $divider_flops
+# RESET
+# The tester changes rst_meas_n only while the shift clocks stand still. While it is low the
+# divider holds them, and after it rises with test_mode high the first clk_shift0 edge comes
+# at the third clk_test edge, at least 20 ns later. The release must reach every register
+# within those 20 ns, and hold has no meaning.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_meas_n]
+set_false_path -hold -from [get_ports rst_meas_n]

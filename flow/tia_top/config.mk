@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/post_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 
 # CLOCK TREE
 # pre_cts.tcl builds the clk_meas trunk and its branches to the clock muxes. The tree builder

@@ -1,8 +1,11 @@
-# SHIFT CLOCK INVERTERS
-# clk_shift2 and clk_shift3 are defined on these inverters' outputs. The flow's
-# repair_clock_inverters would clone them next to their loads and leave the clocks without a
-# source pin, which crashes the tree builder, so they are kept as they are.
-set_dont_touch [get_cells {u_scan_ctrl.u_shift2_inverter.u_inverter u_scan_ctrl.u_shift3_inverter.u_inverter}]
+# SHIFT CLOCK SOURCES
+# The four shift clocks are defined on these buffers' and inverters' outputs. The flow's
+# repair_clock_inverters would clone the inverters next to their loads and leave the clocks
+# without a source pin, which crashes the tree builder. A clone of the clk_shift0 buffer once
+# drove partition 0's clock mux, so the shift constraints left that partition unclocked.
+# All four are kept as they are.
+set_dont_touch [get_cells {u_scan_ctrl.u_shift0_buffer.u_buffer u_scan_ctrl.u_shift1_buffer.u_buffer
+    u_scan_ctrl.u_shift2_inverter.u_inverter u_scan_ctrl.u_shift3_inverter.u_inverter}]
 
 
 # MEASUREMENT CLOCK TRUNK

@@ -1,0 +1,138 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# CONSTRAINTS
+# The routed database's SDC was written after the tree, so its port delays already carry
+# their reference pins. Reading the flow SDC again would replace them, which OpenSTA does not survive.
+set_propagated_clock [all_clocks]
+
+# Liberty's limits stand here, 0.595 ns at the SRAM inputs and 2.5 ns elsewhere, in place of
+# the 0.6 ns that the flow held every net to before routing. The repair below keeps 10% from
+# each limit, since the final extraction can move a slew by a few tens of ps.
+set_max_transition 2.5 [current_design]
+
+# PARASITICS
+# Extracted once and read into each corner. In a session with two corners, the timer that
+# extract_parasitics annotates leaves most wire capacitance out.
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc report_state {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+report_state before
+
+# PLACEMENT SNAPSHOT
+# Every cell that exists now is locked while the new ones are legalized, and cells whose
+# master, place or orientation then differ have their nets routed again.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# REPAIR
+set hold_margin 0.04
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# The repair leaves an endpoint now and then (RSZ-0064). Each one left gets a delay cell
+# ahead of its pin, since these are SRAM inputs with nanoseconds of setup slack.
+set delay_cell sg13g2_dlygate4sd3_1
+set patched 0
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [$path_end pin]
+  set name [get_full_name $pin]
+  if {[$path_end slack] >= [sta::time_ui_sta $hold_margin]} {
+    continue
+  }
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $delay_cell \
+    -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+  puts "eco: delay cell ahead of $name"
+  incr patched
+}
+puts "eco: $patched delay cells after the repair"
+
+# LEGALIZE NEW AND RESIZED CELLS
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+  }
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# Counted for the log. The router cannot take up a routed database where it left off: it
+# routes every net that has a guide again, over the old wires, and it cannot read back its own
+# wires that start at an extended point (DRT-1010 at the SRAM pins). So every signal wire is
+# removed and the whole block is routed again on the updated guides.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne $now} {
+    incr touched
+  }
+}
+puts "eco: $touched cells new, resized or moved"
+
+# ROUTE
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Wires that were routed again can break antenna rules.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  error "eco: antenna violations remain"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# TIMING AFTER THE ROUTE
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_state after
