@@ -457,7 +457,7 @@ The top is 6,060 x 1,212 um (5:1). The four partitions stand in a row along the 
 - The channels are 40 um wide, the most allowed, and hold only the two TopMetal1 straps. The ends hold the end straps.
 - The host, sequencer, BIST and scan units sit at the centre of the south strip, where the clock trunk ends. Each partition's boundary registers and clock mux sit under it, beside its south ports.
 - At the partition's average cell size the top's 12,000 cells need about 267,000 um2, 16% of the strip (estimate). The rest carries the clock trunk, the test-signal buffers and the straps.
-- TDC pins sit on the north edge directly above their partition's TDC ports, 12 um of wire away.
+- TDC pins sit on the north edge directly above their partition's TDC ports, 23 um of wire away.
 - ``clk_meas`` sits at the southwest corner. Host, interrupt, reset and test pins sit on the south edge near the centre, and each partition's ``scan_in`` and ``scan_out`` sit under that partition.
 
 Measured sizes
@@ -501,7 +501,7 @@ Outlines at RTL freeze
 
 The RTL is frozen, and the outlines below are fixed with it. The partition is sized from the frozen netlist. Its cells take 255,700 um2 and the scan swap adds 52,600 um2, so with the SRAMs' 304,400 um2 the content is 612,600 um2. At 52% this needs a core of 1,178,100 um2, which at 1.6:1 and on the site and row grid (0.48 x 3.78 um) is 1,373.28 x 858.06 um. The die adds 4.80 um at each side and 3.78 um at the top and bottom for the pins. ``scripts/floorplan.py`` now holds this core and prints the one that the current netlist would need, so a change of size shows.
 
-The top follows from the partition. Four partition dies and five gaps of 39.84 um (three channels and two ends, the widest on the site grid under 40 um) give the width, and the height is a fifth of it, rounded up to whole rows. The partitions sit two rows below the core's north edge, which leaves a south strip of 268.38 um.
+The top follows from the partition. Four partition dies and five gaps of 39.84 um (three channels and two ends, the widest on the site grid under 40 um) give the width, and the height is a fifth of it, rounded up to whole rows. The partitions sit five rows below the core's north edge. The row next to a partition is kept empty, and the four above it hold the TDC input buffers and the hold delay that the test modes need on those inputs. This leaves a south strip of 257.04 um.
 
 .. list-table::
    :header-rows: 1

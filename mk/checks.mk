@@ -26,7 +26,7 @@ CHECKS_STA = sta -no_init -no_splash -exit
 define checks_run
 	@mkdir -p $(CHECKS_WORK)
 	@$(2) > $(CHECKS_WORK)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|error|clock_report|insertion|skew|nominal)' $(CHECKS_WORK)/$(1).log; \
+	grep -E '^(PASS|FAIL|error|clock_report|insertion|skew|nominal|arrival)' $(CHECKS_WORK)/$(1).log; \
 	grep -qE '^(PASS|FAIL)' $(CHECKS_WORK)/$(1).log || { echo "FAIL $(1): no verdict, see $(CHECKS_WORK)/$(1).log"; status=1; }; \
 	exit $$status
 endef

@@ -202,6 +202,20 @@ puts [format "skew with the pessimism left in: %.3f ns" $pessimistic]
 puts [format "nominal spread: %.3f ns, %s at %.3f ns to %s at %.3f ns" $spread [lindex $nominal 0 0] \
   [lindex $nominal 0 1] [lindex $nominal end 0] [lindex $nominal end 1]]
 
+# NOMINAL ARRIVALS BY INSTANCE
+# The top's own sinks against each partition's, which is what the top's leaf padding balances.
+set groups {}
+foreach sink $nominal {
+  set path [lrange [split [lindex $sink 0] /] 0 end-1]
+  set group [expr {[llength $path] > 1 ? [lindex $path 0] : "own"}]
+  dict lappend groups $group [lindex $sink 1]
+}
+foreach group [lsort [dict keys $groups]] {
+  set times [lsort -real [dict get $groups $group]]
+  puts [format "arrival %s: %d sinks, %.3f to %.3f ns, mean %.3f ns" $group [llength $times] [lindex $times 0] \
+    [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
 set passed [expr {[lindex $insertion 1] <= $insertion_limit && $derated_skew <= $skew_limit}]
 puts [format "%s clock_report: insertion %.4f ns (limit %.1f), skew %.4f ns (limit %.1f), nominal spread %.3f ns" \
   [expr {$passed ? "PASS" : "FAIL"}] [lindex $insertion 1] $insertion_limit $derated_skew $skew_limit $spread]

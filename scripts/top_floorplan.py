@@ -17,7 +17,7 @@ MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = 1 * ROW_HEIGHT
 HALO_X = 20.0                   # keep-out beside each partition, which empties the channels of rows
 HALO_Y = 1 * ROW_HEIGHT         # keep-out above and below each partition
-NORTH_ROWS = 2                  # one row above the halo holds the TDC input buffers
+NORTH_ROWS = 5                  # four rows above the halo hold the TDC input buffers and their hold delay
 
 # PINS
 PIN_LAYER = "Metal4"

@@ -15,11 +15,12 @@ workload = "test=workload"
 window_start = "workload_start_ns"
 window_end = "workload_end_ns"
 channel = "build/flow/tia_channel"
+top = "build/flow/tia_top"
 
 [files]
-synth = "build/flow/tia_top/results/ihp-sg13g2/tia_top/base/1_2_yosys.v"
-odb = "build/flow/tia_top/results/ihp-sg13g2/tia_top/base/6_final.odb"
-gds = "build/flow/tia_top/results/ihp-sg13g2/tia_top/base/6_final.gds"
+synth = "$top/results/ihp-sg13g2/tia_top/base/1_2_yosys.v"
+odb = "$top/results/ihp-sg13g2/tia_top/base/6_final.odb"
+gds = "$top/results/ihp-sg13g2/tia_top/base/6_final.gds"
 
 # MODES
 [[mode]]

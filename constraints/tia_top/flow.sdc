@@ -19,8 +19,33 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_shift0 clk_shift1 clk_shift2 c
 # Behind the clock muxes the functional and the test clocks never run together.
 set_clock_groups -logically_exclusive -group {clk_meas clk_fab} -group {clk_test clk_shift0 clk_shift1 clk_shift2 clk_shift3}
 
-# In the test modes the tester holds the host outputs against the shift clock's mean arrival,
-# which the clk_meas tree sets. The clk_fab registers sit earlier, so their output hold is
-# given here for the flow to repair.
+# In the test modes the tester holds the host outputs and scan_phase against the shift clock's
+# mean arrival, which the clk_meas tree sets. The clk_fab registers sit up to 0.9 ns earlier,
+# and the scan_phase flop, on the shift clock's source, 1.9 ns earlier. Their output hold is
+# given here for the flow to repair, with 0.3 ns to spare, since the routed skew left hrdata
+# 0.12 ns short of a repair made to 0.05 ns.
 source /opt/signoff/sdc.tcl
-set_output_delay {*}[at_mean_arrival clk_shift0] -min 0.0 -add_delay [get_ports {hreadyout hresp hrdata[*] irq}]
+set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.3 -add_delay [get_ports {hreadyout hresp hrdata[*] irq scan_phase}]
+
+# SCAN LINKS BETWEEN THE FUNCTIONAL CLOCKS
+# A chain that holds clk_meas and clk_fab registers links them once. Such a link is a shift
+# path only: scan_en is low in functional mode, and in the test modes both ends run on
+# clk_shift0, where the shift constraints time it.
+set scan_data_pins [get_pins -hierarchical */SCD]
+set_false_path -from [get_clocks clk_meas] -to [get_clocks clk_fab] -through $scan_data_pins
+set_false_path -from [get_clocks clk_fab] -to [get_clocks clk_meas] -through $scan_data_pins
+
+# PARTITION PINS IN THE TEST MODES
+# Each partition's scan and TDC pins are timed against its own shift phase, as the shift and
+# capture constraints time them. The registers of clk_shift1 to clk_shift3 lie inside the
+# partitions, so their minimum counts from the clock's edge at its source, and the flow adds
+# the hold delay that this needs.
+for {set partition 0} {$partition < 4} {incr partition} {
+  set tester [at_mean_arrival clk_shift$partition]
+  set partition_inputs [get_ports "tdc${partition}_*"]
+  for {set chain [expr {8 * $partition}]} {$chain < 8 * $partition + 8} {incr chain} {
+    lappend partition_inputs [get_ports "scan_in\[$chain\]"]
+  }
+  set_input_delay {*}$tester -max 16.0 -add_delay $partition_inputs
+  set_input_delay {*}$tester -min 0.0 -add_delay $partition_inputs
+}

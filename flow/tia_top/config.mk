@@ -55,18 +55,22 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/post_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 
 # CLOCK TREE
-# pre_cts.tcl builds the clk_meas trunk and its branches to the clock muxes. The tree builder
-# works only on the nets named here, below the muxes and on the test clock. Liberty's fanout
-# limit of 8 binds the tree too.
+# pre_cts.tcl builds the clk_meas trunk, its branches to the clock muxes and the lines of the
+# shift clocks. The tree builder works only on the nets named here, below the muxes and on the
+# test clock. Liberty's fanout limit of 8 binds the tree too.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 -sink_clustering_size 8 \
-	-clk_nets {meas_clock fab_clock clk_test u_scan_ctrl.clk_shift0}
+	-clk_nets {meas_clock fab_clock clk_test}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # TIMING REPAIR
+# Long nets across the south strip ended over the slew and capacitance limits once extracted
+# (3.16 ns against 2.51 ns, 401 fF against 300 fF), so the repairs keep 30% from the limits.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     set x [expr {double($x) / $units}]
     set y [expr {double($y) / $units + ($y > $middle ? 6.0 : -6.0)}]
     insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_4 \
-      -location [list $x $y] -buffer_name partition_output -net_name partition_output
+      -location [list $x $y] -buffer_name partition_output -net_name partition_output_net
     incr buffers
   }
 }
