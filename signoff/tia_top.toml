@@ -106,13 +106,6 @@ from = ["u_bridge_meas.response_error*", "u_bridge_meas.response_rdata*"]
 reason = "held from the answer until the next request, and taken into the slave's output registers once the synchronized response toggle has moved"
 
 [[crossing]]
-scheme = "other"
-from = ["u_scan_ctrl.phase_marker"]
-to = ["scan_phase"]
-modes = ["func"]
-reason = "scan_phase is phase_marker gated by test_mode, which holds the pin low in functional mode, where the divider and phase_marker are held in reset"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_meas_n"]
 modes = ["func"]
@@ -129,12 +122,6 @@ scheme = "other"
 from = ["hresetn"]
 modes = ["shift", "capture"]
 reason = "in the test modes hresetn is a tester pin held high while the chains shift, and it clears the clk_fab registers, which then run on clk_shift0, directly"
-
-[[crossing]]
-scheme = "other"
-from = ["clk_meas", "hclk"]
-modes = ["shift", "capture"]
-reason = "the functional clock pins reach only the A0 inputs of the clock muxes, which test_mode deselects in the test modes"
 
 # UNREAD INPUTS
 [[allow]]

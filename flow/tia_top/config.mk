@@ -13,6 +13,11 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/tia_top/flow.sdc
 export TOP_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8503
 
+# CELLS
+# The repairs drive wires across the south strip, where sg13g2_buf_1 ended over its 300 fF
+# limit once extracted. The kit's own list is added after this one.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # PARTITION
 # The partition enters as a black box with the views that mk/flow.mk hands over: the abstract
 # of its placed database until it is routed, then its routed LEF, Liberty and GDS. The SRAMs'

@@ -134,3 +134,18 @@ foreach source {u_shift0_buffer.u_buffer/X u_shift1_buffer.u_buffer/X u_shift2_i
     puts "shift clock branch: [get_full_name $load], $stages stages over [format %.0f $distance] um"
   }
 }
+
+# SCAN PHASE FLOP
+# The scan_phase flop hangs on clk_shift0's source net, ahead of the muxes and the tree that
+# clock the top's other registers. There it saw a 0.48 ns clock slew and sat 1.59 ns before
+# their mean, against 1.2 ns allowed for a port register. A line of short stages gives it a
+# clean edge and brings it to about 1 ns before the mean.
+set phase_pin [get_pins u_scan_ctrl.phase_marker*/CLK]
+lassign [[sta::sta_to_db_pin $phase_pin] getAvgXY] found phase_x phase_y
+set phase_x [expr {double($phase_x) / $units}]
+set phase_y [expr {double($phase_y) / $units}]
+for {set step 1} {$step <= 12} {incr step} {
+  insert_buffer -net [get_nets -of_objects $phase_pin] -load_pins [list $phase_pin] -buffer_cell $buffer_cell \
+    -location [list [expr {$phase_x + 10.0 * $step}] [expr {$phase_y + 8.0}]] \
+    -buffer_name scan_phase_clock_$step -net_name scan_phase_clock_net_$step
+}
