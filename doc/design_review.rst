@@ -18,13 +18,13 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - high
      - 0.3% in the partition and 1.3% in the top at the workload's power. TopMetal1 also runs north-south across the whole south strip.
      - signoff ``ir``, both workloads, both levels
-     - partition 0.13% (channel_route_1); top not measured yet
+     - partition 0.135% functional peak and 0.039% shift (channel_route_3); top 0.27% functional peak (top_route_5)
    * - R2
      - With the test signals registered at the partition boundary, a partition's scan enable follows chain data. A top flop on ``clk_shift0`` at the head of a partition 1 chain makes that chain one stage short.
      - high
      - Only the functional buses are registered at the boundary. Test signals pass from pin to port through buffers, and no top flop sits in a partition's chain.
      - ``scripts/scan_shift_sim``, ``scripts/check_chains``
-     - scan shift simulation passes on both final netlists; chain check fails on partition 0's cloned shift clock buffer (top_route_1)
+     - scan shift simulation passes through all 35 chains, and the chain check passes, one shift clock a chain (top_route_5)
    * - R3
      - With ``hresetn`` released through a synchronizer, a write in the first cycle after release is ignored and still answered OKAY.
      - high
@@ -36,25 +36,25 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - March C- on port A with port B disabled, then on port B with port A disabled.
      - bench ``bist`` on the final netlist, with ``tests/faults/bist_port_b_write.patch``
-     - bench ``bist`` passes; the planted fault fails it
+     - bench ``bist`` passes in gate simulation of both levels' final netlists (channel_route_3, top_route_5); the planted fault, a ``[[fault]]`` of the top's configuration, fails it
    * - R5
      - In test modes scanned flops drive ``BIST_EN`` and ``BIST_MEN``, so the SRAMs read and write at random. BIST started during acquisition drops updates, and a host SRAM write during BIST is dropped but answered OKAY.
      - medium
      - The wrapper holds the SRAM enables low in test modes. BIST and acquisition exclude each other, and host SRAM access during BIST ends with ERROR.
      - bench ``conflicts`` and ``bist``, signoff ``ir`` in the shift workload
-     - bench runs pass; IR planned
+     - bench runs pass; partition IR in the shift workload 0.039% (channel_route_3)
    * - R6
      - TDC inputs registered in the south strip send 40 nets down the channels and back, about 100 mm of wire in channels that the power grid needs.
      - medium
      - The TDC pins abut the partition's north ports, and its port register takes the 3.4 ns budget.
      - signoff ``slack``, ``scripts/check_floorplan.py``
-     - pin sides pass at placement (channel_place_1)
+     - pin sides pass at placement (channel_place_1); the TDC pins sit 23 um above the ports (top_route_5)
    * - R7
      - The skew budget was nominal. The 5% derates on about 2.75 ns of unshared latency add 0.28 ns, 0.98 ns in all against 0.7 ns.
      - medium
      - Skew is judged with the derates and with common path pessimism removed, and the nominal spread is held to 0.4 ns.
      - ``scripts/clock_report``, signoff ``clocks``
-     - flat skew 0.614 ns derated, 0.359 ns nominal (top_route_1)
+     - flat skew 0.590 ns derated, 0.334 ns nominal (top_route_5)
    * - S1
      - The tester cannot know the phase of the divided shift clocks. After some power-ups ``scan_in`` changes at the real ``clk_shift0`` edge.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - None needed, by reading. The 0.0 ns minimum counts from the mean clock arrival at the port registers, not from the ``clk_meas`` pin.
      - signoff ``slack`` on the partition, flat timing at the top
-     - flat timing shows hold -0.103 ns on tdcK_code into partition 1 (top_route_1); open
+     - the partition holds its TDC inputs 0.15 ns before its own mean, and flat functional hold passes with +0.035 ns (top_route_5)
    * - S3
      - After ``hresetn`` alone, an old register-bus response could answer the first new access.
      - high
@@ -117,7 +117,7 @@ The Johnson counter had no stated reset, and no top port carried a shift clock o
 S2 TDC hold against the clock latency
 -------------------------------------
 
-The case counted the 0.0 ns minimum input delay from the ``clk_meas`` pin, while the port register is clocked about 3.9 ns later, so every TDC input would need 3.9 ns of hold delay. The port budgets count from the mean clock arrival at the port registers, and the constraints use that reference at every corner. The front end's coarse counter is balanced to the same insertion delay, so the 0.0 ns minimum is taken at the register's own clock. We made no change to the plan. The partition's own timing holds these registers at every corner (channel_route_1). The first flat timing run, made with an estimated partition latency, shows a hold miss of 0.103 ns on ``tdcK_code`` into partition 1's port registers. That is far from the 3.9 ns of the case, but it is a miss, so the finding stays open until the top is run on the partition's routed views.
+The case counted the 0.0 ns minimum input delay from the ``clk_meas`` pin, while the port register is clocked about 3.9 ns later, so every TDC input would need 3.9 ns of hold delay. The port budgets count from the mean clock arrival at the port registers, and the constraints use that reference at every corner. The front end's coarse counter is balanced to the same insertion delay, so the 0.0 ns minimum is taken at the register's own clock. We made no change to the plan. The partition's own timing holds these registers at every corner (channel_route_1). The first flat timing run, made with an estimated partition latency, shows a hold miss of 0.103 ns on ``tdcK_code`` into partition 1's port registers. That is far from the 3.9 ns of the case, but it was a miss. The front end follows the mean arrival over the whole chip, while the top's tree puts the four partitions' registers up to 0.16 ns apart, so the partition now holds its TDC inputs to 0.15 ns before its own mean. Flat functional hold then passes with +0.035 ns at the fast corner (top_route_5).
 
 S3 Stale response after the fabric reset
 ----------------------------------------

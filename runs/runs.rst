@@ -72,9 +72,58 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0 (router)
      - 
      - 96,700
+   * - `channel_route_3`_
+     - 929e473
+     - ``tia_channel``
+     - routed, ECO stage, GDS, whole signoff runs in both workloads: SIGNOFF PASS
+     - +0.474
+     - 0.000
+     - +0.105 / +0.008
+     - 0
+     - 0 (router), 0 (KLayout deck)
+     - 22,353
+     - 387,476
+   * - `top_route_2`_
+     - 929e473
+     - ``tia_top``
+     - routed, GDS; signoff stopped on the netlist reader
+     - -0.724
+     - -0.781
+     - -1.301 / -0.715 (shift)
+     - 0
+     - 0 (router)
+     -
+     - 132,900
+   * - `top_route_3`_
+     - 3ea563b
+     - ``tia_top``
+     - global route, overflow 300
+     -
+     -
+     -
+     - 300
+     - not routed
+     -
+     -
+   * - `top_route_4`_
+     - 3ea563b
+     - ``tia_top``
+     - routed, GDS; signoff on a copy, stopped in DRC
+     - met
+     - 0.000
+     - -0.718 (``scan_phase`` output, shift)
+     - 0
+     - 0 (router)
+     -
+     -
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
 .. _top_route_1: top_route_1.rst
 .. _channel_route_2: channel_route_2.rst
+.. _channel_route_3: channel_route_3.rst
+.. _top_route_2: top_route_2.rst
+.. _top_route_3: top_route_2.rst#top-route-3-global-route-overflow-at-the-tdc-pins
+.. _top_route_4: top_route_2.rst#top-route-4-routed-with-one-sign-off-run-on-a-copy
+.. _top_route_5: top_route_5.rst
