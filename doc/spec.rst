@@ -203,7 +203,7 @@ The loop from the port register to the NCO is fixed by the pipeline (Channel pip
 Port budgets
 ~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the port registers, at every corner, so the clock's insertion delay enters none of them. Every minimum delay is 0.0 ns. What remains inside the block is the period less the outside delay and the setup uncertainty, and for inputs less the flop's setup time as well. For outputs it covers the register's clock to Q, the output buffer and the wire.
+Port budgets count from the mean clock arrival at the port registers, at every corner, so the clock's insertion delay enters none of them. Every minimum delay is 0.0 ns, but for the partition's TDC inputs (below). What remains inside the block is the period less the outside delay and the setup uncertainty, and for inputs less the flop's setup time as well. For outputs it covers the register's clock to Q, the output buffer and the wire.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,9 @@ Port budgets count from the mean clock arrival at the port registers, at every c
      - 1.2
      - 22.80
 
-The TDC pins lie 12 um from the partition's TDC ports, so most of the 4.54 ns is spare. Their 0.0 ns minimum is taken at the port register's own clock, because the front end's coarse counter is balanced to the same insertion delay as our registers. At the fast corner the scan flop's hold time on D is about -0.09 ns, so the input buffer covers the hold uncertainty for a register near the mean arrival.
+The TDC pins lie 23 um from the partition's TDC ports, so most of the 4.54 ns is spare. Their 0.0 ns minimum is taken at the mean clock arrival, because the front end's coarse counter is balanced to the same insertion delay as our registers. The top's tree puts the four partitions' registers up to 0.16 ns apart, so the partition holds its TDC inputs to 0.15 ns before its own mean, a minimum of -0.15 ns in its constraints.
+
+In the test modes a partition's scan and TDC pins are timed against that partition's shift clock. Its registers lie inside the partition, where the top cannot take their mean arrival, so at the top the minimum counts from the shift clock's edge at its source. The top then adds about 1.3 ns of hold delay on those pins of partitions 1 to 3, in the four rows above each partition for the TDC pins.
 
 Clock tree
 ----------

@@ -6,6 +6,8 @@ The top built from commit a5cb7c7 on the views of channel_route_3: leaf padding 
 .. image:: img/top_routed.png
    :width: 700
 
+The picture shows the routed top's cells as outlines and its TopMetal1 straps; signal wires and fill cells are left out, and the partitions appear as their abstracts.
+
 Flat clock
 ----------
 
@@ -70,4 +72,12 @@ Own checks
 Sign-off
 --------
 
-Functional peak (``signoff run signoff/tia_top.toml --record``): every check that had finished when this record was written passed, among them slack in all three modes at all three corners, electrical, clocks, crossings, equivalence, RTL match, gatesim (the bench on both netlists, ``bist`` included), power, IR (0.27% on VDD and 0.23% on VSS against the top's 1.3% share) and LVS. The run's verdict and its DRC result are given in the README.
+Both workloads were run whole with ``--record``: ``signoff run signoff/tia_top.toml --record``, and the same with the shift variant of the README. When this record was written, every check of both runs had finished except DRC, and all of them passed:
+
+- slack in func, shift and capture at the slow, typical and fast corners, electrical, clocks (latency, slew, port skew), constrained, exceptions and sdc;
+- crossings (11 entries, each matched), equivalence, RTL match, structure, size;
+- bench, coverage, and gatesim, the bench on both netlists with ``bist`` on all twelve SRAMs, and mutants in the functional-peak run (still running in the other);
+- placement, macros, grid, routing, antenna, parasitics, corners and LVS (the partition as a black box that its own run passed);
+- power and IR: 0.27% on VDD and 0.23% on VSS in the functional peak, 0.05% on both in the shift workload, against the top's 1.3% share.
+
+The flat DRC deck ran as six rule files in parallel. Two of them were still running after more than 70 minutes each, against about 40 minutes for the whole partition.

@@ -17,11 +17,12 @@ view.load_layout(layout, options, True)
 view.clear_layers()
 layout_db = view.active_cellview().layout()
 
-# Each placed instance is drawn as its box on the outline layer of the top cell.
+# Each placed instance is drawn as its box on the outline layer of the top cell. Fill cells are
+# left out: the top's empty rows hold hundreds of thousands of them.
 top = layout_db.top_cell()
 outline = layout_db.layer(99, 0, "OUTLINE")
 for instance in list(top.each_inst()):
-    if not instance.cell.name.startswith("VIA"):
+    if not instance.cell.name.startswith(("VIA", "sg13g2_fill", "sg13g2_decap")):
         top.shapes(outline).insert(instance.bbox())
 
 # Cells and macros as outlines, with the supply straps above them.

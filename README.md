@@ -4,7 +4,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top](runs/img/top_routed.png)
 
-**Status.** The RTL is frozen, and the outlines are fixed (doc/spec.rst, Outlines at RTL freeze). `tia_channel` is signed off: `signoff run` gives SIGNOFF PASS for the functional peak and for the shift workload (channel_route_3). `tia_top` has been built on the routed partition, and whole sign-off runs of both workloads were started on it (top_route_5). At this commit every check of the functional-peak run that has finished passes, slack in all three modes at all three corners, electrical, clocks, crossings, gatesim, IR and LVS among them, and its DRC is still running; see Open. The design as a whole is not signed off while any own check below fails. The figures come from the runs recorded in `runs/`, made with the files of commit a5cb7c7.
+**Status.** The RTL is frozen, and the outlines are fixed (doc/spec.rst, Outlines at RTL freeze). `tia_channel` is signed off: `signoff run` gives SIGNOFF PASS for the functional peak and for the shift workload (channel_route_3). `tia_top` has been built on the routed partition, and whole sign-off runs of both workloads were started on it (top_route_5). At this commit every check of both runs that has finished passes, slack in all three modes at all three corners, electrical, clocks, crossings, gatesim, IR and LVS among them, and their DRC is still running; see Open. The design as a whole is not signed off while any own check below fails. The figures come from the runs recorded in `runs/`, made with the files of commit a5cb7c7.
 
 ## Targets
 
@@ -21,7 +21,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 | hold buffers | under 8% of cell area | 2.11% (partition 1.85%, top 5.27%) | `make hold-buffers` |
 | IR drop, partition, functional peak and shift | 0.3% (its share of 2%) | 0.135%, 0.039% | channel_route_3 |
 | IR drop, top, functional peak | 1.3% (its share) | 0.27% VDD, 0.23% VSS | top_route_5 |
-| IR drop, top, shift | 1.3% (its share) | run not finished (open) | top_route_5 |
+| IR drop, top, shift | 1.3% (its share) | 0.05% VDD, 0.05% VSS | top_route_5 |
 | scan chains | at most 400, within 10% | 35 chains of 329 to 358, ratio 1.088, one shift clock each | `make check-chains` |
 | scan shift simulation, final netlists | every chain | 35 of 35 chains pass | `make scan-shift-sim` |
 | memory BIST, final netlists | all twelve SRAMs | bench `bist` passes in gatesim | channel_route_3, top_route_5 |
@@ -64,7 +64,7 @@ make signoff        # every level to GDS, the signoff command on each for both w
 
 ## Open
 
-- `tia_top`: the DRC of the functional-peak run and the whole shift-workload run had not finished at this commit, so the top's verdicts and its IR figure for the shift workload are not in yet.
+- `tia_top`: the flat DRC deck of both whole runs had not finished at this commit (two of its rule files were past 70 minutes each), so the top's verdicts are not in yet. Every other check of both runs that had finished passed.
 
 - Flat timing in shift and capture: the top's own chain outputs `scan_out[32]` to `scan_out[34]` miss hold by 0.234 ns (slow) and 0.168 ns (fast). Flat, the shift clock's mean arrival takes in partition 0's registers, which sit 0.2 to 0.3 ns after the top's own, so the budget counts from a later edge than the top's own sign-off uses. The fix is to give these outputs the same repair margin as the host outputs in the top's flow SDC.
 - `make signoff` has not been run end to end from a clean checkout. The levels were built and signed off target by target in one build folder with the same make targets.
