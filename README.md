@@ -60,7 +60,7 @@ make check-faults   # each own check on a planted fault, which must fail
 make signoff        # every level to GDS, the signoff command on each for both workloads, then the own checks
 ```
 
-`make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. A run of `.ci/run` on a clean clone of a5cb7c7 passed; the commits after it change documents, run records and the pending list only. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault (run on the layouts of top_route_5).
+`make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. A run of `.ci/run` on a clean clone of a5cb7c7 passed; the commits after it change documents, run records, the pending list and the layout picture script only. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault (run on the layouts of top_route_5).
 
 ## Open
 
