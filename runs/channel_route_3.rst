@@ -1,7 +1,7 @@
 channel_route_3: the partition with its ECO stage
 =================================================
 
-The partition rebuilt from its sources at commit 929e473, with two changes against channel_route_2: the TDC inputs are held 0.15 ns before the partition's own mean clock arrival (the top's tree puts the four partitions up to 0.16 ns apart), and a scripted ECO stage (``flow/tia_channel/eco.tcl``, ``make channel-eco``) repairs the routed database before the final report.
+The partition rebuilt from its sources with the flow files of commit 3ea563b, with two changes against channel_route_2: the TDC inputs are held 0.15 ns before the partition's own mean clock arrival (the top's tree puts the four partitions up to 0.16 ns apart), and a scripted ECO stage (``flow/tia_channel/eco.tcl``, ``make channel-eco``) repairs the routed database before the final report.
 
 ECO stage
 ---------

@@ -73,7 +73,7 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 
      - 96,700
    * - `channel_route_3`_
-     - 929e473
+     - 3ea563b
      - ``tia_channel``
      - routed, ECO stage, GDS, whole signoff runs in both workloads: SIGNOFF PASS
      - +0.474
