@@ -4,7 +4,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top](runs/img/top_routed.png)
 
-**Status.** The RTL is frozen, and the outlines are fixed (doc/spec.rst, Outlines at RTL freeze). `tia_channel` is signed off: `signoff run` gives SIGNOFF PASS for the functional peak and for the shift workload (channel_route_3). `tia_top` has been built on the routed partition, and whole sign-off runs of both workloads were started on it (top_route_5). At this commit every check of both runs that has finished passes, slack in all three modes at all three corners, electrical, clocks, crossings, gatesim, IR and LVS among them, and their DRC is still running; see Open. The design as a whole is not signed off while any own check below fails. The figures come from the runs recorded in `runs/`, made with the files of commit a5cb7c7.
+**Status.** The RTL is frozen, and the outlines are fixed (doc/spec.rst, Outlines at RTL freeze). `tia_channel` is signed off: `signoff run` gives SIGNOFF PASS for the functional peak and for the shift workload (channel_route_3). `tia_top` has been built on the routed partition, and whole sign-off runs of both workloads were started on it (top_route_5). Every check of both runs passed except DRC, which did not finish (see Open): slack in all three modes at all three corners, electrical, clocks, crossings, gatesim, IR and LVS among them. The design as a whole is not signed off while any own check below fails. The figures come from the runs recorded in `runs/`, made with the files of commit a5cb7c7.
 
 ## Targets
 
@@ -64,7 +64,7 @@ make signoff        # every level to GDS, the signoff command on each for both w
 
 ## Open
 
-- `tia_top`: the flat DRC deck of both whole runs had not finished at this commit (two of its rule files were past 70 minutes each), so the top's verdicts are not in yet. Every other check of both runs that had finished passed.
+- `tia_top`: the flat DRC deck of both whole runs did not finish. Seven of its nine rule files found no error, and the other two (extra0 and extra4) were still running after 206 minutes when the runs were stopped, so the top has no verdict and no row in `runs/signoff.csv` yet. Every other check of both runs passed.
 
 - Flat timing in shift and capture: the top's own chain outputs `scan_out[32]` to `scan_out[34]` miss hold by 0.234 ns (slow) and 0.168 ns (fast). Flat, the shift clock's mean arrival takes in partition 0's registers, which sit 0.2 to 0.3 ns after the top's own, so the budget counts from a later edge than the top's own sign-off uses. The fix is to give these outputs the same repair margin as the host outputs in the top's flow SDC.
 - `make signoff` has not been run end to end from a clean checkout. The levels were built and signed off target by target in one build folder with the same make targets.
