@@ -116,6 +116,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0 (router)
      -
      -
+   * - `top_route_5`_
+     - a5cb7c7
+     - ``tia_top``
+     - routed, GDS, whole signoff runs in both workloads: every check passes but DRC, which did not finish
+     - met (flat +0.074)
+     - 0.000
+     - met / met (flat func +0.038 / +0.035)
+     - 0
+     - 0 (router); deck unfinished, 7 of 9 rule files clean
+     -
+     - 129,846
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst

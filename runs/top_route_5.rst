@@ -76,7 +76,7 @@ Both workloads were run whole with ``--record``: ``signoff run signoff/tia_top.t
 
 - slack in func, shift and capture at the slow, typical and fast corners, electrical, clocks (latency, slew, port skew), constrained, exceptions and sdc;
 - crossings (11 entries, each matched), equivalence, RTL match, structure, size;
-- bench, coverage, and gatesim, the bench on both netlists with ``bist`` on all twelve SRAMs, and mutants in the functional-peak run;
+- bench, coverage, and gatesim, the bench on both netlists with ``bist`` on all twelve SRAMs, and mutants;
 - placement, macros, grid, routing, antenna, parasitics, corners and LVS (the partition as a black box that its own run passed);
 - power and IR: 0.27% on VDD and 0.23% on VSS in the functional peak, 0.05% on both in the shift workload, against the top's 1.3% share.
 
