@@ -66,3 +66,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_edge_rate_meps"
 min = 470.0
+
+# OUTLINE AT RTL FREEZE
+# Die 5,730.72 x 1,149.12 um: four partition outlines in a row with 40 um channels, at 5:1.
+[[goal]]
+figure = "die_area_um2"
+min = 6579000
+max = 6592000

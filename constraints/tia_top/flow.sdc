@@ -19,13 +19,16 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_shift0 clk_shift1 clk_shift2 c
 # Behind the clock muxes the functional and the test clocks never run together.
 set_clock_groups -logically_exclusive -group {clk_meas clk_fab} -group {clk_test clk_shift0 clk_shift1 clk_shift2 clk_shift3}
 
-# In the test modes the tester holds the host outputs and scan_phase against the shift clock's
-# mean arrival, which the clk_meas tree sets. The clk_fab registers sit up to 0.9 ns earlier,
-# and the scan_phase flop, on the shift clock's source, 1.9 ns earlier. Their output hold is
-# given here for the flow to repair, with 0.3 ns to spare, since the routed skew left hrdata
-# 0.12 ns short of a repair made to 0.05 ns.
+# In the test modes the tester holds the host outputs, scan_phase and the top's own chain
+# outputs against the shift clock's mean arrival, which the clk_meas tree sets. The clk_fab
+# registers sit up to 0.9 ns earlier, and the scan_phase flop, on the shift clock's source,
+# 1.9 ns earlier. Their output hold is given here for the flow to repair, with 0.3 ns to spare,
+# since the routed skew left hrdata 0.12 ns short of a repair made to 0.05 ns. Flat, the mean
+# also takes in partition 0's registers on clk_shift0, 0.2 to 0.3 ns after the top's own, and
+# the chain outputs 32 to 34 missed hold by 0.234 ns without the margin.
 source /opt/signoff/sdc.tcl
-set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.3 -add_delay [get_ports {hreadyout hresp hrdata[*] irq scan_phase}]
+set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.3 -add_delay \
+    [get_ports {hreadyout hresp hrdata[*] irq scan_phase scan_out[32] scan_out[33] scan_out[34]}]
 
 # SCAN LINKS BETWEEN THE FUNCTIONAL CLOCKS
 # A chain that holds clk_meas and clk_fab registers links them once. Such a link is a shift

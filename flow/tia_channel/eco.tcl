@@ -13,14 +13,32 @@ set_max_transition 2.5 [current_design]
 
 # PARASITICS
 # Extracted once and read into each corner. In a session with two corners, the timer that
-# extract_parasitics annotates leaves most wire capacitance out.
+# extract_parasitics annotates leaves most wire capacitance out. Sign-off times the slow
+# corner with maximum and the fast one with minimum RC, the extracted capacitance scaled by
+# 1.12 and 0.88, so each corner reads a copy scaled alike. With the nominal SPEF at both
+# corners this stage read the fast corner's hold 29 ps better than sign-off.
 set spef $::env(RESULTS_DIR)/5_route_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc read_corner_parasitics {spef scales} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $scales {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "eco: no C_UNIT line in $spef"
+    }
+    set channel [open $spef.$corner w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $spef.$corner
+  }
 }
+
+read_corner_parasitics $spef $capacitance_scale
 
 proc report_state {label} {
   foreach corner {slow fast} {
@@ -46,6 +64,9 @@ remove_fillers
 global_route -start_incremental
 
 # REPAIR
+# The figures after the route now fall within 3 ps of sign-off's (channel_route_3 read again
+# with the scaled copies), and the reroute costs the worst hold about 4 ps. A target of 40 ps
+# leaves about 35 ps at sign-off for the partition's pins in flat timing.
 set hold_margin 0.04
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -129,10 +150,5 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # TIMING AFTER THE ROUTE
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_corner_parasitics $spef $capacitance_scale
 report_state after
