@@ -37,16 +37,29 @@ ci: model-test cases-check four-state-sim bench mutants channel-place channel-ch
 
 # WHOLE BUILD AND SIGN-OFF
 # Every level from its sources to GDS, the signoff command on each level for both workloads,
-# then the project's own checks. It takes hours, so it stays out of CI. Every run is made, and
-# the target fails if any of them fails.
+# then the project's own checks. It takes hours, so it stays out of CI. Run it as
+# 'make -k -j 4 signoff SIGNOFF_THREADS=4', so that the partition's runs go beside the top's
+# flow and both workloads of a level side by side. The top's runs need the partition's passing
+# report of the same workload. SIGNOFF_ARGS=--record adds the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 SHIFT_WORKLOAD = -D variant=-shift -D power_mode=shift -D 'workload=+test=scan_shift +period_ns=40' \
 	-D window_start=shift_start_ns -D window_end=shift_end_ns
 
-signoff: channel-final channel-views top-gds
-	@status=0; \
-	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) || status=1; \
-	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+.PHONY: signoff-channel signoff-channel-shift signoff-top signoff-top-shift signoff-checks
+
+signoff: signoff-channel signoff-channel-shift signoff-top signoff-top-shift signoff-checks
+
+signoff-checks: channel-final top-gds
+	$(MAKE) checks
+
+signoff-channel: channel-final
+	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-channel-shift: channel-final
+	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) $(SIGNOFF_ARGS)
+
+signoff-top: top-gds signoff-channel
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-top-shift: top-gds signoff-channel-shift
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) $(SIGNOFF_ARGS)
