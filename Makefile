@@ -49,7 +49,7 @@ SHIFT_WORKLOAD = -D variant=-shift -D power_mode=shift -D 'workload=+test=scan_s
 
 signoff: signoff-channel signoff-channel-shift signoff-top signoff-top-shift signoff-checks
 
-signoff-checks: channel-final top-gds
+signoff-checks: channel-final top-final
 	$(MAKE) checks
 
 signoff-channel: channel-final
@@ -58,8 +58,8 @@ signoff-channel: channel-final
 signoff-channel-shift: channel-final
 	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) $(SIGNOFF_ARGS)
 
-signoff-top: top-gds signoff-channel
+signoff-top: top-final signoff-channel
 	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-signoff-top-shift: top-gds signoff-channel-shift
+signoff-top-shift: top-final signoff-channel-shift
 	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) $(SIGNOFF_ARGS)

@@ -385,7 +385,12 @@ $(TOP_DIGESTS)/5_route: $(TOP_DIGESTS)/variables.sh $(TOP_RESULTS)/4_cts.odb FOR
 	$(call step_digest,$@,$<,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_LATE_INPUTS) flow/fastroute.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIGESTS)/5_route
-	$(ORFS_TOP) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP) do-5_1_grt do-5_2_route do-5_3_fillcell
+	( . $(TOP_DIGESTS)/variables.sh && cd $(FLOW_HOME) && \
+	  openroad -no_init -no_splash -threads 1 -exit $(CURDIR)/flow/tia_top/trim_fill.tcl ) \
+	  > $(TOP_LOGS)/5_3_trim_fill.log 2>&1 || { tail -20 $(TOP_LOGS)/5_3_trim_fill.log; exit 1; }
+	grep -E '^trim_fill' $(TOP_LOGS)/5_3_trim_fill.log
+	$(ORFS_TOP) do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
@@ -398,6 +403,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIGESTS)/6_final
 	$(ORFS_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 top-gds: $(TOP_RESULTS)/6_final.gds
+
+# The views are looked for when make starts. A build from nothing makes them first, and then
+# the top in a make of its own, so that the top is laid out on the routed partition.
+.PHONY: top-final
+top-final: channel-views
+	$(MAKE) top-gds
 
 top-picture: $(TOP_RESULTS)/6_final.gds
 	. $(TOP_DIGESTS)/variables.sh && cd $(FLOW_HOME) && klayout -zz -r $(CURDIR)/scripts/layout_picture.py \
