@@ -32,7 +32,8 @@ define checks_run
 endef
 
 .PHONY: checks check-chains scan-shift-sim scan-shift-sim-channel scan-shift-sim-top four-state-sim \
-	clock-report clock-report-channel clock-report-top hold-buffers check-channels flat-timing check-faults
+	clock-report clock-report-channel clock-report-top clock-report-top-slow clock-report-top-typ clock-report-top-fast \
+	hold-buffers check-channels flat-timing check-faults
 
 checks: check-chains scan-shift-sim four-state-sim clock-report hold-buffers check-channels flat-timing
 
@@ -69,26 +70,42 @@ four-state-sim:
 # and SPEF under every instance. A trial may point these elsewhere, and "none" in place of
 # the SPEF files leaves the wires out.
 CHECKS_INSTANCES = u_channel0 u_channel1 u_channel2 u_channel3
-CHECKS_CHANNEL_NETLIST ?= $(CHECKS_CHANNEL_RESULTS)/6_final.v
+CHECKS_CHANNEL_NETLIST ?= $(CHECKS_WORK)/netlists/tia_channel.v
 CHECKS_CHANNEL_SPEF ?= $(CHECKS_CHANNEL_RESULTS)/6_final.spef
-CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_WORK)/netlists/tia_top.v
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef
 CHECKS_CHANNEL_SPEFS ?= $(CHECKS_CHANNEL_SPEF)
 CHECKS_FLAT_NETLISTS ?= $(CHECKS_TOP_NETLIST) $(CHECKS_CHANNEL_NETLIST)
 CHECKS_FLAT_SPEFS ?= $(CHECKS_TOP_SPEF) $(foreach instance,$(CHECKS_INSTANCES),$(instance)=$(CHECKS_CHANNEL_SPEF))
+
+# The flow's final netlists leave the antenna diodes out, and the SPEF still holds their
+# pins, so the netlists for timing are written again from the final databases with them in.
+# They are written at every use, so that the checks never start a flow step.
+.PHONY: checks-netlists
+checks-netlists:
+	@mkdir -p $(CHECKS_WORK)/netlists
+	@for level in tia_channel tia_top; do \
+		database=$(CURDIR)/build/flow/$$level/results/ihp-sg13g2/$$level/base/6_final.odb; \
+		env DATABASE=$$database NETLIST=$(CHECKS_WORK)/netlists/$$level.v openroad -no_init -no_splash -threads 1 \
+			-exit scripts/write_netlist.tcl > $(CHECKS_WORK)/netlists/$$level.log 2>&1 \
+			|| { tail -5 $(CHECKS_WORK)/netlists/$$level.log; rm -f $(CHECKS_WORK)/netlists/$$level.v; exit 1; }; \
+	done
 
 # CLOCK INSERTION AND SKEW
 # At the slow corner, for the partition alone and flat across the hierarchy.
 
 clock-report: clock-report-channel clock-report-top
 
-clock-report-channel:
+clock-report-channel: checks-netlists
 	$(call checks_run,clock_report_channel,env DESIGN=tia_channel ROOT_PORT=clk SDC=constraints/tia_channel/func.sdc \
 		NETLISTS="$(CHECKS_CHANNEL_NETLIST)" SPEFS="$(CHECKS_CHANNEL_SPEFS)" \
 		$(CHECKS_STA) scripts/clock_report.tcl)
 
-clock-report-top:
-	$(call checks_run,clock_report_top,env DESIGN=tia_top ROOT_PORT=clk_meas SDC=constraints/tia_top/func.sdc \
+# The flat report runs at every corner, for the insertion that the front end balances to.
+clock-report-top: clock-report-top-slow clock-report-top-typ clock-report-top-fast
+
+clock-report-top-slow clock-report-top-typ clock-report-top-fast: clock-report-top-%: checks-netlists
+	$(call checks_run,clock_report_top_$*,env DESIGN=tia_top ROOT_PORT=clk_meas CORNER=$* SDC=constraints/tia_top/func.sdc \
 		NETLISTS="$(CHECKS_FLAT_NETLISTS)" SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/clock_report.tcl)
 
 # HOLD BUFFER AREA
@@ -108,7 +125,7 @@ check-channels:
 CHECKS_MODES = func shift capture
 CHECKS_CORNERS = slow fast
 
-flat-timing:
+flat-timing: checks-netlists
 	@mkdir -p $(CHECKS_WORK)/flat_timing
 	@failed=0; for mode in $(CHECKS_MODES); do for corner in $(CHECKS_CORNERS); do \
 		env DESIGN=tia_top MODE=$$mode CORNER=$$corner SDC=constraints/tia_top/$$mode.sdc \
@@ -130,7 +147,7 @@ CHECKS_FAULT_TOP = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_MA
 CHECKS_FAULT_TOP_PLACED = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED))
 CHECKS_FAULT_REPORT = $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt
 
-check-faults:
+check-faults: checks-netlists
 	@mkdir -p $(CHECKS_FAULTS)
 	@echo "faults made from $(CHECKS_FAULT_CHANNEL), $(CHECKS_FAULT_CHANNEL_TREE), $(CHECKS_FAULT_TOP_PLACED) and $(CHECKS_FAULT_TOP)"
 	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_fault.py --kind skip $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/scan_skip.odb > $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }

@@ -12,13 +12,8 @@ foreach name {DESIGN SDC ROOT_PORT} {
   }
 }
 
-# SLOW CORNER LIBRARIES
-set kit_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-  read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib
-}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+source [file join [file dirname [info script]] corner.tcl]
 
 # DESIGN AND PARASITICS
 # SPEFS holds one file for the level that is read, or PATH=FILE for each block instance.
@@ -52,13 +47,14 @@ foreach entry $spefs {
     fail "$file not found"
   }
   if {[llength $parts] == 2} {
-    read_spef -path [lindex $parts 0] $file
+    read_corner_spef $file -path [lindex $parts 0]
     lappend extracted [lindex $parts 0]
   } else {
-    read_spef $file
+    read_corner_spef $file
     lappend extracted $::env(DESIGN)
   }
 }
+remove_scaled_spefs
 if {$estimate} {
   if {![info exists ::env(DATABASE)]} {
     fail "no SPEF given"
@@ -66,7 +62,7 @@ if {$estimate} {
   estimate_parasitics -placement
   set parasitics "placement estimates"
 } elseif {$extracted ne ""} {
-  set parasitics "SPEF of [join $extracted {, }]"
+  set parasitics "SPEF of [join $extracted {, }], capacitance x$capacitance_scale"
 }
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints
@@ -194,7 +190,7 @@ walk $root
 set nominal [lsort -real -increasing -index 1 $sinks]
 set spread [expr {[lindex $nominal end 1] - [lindex $nominal 0 1]}]
 
-puts "clock_report: $::env(DESIGN), $count flop and SRAM clock pins below $::env(ROOT_PORT), slow corner, $parasitics"
+puts "clock_report: $::env(DESIGN), $count flop and SRAM clock pins below $::env(ROOT_PORT), $corner corner, $parasitics"
 puts [format "insertion: %.4f ns at %s (limit %.1f)" [lindex $insertion 1] [lindex $insertion 0] $insertion_limit]
 puts [format "skew: %.4f ns with 5%% derates and common path pessimism removed, late %s, early %s (limit %.1f)" \
   $derated_skew [lindex $derated_pair 0] [lindex $derated_pair 1] $skew_limit]
@@ -217,6 +213,6 @@ foreach group [lsort [dict keys $groups]] {
 }
 
 set passed [expr {[lindex $insertion 1] <= $insertion_limit && $derated_skew <= $skew_limit}]
-puts [format "%s clock_report: insertion %.4f ns (limit %.1f), skew %.4f ns (limit %.1f), nominal spread %.3f ns" \
-  [expr {$passed ? "PASS" : "FAIL"}] [lindex $insertion 1] $insertion_limit $derated_skew $skew_limit $spread]
+puts [format "%s clock_report: %s corner, insertion %.4f ns (limit %.1f), skew %.4f ns (limit %.1f), nominal spread %.3f ns" \
+  [expr {$passed ? "PASS" : "FAIL"}] $corner [lindex $insertion 1] $insertion_limit $derated_skew $skew_limit $spread]
 exit [expr {$passed ? 0 : 1}]

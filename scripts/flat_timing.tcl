@@ -11,28 +11,7 @@ foreach name {DESIGN NETLISTS SPEFS SDC MODE CORNER} {
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
-# LIBRARIES
-# One corner a session, since a generated clock's latency mixes corners when several are loaded.
-set kit_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-switch $corner {
-  slow {
-    set cell_view sg13g2_stdcell_slow_1p08V_125C
-    set sram_view slow_1p08V_125C
-  }
-  fast {
-    # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
-    set cell_view sg13g2_stdcell_fast_1p32V_m40C
-    set sram_view fast_1p32V_m55C
-  }
-  default {
-    fail "unknown corner $corner"
-  }
-}
-read_liberty $kit_lib/$cell_view.lib
-foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-  read_liberty $sram_lib/${sram}_$sram_view.lib
-}
+source [file join [file dirname [info script]] corner.tcl]
 
 # NETLISTS OF BOTH LEVELS
 foreach netlist $::env(NETLISTS) {
@@ -55,18 +34,19 @@ if {$::env(SPEFS) ne "none"} {
     if {![file exists $file]} {
       fail "$file not found"
     }
-      if {[llength $parts] == 2} {
-      read_spef -path [lindex $parts 0] $file
+    if {[llength $parts] == 2} {
+      read_corner_spef $file -path [lindex $parts 0]
       lappend extracted [lindex $parts 0]
     } else {
-      read_spef $file
+      read_corner_spef $file
       lappend extracted $::env(DESIGN)
     }
   }
 }
 
+remove_scaled_spefs
 if {$extracted ne ""} {
-  set parasitics "SPEF of [join $extracted {, }]"
+  set parasitics "SPEF of [join $extracted {, }], capacitance x$capacitance_scale"
 }
 
 # CONSTRAINTS
