@@ -312,7 +312,8 @@ $(TOP_DIGESTS)/variables.sh: $(TOP_FLOORPLAN)/outline.mk FORCE
 
 # Steps after placement lie outside the stages that the digest script sorts variables into,
 # so their digests take the configuration and hooks as files.
-TOP_LATE_INPUTS = $(TOP_FLOW)/config.mk $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_CHANNEL_LEF)
+TOP_LATE_INPUTS = $(TOP_FLOW)/config.mk $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_CHANNEL_LEF) \
+	$(if $(TOP_CHANNEL_ROUTED),$(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_TYP) $(CHANNEL_LIB_FAST))
 
 # SYNTHESIS
 $(TOP_DIGESTS)/1_synth: $(TOP_DIGESTS)/variables_synth.sh $(TOP_CHANNEL_LEF) FORCE
