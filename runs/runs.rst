@@ -128,6 +128,18 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      -
      - 129,846
 
+   * - `top_trim_1`_
+     - 1c75483
+     - ``tia_top``
+     - top_route_5's routed database with the fill trimmed to tiles that hold cells; layout, routing and DRC only
+     - not timed
+     -
+     -
+     - 0
+     - 0 (router), 0 (whole deck, 26 minutes)
+     -
+     -
+
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
@@ -138,3 +150,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _top_route_3: top_route_2.rst#top-route-3-global-route-overflow-at-the-tdc-pins
 .. _top_route_4: top_route_2.rst#top-route-4-routed-with-one-sign-off-run-on-a-copy
 .. _top_route_5: top_route_5.rst
+.. _top_trim_1: top_trim_1.rst
