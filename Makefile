@@ -12,6 +12,7 @@ all: ci
 
 include mk/flow.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 # MODEL AND CASES
 model-test:

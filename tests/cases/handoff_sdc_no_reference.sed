@@ -1,0 +1,1 @@
+s/ -reference_pin \[get_pins \{[^}]*\}\]//

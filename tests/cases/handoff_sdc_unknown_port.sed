@@ -1,0 +1,1 @@
+s/\[get_ports rst_n\]/[get_ports rst_in]/
