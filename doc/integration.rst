@@ -1,0 +1,449 @@
+Tabor-TIA integration notes
+===========================
+
+``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
+
+Every figure below names the run that made it. The current top is top_route_5, built on the partition of channel_route_3. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+
+Outline and views
+-----------------
+
+The outline was fixed at RTL freeze (specification, Outlines at RTL freeze). The figures below are those of the floorplan of top_route_5, which ``scripts/top_floorplan.py`` derives from the partition's size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die
+     - 5,730.72 x 1,149.12, origin at the lower left corner
+   * - core
+     - (4.80, 3.78) to (5,725.92, 1,145.34)
+   * - partition die, each, orientation R0
+     - 1,382.88 x 865.62
+   * - partition origins, x
+     - 39.84, 1,462.56, 2,885.28, 4,308.00, all at y = 260.82
+   * - gaps at both ends and between partitions
+     - 39.84
+   * - south strip, core edge to partitions
+     - 257.04
+
+The block leaves the chip little routing room. TopMetal1 carries the top's wires and the north-south straps, the partitions use it for their own grid, and the TopMetal2 straps cover two thirds of the die. We expect the chip to route no signal across the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - source
+     - state
+   * - layout
+     - ``6_final.gds`` of the top, which holds the partition's layout
+     - top_route_5
+   * - netlists
+     - ``6_final.v`` of the top and of the partition
+     - top_route_5, channel_route_3
+   * - parasitics
+     - ``6_final.spef`` of each level, the flow's one extraction
+     - top_route_5, channel_route_3
+   * - constraints
+     - ``constraints/tia_top/func.sdc``, ``shift.sdc`` and ``capture.sdc``, each with ``constraints/environment.sdc``
+     - as committed
+   * - abstract (LEF) and timing model (Liberty) of ``tia_top``
+     - none
+     - not built, the make files have no target for them yet
+
+The mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), so they can be read only where that installation is present.
+
+Pins
+----
+
+The generated table below lists every signal pin. Buses are given as one row for each run of equal pitch.
+
+.. include:: generated/top_pins.rst
+
+- The TDC pins of partition K lie on the north edge directly above that partition's TDC ports, 22.68 um of wire from them.
+- ``clk_meas`` and ``rst_meas_n`` lie at the southwest corner. The ``clk_meas`` pin drives a single ``sg13g2_buf_16``, the first stage of the hand-built trunk, about 130 um north of the pin.
+- Each partition's scan pins lie under that partition. The host, interrupt and test pins form three groups near the middle of the south edge, from x = 2,725.92 to 3,004.00 um. Partition 2 starts at x = 2,885.28 um, so its scan pins fall among the ``hrdata`` pins, 0.80 um from the nearest of them.
+- Every input is timed as driven by a ``sg13g2_buf_4``, and every output with a 20 fF load. A chip that drives or loads the pins differently must time them with its own values.
+
+Regenerate the table from the final database with:
+
+.. code-block:: text
+
+   openroad -python -exit -threads 1 scripts/pin_table.py \
+       build/flow/tia_top/results/ihp-sg13g2/tia_top/base/6_final.odb \
+       --config signoff/tia_top.toml --run top_route_5 \
+       --pins doc/generated/top_pins.rst --supply doc/generated/top_supply.rst
+
+Supply
+------
+
+The block's supply pins are its TopMetal2 straps. They run east-west across the whole die, 19 for each rail. The top drops vias from them onto the partitions' TopMetal1 pins and onto 14 um TopMetal1 straps that run the full height in the two end gaps and the three channels. In the south strip, narrower TopMetal1 straps at a 60 um pitch feed the cell rails.
+
+The chip's ring feeds six taps a rail, three on the north edge and three on the south. A tap sits where the northmost or southmost TopMetal2 strap of its rail crosses that rail's TopMetal1 strap in a channel. The IR sign-off takes these twelve points as ideal sources, all at the same voltage. ``scripts/pin_table.py`` reads the taps from the sign-off configuration and fails when a tap lies on no strap of its net.
+
+.. include:: generated/top_supply.rst
+
+Drop allowed to the ring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limit is 2% of 1.2 V, 24.0 mV, on each rail at 1.25 times a workload's power. The drops of the partition and the top add, and both scale with the current. The ring's drop at the taps then adds to theirs. The ring may therefore drop what the block leaves of 24.0 mV at 1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop (mV) at the workload's power, typical corner
+     - VDD, functional peak
+     - VSS, functional peak
+     - VDD, shift
+     - VSS, shift
+   * - partition, channel_route_3
+     - 1.615
+     - 1.32
+     - 0.469
+     - 0.435
+   * - top, top_route_5
+     - 3.28
+     - 2.81
+     - 0.558
+     - 0.642
+   * - block, sum
+     - 4.895
+     - 4.13
+     - 1.027
+     - 1.077
+   * - block at 1.25 times the power
+     - 6.12
+     - 5.16
+     - 1.28
+     - 1.35
+   * - left for the ring, 24.0 less the line above
+     - 17.9 (1.49%)
+     - 18.8 (1.57%)
+     - 22.7 (1.89%)
+     - 22.7 (1.89%)
+
+The drops are estimates, because the power behind them comes from the typical views only (see Corners and open items). The binding case is VDD in the functional peak. With the chip at 1.25 times the block's peak power, the ring must keep the VDD taps within 17.9 mV of 1.2 V and the VSS taps within 18.8 mV of ground. The sum takes each level's worst point, which lie in different places, so it errs on the safe side.
+
+Note that the allowance comes from the measured drops, not from the budget. The specification shares the limit as 0.3% for the partition and 1.3% for the top at the workload's power, which is the whole 2% at 1.25 times. A level that grows up to its share leaves the ring nothing.
+
+The functional peak draws 208 mW and the shift workload 49.0 mW at the typical corner (top_route_5, each partition with the power of its own run). At 1.2 V that is 173 mA and 40.8 mA on each rail, or 217 mA and 51 mA at 1.25 times. The split between the six taps is not reported. An even split gives 36 mA a tap in the functional peak at 1.25 times.
+
+Clocks
+------
+
+``clk_meas`` runs at 117.6 MHz (8.503 ns), ``hclk`` at 50 MHz and ``clk_test`` at 100 MHz. ``clk_meas`` and ``hclk`` are asynchronous to each other, and ``clk_test`` runs only in the test modes.
+
+Measurement clock
+~~~~~~~~~~~~~~~~~
+
+The front end's coarse counter is balanced to the insertion delay that ``clk_meas`` has in the block. Insertion and skew are measured flat by ``make clock-report``, across the top and all four partitions with their extracted parasitics. It reports the slow corner only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner, top_route_5
+     - value (ns)
+     - limit (ns)
+   * - insertion, latest arrival with the 5% late derate
+     - 3.757
+     - 5.1
+   * - skew, derated, common path pessimism removed
+     - 0.590
+     - 0.7
+   * - nominal arrivals, 11,538 clock pins
+     - 3.244 to 3.578
+     -
+   * - mean arrival, top's own registers and boundary registers
+     - 3.393, and 3.375 to 3.420
+     -
+   * - mean arrival, ``u_channel0`` to ``u_channel3``
+     - 3.382, 3.477, 3.493, 3.481
+     -
+   * - mean arrival over all clock pins (weighted from the lines above)
+     - 3.45
+     -
+
+The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.11 ns apart, and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
+
+The flat insertion at the typical and fast corners has not been run and stays open. The sign-off timing of top_route_5 gives the mean arrival at the top's own registers, which leaves out the partitions' registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - flat insertion and skew
+     - mean arrival, top's own registers (ns)
+   * - slow, 1.08 V, 125 C
+     - 3.757 and 0.590 ns
+     - 3.458
+   * - typical, 1.20 V, 25 C
+     - not run
+     - 2.207
+   * - fast, 1.32 V, -40 C
+     - not run
+     - 1.524
+
+The slow figures of the two sources differ by about 0.06 ns. The sign-off extracts its own parasitics with maximum RC at the slow corner, while the clock report reads the flow's extraction. We have not traced the difference further.
+
+Fabric and test clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mean ``hclk`` arrival at the block's ``clk_fab`` registers lies 0.670, 0.424 and 0.283 ns after the pin at the slow, typical and fast corners (sign-off timing, top_route_5). ``clk_test`` feeds the two-flop divider that makes the four shift clocks (see Test). The sign-off counts the ``clk_shift0`` budgets from the top's register nearest the mean arrival, which the clock reaches 2.850, 1.765 and 1.159 ns after the ``clk_test`` pin at the same corners. The insertion of ``clk_shift1`` to ``clk_shift3``, whose registers lie inside the partitions, is not reported.
+
+Port budgets
+------------
+
+The constraints give the chip's share of each path crossing the block's edge. A budget counts from the mean clock arrival at the block's registers of that clock, at every corner, so the insertion delay inside the block enters none of them. The specification (Port budgets) gives the block's own share of each period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - maximum / minimum outside the block (ns)
+     - counted from
+   * - ``tdcK_valid``, ``tdcK_edge``, ``tdcK_code[7:0]``
+     - ``clk_meas``
+     - 3.4 / 0.0, inputs
+     - mean ``clk_meas`` arrival
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hmastlock``, ``hwdata``, ``hready``, ``hresetn``
+     - ``clk_fab`` (``hclk``)
+     - 10.0 / 0.0, inputs
+     - mean ``hclk`` arrival at the ``clk_fab`` registers
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
+     - ``clk_fab``
+     - 10.0 / 0.0, outputs, each from a register
+     - mean ``hclk`` arrival at the ``clk_fab`` registers
+   * - ``scan_in``, ``scan_out``, ``scan_phase``
+     - ``clk_meas``
+     - 4.0 / 0.0, idle in functional mode
+     - mean ``clk_meas`` arrival
+   * - ``hresetn``, into the ``clk_meas`` side
+     - none
+     - at most 18.503 to the first synchronizer stage, the 10 ns outside included
+     - the fabric's clock edge
+   * - ``rst_meas_n``
+     - none
+     - at most 8.503 to the registers that it reaches directly, which are the reset synchronizer's in functional mode
+     - the pin
+
+The TDC input window follows from the first row. The front end may change a TDC pin only between 0.0 and 3.4 ns after the mean ``clk_meas`` arrival, so every code must be stable from 3.4 ns after one edge until the next edge, 5.1 ns later. Because the front end's counter is balanced to the same mean, its own clock edge is the reference. The mean's delay from the ``clk_meas`` pin at each corner is given under Measurement clock.
+
+The host port is timed against ``hclk`` as it arrives at the block's ``clk_fab`` registers (Fabric and test clocks), so the fabric's timing to the block must include that delay. ``irq`` comes from a register on ``clk_fab`` and has the same 10 ns budget as the other outputs. Test-mode budgets are given under Test.
+
+Resets
+------
+
+The block has two reset pins, one for each functional clock domain. Each may be asserted alone, and the interface note (Resets) gives the outcome of every transfer that a reset meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - pin
+     - assertion
+     - release
+   * - ``clk_meas``: time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` side, interrupt status and all four partitions
+     - ``rst_meas_n``
+     - asynchronous, at any time
+     - through the two-flop synchronizer ``u_scan_ctrl.u_meas_reset_sync``, so the domain leaves reset at the second ``clk_meas`` rising edge after the pin rises
+   * - ``clk_fab``: AHB slave, the bridge's ``hclk`` side and the ``irq`` register
+     - ``hresetn``
+     - asynchronous, at least one ``hclk`` cycle low
+     - synchronous to ``hclk``, by the chip's fabric, because the block uses the pin directly and times it as a host input
+
+The partitions have no reset pin of their own at the top. They take the synchronized ``rst_meas_n``.
+
+Start-up
+~~~~~~~~
+
+1. Hold ``rst_meas_n`` and ``hresetn`` low, ``test_mode`` and ``scan_en`` low, and start ``clk_meas`` and ``hclk``. ``clk_test`` may run or stand still, because ``test_mode`` holds the divider.
+2. Release ``hresetn`` synchronously to ``hclk``, and ``rst_meas_n`` at any time. Their order is free.
+3. Transfers end with ERROR while the ``clk_meas`` domain is in reset and may still do so up to 63 ns after ``rst_meas_n`` rises. Reading ``ID`` (word 0x000, 0x5449_4101) until it answers OKAY shows that the domain is ready.
+4. The SRAMs are not reset. Write ``CTRL.CLEAR`` and wait for ``IRQ_STATUS`` bit 2 (at most 520 ``clk_meas`` cycles) before the first acquisition.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer with ERROR until the domain is back. A transfer whose response has not left the ``clk_meas`` domain when the reset falls ends with ERROR, and a write that ends this way may or may not have taken effect.
+- ``hresetn`` alone clears the AHB slave, the bridge's ``hclk`` side and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low. The ``clk_meas`` side keeps its state, and an acquisition or BIST in progress goes on. An access that the bridge had already issued completes on the register bus and its response is dropped. The first transfer in the first cycle after ``hresetn`` rises is taken.
+
+The bench's ``reset_meas`` and ``reset_fab`` tests apply each reset alone in mid-traffic and access the block in the first cycle after it ends. Both pass on the RTL and in gate simulation of the final netlists of top_route_5.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk_meas`` and ``hclk``
+   * - shift
+     - 1
+     - 1
+     - partition K on ``clk_shiftK``, the top's flops of both domains on ``clk_shift0``
+   * - capture
+     - 1
+     - 0
+     - as in shift
+
+The divider on ``clk_test`` makes four 25 MHz shift clocks. ``clk_shiftK`` rises 10K ns after ``clk_shift0``, so every rising edge of ``clk_test`` raises exactly one shift clock, in the order 0, 1, 2, 3. The tester sees the shift clocks only through ``scan_phase``, which toggles at every rising edge of ``clk_shift0``. In both test modes the reset synchronizer is bypassed, so ``rst_meas_n`` clears the ``clk_meas`` registers directly, and it also holds the divider.
+
+Entry and shift
+~~~~~~~~~~~~~~~
+
+1. With ``rst_meas_n`` low, set ``test_mode`` to 1. The clock muxes switch without glitch protection, so ``test_mode`` must change only while ``rst_meas_n`` is low. Hold ``hresetn`` high for as long as the chains shift, and set ``scan_en`` to 1.
+2. Run ``clk_test`` and release ``rst_meas_n``. ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high, and ``scan_phase`` toggles with it.
+3. Shift 358 cycles of 40 ns, the length of the longest chain, to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27 and 40 ns after that edge.
+
+The budgets below count from references that lie at most 2.85 ns after that ``clk_test`` edge at the slow corner (top_route_5), and the 3 ns and 27 ns allow for that. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
+
+Capture
+~~~~~~~
+
+Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge. Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
+
+In capture the SRAMs are held off, and the flops behind each SRAM's ``DOUT`` take an unknown value, so patterns must mask those bits. The ``tdcK_*`` pins of partition K are taken at ``clk_shiftK``.
+
+Chains
+~~~~~~
+
+The table below is generated by ``scripts/chain_table.py`` from the final database of top_route_5 and from the log of ``make check-chains``. It fails unless that log holds a passing chip verdict and one length for every chain of the database. Each chain's shift clock is traced in the database from its first flop, or from its partition's clock pin, back to the divider.
+
+.. include:: generated/scan_chains.rst
+
+Regenerate it with:
+
+.. code-block:: text
+
+   make check-chains
+   openroad -python -exit -threads 1 scripts/chain_table.py \
+       build/flow/tia_top/results/ihp-sg13g2/tia_top/base/6_final.odb \
+       --check-log build/checks/check_chains.log --run top_route_5 --output doc/generated/scan_chains.rst
+
+The scan shift simulation passes 486 random bits through all 35 chains of the final netlists on the staggered clocks (top_route_5). It drives and samples every chain at one instant in each cycle, without cell delays, so it shows the order of the stitching, not the tester's timing.
+
+Test-mode budgets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - maximum / minimum (ns)
+     - counted from
+   * - ``scan_in[8K+7:8K]``, ``scan_out[8K+7:8K]``, ``tdcK_*``
+     - ``clk_shiftK``
+     - 16.0 / 0.0
+     - for K = 0 the mean arrival at the top's registers, for K = 1 to 3 the clock's edge at its source in the divider
+   * - every other pin, with ``scan_in[34:32]``, ``scan_out[34:32]``, ``scan_phase`` and the host port
+     - ``clk_shift0``
+     - 16.0 / 0.0
+     - mean ``clk_shift0`` arrival at the top's registers
+   * - ``rst_meas_n``
+     - none
+     - at most 20.0 to every register
+     - the pin, changed only while the shift clocks stand still
+
+The top adds about 1.3 ns of hold delay on the scan and TDC pins of partitions 1 to 3, because their minimum counts from the clock's source.
+
+Memory BIST
+-----------
+
+``BIST_CTRL.START`` runs March C- on all twelve SRAMs at once, first on port A and then on port B, over addresses 0 to 511. The 256-word SRAMs take part at addresses 0 to 255 only. BIST runs in functional mode on ``clk_meas``.
+
+1. The sequencer must be idle (``STATUS`` bits 2:0 are 0). Set ``IRQ_ENABLE`` bit 1 if the interrupt is wanted.
+2. Write 1 to ``BIST_CTRL``. The write ends with ERROR while the sequencer is not idle or BIST runs.
+3. Wait 10,261 ``clk_meas`` cycles (87.3 us at 117.6 MHz), or for ``BIST_STATUS`` bit 1, or for ``irq``.
+4. Read ``BIST_STATUS``. A pass reads 0x0000_0002. Clear ``IRQ_STATUS`` bit 1 by writing 1 to it.
+
+The cycle count is 2 ports x 512 addresses x 10 operations, plus one clear cycle, one enable and one disable cycle around each port's turn, and 16 cycles for the last read to settle. While BIST runs, host access to an SRAM or a calibration table ends with ERROR, and so do ``CTRL.ARM`` and ``CTRL.CLEAR``. The test overwrites every table, which reads 0 after a passing run. A ``rst_meas_n`` during BIST stops it, clears ``BIST_STATUS`` and leaves the SRAMs as the March left them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - word (byte offset)
+     - fields
+   * - ``BIST_CTRL``
+     - 0x00B (0x02C)
+     - bit 0 ``START``, write 1 to act
+   * - ``BIST_STATUS``
+     - 0x00C (0x030)
+     - bit 0 running, bit 1 done, bit 2 any fail, bit 16 + 3K + M the fail flag of channel K and memory M (0 histogram, 1 sums, 2 counts)
+   * - ``IRQ_STATUS``
+     - 0x003 (0x00C)
+     - bit 1 BIST done, write 1 to clear
+   * - ``IRQ_ENABLE``
+     - 0x004 (0x010)
+     - bit 1 enables the BIST interrupt
+
+The bench's ``bist`` test measures 10,262 cycles from the end of its write to ``irq``, one cycle more than the controller's own count. It passes on the RTL and in gate simulation of the final netlists of top_route_5 and channel_route_3, on all twelve SRAMs. The simulation uses the kit's behavioural SRAM model, which has no faults, so a pass shows that the controller, the collars and the compare path work, not that any silicon passes.
+
+Corners and open items
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - slow, 1.08 V, 125 C
+     - typical, 1.20 V, 25 C
+     - fast, 1.32 V, -40 C
+     - run
+   * - setup and hold of the top in func, shift and capture, the partitions by their Liberty views
+     - met
+     - met
+     - met
+     - top_route_5
+   * - setup and hold of the partition in func, shift and capture, worst of the modes (ns)
+     - +0.474 / +0.105
+     - +1.857 / +0.083
+     - +2.305 / +0.008
+     - channel_route_3
+   * - flat setup and hold, func (ns)
+     - +0.074 / +0.038
+     - not run
+     - +2.527 / +0.035
+     - top_route_5
+   * - flat setup and hold, shift and capture (ns)
+     - +5.647 / -0.234
+     - not run
+     - +7.456 / -0.168
+     - top_route_5
+   * - flat ``clk_meas`` insertion and skew (ns)
+     - 3.757 / 0.590
+     - not run
+     - not run
+     - top_route_5
+   * - power and static IR drop
+     - not run
+     - 208 mW, 0.27% VDD, 0.23% VSS
+     - not run
+     - top_route_5
+
+The SRAMs are timed by the kit's Liberty view of each corner, in the partition's sign-off, in the partition's Liberty views for the top and in the flat runs. Their fast view is characterised at -55 C, the cells' at -40 C. Power and IR use the typical views only, and the SRAMs' share of the power comes from the kit's typical Liberty, so both are estimates. No power run has been made at 125 C, where leakage is higher.
+
+What was not checked, or rests on an estimate:
+
+- The top's DRC has no verdict. Two of the nine rule files (extra0 and extra4) were still running when the runs of top_route_5 were stopped, and the other seven found no error.
+- Flat hold in shift and capture misses by 0.234 ns (slow) and 0.168 ns (fast) at ``scan_out[32]`` to ``scan_out[34]``. These outputs may change up to that much before the reference edge. This stays open in the pending list.
+- The flat ``clk_meas`` insertion and skew at the typical and fast corners have not been run.
+- The top's sign-off times the partitions by their Liberty views, which are abstracts. Paths that cross a partition's edge are timed with the real clock arrivals on both sides only by ``make flat-timing``, at the slow and fast corners, with the flow's one extraction at both.
+- The RC corners rest on a nominal extraction deck, scaled by 1.12 and 0.88 for maximum and minimum.
+- The flat runs read the top's ``6_final.v``, which holds no antenna diodes, so the diodes' pin loads that the SPEF names are left out of the flat figures. The SPEF reader warns of each (5,160 warnings in the clock report's log).
+- ``scan_en`` is held by case analysis in both test modes, so its switch between shift and capture is not timed in any mode. The 10 ns capture window rests on the delay of its distribution, which is not reported. No simulation applies a shift, capture and shift sequence.
+- The partition's fast-corner hold margin is 0.008 ns (channel_route_3).
+- LVS of the top treats the partition as a black box, which its own run passed. Antenna checks at the top skip the partition's inputs, because its LEF gives no gate area.
+- Equivalence was checked with ``scan_en`` at 0 only, and the ``scan_out`` pins were not compared.
+- The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
+- The power comes from activity without cell delays, so glitch power is left out.
+- The levels were built and signed off target by target in one build folder. ``make signoff`` has not been run end to end from a clean checkout.
