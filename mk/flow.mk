@@ -411,10 +411,10 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 top-final: channel-views
 	$(MAKE) top-gds
 
+# The picture is drawn from the GDS, so that the partitions show their own layout.
 top-picture: $(TOP_RESULTS)/6_final.gds
-	. $(TOP_DIGESTS)/variables.sh && cd $(FLOW_HOME) && klayout -zz -r $(CURDIR)/scripts/layout_picture.py \
-		-rd layout=$(TOP_RESULTS)/6_final.def -rd lefs="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
-		-rd out=$(TOP_REPORTS)/6_final.png > $(TOP_WORK)/picture.log 2>&1
+	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd out=$(TOP_REPORTS)/6_final.png -rd width=1600 \
+		> $(TOP_WORK)/picture.log 2>&1 || { tail $(TOP_WORK)/picture.log; exit 1; }
 	@echo "picture: $(TOP_REPORTS)/6_final.png"
 
 # EARLY SIGN-OFF
