@@ -319,7 +319,7 @@ Power grid and IR drop
 
 The partition's grid has Metal1 rails along the rows, TopMetal1 straps running north-south at a 75.6 um pitch and joined down to Metal1, and Metal5 straps running east-west across the SRAMs' Metal4 supply pins. The TopMetal1 straps are the partition's supply pins.
 
-The top's grid is on TopMetal1 and TopMetal2. TopMetal2 straps run east-west over the partitions and join the partitions' TopMetal1 pins. TopMetal1 over a partition belongs to the partition, so the top's north-south current runs in TopMetal1 straps in the channels, at both ends and across the whole south strip. Each rail has six taps on TopMetal2, three on the north edge and three on the south, lined up with the three channels. The taps are the sources of the top's IR analysis.
+The top's grid is on TopMetal1 and TopMetal2. TopMetal2 straps run east-west across the whole die and join the partitions' TopMetal1 pins. TopMetal1 over a partition belongs to the partition, so the top's north-south current runs in TopMetal1 straps in the channels, at both ends and across the whole south strip. Each rail has six taps on TopMetal2, three on the north edge and three on the south, lined up with the three channels. The taps are the sources of the top's IR analysis.
 
 Budget
 ~~~~~~
@@ -523,6 +523,8 @@ The top follows from the partition. Four partition dies and five gaps of 39.84 u
      - 6,585,285
      - 5,721.12 x 1,141.56
      - 6,531,002
+
+The narrower channels hold TopMetal1 straps of 14 um for each rail, not the 15 um that the budget above asks for at 1,212 um. The partitions also draw 48.9 mW each, not the 40 mW taken above. Both make the estimate worse, yet sign-off measured 0.27% on VDD against the top's 1.3% (top_route_5), because the estimate leaves out the parallel paths through the partitions' own TopMetal1 straps and the south strip's grid. The measured drops, given in the run records, decide.
 
 After placement the partition's utilization is about 54.5%, because of the port and repair buffers, and the routed partition reaches about 58%. Any RTL change after the freeze needs a reason from a report, a review finding or a failing test, and is recorded in the run records.
 
