@@ -23,12 +23,14 @@ set_clock_groups -logically_exclusive -group {clk_meas clk_fab} -group {clk_test
 # outputs against the shift clock's mean arrival, which the clk_meas tree sets. The clk_fab
 # registers sit up to 0.9 ns earlier, and the scan_phase flop, on the shift clock's source,
 # 1.9 ns earlier. Their output hold is given here for the flow to repair, with 0.3 ns to spare,
-# since the routed skew left hrdata 0.12 ns short of a repair made to 0.05 ns. Flat, the mean
-# also takes in partition 0's registers on clk_shift0, 0.2 to 0.3 ns after the top's own, and
-# the chain outputs 32 to 34 missed hold by 0.234 ns without the margin.
+# since the routed skew left hrdata 0.12 ns short of a repair made to 0.05 ns.
 source /opt/signoff/sdc.tcl
-set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.3 -add_delay \
-    [get_ports {hreadyout hresp hrdata[*] irq scan_phase scan_out[32] scan_out[33] scan_out[34]}]
+set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.3 -add_delay [get_ports {hreadyout hresp hrdata[*] irq scan_phase}]
+
+# Flat, the clk_shift0 mean takes in partition 0's 2,645 registers, which the clock reaches
+# up to 0.40 ns (fast) after the top's own. The top's chain outputs are timed against it, so
+# they get 0.5 ns to spare. With 0.3 ns, scan_out[32] still missed flat hold by 0.07 ns.
+set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.5 -add_delay [get_ports {scan_out[32] scan_out[33] scan_out[34]}]
 
 # The partitions' scan inputs carry the hold delay of the test modes, and their functional
 # setup is thin. Flat timing sees the partition's own paths with their derates, which its
