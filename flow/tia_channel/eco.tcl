@@ -51,92 +51,122 @@ proc report_state {label} {
 
 report_state before
 
-# PLACEMENT SNAPSHOT
-# Every cell that exists now is locked while the new ones are legalized, and cells whose
-# master, place or orientation then differ have their nets routed again.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# REPAIR
-# The figures after the route now fall within 3 ps of sign-off's (channel_route_3 read again
-# with the scaled copies), and the reroute costs the worst hold about 4 ps. A target of 40 ps
+# REPAIR ROUNDS
+# A round repairs slew, capacitance, fanout and hold, legalizes the new and resized cells, and
+# routes the block again. A second round runs only if the routed result still breaks a limit.
+# The figures after the route fall within 3 ps of sign-off's (channel_route_3 read again with
+# the scaled copies), and the reroute costs the worst hold about 4 ps. A hold target of 40 ps
 # leaves about 35 ps at sign-off for the partition's pins in flat timing.
 set hold_margin 0.04
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set block [ord::get_db_block]
 
-# The repair leaves an endpoint now and then (RSZ-0064). Each one left gets a delay cell
-# ahead of its pin, since these are SRAM inputs with nanoseconds of setup slack.
-set delay_cell sg13g2_dlygate4sd3_1
-set patched 0
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
-  set pin [$path_end pin]
-  set name [get_full_name $pin]
-  if {[$path_end slack] >= [sta::time_ui_sta $hold_margin]} {
-    continue
-  }
-  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $delay_cell \
-    -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
-  puts "eco: delay cell ahead of $name"
-  incr patched
-}
-puts "eco: $patched delay cells after the repair"
+# repair_design places its buffers by wire estimates, since new nets have no extraction.
+# Without them it drove an SRAM pin 400 um away from an sg13g2_buf_1 (slew 0.83 ns).
+set_dont_use [get_lib_cells sg13g2_buf_1]
 
-# LEGALIZE NEW AND RESIZED CELLS
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
+# Fanout is left out of the count, because the timer counts antenna diodes as loads, and
+# sign-off does not.
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 3]
-  }
-}
-check_placement -verbose
 
-# TOUCHED NETS
-# Counted for the log. The router cannot take up a routed database where it left off: it
-# routes every net that has a guide again, over the old wires, and it cannot read back its own
-# wires that start at an extended point (DRT-1010 at the SRAM pins). So every signal wire is
-# removed and the whole block is routed again on the updated guides.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne $now} {
-    incr touched
-  }
-}
-puts "eco: $touched cells new, resized or moved"
+proc repair_round {round} {
+  global block hold_margin spef capacitance_scale
 
-# ROUTE
-global_route -end_incremental
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # Placement snapshot. Every cell that exists now is locked while the new ones are legalized.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
-}
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
 
-# Wires that were routed again can break antenna rules.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  remove_fillers
+  global_route -start_incremental
+
+  # Design repair on placement estimates, then hold repair on the last extraction, read
+  # again over the estimates.
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  dict for {corner scale} $capacitance_scale {
+    read_spef -corner $corner $spef.$corner
+  }
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+  # The repair leaves an endpoint now and then (RSZ-0064). Each one left gets a delay cell
+  # ahead of its pin, since these are SRAM inputs with nanoseconds of setup slack.
+  set delay_cell sg13g2_dlygate4sd3_1
+  set patched 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if {[$path_end slack] >= [sta::time_ui_sta $hold_margin]} {
+      continue
+    }
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $delay_cell \
+      -buffer_name eco_hold_${round}_$patched -net_name eco_hold_net_${round}_$patched
+    puts "eco: delay cell ahead of $name"
+    incr patched
+  }
+  puts "eco round $round: $patched delay cells after the repair"
+
+  # Legalize new and resized cells
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 3]
+    }
+  }
+  check_placement -verbose
+
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne $now} {
+      incr touched
+    }
+  }
+  puts "eco round $round: $touched cells new, resized or moved"
+
+  # Route. The router cannot take up a routed database where it left off: it routes every
+  # net that has a guide again, over the old wires, and it cannot read back its own wires
+  # that start at an extended point (DRT-1010 at the SRAM pins). So every signal wire is
+  # removed and the whole block is routed again on the updated guides.
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
+
+  # Wires that were routed again can break antenna rules.
+  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  if {[check_antennas]} {
+    error "eco: antenna violations remain"
+  }
+
+  read_corner_parasitics $spef $capacitance_scale
+  report_state "after round $round"
 }
-if {[check_antennas]} {
-  error "eco: antenna violations remain"
+
+repair_round 1
+if {[limit_violations] > 0} {
+  repair_round 2
+}
+if {[limit_violations] > 0} {
+  error "eco: slew or capacitance violations remain after two rounds"
 }
 
 # FILL
@@ -150,5 +180,6 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # TIMING AFTER THE ROUTE
+# Extracted again after the fill, which the figures above did not see.
 read_corner_parasitics $spef $capacitance_scale
 report_state after
