@@ -178,7 +178,7 @@ $(CHANNEL_RESULTS)/6_1_fill.odb: $(CHANNEL_DIGESTS)/6_1_eco
 	( . $(CHANNEL_DIGESTS)/variables.sh && cd $(FLOW_HOME) && \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/tia_channel/eco.tcl ) \
 	  > $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base/6_1_eco.log 2>&1 \
-	  || { tail -20 $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base/6_1_eco.log; exit 1; }
+	  || { tail -20 $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base/6_1_eco.log; rm -f $@; exit 1; }
 	grep -E '^eco' $(CHANNEL_WORK)/logs/ihp-sg13g2/tia_channel/base/6_1_eco.log
 
 channel-eco: $(CHANNEL_RESULTS)/6_1_fill.odb

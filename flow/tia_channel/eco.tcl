@@ -51,12 +51,12 @@ proc report_state {label} {
 
 report_state before
 
-# REPAIR ROUNDS
-# A round repairs slew, capacitance, fanout and hold, legalizes the new and resized cells, and
-# routes the block again. A second round runs only if the routed result still breaks a limit.
-# The figures after the route fall within 3 ps of sign-off's (channel_route_3 read again with
-# the scaled copies), and the reroute costs the worst hold about 4 ps. A hold target of 40 ps
-# leaves about 35 ps at sign-off for the partition's pins in flat timing.
+# REPAIR
+# Slew, capacitance, fanout and hold are repaired, the new and resized cells legalized, and
+# the block routed again. The figures after the route fall within 3 ps of sign-off's
+# (channel_route_3 read again with the scaled copies), and the reroute costs the worst hold
+# about 4 ps. A hold target of 40 ps leaves about 35 ps at sign-off for the partition's pins
+# in flat timing.
 set hold_margin 0.04
 set block [ord::get_db_block]
 
@@ -157,17 +157,9 @@ proc repair_round {round} {
     error "eco: antenna violations remain"
   }
 
-  read_corner_parasitics $spef $capacitance_scale
-  report_state "after round $round"
 }
 
 repair_round 1
-if {[limit_violations] > 0} {
-  repair_round 2
-}
-if {[limit_violations] > 0} {
-  error "eco: slew or capacitance violations remain after two rounds"
-}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -180,6 +172,10 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # TIMING AFTER THE ROUTE
-# Extracted again after the fill, which the figures above did not see.
+# Extracted only after the database is written, since extraction drops the router's patches.
+# A limit still broken stops the stage, so that no build goes on to sign-off with it.
 read_corner_parasitics $spef $capacitance_scale
 report_state after
+if {[limit_violations] > 0} {
+  error "eco: slew or capacitance violations remain after the route"
+}
