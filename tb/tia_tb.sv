@@ -595,6 +595,22 @@ module tia_tb;
     reg_write(top_addr(GATE_LENGTH), gate_length[31:0]);
     reg_write(top_addr(CH_ENABLE), {28'h0, enable});
 
+    // The last access of each channel before the arm is a table write where the case presets
+    // the tables, and else a HIST read. Neither may leave a trace in the acquisition.
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] want = 32'h0;
+      logic        table_last = 1'b0;
+      for (int i = 0; i < setup_count; i++) begin
+        logic [31:0] addr = case_setup[2 * i][31:0];
+        if (addr[31:14] == 18'(4 + k))
+          table_last = addr[12:2] < 11'(CAL);
+        if (addr == channel_addr(k, HIST))
+          want = case_setup[2 * i + 1][31:0];
+      end
+      if (!table_last)
+        reg_check(channel_addr(k, HIST), want, $sformatf("case %s channel %0d HIST[0] read before the arm", name, k));
+    end
+
     window_first = gate_start;
     window_after = gate_start + gate_length;
     stim_first = t0;
@@ -919,7 +935,7 @@ module tia_tb;
     longint      armed;
     int          indices [4] = '{1, 2, 5, 10};
 
-    $display("CHECK window: edges while idle and in clear, a window that starts before the arm, values sampled at the arm, a one-cycle window, a far window ended by ABORT, UI and TIE clamps, a second start without a clear");
+    $display("CHECK window: edges while idle and in clear, a window that starts before the arm, values sampled at the arm, a one-cycle window, a 66,000-cycle window, a far window ended by ABORT, UI and TIE clamps, a second start without a clear");
     reset_all();
 
     // edges while idle and during the clear
@@ -987,6 +1003,20 @@ module tia_tb;
     check_counted(4'hF, "one-cycle window");
     for (int k = 0; k < 4; k++)
       expect_true($sformatf("one-cycle window counts one edge on channel %0d", k), random_counts[k] == 1);
+
+    // 66,000-cycle window with dense edges, EDGE_COUNT past 2^16
+    clear_tables();
+    arm_window(300, 66000, 4'hF, start);
+    random_dense = 1'b1;
+    start_random(4'hF, start - 10, start + 66010, start, start + 66000);
+    wait_meas(stim_last + 2);
+    stim_mode = STIM_OFF;
+    random_dense = 1'b0;
+    wait_idle(200);
+    check_counted(4'hF, "window of 66,000 cycles");
+    for (int k = 0; k < 4; k++)
+      expect_true($sformatf("window of 66,000 cycles counts %0d edges on channel %0d, above 2^16", random_counts[k], k),
+                  random_counts[k] > 65536);
 
     // window 2^32 cycles away, ended by ABORT
     clear_tables();
@@ -1246,6 +1276,10 @@ module tia_tb;
     wait_irq_pin(1'b1, 10);
     @(posedge hclk);
     #1.0 hresetn = 1'b0;
+    #1.0;
+    checks++;
+    if (irq !== 1'b0)
+      fail($sformatf("irq %b 1 ns after hresetn fell, before the next hclk edge, expected 0", irq));
     repeat (2) @(posedge hclk);
     #1.0;
     checks++;
@@ -1594,15 +1628,32 @@ module tia_tb;
     #(40.0 * count + 80.0);
   endtask
 
+  // Marker word of channel k and memory m (histogram, sums, counts), held by no other SRAM word
+  function automatic logic [31:0] kept_word(input int k, input int m);
+    logic [31:0] words [3] = '{32'h3C5A_0300, 32'h5AC3_0200, 32'h0000_A5C3};
+    return words[m] ^ (32'(k) << 4);
+  endfunction
+
   task automatic test_scan_shift();
     int          edges = 0;
     int          shift_cycles = 400;
     logic [31:0] data;
     int          indices [4] = '{1, 2, 5, 10};
+    int          kept_addr [3] = '{HIST + 300, PAT_SUM + 200, PAT_COUNT + 200};
+    string       names [3] = '{"HIST[300]", "PAT_SUM[200]", "PAT_COUNT[200]"};
 
     $display("CHECK scan_shift: random scan data for %0d shift cycles, scan_phase once per 40 ns from the third clk_test edge, functional again after reset", shift_cycles);
     reset_all();
     clear_tables();
+
+    // marker words, then a zero read on every port A
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++)
+        reg_write(channel_addr(k, kept_addr[m]), kept_word(k, m));
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++)
+        reg_check(channel_addr(k, kept_addr[m] + 1), 32'h0, $sformatf("channel %0d word after %s before test mode", k, names[m]));
+
     reg_check(top_addr(ID), ID_VALUE, "ID before test mode");
     expect_true("scan_phase low in functional mode", scan_phase === 1'b0);
 
@@ -1650,7 +1701,7 @@ module tia_tb;
     // The host port and the sequencer run on clk_shift0 and partition K on clk_shiftK, so each
     // partition takes its TDC pins 10K ns after the rising edge of clk_shift0 and at no other
     // phase. The PLL started flag shows whether a pulse was taken.
-    $display("CHECK scan_shift: host port on clk_shift0 in capture mode, TDC pins taken at the phase of each partition's shift clock");
+    $display("CHECK scan_shift: host port on clk_shift0 in capture mode, TDC pins taken at the phase of each partition's shift clock, SRAMs held off for host reads and BIST");
     rst_meas_n = 1'b0;
     hresetn = 1'b0;
     scan_en = 1'b0;
@@ -1680,6 +1731,24 @@ module tia_tb;
     end
     manual_lanes = 4'h0;
 
+    // The SRAMs are held off in capture, so a host read must not return the word stored at its
+    // address. What it returns is unknown.
+    reg_write(top_addr(CTRL), ABORT);
+    wait_idle(50);
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++) begin
+        reg_read(channel_addr(k, kept_addr[m]), data);
+        expect_true($sformatf("channel %0d %s read in capture mode is not the stored word 0x%08h (got 0x%08h)", k, names[m],
+                              kept_word(k, m), data), data !== kept_word(k, m));
+      end
+
+    // March C- in capture mode reads the same held word from every SRAM at every address. It
+    // expects zeros in up(r0,w1) and ones in up(r1,w0), which begins after 1,536 operations, so
+    // every fail flag must be set by cycle 1,700.
+    reg_write(top_addr(BIST_CTRL), 32'h1);
+    repeat (1700) @(posedge shift_clock);
+    reg_check(top_addr(BIST_STATUS), 32'h0FFF_0005, "BIST_STATUS in capture mode after up(r1,w0) began");
+
     hresetn = 1'b0;
     rst_meas_n = 1'b0;
     #50.0;
@@ -1703,6 +1772,8 @@ module tia_tb;
         reg_check(channel_addr(k, PAT_SUM + indices[i]), 32'h0,
                   $sformatf("channel %0d PAT_SUM[%0d] after capture mode", k, indices[i]));
       end
+      for (int m = 0; m < 3; m++)
+        reg_check(channel_addr(k, kept_addr[m]), kept_word(k, m), $sformatf("channel %0d %s kept through test mode", k, names[m]));
     end
     reg_write(top_addr(GATE_LENGTH), 32'h0000_4321);
     reg_check(top_addr(GATE_LENGTH), 32'h0000_4321, "GATE_LENGTH after test mode and reset");
