@@ -35,13 +35,14 @@ set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.5 -add_delay [get_ports
 # The partitions' scan inputs carry the hold delay of the test modes, and their functional
 # setup is thin. Flat timing sees the partition's own paths with their derates, which its
 # Liberty view leaves out, and a mean clock arrival that takes in the partitions' registers.
-# On top_route_5, flat setup at scan_in[28] was 0.29 ns below the top's own, so the flow
-# repairs these inputs in functional mode with 0.3 ns to spare.
+# On top_route_5, flat setup at scan_in[28] was 0.29 ns below the top's own. A margin of
+# 0.3 ns made the flow's pessimistic global-route view refuse the shift hold delay on the same
+# inputs (-0.060 ns at sign-off in the first clean build), so the margin is 0.1 ns.
 set partition_scan_inputs {}
 for {set chain 0} {$chain < 32} {incr chain} {
   lappend partition_scan_inputs [get_ports "scan_in\[$chain\]"]
 }
-set_input_delay {*}[at_mean_arrival clk_meas] -max 4.3 -add_delay $partition_scan_inputs
+set_input_delay {*}[at_mean_arrival clk_meas] -max 4.1 -add_delay $partition_scan_inputs
 
 # SCAN LINKS BETWEEN THE FUNCTIONAL CLOCKS
 # A chain that holds clk_meas and clk_fab registers links them once. Such a link is a shift

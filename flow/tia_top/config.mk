@@ -71,11 +71,13 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # TIMING REPAIR
 # Long nets across the south strip ended over the slew and capacitance limits once extracted
-# (3.16 ns against 2.51 ns, 401 fF against 300 fF), so the repairs keep 30% from the limits.
+# (3.16 ns against 2.51 ns, 401 fF against 300 fF), so the repairs keep 30% from the slew
+# limits and 45% from the capacitance limits. With 30%, u_boundary1's reg_req net still read
+# 306 fF in the first clean build, with the slow corner's capacitance scaled by 1.12.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export SLEW_MARGIN = 30
-export CAP_MARGIN = 30
+export CAP_MARGIN = 45
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
