@@ -140,6 +140,18 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      -
      -
 
+   * - `closure_1`_
+     - 65ea811
+     - both
+     - clean build of both levels, whole sign-off runs of both workloads with ``--record``, own checks
+     - +0.491 partition, +0.366 top (flat +0.224)
+     - 0.000
+     - +0.153 / +0.060 partition; -0.060 fast in shift and capture at the top (flat +0.060)
+     - 0
+     - 0 (router), 0 (whole deck, both levels)
+     - 22,364 and 6,410
+     - 387,558 and 133,901
+
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
@@ -151,3 +163,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _top_route_4: top_route_2.rst#top-route-4-routed-with-one-sign-off-run-on-a-copy
 .. _top_route_5: top_route_5.rst
 .. _top_trim_1: top_trim_1.rst
+.. _closure_1: closure_1.rst

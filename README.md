@@ -1,71 +1,87 @@
 # Tabor-TIA
 
-Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-channel time-interval jitter analyzer on IHP SG13G2 at 117.6 MHz. Each channel partition (`tia_channel`, placed four times) timestamps TDC edges against a 40-bit time base, tracks the data rate with a digital PLL, and builds a 512-bin TIE histogram and data-dependent averages over the last eight bits in three two-port SRAMs. The top (`tia_top`) holds the AHB-Lite host port, the time base, the acquisition sequencer, memory BIST and scan control with four staggered 25 MHz shift clocks.
+Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-channel time-interval jitter analyzer on IHP SG13G2 at 117.6 MHz. Each channel partition (`tia_channel`, placed four times) timestamps TDC edges against a 40-bit time base, tracks the data rate with a digital PLL, and builds a 512-bin TIE histogram and data-dependent averages over the last eight bits in three two-port SRAMs. The top (`tia_top`) holds the AHB-Lite host port, the time base, the acquisition sequencer, memory BIST and scan control with four staggered 25 MHz shift clocks. The chip places 95,866 cells, four partitions of 22,364 and the top's own 6,410, with scan, clock tree, repair cells and antenna diodes, against the 84,000 that the requirements estimate, and 12 SRAMs.
 
-![Routed tia_top](runs/img/top_routed.png)
+![Routed tia_top, drawn from its GDS with the partitions' own layout](runs/img/top_routed.png)
 
-**Status.** The RTL is frozen, and the outlines are fixed (doc/spec.rst, Outlines at RTL freeze). `tia_channel` is signed off: `signoff run` gives SIGNOFF PASS for the functional peak and for the shift workload (channel_route_3). `tia_top` has been built on the routed partition, and whole sign-off runs of both workloads were started on it (top_route_5). Every check of both runs passed except DRC, which did not finish (see Open): slack in all three modes at all three corners, electrical, clocks, crossings, gatesim, IR and LVS among them. The design as a whole is not signed off while any own check below fails. The figures come from the runs recorded in `runs/`, made with the files of commit a5cb7c7.
+**Status.** The figures below come from one build from a clean checkout (run record `runs/closure_1.rst`), made with `make -k -j 4 signoff` on the files of commit 65ea811. `tia_channel` is signed off: SIGNOFF PASS for the functional peak and for the shift workload, recorded in `runs/signoff.csv`. `tia_top` is not signed off. Its runs in both workloads pass every check except two, listed in `signoff/pending`: hold in shift and capture at the fast corner misses by 0.060 ns at four inputs of partition 3 (`scan_in[24..28]`), and one net is 306 fF against a 300 fF limit. Every own check passes, flat timing in all three modes at both corners among them. The design as a whole is therefore not signed off, and release 1.0 has not been made.
 
 ## Targets
 
-| target | limit | measured | run |
+Measured in closure_1 (commit 65ea811) unless the run column says otherwise.
+
+| target | limit | measured | run or check |
 |---|---|---|---|
 | edge rate, four channels | at least 470.0 Medges/s | 470.42 | bench `+test=workload` |
-| setup, `tia_channel`, slow corner, every mode | slack >= 0 | +0.474 ns | channel_route_3 |
-| hold, `tia_channel`, fast and slow corners, every mode | slack >= 0 | +0.008 ns fast, +0.105 ns slow | channel_route_3 |
-| setup and hold, `tia_top`, every mode and corner | slack >= 0 | met (the slack check passes) | top_route_5 |
-| flat timing, functional mode | slack >= 0 | setup +0.074 ns, hold +0.035 ns | top_route_5, `make flat-timing` |
-| flat timing, shift and capture | slack >= 0 | hold -0.234 ns at `scan_out[32..34]` (open) | top_route_5, `make flat-timing` |
-| `clk_meas` insertion, flat | at most 5.1 ns | 3.757 ns | top_route_5, `make clock-report` |
-| `clk_meas` skew, flat, derated | at most 0.7 ns | 0.590 ns (nominal spread 0.334 ns) | top_route_5, `make clock-report` |
-| hold buffers | under 8% of cell area | 2.11% (partition 1.85%, top 5.27%) | `make hold-buffers` |
-| IR drop, partition, functional peak and shift | 0.3% (its share of 2%) | 0.135%, 0.039% | channel_route_3 |
-| IR drop, top, functional peak | 1.3% (its share) | 0.27% VDD, 0.23% VSS | top_route_5 |
-| IR drop, top, shift | 1.3% (its share) | 0.05% VDD, 0.05% VSS | top_route_5 |
+| setup, `tia_channel`, slow corner, every mode | slack >= 0 | +0.491 ns | sign-off |
+| hold, `tia_channel`, fast and slow corners, every mode | slack >= 0 | +0.060 ns fast, +0.153 ns slow | sign-off |
+| setup, `tia_top`, slow corner, every mode | slack >= 0 | +0.366 ns | sign-off |
+| hold, `tia_top`, functional mode | slack >= 0 | +0.074 ns fast, +0.246 ns slow | sign-off |
+| hold, `tia_top`, shift and capture | slack >= 0 | -0.060 ns fast, -0.005 ns typical at `scan_in[26]` into partition 3 (open) | sign-off |
+| slew, capacitance and fanout, `tia_top` | Liberty and SDC limits | one net 306 fF against 300 fF, `u_boundary1/reg_req` (open) | sign-off |
+| flat timing, every mode, slow and fast corners | slack >= 0 | worst setup +0.224 ns, worst hold +0.060 ns | `make flat-timing` |
+| `clk_meas` insertion, flat, slow corner | at most 5.1 ns | 3.884 ns (typical 2.479, fast 1.694) | `make clock-report` |
+| `clk_meas` skew, flat, slow corner, derated | at most 0.7 ns | 0.585 ns (nominal spread 0.330 ns) | `make clock-report` |
+| hold buffers | under 8% of cell area | 2.12% (partition 1.85%, top 5.29%) | `make hold-buffers` |
+| IR drop, partition, functional peak and shift | 0.3% (its share of 2%) | 0.134%, 0.039% | sign-off |
+| IR drop, top, functional peak and shift | 1.3% (its share) | 0.27% VDD and 0.23% VSS functional peak, 0.05% and 0.05% shift | sign-off |
 | scan chains | at most 400, within 10% | 35 chains of 329 to 358, ratio 1.088, one shift clock each | `make check-chains` |
-| scan shift simulation, final netlists | every chain | 35 of 35 chains pass | `make scan-shift-sim` |
-| memory BIST, final netlists | all twelve SRAMs | bench `bist` passes in gatesim | channel_route_3, top_route_5 |
-| partition utilization | 52% | 52.0% as sized, 54.5% placed, 58.7% routed | `make check-channels`, channel_route_3 |
+| scan shift simulation, final netlists | every chain | 35 of 35 chains | `make scan-shift-sim` |
+| memory BIST, final netlists | all twelve SRAMs | bench `bist` passes in gate simulation of both levels | sign-off gatesim |
+| partition utilization | 52% | 52.0% as sized, 54.5% placed, 58.7% routed | `make check-channels`, sign-off |
 | channels between partitions | at most 40 um | 39.84 um | `make check-channels` |
-| DRC and LVS, partition | clean | clean | channel_route_3 |
-| mutants, top (default draw) | 26 of 30, 14 of 20 control | 28, 19 | CI |
-| coverage | 90% lines and branches | top 100% and 99.7%, partition 100% and 100% | CI |
+| DRC and LVS | clean | clean at both levels, the top with the kit's whole deck in 26 minutes | sign-off |
+| partition-edge antennas, stricter deck | ratio up to 220 may stand | 212.6 worst | closure_1 record |
+| mutants | 26 of 30, 14 of 20 control | partition 28 and 18, top 29 and 19 (survivors: one now caught by a later bench check, one listed as equivalent in the test plan) | sign-off |
+| coverage | 90% lines and branches | 100% and 100% partition, 100% and 99.7% top | sign-off |
+
+## Exit criteria
+
+| criterion | state | evidence |
+|---|---|---|
+| 1. Setup and hold closed in all three modes at both corners | not met at the top's own sign-off: shift and capture hold -0.060 ns at four inputs of partition 3 | sign-off of both levels; flat timing passes everywhere (closure_1) |
+| 2. IR drop within 2% in both workloads | met: at most 0.134% + 0.27% on VDD at the workload's power, against 1.6% | sign-off IR of both levels |
+| 3. Scan shift simulation on the final netlist through every chain | met: 35 of 35 chains on the staggered clocks | `make scan-shift-sim` |
+| 4. Memory BIST on all twelve SRAMs in simulation of the final netlist | met | sign-off gatesim, bench `bist`, both levels |
+| 5. Hand-off views | built by `make handoff` from the last build, with its SDC check; not yet made from closure_1 | `mk/handoff.mk`, `doc/integration.rst` |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, test plan, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and its tests |
 | `tb/`, `tests/` | testbench, the project's own check benches, generated cases and planted faults |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/`, `mk/` | OpenROAD-flow-scripts configuration, hooks, ECO stage, generators and checks |
+| `flow/`, `scripts/`, `mk/` | OpenROAD-flow-scripts configuration, hooks, ECO stage, generators, checks and hand-off |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | run table, run records and `signoff.csv` |
 
 ## Tools
 
-The build needs OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the `signoff` command. The `signoff` command is the project's sign-off, and only `SIGNOFF PASS` counts as signed off. The items that it does not pass yet stand in `signoff/pending` with their figures, beside the project's own checks that fail.
+The build needs OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the `signoff` command. The `signoff` command is the project's sign-off, and only `SIGNOFF PASS` counts as signed off. The items that it does not pass yet stand in `signoff/pending` with their figures.
 
 ## Use
 
 ```
-make ci             # the test command that .ci/run calls (about 20 minutes)
-make channel-final  # tia_channel to GDS, with its ECO stage
-make channel-views  # its LEF and one Liberty view per corner for the top
-make top-gds        # tia_top to GDS with the partition's layout
-make checks         # the project's own checks on the latest layouts
-make check-faults   # each own check on a planted fault, which must fail
-make signoff        # every level to GDS, the signoff command on each for both workloads, then the own checks
+make ci                                   # the test command that .ci/run calls (about 20 minutes)
+make -k -j 4 signoff SIGNOFF_THREADS=4    # every level to GDS, signoff on each level in both workloads, the own checks
+make handoff                              # hand-off views of the last build into build/handoff, with their check
+make check-faults                         # each own check on a planted fault, which must fail
 ```
 
-`make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. A run of `.ci/run` on a clean clone of a5cb7c7 passed; the commits after it change documents, run records, the pending list and the layout picture script only. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault (run on the layouts of top_route_5).
+`make signoff` builds the partition, its ECO stage and its views, then the top in a make of its own, so that the top is laid out on the routed partition. Each stage runs again only when the content of its inputs changes. The partition's two sign-off runs go beside the top's flow, and the top's runs follow once the partition's have passed. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. A build from nothing takes about three hours on 15 cores.
+
+`make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault. `make handoff-check-fault` does the same for the hand-off SDC check.
 
 ## Open
 
-- `tia_top`: the flat DRC deck of both whole runs did not finish. Seven of its nine rule files found no error, and the other two (extra0 and extra4) were still running after 206 minutes when the runs were stopped, so the top has no verdict and no row in `runs/signoff.csv` yet. Every other check of both runs passed.
-
-- Flat timing in shift and capture: the top's own chain outputs `scan_out[32]` to `scan_out[34]` miss hold by 0.234 ns (slow) and 0.168 ns (fast). Flat, the shift clock's mean arrival takes in partition 0's registers, which sit 0.2 to 0.3 ns after the top's own, so the budget counts from a later edge than the top's own sign-off uses. The fix is to give these outputs the same repair margin as the host outputs in the top's flow SDC.
-- `make signoff` has not been run end to end from a clean checkout. The levels were built and signed off target by target in one build folder with the same make targets.
-- The partition's fast-corner hold margin is 0.008 ns.
+- `tia_top`, hold in shift and capture: -0.060 ns at the fast corner and -0.005 ns at the typical one, at four inputs of partition 3 (`scan_in[24..28]`, worst `scan_in[26]`). The top's sign-off counts the test-mode budgets of partition 3's pins from `clk_shift3`'s source, as the top holds no register on that clock, and the flow's 0.3 ns functional setup margin on the same inputs kept its hold repair from adding the delay. Flat timing, which sees the partition's registers, passes these paths with +0.92 ns of hold. Commit cbedd00 lowers that margin to 0.1 ns. It has not been built yet.
+- `tia_top`, capacitance: `u_boundary1/reg_req` drives 306 fF against its 300 fF limit at the slow corner. Commit cbedd00 raises the top's capacitance margin from 30% to 45%. It has not been built yet.
+- The bench gained checks after closure_1 (commit 136b2d7), which catch every surviving mutant of the default draw and seeds 2 and 3 at both levels or list it as equivalent in `doc/test_plan.rst`. Those mutant runs were made with `--only coverage,mutants`. The bench's shift window now starts at 9,784 ns, not 5,268 ns, so the next whole run must be recorded again.
+- With `hresetn` alone pulsed in capture mode, where both halves of the bridge run on `clk_shift0`, the first read after release can return the ID word or the cut read's data with OKAY. The interface note states no exception for the test modes. The bench tests `hresetn` alone with the functional clocks only, and the bridge or the note needs a decision.
+- Release 1.0 has not been made. `make handoff` has been run on the layouts of top_route_5 and channel_route_3, where its SDC check agreed within 1 ps in every mode and corner, not yet on closure_1. The top's Liberty views carry the functional clocks only.
+- The partition's Liberty views leave out the derates of its internal paths, so the top's sign-off reads paths into a partition up to about 0.2 ns optimistic. Flat timing, which passes, is the check that covers them.
+- `scan_en` is held by case analysis in both test modes, so its switch between shift and capture is not timed, and no simulation applies a shift, capture and shift sequence.
+- `make signoff` ran as four starts of the same command in one build folder, as the fixes of this record went in. Each start rebuilt only the stages whose inputs had changed.
