@@ -179,6 +179,43 @@ Partition-edge antennas
 
 The stricter copy of the kit's antenna deck (``signoff help closing``, IHP section), which gives no credit to a driver that only a higher metal joins, ran on the final top GDS with the partitions' layout in 16.5 minutes. It marks three gates, all without a diode: two inside partition 0, at (770.6, 773.0) um with a cumulative ratio of 212.6 and at (200.9, 735.4) um with 209.8, and one in the top's south strip at (1,060.8, 170.5) um with 201.4. The worst is 212.6, under the 220 that may stand, so no edge was changed. The same three gates gave 216.5, 209.8 and 201.4 on top_route_5's GDS.
 
+IR drop and hand-off
+--------------------
+
+``make handoff`` ran on this build in 10 minutes of CPU. Its SDC check passed in all twelve level, mode and corner combinations, every slack within 0.6 ps of the project's constraints (``runs/closure_1_handoff_check.txt``). The worst static drops at the workload's power, from the sign-off runs (``runs/closure_1_ir.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, workload
+     - power (mW)
+     - VDD drop
+     - VSS drop
+   * - ``tia_channel``, functional peak
+     - 48.9
+     - 1.613 mV, 0.134%
+     - 1.319 mV, 0.110%
+   * - ``tia_channel``, shift
+     - 11.1
+     - 0.468 mV, 0.039%
+     - 0.436 mV, 0.036%
+   * - ``tia_top``, functional peak
+     - 208
+     - 3.285 mV, 0.274%
+     - 2.811 mV, 0.234%
+   * - ``tia_top``, shift
+     - 49
+     - 0.574 mV, 0.048%
+     - 0.642 mV, 0.053%
+
+The levels add to at most 0.41% on VDD at the functional peak, against the 1.6% that the 2% limit leaves at the workload's power. The top's drop maps, VDD above VSS, dark for the largest drop (full scale 3.285 mV functional, 0.642 mV shift):
+
+.. image:: img/closure_1_top_ir_func.png
+   :width: 500
+
+.. image:: img/closure_1_top_ir_shift.png
+   :width: 500
+
 Cell count
 ----------
 
@@ -194,5 +231,5 @@ Not done
 
 - The top is not signed off. Its two misses (hold at ``scan_in[24..28]`` into partition 3 and one capacitance) stand in the pending list. The fixes of commit cbedd00 (a 0.1 ns functional setup margin at the partitions' scan inputs, and a 45% capacitance margin) have not been built.
 - The bench checks of commit 136b2d7 came after this build. Its whole runs used the bench of 65ea811.
-- Release 1.0 was not made from this build, since the top is open.
+- Release 1.0 was not made from this build, since the top is open. ``signoff run --release`` was not run.
 - The functional-peak run of the top and the shift run give the same timing and layout results; the tables above take the top's figures from the shift run, whose report was complete first.

@@ -43,7 +43,7 @@ Measured in closure_1 (commit 65ea811) unless the run column says otherwise.
 | 2. IR drop within 2% in both workloads | met: at most 0.134% + 0.27% on VDD at the workload's power, against 1.6% | sign-off IR of both levels |
 | 3. Scan shift simulation on the final netlist through every chain | met: 35 of 35 chains on the staggered clocks | `make scan-shift-sim` |
 | 4. Memory BIST on all twelve SRAMs in simulation of the final netlist | met | sign-off gatesim, bench `bist`, both levels |
-| 5. Hand-off views | built by `make handoff` from the last build, with its SDC check; not yet made from closure_1 | `mk/handoff.mk`, `doc/integration.rst` |
+| 5. Hand-off views | built by `make handoff` from closure_1: top GDS with the partitions, LEF, Liberty per corner, netlists, SPEF, one stand-alone SDC per mode and level (checked within 0.6 ps of the project's constraints), IR results of both workloads; the job is not done while the top is open | `runs/closure_1.rst`, `doc/integration.rst` |
 
 ## Layout of the repository
 
@@ -81,7 +81,7 @@ make check-faults                         # each own check on a planted fault, w
 - `tia_top`, capacitance: `u_boundary1/reg_req` drives 306 fF against its 300 fF limit at the slow corner. Commit cbedd00 raises the top's capacitance margin from 30% to 45%. It has not been built yet.
 - The bench gained checks after closure_1 (commit 136b2d7), which catch every surviving mutant of the default draw and seeds 2 and 3 at both levels or list it as equivalent in `doc/test_plan.rst`. Those mutant runs were made with `--only coverage,mutants`. The bench's shift window now starts at 9,784 ns, not 5,268 ns, so the next whole run must be recorded again.
 - With `hresetn` alone pulsed in capture mode, where both halves of the bridge run on `clk_shift0`, the first read after release can return the ID word or the cut read's data with OKAY. The interface note states no exception for the test modes. The bench tests `hresetn` alone with the functional clocks only, and the bridge or the note needs a decision.
-- Release 1.0 has not been made. `make handoff` has been run on the layouts of top_route_5 and channel_route_3, where its SDC check agreed within 1 ps in every mode and corner, not yet on closure_1. The top's Liberty views carry the functional clocks only.
+- Release 1.0 has not been made, and `signoff run --release` has not been run. `make handoff` has been run on closure_1, and its SDC check passes. The top's Liberty views carry the functional clocks only.
 - The partition's Liberty views leave out the derates of its internal paths, so the top's sign-off reads paths into a partition up to about 0.2 ns optimistic. Flat timing, which passes, is the check that covers them.
 - `scan_en` is held by case analysis in both test modes, so its switch between shift and capture is not timed, and no simulation applies a shift, capture and shift sequence.
 - `make signoff` ran as four starts of the same command in one build folder, as the fixes of this record went in. Each start rebuilt only the stages whose inputs had changed.
