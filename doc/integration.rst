@@ -3,7 +3,7 @@ Tabor-TIA integration notes
 
 ``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
 
-Every figure below names the run that made it. The current top is top_route_5, built on the partition of channel_route_3. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+Every figure below names the run that made it. The current build is closure_1, and the pin, supply and chain tables come from top_route_5, whose outline and pins closure_1 keeps. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
 
 Outline and views
 -----------------
@@ -137,54 +137,37 @@ Clocks
 Measurement clock
 ~~~~~~~~~~~~~~~~~
 
-The front end's coarse counter is balanced to the insertion delay that ``clk_meas`` has in the block. Insertion and skew are measured flat by ``make clock-report``, across the top and all four partitions with their extracted parasitics. It reports the slow corner only.
+The front end's coarse counter is balanced to the insertion delay that ``clk_meas`` has in the block. Insertion and skew are measured flat by ``make clock-report``, across the top and all four partitions with their extracted parasitics scaled to each corner as sign-off scales them. The limits hold at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, slow corner, top_route_5
-     - value (ns)
-     - limit (ns)
-   * - insertion, latest arrival with the 5% late derate
-     - 3.757
-     - 5.1
-   * - skew, derated, common path pessimism removed
-     - 0.590
-     - 0.7
+   * - figure, closure_1
+     - slow, 1.08 V, 125 C (ns)
+     - typical, 1.20 V, 25 C (ns)
+     - fast, 1.32 V, -40 C (ns)
+   * - insertion, latest arrival with the 5% late derate (limit 5.1 ns)
+     - 3.884
+     - 2.479
+     - 1.694
+   * - skew, derated, common path pessimism removed (limit 0.7 ns)
+     - 0.585
+     - 0.372
+     - 0.243
    * - nominal arrivals, 11,538 clock pins
-     - 3.244 to 3.578
-     -
-   * - mean arrival, top's own registers and boundary registers
-     - 3.393, and 3.375 to 3.420
-     -
+     - 3.370 to 3.699
+     - 2.152 to 2.361
+     - 1.483 to 1.614
+   * - mean arrival, top's own registers
+     - 3.480
+     - 2.222
+     - 1.533
    * - mean arrival, ``u_channel0`` to ``u_channel3``
-     - 3.382, 3.477, 3.493, 3.481
-     -
-   * - mean arrival over all clock pins (weighted from the lines above)
-     - 3.45
-     -
+     - 3.499, 3.576, 3.596, 3.613
+     - 2.235, 2.273, 2.284, 2.306
+     - 1.536, 1.558, 1.564, 1.582
 
-The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.11 ns apart, and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
-
-The flat insertion at the typical and fast corners has not been run and stays open. The sign-off timing of top_route_5 gives the mean arrival at the top's own registers, which leaves out the partitions' registers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - flat insertion and skew
-     - mean arrival, top's own registers (ns)
-   * - slow, 1.08 V, 125 C
-     - 3.757 and 0.590 ns
-     - 3.458
-   * - typical, 1.20 V, 25 C
-     - not run
-     - 2.207
-   * - fast, 1.32 V, -40 C
-     - not run
-     - 1.524
-
-The slow figures of the two sources differ by about 0.06 ns. The sign-off extracts its own parasitics with maximum RC at the slow corner, while the clock report reads the flow's extraction. We have not traced the difference further.
+The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.11 ns apart at the slow corner, and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
 
 Fabric and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -399,51 +382,47 @@ Corners and open items
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
      - run
-   * - setup and hold of the top in func, shift and capture, the partitions by their Liberty views
-     - met
-     - met
-     - met
-     - top_route_5
-   * - setup and hold of the partition in func, shift and capture, worst of the modes (ns)
-     - +0.474 / +0.105
-     - +1.857 / +0.083
-     - +2.305 / +0.008
-     - channel_route_3
+   * - setup and hold of the top, worst of the modes (ns)
+     - +0.366 / +0.139
+     - +1.871 / -0.005
+     - +2.707 / -0.060
+     - closure_1
+   * - setup and hold of the partition, worst of the modes (ns)
+     - +0.491 / +0.153
+     - +1.858 / +0.097
+     - +2.306 / +0.060
+     - closure_1
    * - flat setup and hold, func (ns)
-     - +0.074 / +0.038
+     - +0.224 / +0.156
      - not run
-     - +2.527 / +0.035
-     - top_route_5
+     - +2.630 / +0.060
+     - closure_1
    * - flat setup and hold, shift and capture (ns)
-     - +5.647 / -0.234
+     - +4.719 / +0.246
      - not run
-     - +7.456 / -0.168
-     - top_route_5
+     - +7.339 / +0.070
+     - closure_1
    * - flat ``clk_meas`` insertion and skew (ns)
-     - 3.757 / 0.590
-     - not run
-     - not run
-     - top_route_5
+     - 3.884 / 0.585
+     - 2.479 / 0.372
+     - 1.694 / 0.243
+     - closure_1
    * - power and static IR drop
      - not run
      - 208 mW, 0.27% VDD, 0.23% VSS
      - not run
-     - top_route_5
+     - closure_1
 
 The SRAMs are timed by the kit's Liberty view of each corner, in the partition's sign-off, in the partition's Liberty views for the top and in the flat runs. Their fast view is characterised at -55 C, the cells' at -40 C. Power and IR use the typical views only, and the SRAMs' share of the power comes from the kit's typical Liberty, so both are estimates. No power run has been made at 125 C, where leakage is higher.
 
 What was not checked, or rests on an estimate:
 
-- The top's DRC has no verdict. Two of the nine rule files (extra0 and extra4) were still running when the runs of top_route_5 were stopped, and the other seven found no error.
-- Flat hold in shift and capture misses by 0.234 ns (slow) and 0.168 ns (fast) at ``scan_out[32]`` to ``scan_out[34]``. These outputs may change up to that much before the reference edge. This stays open in the pending list.
-- The flat ``clk_meas`` insertion and skew at the typical and fast corners have not been run.
-- The top's sign-off times the partitions by their Liberty views, which are abstracts. Paths that cross a partition's edge are timed with the real clock arrivals on both sides only by ``make flat-timing``, at the slow and fast corners, with the flow's one extraction at both.
+- The top's own sign-off misses hold in shift and capture by 0.060 ns (fast) at ``scan_in[24..28]`` into partition 3, and one net by 6 fF of capacitance (closure_1). Both stand in the pending list. Flat timing passes those paths.
+- The top's sign-off times the partitions by their Liberty views, which leave out the derates of the partition's internal paths. Paths that cross a partition's edge are timed with the real clock arrivals on both sides only by ``make flat-timing``, at the slow and fast corners.
 - The RC corners rest on a nominal extraction deck, scaled by 1.12 and 0.88 for maximum and minimum.
-- The flat runs read the top's ``6_final.v``, which holds no antenna diodes, so the diodes' pin loads that the SPEF names are left out of the flat figures. The SPEF reader warns of each (5,160 warnings in the clock report's log).
 - ``scan_en`` is held by case analysis in both test modes, so its switch between shift and capture is not timed in any mode. The 10 ns capture window rests on the delay of its distribution, which is not reported. No simulation applies a shift, capture and shift sequence.
-- The partition's fast-corner hold margin is 0.008 ns (channel_route_3).
 - LVS of the top treats the partition as a black box, which its own run passed. Antenna checks at the top skip the partition's inputs, because its LEF gives no gate area.
 - Equivalence was checked with ``scan_en`` at 0 only, and the ``scan_out`` pins were not compared.
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
-- The levels were built and signed off target by target in one build folder. ``make signoff`` has not been run end to end from a clean checkout.
+- ``make signoff`` ran from a clean checkout as four starts in one build folder (closure_1).
