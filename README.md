@@ -4,7 +4,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top, drawn from its GDS with the partitions' own layout](runs/img/top_routed.png)
 
-**Status.** The figures below come from one build from a clean checkout (run record `runs/closure_1.rst`), made with `make -k -j 4 signoff` on the files of commit 65ea811. `tia_channel` is signed off: SIGNOFF PASS for the functional peak and for the shift workload, recorded in `runs/signoff.csv`. `tia_top` is not signed off. Its runs in both workloads pass every check except two, listed in `signoff/pending`: hold in shift and capture at the fast corner misses by 0.060 ns at four inputs of partition 3 (`scan_in[24..28]`), and one net is 306 fF against a 300 fF limit. Every own check passes, flat timing in all three modes at both corners among them. The design as a whole is therefore not signed off, and release 1.0 has not been made.
+**Status.** The figures below come from one build from a clean checkout (run record `runs/closure_1.rst`), made with `make -k -j 4 signoff` on the files of commit 65ea811. `tia_channel` is signed off: SIGNOFF PASS for the functional peak and for the shift workload, recorded in `runs/signoff.csv`. `tia_top` is not signed off. Its runs in both workloads pass every check except two, listed in `signoff/pending`: hold in shift and capture at the fast corner misses by 0.060 ns at four inputs of partition 3 (`scan_in[24..28]`), and one net is 306 fF against a 300 fF limit. A second attempt (commit cbedd00) clears the capacitance and brings the hold miss to -0.024 ns (see Open). Every own check passes, flat timing in all three modes at both corners among them. The design as a whole is therefore not signed off, and release 1.0 has not been made.
 
 ## Targets
 
@@ -77,8 +77,8 @@ make check-faults                         # each own check on a planted fault, w
 
 ## Open
 
-- `tia_top`, hold in shift and capture: -0.060 ns at the fast corner and -0.005 ns at the typical one, at four inputs of partition 3 (`scan_in[24..28]`, worst `scan_in[26]`). The top's sign-off counts the test-mode budgets of partition 3's pins from `clk_shift3`'s source, as the top holds no register on that clock, and the flow's 0.3 ns functional setup margin on the same inputs kept its hold repair from adding the delay. Flat timing, which sees the partition's registers, passes these paths with +0.92 ns of hold. Commit cbedd00 lowers that margin to 0.1 ns. It has not been built yet.
-- `tia_top`, capacitance: `u_boundary1/reg_req` drives 306 fF against its 300 fF limit at the slow corner. Commit cbedd00 raises the top's capacitance margin from 30% to 45%. It has not been built yet.
+- `tia_top`, hold in shift and capture at the fast corner, at inputs of partition 3 (`scan_in[24..28]`). The top's sign-off counts the test-mode budgets of partition 3's pins from `clk_shift3`'s source, as the top holds no register on that clock, and the flow's functional setup margin on the same inputs limits its hold repair. Flat timing, which sees the partition's registers, passes these paths with +0.92 ns of hold. With a 0.3 ns margin (closure_1) the miss was -0.060 ns; with 0.1 ns (commit cbedd00, the top rebuilt from its tree stage and checked with `signoff run --only slack,electrical`) it is -0.024 ns at `scan_in[27]`. The next attempt is a hold ECO stage on the routed top.
+- `tia_top`, capacitance: `u_boundary1/reg_req` drove 306 fF against its 300 fF limit in closure_1. With the 45% capacitance margin of commit cbedd00 the electrical check passes on the rebuilt top. The whole runs of that build had not ended when this was written.
 - The bench gained checks after closure_1 (commit 136b2d7), which catch every surviving mutant of the default draw and seeds 2 and 3 at both levels or list it as equivalent in `doc/test_plan.rst`. Those mutant runs were made with `--only coverage,mutants`. The bench's shift window now starts at 9,784 ns, not 5,268 ns, so the next whole run must be recorded again.
 - With `hresetn` alone pulsed in capture mode, where both halves of the bridge run on `clk_shift0`, the first read after release can return the ID word or the cut read's data with OKAY. The interface note states no exception for the test modes. The bench tests `hresetn` alone with the functional clocks only, and the bridge or the note needs a decision.
 - Release 1.0 has not been made, and `signoff run --release` has not been run. `make handoff` has been run on closure_1, and its SDC check passes. The top's Liberty views carry the functional clocks only.
