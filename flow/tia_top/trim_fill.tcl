@@ -48,8 +48,14 @@ foreach inst [$block getInsts] {
 }
 
 # REMOVE THE REST
+# A kept run must end exactly on a tile edge, or its pSD stands a few tenths of a micron from
+# the run of the pair across the VSS rail (pSD.b in the first top built this way). A fill cell
+# that crosses a tile edge is therefore replaced by one-site fill on each kept side.
+set one_site [[ord::get_db] findMaster sg13g2_fill_1]
+set site_width [$one_site getWidth]
 set removed 0
 set left 0
+set split 0
 foreach inst [$block getInsts] {
   if {![fill_master $inst]} {
     continue
@@ -59,14 +65,37 @@ foreach inst [$block getInsts] {
   if {![dict exists $band_of_row $y]} {
     error "trim_fill: [$inst getName] lies on no row"
   }
-  set tile [expr {(([$box xMin] + [$box xMax]) / 2 - $core_left) / $tile_width}]
-  if {[dict exists $kept "[dict get $band_of_row $y] $tile"]} {
-    incr left
-  } else {
-    odb::dbInst_destroy $inst
-    incr removed
+  set band [dict get $band_of_row $y]
+  set first [expr {([$box xMin] - $core_left) / $tile_width}]
+  set last [expr {([$box xMax] - 1 - $core_left) / $tile_width}]
+  if {$first == $last} {
+    if {[dict exists $kept "$band $first"]} {
+      incr left
+    } else {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    continue
+  }
+  set orient [$inst getOrient]
+  set name [$inst getName]
+  set left_edge [$box xMin]
+  set right_edge [$box xMax]
+  odb::dbInst_destroy $inst
+  for {set x $left_edge} {$x < $right_edge} {incr x $site_width} {
+    set tile [expr {($x - $core_left) / $tile_width}]
+    if {[dict exists $kept "$band $tile"]} {
+      set piece [odb::dbInst_create $block $one_site ${name}_$x]
+      $piece setOrient $orient
+      $piece setLocation $x $y
+      # The location is the origin, which a flipped row moves off the box's corner.
+      set placed [$piece getBBox]
+      $piece setLocation [expr {2 * $x - [$placed xMin]}] [expr {2 * $y - [$placed yMin]}]
+      $piece setPlacementStatus PLACED
+      incr split
+    }
   }
 }
-puts "trim_fill: $removed fill cells removed, $left kept in [dict size $kept] tiles"
+puts "trim_fill: $removed fill cells removed, $left kept and $split one-site pieces at tile edges in [dict size $kept] tiles"
 
 write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
