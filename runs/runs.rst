@@ -152,6 +152,18 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 22,364 and 6,410
      - 387,558 and 133,901
 
+   * - `closure_2`_
+     - 10ed787
+     - both
+     - closure_1's build continued: top from its tree stage with 0.1 ns setup and 45% capacitance margins, all four runs again
+     - +0.491 partition, +0.303 top (flat +0.112)
+     - 0.000
+     - +0.153 / +0.060 partition; -0.024 fast in shift and capture at the top (flat +0.030)
+     - 0
+     - 0 (router); partition clean, top one pSD.b marker from the fill trim
+     - 22,364 and about 6,400
+     -
+
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
@@ -164,3 +176,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _top_route_5: top_route_5.rst
 .. _top_trim_1: top_trim_1.rst
 .. _closure_1: closure_1.rst
+.. _closure_2: closure_2.rst

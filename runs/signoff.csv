@@ -1,8 +1,8 @@
 name,figure,value
 tia_channel,bench_bist_cycles,10262
 tia_channel,bench_edge_rate_meps,470.42
-tia_channel,bench_shift_end_ns,21293.3
-tia_channel,bench_shift_start_ns,5268.23
+tia_channel,bench_shift_end_ns,25813.3
+tia_channel,bench_shift_start_ns,9783.85
 tia_channel,bench_workload_end_ns,192781
 tia_channel,bench_workload_start_ns,22701.4
 tia_channel,cell_area_um2,387558
@@ -12,15 +12,15 @@ tia_channel,excepted_endpoints,0
 tia_channel,exceptions,6
 tia_channel,hold_slack_ns,0.059845
 tia_channel,period_ns,8.503
-tia_channel,power_mw,48.9288
+tia_channel,power_mw,48.9349
 tia_channel,setup_slack_ns,0.49133
 tia_channel,synth_cells,18181
 tia_channel,timed_endpoints,21928
 tia_channel,wire_length_um,1.13216e+06
 tia_channel-shift,bench_bist_cycles,10262
 tia_channel-shift,bench_edge_rate_meps,470.42
-tia_channel-shift,bench_shift_end_ns,21293.3
-tia_channel-shift,bench_shift_start_ns,5268.23
+tia_channel-shift,bench_shift_end_ns,25813.3
+tia_channel-shift,bench_shift_start_ns,9783.85
 tia_channel-shift,bench_workload_end_ns,192781
 tia_channel-shift,bench_workload_start_ns,22701.4
 tia_channel-shift,cell_area_um2,387558
@@ -37,23 +37,23 @@ tia_channel-shift,timed_endpoints,21928
 tia_channel-shift,wire_length_um,1.13216e+06
 tia_top,bench_bist_cycles,10262
 tia_top,bench_edge_rate_meps,470.42
-tia_top,bench_shift_end_ns,21293.3
-tia_top,bench_shift_start_ns,5268.23
+tia_top,bench_shift_end_ns,25813.3
+tia_top,bench_shift_start_ns,9783.85
 tia_top,bench_workload_end_ns,192781
 tia_top,bench_workload_start_ns,22701.4
-tia_top,cell_area_um2,133901
+tia_top,cell_area_um2,135701
 tia_top,core_area_um2,6.531e+06
 tia_top,die_area_um2,6.58528e+06
 tia_top,excepted_endpoints,4075
 tia_top,exceptions,17
-tia_top,hold_slack_ns,-0.060037
+tia_top,hold_slack_ns,-0.024333
 tia_top,max_delays_ns,47.006
 tia_top,period_ns,8.503
-tia_top,power_mw,208.227
-tia_top,setup_slack_ns,0.365897
+tia_top,power_mw,208.166
+tia_top,setup_slack_ns,0.302754
 tia_top,synth_cells,3899
 tia_top,timed_endpoints,11271
-tia_top,wire_length_um,968008
+tia_top,wire_length_um,970047
 tia_top-shift,bench_bist_cycles,10262
 tia_top-shift,bench_edge_rate_meps,470.42
 tia_top-shift,bench_shift_end_ns,21293.3
