@@ -4,11 +4,11 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top, drawn from its GDS with the partitions' own layout](runs/img/top_routed.png)
 
-**Status.** The figures below come from one build from a clean checkout (run record `runs/closure_1.rst`), made with `make -k -j 4 signoff` on the files of commit 65ea811. `tia_channel` is signed off: SIGNOFF PASS for the functional peak and for the shift workload, recorded in `runs/signoff.csv`. `tia_top` is not signed off. Its runs in both workloads pass every check except two, listed in `signoff/pending`: hold in shift and capture at the fast corner misses by 0.060 ns at four inputs of partition 3 (`scan_in[24..28]`), and one net is 306 fF against a 300 fF limit. A second attempt (commit cbedd00) clears the capacitance and brings the hold miss to -0.024 ns (see Open). Every own check passes, flat timing in all three modes at both corners among them. The design as a whole is therefore not signed off, and release 1.0 has not been made.
+**Status.** The figures below come from one build from a clean checkout (run record `runs/closure_1.rst`), made with `make -k -j 4 signoff` on the files of commit 65ea811, and from its continuation on commit 10ed787 (`runs/closure_2.rst`). `tia_channel` is signed off: SIGNOFF PASS for the functional peak and for the shift workload in both, recorded in `runs/signoff.csv` from closure_2, whose bench holds every check of the test plan. `tia_top` is not signed off. In closure_1 its runs missed hold in shift and capture by 0.060 ns at four inputs of partition 3 (`scan_in[24..28]`) and one capacitance by 6 fF. In closure_2 the capacitance passes and the hold miss is 0.024 ns at two endpoints, but the fill trim left one pSD.b marker, whose fix (commit 5dce037) is not yet built. Both misses stand in `signoff/pending`. Every own check passes in both builds, flat timing in all three modes at both corners among them. The design as a whole is therefore not signed off, and release 1.0 has not been made.
 
 ## Targets
 
-Measured in closure_1 (commit 65ea811) unless the run column says otherwise.
+Measured in closure_1 (commit 65ea811). Where closure_2 (commit 10ed787) changed a figure, the table gives both.
 
 | target | limit | measured | run or check |
 |---|---|---|---|
@@ -17,8 +17,8 @@ Measured in closure_1 (commit 65ea811) unless the run column says otherwise.
 | hold, `tia_channel`, fast and slow corners, every mode | slack >= 0 | +0.060 ns fast, +0.153 ns slow | sign-off |
 | setup, `tia_top`, slow corner, every mode | slack >= 0 | +0.366 ns | sign-off |
 | hold, `tia_top`, functional mode | slack >= 0 | +0.074 ns fast, +0.246 ns slow | sign-off |
-| hold, `tia_top`, shift and capture | slack >= 0 | -0.060 ns fast, -0.005 ns typical at `scan_in[26]` into partition 3 (open) | sign-off |
-| slew, capacitance and fanout, `tia_top` | Liberty and SDC limits | one net 306 fF against 300 fF, `u_boundary1/reg_req` (open) | sign-off |
+| hold, `tia_top`, shift and capture | slack >= 0 | -0.060 ns fast at `scan_in[26]` into partition 3; closure_2 -0.024 ns at `scan_in[27]` (open) | sign-off |
+| slew, capacitance and fanout, `tia_top` | Liberty and SDC limits | one net 306 fF against 300 fF, `u_boundary1/reg_req`; closure_2 within limits | sign-off |
 | flat timing, every mode, slow and fast corners | slack >= 0 | worst setup +0.224 ns, worst hold +0.060 ns | `make flat-timing` |
 | `clk_meas` insertion, flat, slow corner | at most 5.1 ns | 3.884 ns (typical 2.479, fast 1.694) | `make clock-report` |
 | `clk_meas` skew, flat, slow corner, derated | at most 0.7 ns | 0.585 ns (nominal spread 0.330 ns) | `make clock-report` |
@@ -30,9 +30,9 @@ Measured in closure_1 (commit 65ea811) unless the run column says otherwise.
 | memory BIST, final netlists | all twelve SRAMs | bench `bist` passes in gate simulation of both levels | sign-off gatesim |
 | partition utilization | 52% | 52.0% as sized, 54.5% placed, 58.7% routed | `make check-channels`, sign-off |
 | channels between partitions | at most 40 um | 39.84 um | `make check-channels` |
-| DRC and LVS | clean | clean at both levels, the top with the kit's whole deck in 26 minutes | sign-off |
+| DRC and LVS | clean | clean at both levels, the top with the kit's whole deck in 26 minutes; closure_2's top one pSD.b marker (open) | sign-off |
 | partition-edge antennas, stricter deck | ratio up to 220 may stand | 212.6 worst | closure_1 record |
-| mutants | 26 of 30, 14 of 20 control | partition 28 and 18, top 29 and 19 (survivors: one now caught by a later bench check, one listed as equivalent in the test plan) | sign-off |
+| mutants | 26 of 30, 14 of 20 control | partition 29 and 18 (closure_2), top 29 and 19 (closure_1); every survivor of three draws a level is caught or listed as equivalent in `doc/test_plan.rst` | sign-off |
 | coverage | 90% lines and branches | 100% and 100% partition, 100% and 99.7% top | sign-off |
 
 ## Exit criteria
@@ -77,11 +77,11 @@ make check-faults                         # each own check on a planted fault, w
 
 ## Open
 
-- `tia_top`, hold in shift and capture at the fast corner, at inputs of partition 3 (`scan_in[24..28]`). The top's sign-off counts the test-mode budgets of partition 3's pins from `clk_shift3`'s source, as the top holds no register on that clock, and the flow's functional setup margin on the same inputs limits its hold repair. Flat timing, which sees the partition's registers, passes these paths with +0.92 ns of hold. With a 0.3 ns margin (closure_1) the miss was -0.060 ns; with 0.1 ns (commit cbedd00, the top rebuilt from its tree stage and checked with `signoff run --only slack,electrical`) it is -0.024 ns at `scan_in[27]`. The next attempt is a hold ECO stage on the routed top.
-- `tia_top`, capacitance: `u_boundary1/reg_req` drove 306 fF against its 300 fF limit in closure_1. With the 45% capacitance margin of commit cbedd00 the electrical check passes on the rebuilt top. The whole runs of that build had not ended when this was written.
-- The bench gained checks after closure_1 (commit 136b2d7), which catch every surviving mutant of the default draw and seeds 2 and 3 at both levels or list it as equivalent in `doc/test_plan.rst`. Those mutant runs were made with `--only coverage,mutants`. The bench's shift window now starts at 9,784 ns, not 5,268 ns, so the next whole run must be recorded again.
+- `tia_top`, hold in shift and capture at the fast corner, at inputs of partition 3 (`scan_in[24..28]`). The top's sign-off counts the test-mode budgets of partition 3's pins from `clk_shift3`'s source, as the top holds no register on that clock, and the flow's functional setup margin on the same inputs limits its hold repair. Flat timing, which sees the partition's registers, passes these paths with +0.92 ns of hold. With a 0.3 ns margin (closure_1) the miss was -0.060 ns; with 0.1 ns (closure_2) it is -0.024 ns at `scan_in[27]`. The next attempt is a hold ECO stage on the routed top.
+- `tia_top`, DRC: closure_2's top has one pSD.b marker where the fill trim left a run 0.48 um short of the run across a VSS rail. Commit 5dce037 ends every kept run on a tile edge; it has been checked for placement on that top, not yet through the deck.
+- The top's figures in `runs/signoff.csv` come from runs that did not pass.
 - With `hresetn` alone pulsed in capture mode, where both halves of the bridge run on `clk_shift0`, the first read after release can return the ID word or the cut read's data with OKAY. The interface note states no exception for the test modes. The bench tests `hresetn` alone with the functional clocks only, and the bridge or the note needs a decision.
 - Release 1.0 has not been made, and `signoff run --release` has not been run. `make handoff` has been run on closure_1, and its SDC check passes. The top's Liberty views carry the functional clocks only.
 - The partition's Liberty views leave out the derates of its internal paths, so the top's sign-off reads paths into a partition up to about 0.2 ns optimistic. Flat timing, which passes, is the check that covers them.
 - `scan_en` is held by case analysis in both test modes, so its switch between shift and capture is not timed, and no simulation applies a shift, capture and shift sequence.
-- `make signoff` ran as four starts of the same command in one build folder, as the fixes of this record went in. Each start rebuilt only the stages whose inputs had changed.
+- `make signoff` ran as five starts of the same command in one build folder, as the fixes of the two records went in. Each start rebuilt only the stages whose inputs had changed.
