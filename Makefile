@@ -64,3 +64,26 @@ signoff-top: top-final signoff-channel
 
 signoff-top-shift: top-final signoff-channel-shift
 	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) $(SIGNOFF_ARGS)
+
+# RELEASE
+# After 'make signoff SIGNOFF_ARGS=--record', whose figures the release's record check compares
+# with: the release bars on each level in both workloads, each run into a folder of its own so
+# that the top's runs still read the partition's reports of make signoff, then the hand-off.
+RELEASE_OUT = build/signoff/release
+
+.PHONY: release release-channel release-channel-shift release-top release-top-shift
+
+release: release-channel release-channel-shift release-top release-top-shift
+	$(MAKE) handoff
+
+release-channel:
+	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --release --out $(RELEASE_OUT)/tia_channel
+
+release-channel-shift:
+	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) --release --out $(RELEASE_OUT)/tia_channel-shift
+
+release-top:
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --release --out $(RELEASE_OUT)/tia_top
+
+release-top-shift:
+	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) $(SHIFT_WORKLOAD) --release --out $(RELEASE_OUT)/tia_top-shift

@@ -32,7 +32,7 @@ endef
 
 .PHONY: FORCE channel-synth channel-floorplan channel-place channel-check channel-timing channel-early \
 	channel-abstract channel-picture channel-detail-place channel-cts channel-grt \
-	channel-route channel-eco channel-final channel-views top-synth top-floorplan top-early
+	channel-route channel-eco channel-final channel-views top-synth top-floorplan top-early top-eco
 
 # FLOW VARIABLES
 # One snapshot before the floorplan is sized, one after, since the outline enters the variables.
@@ -312,7 +312,7 @@ $(TOP_DIGESTS)/variables.sh: $(TOP_FLOORPLAN)/outline.mk FORCE
 
 # Steps after placement lie outside the stages that the digest script sorts variables into,
 # so their digests take the configuration and hooks as files.
-TOP_LATE_INPUTS = $(TOP_FLOW)/config.mk $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_CHANNEL_LEF) \
+TOP_LATE_INPUTS = $(TOP_FLOW)/config.mk $(filter-out $(TOP_FLOW)/eco.tcl,$(wildcard $(TOP_FLOW)/*.tcl)) $(TOP_CHANNEL_LEF) \
 	$(if $(TOP_CHANNEL_ROUTED),$(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_TYP) $(CHANNEL_LIB_FAST))
 
 # SYNTHESIS
@@ -395,13 +395,33 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_DIGESTS)/5_route
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
+# HOLD ECO ON THE ROUTED TOP
+# Hold that the extracted layout shows short is repaired on the routed database, the top is
+# routed again, and its fill placed and trimmed again. The result takes the place of the
+# flow's fill step, as in the partition's flow.
+$(TOP_DIGESTS)/6_1_eco: $(TOP_DIGESTS)/variables.sh $(TOP_RESULTS)/5_route.odb FORCE
+	$(call step_digest,$@,$<,$(notdir $@),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+		$(TOP_LATE_INPUTS) flow/tia_top/eco.tcl)
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_DIGESTS)/6_1_eco
+	( . $(TOP_DIGESTS)/variables.sh && cd $(FLOW_HOME) && \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/tia_top/eco.tcl ) \
+	  > $(TOP_LOGS)/6_1_eco.log 2>&1 || { tail -20 $(TOP_LOGS)/6_1_eco.log; rm -f $@; exit 1; }
+	grep -E '^eco' $(TOP_LOGS)/6_1_eco.log
+	( . $(TOP_DIGESTS)/variables.sh && cd $(FLOW_HOME) && TRIM_DATABASE=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit $(CURDIR)/flow/tia_top/trim_fill.tcl ) \
+	  > $(TOP_LOGS)/6_1_trim_fill.log 2>&1 || { tail -20 $(TOP_LOGS)/6_1_trim_fill.log; rm -f $@; exit 1; }
+	grep -E '^trim_fill' $(TOP_LOGS)/6_1_trim_fill.log
+
+top-eco: $(TOP_RESULTS)/6_1_fill.odb
+
 # FINAL DATABASE AND GDS
 # The GDS holds the partition's own layout once the routed views exist.
-$(TOP_DIGESTS)/6_final: $(TOP_DIGESTS)/variables.sh $(TOP_RESULTS)/5_route.odb FORCE
-	$(call step_digest,$@,$<,6_report,$(TOP_RESULTS)/5_route.odb $(TOP_LATE_INPUTS) $(if $(TOP_CHANNEL_ROUTED),$(CHANNEL_GDS)))
+$(TOP_DIGESTS)/6_final: $(TOP_DIGESTS)/variables.sh $(TOP_RESULTS)/6_1_fill.odb FORCE
+	$(call step_digest,$@,$<,6_report,$(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LATE_INPUTS) $(if $(TOP_CHANNEL_ROUTED),$(CHANNEL_GDS)))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_DIGESTS)/6_final
-	$(ORFS_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 top-gds: $(TOP_RESULTS)/6_final.gds
 

@@ -1,4 +1,9 @@
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The database is the flow's fill step, or the ECO stage's result when TRIM_DATABASE names it.
+set database $::env(RESULTS_DIR)/5_3_fillcell.odb
+if {[info exists ::env(TRIM_DATABASE)]} {
+  set database $::env(TRIM_DATABASE)
+}
+read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -98,4 +103,4 @@ foreach inst [$block getInsts] {
 }
 puts "trim_fill: $removed fill cells removed, $left kept and $split one-site pieces at tile edges in [dict size $kept] tiles"
 
-write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+write_db $database

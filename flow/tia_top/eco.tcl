@@ -1,0 +1,148 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# HOLD ECO ON THE ROUTED TOP
+# The tree stage repairs hold on placement estimates, where the partitions' scan inputs
+# meet their functional setup margin before their test-mode hold delay is complete: in the
+# first two clean builds sign-off read -0.060 and -0.024 ns of shift and capture hold at the
+# fast corner on scan_in[24..28] into partition 3. This stage repairs hold on the extracted
+# layout, with setup kept, and routes the top again.
+
+# CONSTRAINTS
+# The routed database's SDC was written after the tree, so its port delays already carry
+# their reference pins.
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Extracted once and read into each corner. Sign-off times the slow corner with maximum and the
+# fast one with minimum RC, the extracted capacitance scaled by 1.12 and 0.88, so each corner
+# reads a copy scaled alike, as the partition's stage does.
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc read_corner_parasitics {spef scales} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $scales {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "eco: no C_UNIT line in $spef"
+    }
+    set channel [open $spef.$corner w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $spef.$corner
+  }
+}
+
+proc report_state {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  # The partitions' test inputs, where the tree stage left its hold short, one line a pin.
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0.1 -group_path_count 200 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    set name [get_full_name [$path_end pin]]
+    if {[string match u_channel* $name]} {
+      puts [format "eco %s hold fast %s %.3f ns" $label $name [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+read_corner_parasitics $spef $capacitance_scale
+report_state before
+
+# REPAIR
+# A hold target of 0.04 ns: the partition's stage, read the same way, came within 1 ps of
+# sign-off. Setup is kept: the flow SDC holds the partitions' scan inputs 0.1 ns inside their
+# functional budget.
+set hold_margin 0.04
+set block [ord::get_db_block]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize new and resized cells; every other cell is locked.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+  }
+}
+check_placement -verbose
+
+# ROUTE
+# The router cannot take up the routed database where it left off: it cannot read back its
+# own wires that start at an extended point on a partition's pins or the top's ports
+# (DRT-1010 on 18 nets, when only the nets of the new cells had lost their wires). So every
+# signal wire is removed and the top is routed again on the updated guides.
+set touched_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne $now} {
+    incr touched_cells
+  }
+}
+puts "eco: $touched_cells cells new, resized or moved"
+
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Wires that were routed again can break antenna rules.
+for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  error "eco: antenna violations remain"
+}
+
+# FILL
+# The kit's fill is placed again; the step after this one trims it as after the route.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# TIMING AFTER THE ROUTE
+# Extracted only after the database is written, since extraction drops the router's patches.
+read_corner_parasitics $spef $capacitance_scale
+report_state after
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  error "eco: slew or capacitance violations remain after the route"
+}
+set fast_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$fast_hold < 0} {
+  error "eco: fast-corner hold still fails after the route ($fast_hold ns)"
+}
