@@ -164,7 +164,7 @@ Test clocks and their phase
 
 A two-flop Johnson counter on ``clk_test`` makes the four 25 MHz shift clocks. ``clk_shift0`` and ``clk_shift1`` are its two flops and ``clk_shift2`` and ``clk_shift3`` their inverses, each driven by a kit buffer or inverter after the flop, so they rise 0, 10, 20 and 30 ns after a rising edge of ``clk_shift0``. While ``test_mode`` or ``rst_meas_n`` is low, the counter is held at its start state, with ``clk_shift0`` and ``clk_shift1`` low and ``clk_shift2`` and ``clk_shift3`` high. ``test_mode`` is taken through a two-flop synchronizer on ``clk_test`` that is cleared by the same condition, so ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high. ``scan_phase`` is low until then and toggles at each rising edge of ``clk_shift0``, so the tester finds the phase from its edges. ``scan_phase`` is low whenever ``test_mode`` is low.
 
-In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizer is bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset. The shift clocks stop while ``rst_meas_n`` is low, and both ``rst_meas_n`` and ``hresetn`` must be high while the chains shift. ``test_mode`` should change only while ``rst_meas_n`` is low, because the clock muxes switch without glitch protection.
+In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizer is bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset. The shift clocks stop while ``rst_meas_n`` is low, and both ``rst_meas_n`` and ``hresetn`` must be high while the chains shift. ``test_mode`` should change only while ``rst_meas_n`` is low, because the clock muxes switch without glitch protection. In the test modes ``hresetn`` may fall only while ``rst_meas_n`` is low: there both halves of the bridge run on ``clk_shift0``, so its two-flop synchronizers do not separate them, and after ``hresetn`` alone the first read can return the ID word or the data of the read it cut, with OKAY. The reset of one domain alone, as the table below gives it, holds with the functional clocks.
 
 Time base and slots
 -------------------

@@ -43,7 +43,7 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
 
 Two capture checks rest on the test-mode hold of the SRAMs. The SRAM wrappers hold every macro off in the test modes, so a macro returns the same word, unknown to us, for every read. We therefore only require that a host read of an SRAM word in capture does not return the word stored there, which is a marker that no other SRAM word holds. March C- expects zeros in its second element and ones in its third, so a macro that returns one word for every read must fail by the third element, whatever that word is. The bench reads ``BIST_STATUS`` 1,700 cycles after the start, once the third element has begun, and requires all twelve fail flags.
 
-``hresetn`` alone is not tested in the test modes. There both halves of the bridge run on ``clk_shift0``, and in a separate simulation a one-cycle ``hresetn`` pulse that falls just after a ``clk_shift0`` edge, during a channel read, gave the first read after release the ID word or the cut read's data with OKAY, and the second read ERROR. The interface note states no exception for the test modes, so this needs a decision on the bridge or on the note before the bench can check it.
+``hresetn`` alone is not tested in the test modes. There both halves of the bridge run on ``clk_shift0``, and in a separate simulation a one-cycle ``hresetn`` pulse that falls just after a ``clk_shift0`` edge, during a channel read, gave the first read after release the ID word or the cut read's data with OKAY, and the second read ERROR. The interface note therefore lets ``hresetn`` fall in the test modes only while ``rst_meas_n`` is low, and the bench applies ``hresetn`` alone with the functional clocks only. No run pulses ``hresetn`` in a test mode.
 
 The 66,000-cycle window carries ``EDGE_COUNT`` past 2^16. Its bits 17 to 31 and its saturation are not reached by any run, because they take 2^17 to 2^32 edges.
 

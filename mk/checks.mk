@@ -120,6 +120,25 @@ check-channels:
 	$(call checks_run,check_channels,$(CHECKS_OPENROAD_PYTHON) scripts/check_channels.py \
 		--top $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_MACROS)) --channel $(CHECKS_CHANNEL_RESULTS)/3_3_place_gp.odb)
 
+# STRICT ANTENNA DECK ON THE TOP
+# The kit's antenna deck counts a driver that only a higher metal joins, and so passes most
+# gates at a partition's edge, which sign-off's antenna check does not see either. This copy of
+# the deck, made as 'signoff help closing' gives it (IHP section), gives no such credit. It is a
+# report, not a check: the markers and the worst ratio are printed, and the same text lets a
+# ratio up to 220 stand against the limit of 200. It takes about 17 minutes on the top.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict:
+	@test -f $(CHECKS_TOP_RESULTS)/6_final.gds || { echo "FAIL antenna-strict: no $(CHECKS_TOP_RESULTS)/6_final.gds"; exit 1; }
+	@mkdir -p $(CHECKS_WORK)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_WORK)/antenna/strict.drc
+	klayout -b -r $(CHECKS_WORK)/antenna/strict.drc -rd input=$(CHECKS_TOP_RESULTS)/6_final.gds -rd topcell=tia_top \
+		-rd report=$(CHECKS_WORK)/antenna/strict.lyrdb > $(CHECKS_WORK)/antenna/strict.log 2>&1 \
+		|| { tail $(CHECKS_WORK)/antenna/strict.log; exit 1; }
+	$(CHECKS_PYTHON) scripts/antenna_markers.py $(CHECKS_WORK)/antenna/strict.lyrdb | tee $(CHECKS_WORK)/antenna/markers.txt
+
 # FLAT TIMING
 # One session for each mode and corner. Every combination runs, and the target fails if any fails.
 CHECKS_MODES = func shift capture
