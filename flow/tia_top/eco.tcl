@@ -59,10 +59,15 @@ read_corner_parasitics $spef $capacitance_scale
 report_state before
 
 # REPAIR
-# A hold target of 0.04 ns: the partition's stage, read the same way, came within 1 ps of
-# sign-off. Setup is kept: the flow SDC holds the partitions' scan inputs 0.1 ns inside their
-# functional budget.
+# The hold target is 0.04 ns: on closure_2's routed top this stage read the same hold as
+# sign-off to the picosecond (-0.024 ns at u_channel3/scan_in[3]). repair_timing put a whole
+# sg13g2_dlygate4sd3_1 ahead of each pin short of the target, and took those pins from -0.024
+# to +0.210 ns of hold at the cost of 0.62 ns of functional setup at the slow corner; flat
+# timing, which counts these inputs from a later reference, then kept +0.02 ns. So each pin
+# short of the target gets the smallest cell that brings it there: a buffer first, then the
+# delay cells from the shortest up, and a second cell only if the longest is not enough.
 set hold_margin 0.04
+set delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
 
 set before {}
@@ -72,7 +77,49 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+
+# The cell that drives the net of a pin.
+proc driver_cell {pin} {
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return [get_cells -of_objects $candidate]
+  }
+  error "eco: no driver on the net of [get_full_name $pin]"
+}
+
+set patched 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    set pin [$path_end pin]
+    if {[$path_end slack] < [sta::time_ui_sta $hold_margin]} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      error "eco: hold short at the port $name, which this stage does not patch"
+    }
+    set hold_before [get_property $pin slack_min]
+    set setup_before [get_property $pin slack_max]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell [lindex $delay_cells 0] \
+      -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+    set cell [driver_cell $pin]
+    set index 0
+    while {[get_property $pin slack_min] < $hold_margin && $index < [llength $delay_cells] - 1} {
+      incr index
+      replace_cell $cell [lindex $delay_cells $index]
+    }
+    puts [format "eco: %s %s ahead of %s, hold %.3f to %.3f ns, setup %.3f to %.3f ns" [get_full_name $cell] \
+      [lindex $delay_cells $index] $name $hold_before [get_property $pin slack_min] $setup_before [get_property $pin slack_max]]
+    incr patched
+  }
+}
+puts "eco: $patched cells ahead of pins short of $hold_margin ns of hold"
 
 # Legalize new and resized cells; every other cell is locked.
 foreach inst [$block getInsts] {
