@@ -18,13 +18,13 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - high
      - 0.3% in the partition and 1.3% in the top at the workload's power. TopMetal1 also runs north-south across the whole south strip.
      - signoff ``ir``, both workloads, both levels
-     - partition 0.134% functional peak and 0.039% shift, top 0.27% functional peak and 0.05% shift (closure_1)
+     - partition 0.134% functional peak and 0.039% shift, top 0.28% functional peak and 0.05% shift (closure_3)
    * - R2
      - With the test signals registered at the partition boundary, a partition's scan enable follows chain data. A top flop on ``clk_shift0`` at the head of a partition 1 chain makes that chain one stage short.
      - high
      - Only the functional buses are registered at the boundary. Test signals pass from pin to port through buffers, and no top flop sits in a partition's chain.
      - ``scripts/scan_shift_sim``, ``scripts/check_chains``
-     - scan shift simulation passes through all 35 chains, and the chain check passes, one shift clock a chain (closure_1)
+     - scan shift simulation passes through all 35 chains, and the chain check passes, one shift clock a chain (closure_3)
    * - R3
      - With ``hresetn`` released through a synchronizer, a write in the first cycle after release is ignored and still answered OKAY.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - March C- on port A with port B disabled, then on port B with port A disabled.
      - bench ``bist`` on the final netlist, with ``tests/faults/bist_port_b_write.patch``
-     - bench ``bist`` passes in gate simulation of both levels' final netlists (closure_1); the planted fault, a ``[[fault]]`` of the top's configuration, fails it
+     - bench ``bist`` passes in gate simulation of both levels' final netlists (closure_3); the planted fault, a ``[[fault]]`` of the top's configuration, fails it
    * - R5
      - In test modes scanned flops drive ``BIST_EN`` and ``BIST_MEN``, so the SRAMs read and write at random. BIST started during acquisition drops updates, and a host SRAM write during BIST is dropped but answered OKAY.
      - medium
@@ -54,7 +54,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - Skew is judged with the derates and with common path pessimism removed, and the nominal spread is held to 0.4 ns.
      - ``scripts/clock_report``, signoff ``clocks``
-     - flat skew 0.585 ns derated, 0.330 ns nominal at the slow corner (closure_1)
+     - flat skew 0.676 ns derated, 0.414 ns nominal at the slow corner (closure_3)
    * - S1
      - The tester cannot know the phase of the divided shift clocks. After some power-ups ``scan_in`` changes at the real ``clk_shift0`` edge.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - None needed, by reading. The 0.0 ns minimum counts from the mean clock arrival at the port registers, not from the ``clk_meas`` pin.
      - signoff ``slack`` on the partition, flat timing at the top
-     - the partition holds its TDC inputs 0.15 ns before its own mean, and flat functional hold passes with +0.060 ns at the fast corner (closure_1)
+     - the partition holds its TDC inputs 0.15 ns before its own mean, and flat functional hold passes with +0.061 ns at the fast corner (closure_3)
    * - S3
      - After ``hresetn`` alone, an old register-bus response could answer the first new access.
      - high

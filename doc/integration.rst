@@ -3,7 +3,7 @@ Tabor-TIA integration notes
 
 ``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
 
-Every figure below names the run that made it. The current build is closure_1, and the pin, supply and chain tables come from top_route_5, whose outline and pins closure_1 keeps. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+Every figure below names the run that made it. The signed-off build is closure_3 (SIGNOFF PASS at both levels in both workloads), and the pin, supply and chain tables come from top_route_5, whose outline and pins closure_3 keeps. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
 
 Outline and views
 -----------------
@@ -142,32 +142,32 @@ The front end's coarse counter is balanced to the insertion delay that ``clk_mea
 .. list-table::
    :header-rows: 1
 
-   * - figure, closure_1
+   * - figure, closure_3
      - slow, 1.08 V, 125 C (ns)
      - typical, 1.20 V, 25 C (ns)
      - fast, 1.32 V, -40 C (ns)
    * - insertion, latest arrival with the 5% late derate (limit 5.1 ns)
-     - 3.884
-     - 2.479
-     - 1.694
+     - 3.913
+     - 2.498
+     - 1.707
    * - skew, derated, common path pessimism removed (limit 0.7 ns)
-     - 0.585
-     - 0.372
-     - 0.243
+     - 0.676
+     - 0.438
+     - 0.287
    * - nominal arrivals, 11,538 clock pins
-     - 3.370 to 3.699
-     - 2.152 to 2.361
-     - 1.483 to 1.614
+     - 3.312 to 3.727
+     - 2.111 to 2.379
+     - 1.453 to 1.626
    * - mean arrival, top's own registers
-     - 3.480
-     - 2.222
-     - 1.533
+     - 3.479
+     - 2.223
+     - 1.534
    * - mean arrival, ``u_channel0`` to ``u_channel3``
-     - 3.499, 3.576, 3.596, 3.613
-     - 2.235, 2.273, 2.284, 2.306
-     - 1.536, 1.558, 1.564, 1.582
+     - 3.577, 3.613, 3.610, 3.640
+     - 2.284, 2.294, 2.293, 2.324
+     - 1.567, 1.570, 1.570, 1.594
 
-The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.11 ns apart at the slow corner, and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
+The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.06 ns apart at the slow corner (0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
 
 Fabric and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -383,41 +383,40 @@ Corners and open items
      - fast, 1.32 V, -40 C
      - run
    * - setup and hold of the top, worst of the modes (ns)
-     - +0.366 / +0.139
-     - +1.871 / -0.005
-     - +2.707 / -0.060
-     - closure_1
+     - +0.312 / +0.184
+     - +1.849 / +0.083
+     - +2.682 / +0.031
+     - closure_3
    * - setup and hold of the partition, worst of the modes (ns)
      - +0.491 / +0.153
      - +1.858 / +0.097
      - +2.306 / +0.060
-     - closure_1
+     - closure_3
    * - flat setup and hold, func (ns)
-     - +0.224 / +0.156
+     - +0.118 / +0.156
      - not run
-     - +2.630 / +0.060
-     - closure_1
+     - +2.596 / +0.061
+     - closure_3
    * - flat setup and hold, shift and capture (ns)
-     - +4.719 / +0.246
+     - +5.569 / +0.183
      - not run
-     - +7.339 / +0.070
-     - closure_1
+     - +7.540 / +0.026
+     - closure_3
    * - flat ``clk_meas`` insertion and skew (ns)
-     - 3.884 / 0.585
-     - 2.479 / 0.372
-     - 1.694 / 0.243
-     - closure_1
+     - 3.913 / 0.676
+     - 2.498 / 0.438
+     - 1.707 / 0.287
+     - closure_3
    * - power and static IR drop
      - not run
-     - 208 mW, 0.27% VDD, 0.23% VSS
+     - 208 mW, 0.28% VDD, 0.23% VSS
      - not run
-     - closure_1
+     - closure_3
 
 The SRAMs are timed by the kit's Liberty view of each corner, in the partition's sign-off, in the partition's Liberty views for the top and in the flat runs. Their fast view is characterised at -55 C, the cells' at -40 C. Power and IR use the typical views only, and the SRAMs' share of the power comes from the kit's typical Liberty, so both are estimates. No power run has been made at 125 C, where leakage is higher.
 
 What was not checked, or rests on an estimate:
 
-- The top's own sign-off misses hold in shift and capture by 0.060 ns (fast) at ``scan_in[24..28]`` into partition 3, and one net by 6 fF of capacitance (closure_1). Both stand in the pending list. Flat timing passes those paths.
 - The top's sign-off times the partitions by their Liberty views, which leave out the derates of the partition's internal paths. Paths that cross a partition's edge are timed with the real clock arrivals on both sides only by ``make flat-timing``, at the slow and fast corners.
 - The RC corners rest on a nominal extraction deck, scaled by 1.12 and 0.88 for maximum and minimum.
 - ``scan_en`` is held by case analysis in both test modes, so its switch between shift and capture is not timed in any mode. The 10 ns capture window rests on the delay of its distribution, which is not reported. No simulation applies a shift, capture and shift sequence.
@@ -425,4 +424,5 @@ What was not checked, or rests on an estimate:
 - Equivalence was checked with ``scan_en`` at 0 only, and the ``scan_out`` pins were not compared.
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
-- ``make signoff`` ran from a clean checkout as four starts in one build folder (closure_1).
+- ``make signoff`` ran from a clean checkout as starts on three commits in one build folder (closure_1 to closure_3); no single start from an empty folder has run through.
+- The flat derated skew leaves 24 ps of its 0.7 ns limit (closure_3).

@@ -498,6 +498,11 @@ The first synthesis replaced the estimates above. ``CAL_ENTRIES`` stays at 64, t
 
 The partition counts come from Yosys on the slow Liberty, before scan. The flow's own synthesis of the same RTL gives 17,416 cells without its buffers, and after the scan swap, port buffers and placement repair the placed partition holds 20,693 cells in 338,300 um2. The top's count keeps each partition's boundary registers apart (``tia_boundary``), which flat synthesis would merge.
 
+Placed chip
+~~~~~~~~~~~
+
+The signed-off build (closure_3) places 95,970 cells: four partitions of 22,364 and the top's own 6,514, counted by sign-off's ``placed_cells`` with scan flops, clock tree, repair and hold buffers and antenna diodes in and fill out. The requirements estimate about 84,000, so the chip is 14% above the estimate. Of each partition's cells 16,873 are logic from the flow's synthesis; the scan swap, clock tree, port buffers, repairs and diodes make up the rest. The top's own logic is 3,899 cells from synthesis, and its clock lines, the partition pins' buffers, the hold delay of the test modes and its antenna diodes make up the rest.
+
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -161,8 +161,20 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - +0.153 / +0.060 partition; -0.024 fast in shift and capture at the top (flat +0.030)
      - 0
      - 0 (router); partition clean, top one pSD.b marker from the fill trim
-     - 22,364 and about 6,400
-     -
+     - 22,364 and 6,499
+     - 387,558 and 135,701
+
+   * - `closure_3`_
+     - ae6bbef
+     - both
+     - closure_2's build continued: top from its tree stage with the hold ECO stage, all four runs again with ``--record``, own checks, stricter antenna deck
+     - +0.491 partition, +0.312 top (flat +0.118)
+     - 0.000
+     - +0.153 / +0.060 partition; +0.031 fast in shift and capture at the top (flat +0.026); SIGNOFF PASS at both levels in both workloads
+     - 0
+     - 0 (router), 0 (whole deck, both levels)
+     - 22,364 and 6,514
+     - 387,558 and 135,804
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -177,3 +189,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _top_trim_1: top_trim_1.rst
 .. _closure_1: closure_1.rst
 .. _closure_2: closure_2.rst
+.. _closure_3: closure_3.rst

@@ -41,35 +41,35 @@ tia_top,bench_shift_end_ns,25813.3
 tia_top,bench_shift_start_ns,9783.85
 tia_top,bench_workload_end_ns,192781
 tia_top,bench_workload_start_ns,22701.4
-tia_top,cell_area_um2,135701
+tia_top,cell_area_um2,135804
 tia_top,core_area_um2,6.531e+06
 tia_top,die_area_um2,6.58528e+06
 tia_top,excepted_endpoints,4075
 tia_top,exceptions,17
-tia_top,hold_slack_ns,-0.024333
+tia_top,hold_slack_ns,0.031329
 tia_top,max_delays_ns,47.006
 tia_top,period_ns,8.503
-tia_top,power_mw,208.166
-tia_top,setup_slack_ns,0.302754
+tia_top,power_mw,208.168
+tia_top,setup_slack_ns,0.31203
 tia_top,synth_cells,3899
 tia_top,timed_endpoints,11271
-tia_top,wire_length_um,970047
+tia_top,wire_length_um,970113
 tia_top-shift,bench_bist_cycles,10262
 tia_top-shift,bench_edge_rate_meps,470.42
-tia_top-shift,bench_shift_end_ns,21293.3
-tia_top-shift,bench_shift_start_ns,5268.23
+tia_top-shift,bench_shift_end_ns,25813.3
+tia_top-shift,bench_shift_start_ns,9783.85
 tia_top-shift,bench_workload_end_ns,192781
 tia_top-shift,bench_workload_start_ns,22701.4
-tia_top-shift,cell_area_um2,133901
+tia_top-shift,cell_area_um2,135804
 tia_top-shift,core_area_um2,6.531e+06
 tia_top-shift,die_area_um2,6.58528e+06
 tia_top-shift,excepted_endpoints,4075
 tia_top-shift,exceptions,17
-tia_top-shift,hold_slack_ns,-0.060037
+tia_top-shift,hold_slack_ns,0.031329
 tia_top-shift,max_delays_ns,47.006
 tia_top-shift,period_ns,8.503
-tia_top-shift,power_mw,48.9785
-tia_top-shift,setup_slack_ns,0.365897
+tia_top-shift,power_mw,48.9526
+tia_top-shift,setup_slack_ns,0.31203
 tia_top-shift,synth_cells,3899
 tia_top-shift,timed_endpoints,11271
-tia_top-shift,wire_length_um,968008
+tia_top-shift,wire_length_um,970113
