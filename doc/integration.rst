@@ -37,22 +37,25 @@ The block leaves the chip little routing room. TopMetal1 carries the top's wires
      - source
      - state
    * - layout
-     - ``6_final.gds`` of the top, which holds the partition's layout
-     - top_route_5
+     - ``build/handoff/gds/tia_top.gds``: the top's GDS with the partition's layout merged in
+     - release 1.0 (closure_3)
+   * - abstracts
+     - ``build/handoff/lef/tia_top.lef`` and ``tia_channel.lef``
+     - release 1.0 (closure_3)
+   * - timing models
+     - ``build/handoff/lib/tia_top_{slow,typ,fast}.lib`` and ``tia_channel_{slow,typ,fast}.lib``, each written in a session with one corner loaded; the top's views carry the functional clocks only
+     - release 1.0 (closure_3)
    * - netlists
-     - ``6_final.v`` of the top and of the partition
-     - top_route_5, channel_route_3
+     - ``build/handoff/netlist/``: each level with and without its physical cells (fill, taps, diodes)
+     - release 1.0 (closure_3)
    * - parasitics
-     - ``6_final.spef`` of each level, the flow's one extraction
-     - top_route_5, channel_route_3
+     - ``build/handoff/spef/``: each level at the maximum and minimum RC corners
+     - release 1.0 (closure_3)
    * - constraints
-     - ``constraints/tia_top/func.sdc``, ``shift.sdc`` and ``capture.sdc``, each with ``constraints/environment.sdc``
-     - as committed
-   * - abstract (LEF) and timing model (Liberty) of ``tia_top``
-     - none
-     - not built, the make files have no target for them yet
+     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist, within 1.1 ps in all twelve combinations (``runs/release_1_handoff_check.txt``)
+     - release 1.0 (closure_3)
 
-The mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), so they can be read only where that installation is present.
+``make handoff`` writes these views from the databases that ``make signoff`` made; none is committed. The project's own mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), so they can be read only where that installation is present.
 
 Pins
 ----
@@ -97,25 +100,25 @@ The specification's limit is 2% of 1.2 V, 24.0 mV, on each rail at 1.25 times a 
      - VSS, functional peak
      - VDD, shift
      - VSS, shift
-   * - partition, channel_route_3
-     - 1.615
-     - 1.32
-     - 0.469
-     - 0.435
-   * - top, top_route_5
-     - 3.28
-     - 2.81
-     - 0.558
+   * - partition, closure_3
+     - 1.613
+     - 1.319
+     - 0.468
+     - 0.436
+   * - top, closure_3
+     - 3.307
+     - 2.811
+     - 0.560
      - 0.642
    * - block, sum
-     - 4.895
-     - 4.13
-     - 1.027
-     - 1.077
+     - 4.920
+     - 4.130
+     - 1.028
+     - 1.078
    * - block at 1.25 times the power
-     - 6.12
+     - 6.15
      - 5.16
-     - 1.28
+     - 1.29
      - 1.35
    * - left for the ring, 24.0 less the line above
      - 17.9 (1.49%)
@@ -127,7 +130,7 @@ The drops are estimates, because the power behind them comes from the typical vi
 
 Note that the allowance comes from the measured drops, not from the budget. The specification shares the limit as 0.3% for the partition and 1.3% for the top at the workload's power, which is the whole 2% at 1.25 times. A level that grows up to its share leaves the ring nothing.
 
-The functional peak draws 208 mW and the shift workload 49.0 mW at the typical corner (top_route_5, each partition with the power of its own run). At 1.2 V that is 173 mA and 40.8 mA on each rail, or 217 mA and 51 mA at 1.25 times. The split between the six taps is not reported. An even split gives 36 mA a tap in the functional peak at 1.25 times.
+The functional peak draws 208 mW and the shift workload 49.0 mW at the typical corner (closure_3, each partition with the power of its own run; ``runs/release_1_ir.csv``). At 1.2 V that is 173 mA and 40.8 mA on each rail, or 217 mA and 51 mA at 1.25 times. The split between the six taps is not reported. An even split gives 36 mA a tap in the functional peak at 1.25 times.
 
 Clocks
 ------

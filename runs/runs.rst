@@ -176,6 +176,18 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 22,364 and 6,514
      - 387,558 and 135,804
 
+   * - `release_1`_
+     - ae6bbef
+     - both
+     - release 1.0: ``signoff run --release`` on each level in both workloads after closure_3's recorded runs, then ``make handoff``
+     - +0.491 partition, +0.312 top
+     - 0.000
+     - as closure_3; SIGNOFF PASS in all four release runs, hand-off check within 1.1 ps
+     - 0
+     - 0
+     - 22,364 and 6,514
+     - 387,558 and 135,804
+
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
@@ -190,3 +202,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _closure_1: closure_1.rst
 .. _closure_2: closure_2.rst
 .. _closure_3: closure_3.rst
+.. _release_1: release_1.rst

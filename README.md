@@ -4,7 +4,9 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top, drawn from its GDS with the partitions' own layout](runs/img/top_routed.png)
 
-**Status.** Both levels are signed off: `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded with `--record` in `runs/signoff.csv`, and `signoff/pending` is empty. Every own check passes. The figures below come from the build of run record `runs/closure_3.rst`: one build folder, started empty from a clean checkout and continued with `make -k -j 4 signoff` on commits 65ea811 (closure_1), 10ed787 (closure_2) and ae6bbef (closure_3), each start rebuilding only the stages whose inputs had changed. Every result is the one that the files of commit ae6bbef give. @@RELEASE@@
+**Status.** Both levels are signed off: `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded with `--record` in `runs/signoff.csv`, and `signoff/pending` is empty. Every own check passes. The figures below come from the build of run record `runs/closure_3.rst`: one build folder, started empty from a clean checkout and continued with `make -k -j 4 signoff` on commits 65ea811 (closure_1), 10ed787 (closure_2) and ae6bbef (closure_3), each start rebuilding only the stages whose inputs had changed. Every result is the one that the files of commit ae6bbef give.
+
+**Release 1.0** is this build, made from commit ae6bbef: after the recorded runs, `signoff run --release` gave SIGNOFF PASS on both levels in both workloads, and `make handoff` built the hand-off views and passed its check (run record `runs/release_1.rst`). Later commits change only documents and run records.
 
 ## Targets
 
@@ -43,7 +45,7 @@ Measured in closure_3 (commit ae6bbef).
 | 2. IR drop within 2% in both workloads | met: at most 0.134% + 0.28% on VDD at the workload's power, against 1.6% | sign-off IR of both levels |
 | 3. Scan shift simulation on the final netlist through every chain | met: 35 of 35 chains on the staggered clocks | `make scan-shift-sim` |
 | 4. Memory BIST on all twelve SRAMs in simulation of the final netlist | met | sign-off gatesim, bench `bist`, both levels |
-| 5. Hand-off views | @@HANDOFF@@ | `doc/integration.rst` |
+| 5. Hand-off views | met: `make handoff` on release 1.0 builds the top GDS with the partitions, LEF, Liberty per corner, netlists with and without physical cells, SPEF at both RC corners, one stand-alone SDC per mode and level (checked within 1.1 ps of the project's constraints), and IR results of both workloads (`runs/release_1_ir.csv`, drop maps in `runs/img/`) | `doc/integration.rst` |
 
 ## Layout of the repository
 
