@@ -1,5 +1,5 @@
 closure_3: third attempt at the top's hold, by ECO on the routed top
-===================================================================
+====================================================================
 
 The build of closure_1 and closure_2 continued in the same build folder on commit ae6bbef, with ``make -k -j 4 signoff FLOW_THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record``. The partition's layout did not change, since none of its inputs did, so its stages were not run again; its two sign-off runs were. The top was rebuilt from its clock-tree stage, because the fill trim that every later top stage reads had changed (5dce037), and went through the new ECO stage. A first start on commit 9695b96 ran the partition's two sign-off runs and the top to its routed database; its ECO stage was stopped at the start, once a trial had shown the overshoot described below, and the top's stages from the ECO on and its two sign-off runs were then made with ``make -o signoff-channel -o signoff-channel-shift -k -j 2 signoff-top signoff-top-shift``, which keeps the partition's runs of the same build. The own checks ran with ``make checks``, and the stricter antenna deck with ``make antenna-strict``, on the same databases.
 
