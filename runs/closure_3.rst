@@ -202,8 +202,13 @@ Cell count
 
 The chip places 95,970 cells: four partitions of 22,364 and the top's own 6,514, counted by sign-off's ``placed_cells`` (scan flops, clock tree, repair and hold buffers and antenna diodes in, fill out). The requirements estimate about 84,000, so the design is 14% above the estimate.
 
+Repeat from an empty folder
+---------------------------
+
+To show that the three starts give what one start would, a clean clone of commit 6895d68 (closure_3's flow files; later commits change documents only) built both levels again from an empty build folder with ``make top-final FLOW_THREADS=8`` in 1 hour 43 minutes, then ran ``make checks``. Compared with ``cmp``, these equal closure_3's byte for byte: the partition's ``1_synth``, ``2_floorplan``, ``3_place``, ``4_cts``, ``5_2_route``, ``5_route``, ``6_1_fill`` and ``6_final`` databases, its final netlist, its three Liberty views and its LEF, and the top's ``4_cts``, ``5_1_grt``, ``5_route``, ``6_1_fill`` and ``6_final`` databases, final DEF and netlist. The partition's ``5_1_grt.odb`` is 8 bytes longer in closure_3's folder; the cause was not looked into, and the databases after it are equal again. The GDS files differ only in their time stamps and the SPEF files only in their ``*DATE`` line. The top's ECO stage printed the same lines. ``make checks`` passed with the same figures in every line (15.5 minutes). The four sign-off runs were not repeated on this folder.
+
 Not done
 --------
 
-- The build spans starts on three commits (65ea811, 10ed787, ae6bbef) in one build folder; every stage ran again only where the content of its inputs changed. No single start from an empty folder has run through, and the partition's ECO and view stages date from the first.
+- The build spans starts on three commits (65ea811, 10ed787, ae6bbef) in one build folder; every stage ran again only where the content of its inputs changed. A repeat of the flow from an empty folder on one commit gave the same databases (above), but its sign-off runs were not made.
 - The flow's report stage of the top is not used for timing; the ECO stage's figures stand in for it.

@@ -81,7 +81,7 @@ make check-faults                         # each own check on a planted fault, w
 
 ## Open
 
-- The build behind the figures spans three starts of `make signoff` in one build folder (closure_1 to closure_3). No single start from an empty folder on one commit has run through to the end; the partition's flow stages date from closure_1, the top's from closure_3.
+- The build behind the figures spans three starts of `make signoff` in one build folder (closure_1 to closure_3); the partition's flow stages date from closure_1, the top's from closure_3. A repeat of the flow from an empty folder on one commit (6895d68) gave every database that sign-off reads byte for byte again, and its own checks passed (`runs/closure_3.rst`), but its four sign-off runs were not made.
 - The flat `clk_meas` skew is 0.676 ns derated against the 0.7 ns limit (closure_3), 24 ps to spare.
 - `hresetn` alone is applied by the bench with the functional clocks only. In the test modes the interface note now lets `hresetn` fall only while `rst_meas_n` is low, since there both halves of the bridge run on `clk_shift0` and a first read after `hresetn` alone could return stale data with OKAY; no run pulses `hresetn` in a test mode.
 - The top's Liberty views in the hand-off carry the functional clocks only.
