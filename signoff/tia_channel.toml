@@ -66,12 +66,45 @@ load_ff = 20
 # SRAMS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv", "tb/sram_models/tia_sram_faults.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/sram_models/tia_sram_faults.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv", "tb/sram_models/tia_sram_faults.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+# BIST AGAINST SRAM FAULTS
+# The SRAM models above inject the cell faults that each run names, and the bench requires
+# exactly the fail flags of those SRAMs.
+[[extra_bench]]
+top = "tia_bist_fault_tb"
+files = ["rtl/tia_sync.sv", "rtl/tia_reset_sync.sv", "rtl/tia_clock_buffer.sv", "rtl/tia_clock_inverter.sv",
+    "rtl/tia_clock_mux.sv", "rtl/tia_scan_ctrl.sv", "rtl/tia_time_base.sv", "rtl/tia_sequencer.sv", "rtl/tia_mbist.sv",
+    "rtl/tia_regbus.sv", "rtl/tia_ahb_slave.sv", "rtl/tia_ahb_bridge_fab.sv", "rtl/tia_ahb_bridge_meas.sv", "rtl/tia_irq.sv",
+    "rtl/tia_boundary.sv", "rtl/tia_top.sv", "tb/tia_ahb_master.sv", "tb/tia_bist_fault_tb.sv"]
+
+[extra_bench.plusargs]
+clean = ""
+faults_1 = """+sram_fault0=u_channel0.u_hist_ram,read_a,300,7 +sram_fault1=u_channel0.u_sum_ram,write_a,0,0 \
++sram_fault2=u_channel0.u_count_ram,disturb,255,15 +sram_fault3=u_channel1.u_hist_ram,write_b,511,31 \
++sram_fault4=u_channel1.u_sum_ram,read_b,128,16 +sram_fault5=u_channel1.u_count_ram,stuck1,17,3 \
++sram_fault6=u_channel2.u_hist_ram,stuck0,256,20 +sram_fault7=u_channel2.u_sum_ram,read_a,255,31 \
++sram_fault8=u_channel2.u_count_ram,write_a,77,8 +sram_fault9=u_channel3.u_hist_ram,read_b,0,0 \
++sram_fault10=u_channel3.u_sum_ram,disturb,200,12"""
+faults_2 = """+sram_fault0=u_channel0.u_hist_ram,write_b,1,30 +sram_fault1=u_channel0.u_sum_ram,read_b,254,2 \
++sram_fault2=u_channel1.u_hist_ram,read_a,511,0 +sram_fault3=u_channel1.u_sum_ram,disturb,0,31 \
++sram_fault4=u_channel1.u_count_ram,write_a,255,15 +sram_fault5=u_channel2.u_sum_ram,write_b,64,5 \
++sram_fault6=u_channel2.u_count_ram,read_b,0,0 +sram_fault7=u_channel3.u_hist_ram,write_a,255,9 \
++sram_fault8=u_channel3.u_sum_ram,stuck1,255,0 +sram_fault9=u_channel3.u_count_ram,read_a,1,11"""
+faults_3 = """+sram_fault0=u_channel0.u_hist_ram,stuck1,0,31 +sram_fault1=u_channel0.u_sum_ram,stuck0,33,17 \
++sram_fault2=u_channel1.u_count_ram,stuck0,255,15 +sram_fault3=u_channel2.u_hist_ram,disturb,511,1 \
++sram_fault4=u_channel3.u_sum_ram,write_a,128,25 +sram_fault5=u_channel3.u_count_ram,write_b,200,6"""
 
 # UNREAD PORT BITS
 [[allow]]
