@@ -209,12 +209,16 @@ $(CHANNEL_LEF): $(CHANNEL_RESULTS)/6_final.odb
 	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $< $@ > $(CHANNEL_VIEWS)/abstract.tcl
 	openroad -no_init -no_splash -exit $(CHANNEL_VIEWS)/abstract.tcl > $(CHANNEL_VIEWS)/abstract.log 2>&1 || { tail $(CHANNEL_VIEWS)/abstract.log; exit 1; }
 
-$(CHANNEL_VIEWS)/tia_channel_%.lib: $(CHANNEL_RESULTS)/6_final.odb flow/tia_channel/write_view.tcl constraints/tia_channel/views.sdc
+# Their setup and hold values carry the partition's own derates, and the delay arcs stay
+# nominal for the top's derates.
+$(CHANNEL_VIEWS)/tia_channel_%.lib: $(CHANNEL_RESULTS)/6_final.odb flow/tia_channel/write_view.tcl constraints/tia_channel/views.sdc \
+		scripts/port_requirements.tcl
 	@mkdir -p $(CHANNEL_VIEWS)
 	( . $(CHANNEL_DIGESTS)/variables.sh && cd $(FLOW_HOME) && \
 	  CORNER=$* DATABASE=$< SPEF=$(CHANNEL_RESULTS)/6_final.spef VIEW=$@ \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/tia_channel/write_view.tcl ) > $(CHANNEL_VIEWS)/$*.log 2>&1 \
-	  || { tail $(CHANNEL_VIEWS)/$*.log; exit 1; }
+	  || { rm -f $@; tail $(CHANNEL_VIEWS)/$*.log; exit 1; }
+	@grep -E '^correct_view' $(CHANNEL_VIEWS)/$*.log
 
 channel-views: $(CHANNEL_LEF) $(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_TYP) $(CHANNEL_LIB_FAST) $(CHANNEL_GDS)
 	@printf '%s\n' $^

@@ -43,6 +43,7 @@ HANDOFF_VIEWS = $(HANDOFF)/gds/tia_top.gds \
 
 handoff: handoff-views handoff-ir
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-views-check
 	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -99,20 +100,92 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
 # TOP LIBERTY VIEWS
-# One session a corner, each with the corner's extraction and the partition's view of that corner.
-handoff_top_spef = $(if $(filter typ,$(1)),$(HANDOFF_WORK)/spef/tia_top_nominal.spef,$(HANDOFF)/spef/tia_top_$(call handoff_extraction,$(1)).spef)
+# One session a corner, flat: the top's netlist with the partition's under every instance, each
+# with the corner's extraction, so that no path across a partition's edge is timed on the
+# partition's view. Setup and hold values carry the derates of constraints/tia_top/views.sdc,
+# and the delay arcs stay nominal for the chip's own derates.
+HANDOFF_STA = sta -no_init -no_splash -exit
+HANDOFF_INSTANCES = u_channel0 u_channel1 u_channel2 u_channel3
+HANDOFF_LOAD_PF = 0.020
+
+handoff_corner_spef = $(if $(filter typ,$(2)),$(HANDOFF_WORK)/spef/$(1)_nominal.spef,$(HANDOFF)/spef/$(1)_$(call handoff_extraction,$(2)).spef)
 handoff_cell_view = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m40C,typ_1p20V_25C)).lib
+handoff_sram_views = $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist, \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m55C,typ_1p20V_25C)).lib)
+handoff_top_view_inputs = $(HANDOFF)/netlist/tia_top_physical.v $(HANDOFF)/netlist/tia_channel_physical.v \
+	$(call handoff_corner_spef,tia_top,$(1)) $(call handoff_corner_spef,tia_channel,$(1)) \
+	scripts/handoff/write_view.tcl scripts/port_requirements.tcl
+
+# $(1) corner, $(2) SDC, $(3) view, $(4) log
+handoff_top_view = env LIBRARIES="$(call handoff_cell_view,$(1)) $(call handoff_sram_views,$(1))" \
+	NETLISTS="$(HANDOFF)/netlist/tia_top_physical.v $(HANDOFF)/netlist/tia_channel_physical.v" \
+	SPEFS="$(call handoff_corner_spef,tia_top,$(1)) $(foreach instance,$(HANDOFF_INSTANCES),$(instance)=$(call handoff_corner_spef,tia_channel,$(1)))" \
+	SDC=$(2) LOAD=$(HANDOFF_LOAD_PF) VIEW=$(3) LIBRARY_NAME=tia_top_$(1) $(HANDOFF_STA) scripts/handoff/write_view.tcl > $(4) 2>&1 \
+	|| { rm -f $(3); tail -3 $(4); exit 1; }; grep -E '^correct_view' $(4)
 
 define handoff_view_rules
-$(HANDOFF)/lib/tia_top_$(1).lib: $(HANDOFF_DATABASE_tia_top) $(HANDOFF)/lib/tia_channel_$(1).lib $(call handoff_top_spef,$(1)) \
-		scripts/handoff/write_view.tcl constraints/tia_top/views.sdc
+$(HANDOFF)/lib/tia_top_$(1).lib: $(call handoff_top_view_inputs,$(1)) constraints/tia_top/views.sdc
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)
-	env DATABASE=$$< LIBRARIES="$(call handoff_cell_view,$(1)) $(HANDOFF)/lib/tia_channel_$(1).lib" \
-		SDC=constraints/tia_top/views.sdc SPEF=$(call handoff_top_spef,$(1)) VIEW=$$@ LIBRARY_NAME=tia_top_$(1) \
-		$(HANDOFF_OPENROAD) scripts/handoff/write_view.tcl > $(HANDOFF_WORK)/view_tia_top_$(1).log 2>&1 \
-		|| { rm -f $$@; tail $(HANDOFF_WORK)/view_tia_top_$(1).log; exit 1; }
+	@$(call handoff_top_view,$(1),constraints/tia_top/views.sdc,$$@,$(HANDOFF_WORK)/view_tia_top_$(1).log)
 endef
 $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_view_rules,$(corner))))
+
+# CHECK OF THE TOP'S VIEWS
+# Every port of the top at the slow and fast corners: the view's setup and hold values and its
+# output delays, with the chip's derates on the delay arcs, against flat timing of the final
+# netlists and SPEF as the flat timing check reads them, with sign-off's derates. Inputs are
+# ideal and outputs carry the environment's 20 fF. A view more lenient than the layout by more
+# than HANDOFF_TOLERANCE_NS fails.
+HANDOFF_VIEWS_CHECK = $(HANDOFF_WORK)/views_check
+HANDOFF_DERATE = 0.05
+
+# $(1) corner, $(2) figures
+handoff_flat_ports = env DESIGN=tia_top CORNER=$(1) NETLISTS="$(CHECKS_FLAT_NETLISTS)" SPEFS="$(CHECKS_FLAT_SPEFS)" \
+	SDC=constraints/tia_top/views.sdc ENVIRONMENT=constraints/environment.sdc LOAD=$(HANDOFF_LOAD_PF) OUT=$(2) \
+	$(HANDOFF_STA) scripts/handoff/flat_ports.tcl > $(basename $(2)).log 2>&1 || { rm -f $(2); tail -3 $(basename $(2)).log; exit 1; }
+
+# $(1) views folder, $(2) corners, $(3) report
+handoff_compare_views = $(PYTHON) scripts/handoff/compare_views.py --tolerance $(HANDOFF_TOLERANCE_NS) \
+	--load $(HANDOFF_LOAD_PF) --derate $(HANDOFF_DERATE) \
+	$(foreach corner,$(2),$(corner)=$(1)/tia_top_$(corner).lib,$(HANDOFF_VIEWS_CHECK)/flat_$(corner).tsv) > $(3)
+
+.PHONY: handoff-views-check handoff-views-flat handoff-views-check-fault
+
+handoff-views-flat: checks-netlists
+	@rm -rf $(HANDOFF_VIEWS_CHECK)
+	@mkdir -p $(HANDOFF_VIEWS_CHECK)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_flat_ports,$(corner),$(HANDOFF_VIEWS_CHECK)/flat_$(corner).tsv);)
+
+handoff-views-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/tia_top_$(corner).lib)
+	@$(MAKE) --no-print-directory handoff-views-flat
+	@$(call handoff_compare_views,$(HANDOFF)/lib,$(HANDOFF_CORNERS),$(HANDOFF)/views_check.txt); status=$$?; \
+		cat $(HANDOFF)/views_check.txt; \
+		grep -qE '^(PASS|FAIL)' $(HANDOFF)/views_check.txt || { echo "FAIL views_check: no verdict"; status=1; }; \
+		exit $$status
+
+# PLANTED FAULT IN THE TOP'S VIEW
+# The slow view is written again from a copy of the view constraints without their derates,
+# and the comparison must pass on the real view and fail on that one.
+HANDOFF_VIEWS_FAULT = $(HANDOFF_WORK)/views_fault
+
+handoff-views-check-fault: $(HANDOFF)/lib/tia_top_slow.lib $(call handoff_top_view_inputs,slow) tests/cases/views_no_derates.sed
+	@rm -rf $(HANDOFF_VIEWS_FAULT)
+	@mkdir -p $(HANDOFF_VIEWS_FAULT)/good $(HANDOFF_VIEWS_FAULT)/no_derates
+	@$(MAKE) --no-print-directory handoff-views-flat HANDOFF_CORNERS=slow
+	@cp $< $(HANDOFF_VIEWS_FAULT)/good/tia_top_slow.lib
+	@sed -E -f tests/cases/views_no_derates.sed constraints/tia_top/views.sdc > $(HANDOFF_VIEWS_FAULT)/views_no_derates.sdc
+	@! cmp -s constraints/tia_top/views.sdc $(HANDOFF_VIEWS_FAULT)/views_no_derates.sdc \
+		|| { echo "FAIL handoff-views-check-fault: the fault changed nothing"; exit 1; }
+	@$(call handoff_top_view,slow,$(HANDOFF_VIEWS_FAULT)/views_no_derates.sdc,$(HANDOFF_VIEWS_FAULT)/no_derates/tia_top_slow.lib,$(HANDOFF_VIEWS_FAULT)/no_derates/view.log)
+	@failed=0; \
+	for case in good no_derates; do \
+		$(call handoff_compare_views,$(HANDOFF_VIEWS_FAULT)/$$case,slow,$(HANDOFF_VIEWS_FAULT)/$$case/compare.txt); status=$$?; \
+		verdict=$$(grep -E '^(PASS|FAIL)' $(HANDOFF_VIEWS_FAULT)/$$case/compare.txt | tail -1); \
+		if [ $$case = good ] && [ $$status -eq 0 ] && [ -n "$$verdict" ]; then echo "good $$case: $$verdict"; \
+		elif [ $$case != good ] && [ $$status -ne 0 ] && [ -n "$$verdict" ]; then echo "caught $$case: $$verdict"; \
+		else echo "FAIL handoff-views-check-fault: $$case gave status $$status: $$verdict"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # STANDALONE CONSTRAINTS
 # Each mode's SDC is written from the project's own at the slow corner, with the reference

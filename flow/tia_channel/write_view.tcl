@@ -27,4 +27,8 @@ close $channel
 read_spef $scaled
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name tia_channel_$::env(CORNER) $::env(VIEW)
+write_timing_model -library_name tia_channel_$::env(CORNER) $::env(VIEW).model
+
+# CORRECTED VIEW
+source $::env(PROJECT_ROOT)/scripts/port_requirements.tcl
+correct_view $::env(VIEW).model $::env(VIEW) "" [list read_spef $scaled]
