@@ -35,7 +35,8 @@ endef
 	clock-report clock-report-channel clock-report-top clock-report-top-slow clock-report-top-typ clock-report-top-fast \
 	hold-buffers check-channels flat-timing check-faults
 
-checks: check-chains scan-shift-sim four-state-sim clock-report hold-buffers check-channels flat-timing
+checks: check-chains scan-shift-sim four-state-sim clock-report hold-buffers check-channels flat-timing scan-en-window \
+	scan-capture-sim
 
 # SCAN CHAINS
 # The flow stitches the chains in placement, so the latest placed database of each level is read.
@@ -60,6 +61,59 @@ scan-shift-sim-top:
 	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_top --channel $(checks_channel_netlist) \
 		--channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt --top $(checks_top_netlist) \
 		--top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt --work $(CHECKS_WORK)/scan_shift_top
+
+# SCAN CAPTURE SIMULATION
+# Random states are shifted into every chain of the final netlists, captured once with scan_en
+# low on the staggered clocks and shifted out. Every scanned flop is compared with the flow's
+# netlist before scan insertion, whose flops take the same states and are clocked in the same
+# order. Flops that an SRAM output reaches are masked.
+SCAN_CAPTURE_WORK ?= $(CHECKS_WORK)/scan_capture
+SCAN_CAPTURE_SEED ?= 1
+SCAN_CAPTURE_THREADS ?= $(CHECKS_THREADS)
+
+# $(1) level, $(2) partition netlist, $(3) top netlist or nothing, $(4) work folder.
+scan_capture = $(CHECKS_PYTHON) scripts/scan_capture_sim.py --level $(1) --seed $(SCAN_CAPTURE_SEED) \
+	--threads $(SCAN_CAPTURE_THREADS) --channel $(2) --channel-reference $(CHECKS_CHANNEL_RESULTS)/1_2_yosys.v \
+	--channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt $(if $(3),--top $(3) \
+	--top-reference $(CHECKS_TOP_RESULTS)/1_2_yosys.v --top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt) --work $(4)
+
+.PHONY: scan-capture-sim scan-capture-sim-channel scan-capture-sim-top scan-capture-sim-fault
+
+scan-capture-sim: scan-capture-sim-channel scan-capture-sim-top
+
+scan-capture-sim-channel:
+	$(call scan_capture,tia_channel,$(checks_channel_netlist),,$(SCAN_CAPTURE_WORK)/channel)
+
+scan-capture-sim-top:
+	$(call scan_capture,tia_top,$(checks_channel_netlist),$(checks_top_netlist),$(SCAN_CAPTURE_WORK)/top)
+
+# The simulation must pass on the final netlists and fail, with mismatches, on copies in which
+# the gate that drives one flop's D is replaced by its complement: a PLL index bit in the
+# partition, and at the top bit 3 of the BIST address, which the boundary registers pass to
+# every partition.
+SCAN_CAPTURE_FAULT_CHANNEL_FLOP ?= u_dpll.detect_index[5]$$_DFF_P_
+SCAN_CAPTURE_FAULT_TOP_FLOP ?= u_boundary2/bist_addr_pin[3]$$_DFF_PN0_
+SCAN_CAPTURE_FAULTS = $(SCAN_CAPTURE_WORK)/faults
+
+scan-capture-sim-fault:
+	@mkdir -p $(SCAN_CAPTURE_FAULTS)
+	@$(CHECKS_PYTHON) tests/cases/capture_fault.py $(CHECKS_CHANNEL_RESULTS)/6_final.v $(SCAN_CAPTURE_FAULTS)/tia_channel.v \
+		--flop '$(SCAN_CAPTURE_FAULT_CHANNEL_FLOP)' > $(SCAN_CAPTURE_FAULTS)/make.log 2>&1 || { tail -3 $(SCAN_CAPTURE_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_PYTHON) tests/cases/capture_fault.py $(CHECKS_TOP_RESULTS)/6_final.v $(SCAN_CAPTURE_FAULTS)/tia_top.v \
+		--flop '$(SCAN_CAPTURE_FAULT_TOP_FLOP)' >> $(SCAN_CAPTURE_FAULTS)/make.log 2>&1 || { tail -3 $(SCAN_CAPTURE_FAULTS)/make.log; exit 1; }
+	@cat $(SCAN_CAPTURE_FAULTS)/make.log
+	@failed=0; \
+	expect() { wanted=$$1; name=$$2; shift 2; log=$(SCAN_CAPTURE_FAULTS)/$$name.log; "$$@" > $$log 2>&1; status=$$?; \
+		verdict=$$(grep -E '^(PASS|FAIL)' $$log | tail -1); \
+		if [ $$wanted = pass ] && [ $$status -eq 0 ] && [ -n "$$verdict" ]; then echo "good $$name: $$verdict"; \
+		elif [ $$wanted = fail ] && [ $$status -ne 0 ] && grep -qE '^error: chain .*mismatches' $$log; then \
+			grep -E '^error: chain' $$log; echo "caught $$name: $$verdict"; \
+		else echo "FAIL scan-capture-sim-fault: $$name should $$wanted, gave status $$status: $$verdict"; failed=1; fi; }; \
+	expect pass scan_capture $(call scan_capture,tia_channel,$(CHECKS_CHANNEL_RESULTS)/6_final.v,,$(SCAN_CAPTURE_FAULTS)/scan_capture); \
+	expect fail scan_capture_gate $(call scan_capture,tia_channel,$(SCAN_CAPTURE_FAULTS)/tia_channel.v,,$(SCAN_CAPTURE_FAULTS)/scan_capture_gate); \
+	expect pass chip_scan_capture $(call scan_capture,tia_top,$(CHECKS_CHANNEL_RESULTS)/6_final.v,$(CHECKS_TOP_RESULTS)/6_final.v,$(SCAN_CAPTURE_FAULTS)/chip_scan_capture); \
+	expect fail chip_scan_capture_gate $(call scan_capture,tia_top,$(CHECKS_CHANNEL_RESULTS)/6_final.v,$(SCAN_CAPTURE_FAULTS)/tia_top.v,$(SCAN_CAPTURE_FAULTS)/chip_scan_capture_gate); \
+	exit $$failed
 
 # FOUR-STATE RESET SIMULATION
 four-state-sim:
@@ -153,6 +207,50 @@ flat-timing: checks-netlists
 		grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/flat_timing/$${mode}_$${corner}.log || { echo "FAIL flat_timing: $$mode $$corner gave no result"; failed=1; }; \
 	done; done; exit $$failed
 
+# SCAN ENABLE IN CAPTURE
+# scan_en's arrival at every scan enable, of the partition alone and flat across the chip, at
+# each corner. Flat, the window that the tester has for its change between the clk_shift3 and
+# clk_shift0 edges must be positive.
+CHECKS_WINDOW_CORNERS = slow typ fast
+
+.PHONY: scan-en-window $(CHECKS_WINDOW_CORNERS:%=scan-en-window-%) scan-en-window-fault
+
+scan-en-window: $(CHECKS_WINDOW_CORNERS:%=scan-en-window-%)
+
+$(CHECKS_WINDOW_CORNERS:%=scan-en-window-%): scan-en-window-%: checks-netlists
+	@mkdir -p $(CHECKS_WORK)/scan_en_window
+	@failed=0; \
+	window() { log=$(CHECKS_WORK)/scan_en_window/$$1_$*.log; \
+		env DESIGN=$$1 CORNER=$* SDC=constraints/$$1/capture.sdc NETLISTS="$$2" SPEFS="$$3" \
+		$(CHECKS_STA) scripts/scan_en_window.tcl > $$log 2>&1 || failed=1; \
+		grep -E '^(arrival|slack|window|cycle|missing|PASS|FAIL)' $$log; \
+		grep -qE '^(PASS|FAIL)' $$log || { echo "FAIL scan_en_window: $$1 $* gave no result, see $$log"; failed=1; }; }; \
+	window tia_channel "$(CHECKS_CHANNEL_NETLIST)" "$(CHECKS_CHANNEL_SPEFS)"; \
+	window tia_top "$(CHECKS_FLAT_NETLISTS)" "$(CHECKS_FLAT_SPEFS)"; \
+	exit $$failed
+
+# The window check must pass on the top's final netlist and fail on a copy with 40 delay cells
+# ahead of partition 0's scan_en pin, at one corner.
+SCAN_EN_FAULT_CORNER ?= fast
+
+scan-en-window-fault: checks-netlists
+	@mkdir -p $(CHECKS_WORK)/faults
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_en_fault.py $(CHECKS_TOP_RESULTS)/6_final.odb $(CHECKS_WORK)/faults/scan_en.odb \
+		> $(CHECKS_WORK)/faults/scan_en_make.log 2>&1 || { tail -3 $(CHECKS_WORK)/faults/scan_en_make.log; exit 1; }
+	@env DATABASE=$(CHECKS_WORK)/faults/scan_en.odb NETLIST=$(CHECKS_WORK)/faults/scan_en.v openroad -no_init -no_splash -threads 1 \
+		-exit scripts/write_netlist.tcl >> $(CHECKS_WORK)/faults/scan_en_make.log 2>&1 || { tail -3 $(CHECKS_WORK)/faults/scan_en_make.log; exit 1; }
+	@failed=0; \
+	expect() { wanted=$$1; name=$$2; log=$(CHECKS_WORK)/faults/$$name.log; \
+		env DESIGN=tia_top CORNER=$(SCAN_EN_FAULT_CORNER) SDC=constraints/tia_top/capture.sdc NETLISTS="$$3 $(CHECKS_CHANNEL_NETLIST)" \
+		SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/scan_en_window.tcl > $$log 2>&1; status=$$?; \
+		verdict=$$(grep -E '^(PASS|FAIL)' $$log | tail -1); \
+		if [ $$wanted = pass ] && [ $$status -eq 0 ] && [ -n "$$verdict" ]; then echo "good $$name: $$verdict"; \
+		elif [ $$wanted = fail ] && [ $$status -ne 0 ] && [ -n "$$verdict" ]; then echo "caught $$name: $$verdict"; \
+		else echo "FAIL scan-en-window-fault: $$name should $$wanted, gave status $$status: $$verdict"; failed=1; fi; }; \
+	expect pass scan_en_window $(CHECKS_TOP_NETLIST); \
+	expect fail scan_en_window_late $(CHECKS_WORK)/faults/scan_en.v; \
+	exit $$failed
+
 # PLANTED FAULTS
 # Each check runs on a good input and must pass, then on a copy with a planted fault and must
 # fail. The faults are made in build/checks/faults from each level's latest placed database,
@@ -166,7 +264,7 @@ CHECKS_FAULT_TOP = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_MA
 CHECKS_FAULT_TOP_PLACED = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED))
 CHECKS_FAULT_REPORT = $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt
 
-check-faults: checks-netlists
+check-faults: checks-netlists scan-capture-sim-fault scan-en-window-fault
 	@mkdir -p $(CHECKS_FAULTS)
 	@echo "faults made from $(CHECKS_FAULT_CHANNEL), $(CHECKS_FAULT_CHANNEL_TREE), $(CHECKS_FAULT_TOP_PLACED) and $(CHECKS_FAULT_TOP)"
 	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_fault.py --kind skip $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/scan_skip.odb > $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }

@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 1.2 [get_clocks clk_shift]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_shift]
 
 # MODE
-# Scan capture: test clock selected, flops take their functional inputs.
+# Scan capture: test clock selected, flops take their functional inputs. scan_en stays free,
+# so that its switch into and out of capture is timed as a test pin.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] .. environment.sdc]
 
@@ -18,7 +18,7 @@ set outside [at_mean_arrival clk_shift]
 # Test pins are timed against the tester on every port, 16 ns each way.
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {test_mode scan_en}} {
+  if {[get_name $port] ne "test_mode"} {
     lappend inputs $port
   }
 }

@@ -18,9 +18,15 @@ source $::env(PROJECT_ROOT)/constraints/tia_channel/ports_meas.sdc
 
 # TEST PORTS
 set tester [at_mean_arrival clk_shift]
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_in[*]}]
 set_input_delay {*}$tester -max 16.0 $test_inputs
 set_input_delay {*}$tester -min 0.0 $test_inputs
 
 set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
+
+# SCAN ENABLE
+# The top's capture window leaves scan_en about 3.5 ns at the slow corner to reach every scan
+# enable here, far less than the scan budget gives, so it gets a tighter budget in the flow.
+set_input_delay {*}$tester -max 35.0 [get_ports scan_en]
+set_input_delay {*}$tester -min 0.0 [get_ports scan_en]

@@ -16,8 +16,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_shift0 clk_shift1 clk_shift2 c
 
 # MODE
 # Scan capture: the clock muxes select the shift clocks, and flops take their functional inputs.
+# scan_en stays free, so that its switch into and out of capture is timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] .. environment.sdc]
 
@@ -51,6 +51,26 @@ set_input_delay {*}$tester -min 0.0 $other_inputs
 set other_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_phase scan_out[32] scan_out[33] scan_out[34]}]
 set_output_delay {*}$tester -max 16.0 $other_outputs
 set_output_delay {*}$tester -min 0.0 $other_outputs
+
+# SCAN ENABLE
+# scan_en reaches every group, and each group takes it against its own phase with the scan
+# budget, as it takes its chain pins.
+for {set group 0} {$group < 4} {incr group} {
+  set tester [at_mean_arrival clk_shift$group]
+  set_input_delay {*}$tester -max 16.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$tester -min 0.0 -add_delay [get_ports scan_en]
+}
+
+for {set reference 0} {$reference < 4} {incr reference} {
+  for {set group 0} {$group < 4} {incr group} {
+    if {$group == $reference} continue
+    # A budget against one phase holds for that phase's group only. The tester changes scan_en
+    # once between a clk_shift3 edge and the next clk_shift0 edge, so that every group sees the
+    # change before its next capture edge and after its last shift edge. That order of the four
+    # phases is timed by make scan-en-window, not by crossing one group's budget to another.
+    set_false_path -from [get_clocks clk_shift$reference] -through [get_ports scan_en] -to [get_clocks clk_shift$group]
+  }
+}
 
 # RESET
 # The tester changes rst_meas_n only while the shift clocks stand still. While it is low the

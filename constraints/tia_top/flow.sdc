@@ -66,3 +66,30 @@ for {set partition 0} {$partition < 4} {incr partition} {
   set_input_delay {*}$tester -max 16.0 -add_delay $partition_inputs
   set_input_delay {*}$tester -min 0.0 -add_delay $partition_inputs
 }
+
+# SCAN ENABLE IN CAPTURE
+# scan_en gets the capture constraints' budget against each group's phase, so that the flow
+# repairs it as sign-off times it.
+for {set group 0} {$group < 4} {incr group} {
+  set tester [at_mean_arrival clk_shift$group]
+  set_input_delay {*}$tester -max 16.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$tester -min 0.0 -add_delay [get_ports scan_en]
+}
+
+for {set reference 0} {$reference < 4} {incr reference} {
+  for {set group 0} {$group < 4} {incr group} {
+    if {$group == $reference} continue
+    # A budget against one phase holds for that phase's group only, as in the capture constraints.
+    set_false_path -from [get_clocks clk_shift$reference] -through [get_ports scan_en] -to [get_clocks clk_shift$group]
+  }
+}
+
+# The tester changes scan_en at most 4 ns after the clk_test edge that raises clk_shift3, and
+# each group must take the change at its next edge, group 0 first, 10 ns after that edge. A
+# virtual clock on that edge gives each group its own relation. Only setup is given, since every
+# group's last shift edge lies at or before the change.
+create_clock -name scan_en_tester -period 40.0 -waveform {30 50}
+set_input_delay -clock scan_en_tester -max 4.0 -add_delay [get_ports scan_en]
+
+# scan_en is held low in functional mode, so the tester's edge has no relation to the functional clocks.
+set_false_path -from [get_clocks scan_en_tester] -to [get_clocks {clk_meas clk_fab}]
