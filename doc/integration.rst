@@ -43,8 +43,8 @@ The block leaves the chip little routing room. TopMetal1 carries the top's wires
      - ``build/handoff/lef/tia_top.lef`` and ``tia_channel.lef``
      - release 1.0 (closure_3)
    * - timing models
-     - ``build/handoff/lib/tia_top_{slow,typ,fast}.lib`` and ``tia_channel_{slow,typ,fast}.lib``, each written in a session with one corner loaded; the top's views carry the functional clocks only
-     - release 1.0 (closure_3)
+     - ``build/handoff/lib/tia_top_{slow,typ,fast}.lib`` and ``tia_channel_{slow,typ,fast}.lib``, each written in a session with one corner loaded, setup and hold values with sign-off's derates, delay arcs nominal (see Timing views); the top's views carry the functional clocks only
+     - release 1.0 (closure_3), written without the corrections, which apply from release 1.0.1 (run views_1)
    * - netlists
      - ``build/handoff/netlist/``: each level with and without its physical cells (fill, taps, diodes)
      - release 1.0 (closure_3)
@@ -56,6 +56,86 @@ The block leaves the chip little routing room. TopMetal1 carries the top's wires
      - release 1.0 (closure_3)
 
 ``make handoff`` writes these views from the databases that ``make signoff`` made; none is committed. The project's own mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), so they can be read only where that installation is present.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written by ``write_timing_model`` in a session with one corner loaded, and then corrected in the same session (``scripts/port_requirements.tcl``). The command leaves out ``set_timing_derate`` and on-chip variation, and its clock-to-output tables leave out the wire between the block's last cell and the pin. The partition's views are written from its final database by the flow (``make channel-views``), and the top's own sign-off and its flow from clock tree synthesis on read them. The top's views are written flat, from the top's final netlist with the partition's netlist under each of the four instances and each level's extraction of the corner, so that no path across a partition's edge is timed on the partition's view.
+
+- Setup and hold values are measured again at every input with sign-off's derates: 5% early and late on cells and nets, on-chip variation, clock reconvergence pessimism removed. They count from the edge at the clock pin, with an ideal transition at the input. Without derates the same measurement must give at least the value that ``write_timing_model`` wrote, or the view is not written.
+- Clock-to-output tables are nominal. Each is moved so that at 20 fF (the partition's at its first load, 1 fF) it reads the mean of the late and early delay measured with derates. The level above derates the block's delay arcs by its own 5%, and then gets what the block's cells and wires get flat. Where the earliest path to an output is shorter than the latest, the one table errs by half the difference each way.
+- Check values are single numbers for an ideal input transition, so a chip that drives an input with a slow edge must allow for that itself.
+
+The chip's timing must therefore derate the block's instance by 5% early and late on cell delays, as our sign-off derates the partitions, and must not derate its check arcs (``-cell_check``), which already carry the block's derates. Without the instance derate, every output of the block reads up to 5% early.
+
+Compared with the views of release 1.0, the partition's views change as below (run views_1, on closure_3's final database). The largest move of a clock-to-output table is on ``scan_out[3]``, whose pin lies far from the chain's last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition view, change from release 1.0 (ns)
+     - slow, smallest to largest (median)
+     - fast, smallest to largest (median)
+   * - setup values, 232 arcs
+     - +0.067 to +0.370 (+0.100)
+     - +0.030 to +0.141 (+0.045)
+   * - hold values, 232 arcs
+     - +0.067 to +0.117 (+0.100)
+     - +0.030 to +0.049 (+0.045)
+   * - clock-to-output at 1 fF, 92 tables
+     - +0.002 to +0.410 (+0.040)
+     - +0.001 to +0.133 (+0.013)
+
+The top's views hold the same arcs as release 1.0's, with the changes below (run views_1). The TDC inputs move most, so the front end's 3.4 ns budget meets a setup value up to 0.37 ns larger than the view of release 1.0 gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top view, change from release 1.0 (ns)
+     - slow
+     - fast
+   * - setup and hold values of ``tdcK_*``, 80 arcs each
+     - +0.147 to +0.372, +0.283 to +0.430
+     - +0.088 to +0.170, +0.112 to +0.163
+   * - setup and hold values of the host inputs, 117 arcs each
+     - +0.043 to +0.179, +0.041 to +0.180
+     - +0.018 to +0.079, +0.018 to +0.079
+   * - setup and hold values of ``scan_in``, 70 arcs each
+     - +0.036 to +0.373, +0.037 to +0.418
+     - +0.016 to +0.165, +0.016 to +0.155
+   * - clock-to-output at 1 fF, 140 tables
+     - -0.001 to +0.251
+     - 0.000 to +0.078
+
+The top's sign-off timing of release 1.0's layout, run again with the corrected partition views in place of release 1.0's (run views_1, ``signoff run signoff/tia_top.toml --only timing -j 4`` on commit 7b3e6ec's constraints), is given below. Both worst paths end on partition 3's scan pins, at ``u_channel3/scan_in[6]`` (setup, from ``scan_in[30]``) and ``u_channel3/scan_in[3]`` (hold, from ``scan_in[27]``), and both still pass. Functional hold is unchanged, because the worst hold paths of that mode lie in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack of the top (ns)
+     - release 1.0 views
+     - corrected views
+   * - setup, func, slow
+     - +0.312
+     - +0.226
+   * - setup, func, typical and fast
+     - +1.849, +2.682
+     - +1.794, +2.643
+   * - setup, shift and capture, slow
+     - +5.698
+     - +5.611
+   * - hold, func, slow and fast
+     - +0.246, +0.074
+     - +0.246, +0.074
+   * - hold, shift and capture, slow, typical and fast
+     - +0.184, +0.084, +0.031
+     - +0.184, +0.081, +0.016
+
+The top's flow reads the same views from clock tree synthesis on, so the rebuilt top is repaired against them. Its hold stage patches every pin short of 0.04 ns at the fast corner, and on release 1.0's layout the corrected views put the scan pins of partition 3 at +0.016 ns, so we expect a few more delay cells on those pins. The setup figures above leave 0.226 ns at the slow corner, and we expect no change to setup closure.
+
+``make handoff-views-check`` compares the top's slow and fast views with flat timing of the final layout. It writes the flat figures with ``scripts/handoff/flat_ports.tcl``, from each level's final netlist and the partition's SPEF under every instance as ``make flat-timing`` reads them, with the derates of the project's environment constraints and 20 fF on every output. ``scripts/handoff/compare_views.py`` then prints a line for every port, clock and corner, with the view's delay arcs derated by 5% as the chip will derate them, and fails where the view is more lenient than the layout by over 10 ps, or where only one of them times a port. In run views_1, on closure_3's layout, it passed all 210 pairs of port and clock at both corners. The view was at most 6.0 ps lenient, on the earliest delay of ``scan_out[32]`` and ``scan_out[34]`` at the slow corner, and 2.3 ps at the fast corner. ``make handoff-views-check-fault`` writes the slow view again from the view constraints without their derates, and the comparison fails on it, in 140 of the 210 pairs and by up to 0.355 ns (setup of ``tdc3_valid``).
+
+No Liberty view is written for the test modes. Their clocks are generated inside the block by the divider on ``clk_test``, and ``write_timing_model`` relates arcs only to clocks on ports: a trial model of the top in shift mode at the slow corner held two arcs, setup and hold of ``rst_meas_n`` on ``clk_test``, and none on the shift clocks. A view could only relate those paths to ``clk_test``, whose 10 ns period the chip's timer would then apply in place of the 40 ns shift phases. The test-mode views are therefore the stand-alone constraints with the netlists and parasitics. The chip's shift and capture timing must read ``tia_top_physical.v`` and ``tia_channel_physical.v``, the top's SPEF and the partition's SPEF under each of ``u_channel0`` to ``u_channel3`` at the corner's extreme, and time the block with ``tia_top_shift.sdc`` and ``tia_top_capture.sdc``.
 
 Pins
 ----
@@ -296,6 +376,46 @@ Capture
 
 Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge. Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
 
+The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (run scan_en_1, on the databases of closure_3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` arrival, earliest to latest (ns)
+     - slow
+     - typical
+     - fast
+   * - group 0, the top's flops and partition 0
+     - 0.15 to 22.27
+     - 0.10 to 13.97
+     - 0.06 to 8.88
+   * - group 1
+     - 8.59 to 16.99
+     - 5.28 to 10.59
+     - 3.42 to 6.70
+   * - group 2
+     - 2.28 to 9.38
+     - 1.39 to 5.73
+     - 0.90 to 3.56
+   * - group 3
+     - 8.72 to 17.17
+     - 5.36 to 10.71
+     - 3.48 to 6.76
+   * - partition alone, from its ``scan_en`` port
+     - 0.35 to 7.06
+     - 0.20 to 4.25
+     - 0.13 to 2.61
+   * - window for the change after the ``clk_test`` edge
+     - none, it closes 10.44 before the edge
+     - none, it closes 3.25 before the edge
+     - 0 to 1.21
+   * - shortest ``clk_test`` cycle after that edge that leaves a window
+     - 20.44
+     - 13.25
+     - 10, the nominal cycle
+
+On this layout the 10 ns window is open only at the fast corner. The latest arrival is at partition 0's clock gates, at the end of a chain of 51 placement buffers on the top, which reaches partition 2 first and partition 0 last, and of a chain of 13 buffers inside the partition. Neither flow gives ``scan_en`` a budget tighter than the 16 ns of the test pins. Until the distribution is rebuilt, the window can only be had by holding ``clk_test`` longer for the cycle that follows the ``clk_shift3`` edge, both when ``scan_en`` falls and when it rises. Changed right after that edge, ``scan_en`` then needs a cycle longer than 20.44 ns at the slow corner. No simulation has applied such a cycle.
+
 In capture the SRAMs are held off, and the flops behind each SRAM's ``DOUT`` take an unknown value, so patterns must mask those bits. The ``tdcK_*`` pins of partition K are taken at ``clk_shiftK``.
 
 Chains
@@ -334,12 +454,16 @@ Test-mode budgets
      - ``clk_shift0``
      - 16.0 / 0.0
      - mean ``clk_shift0`` arrival at the top's registers
+   * - ``scan_en``, in capture
+     - each ``clk_shiftK`` in turn, for group K only
+     - 16.0 / 0.0
+     - as for the pins of group K
    * - ``rst_meas_n``
      - none
      - at most 20.0 to every register
      - the pin, changed only while the shift clocks stand still
 
-The top adds about 1.3 ns of hold delay on the scan and TDC pins of partitions 1 to 3, because their minimum counts from the clock's source.
+The top adds about 1.3 ns of hold delay on the scan and TDC pins of partitions 1 to 3, because their minimum counts from the clock's source. ``scan_en`` has no such delay, and its thinnest hold is at partition 2, +0.098 ns at the fast corner in the top's sign-off (scan_en_1).
 
 Memory BIST
 -----------
@@ -400,11 +524,16 @@ Corners and open items
      - not run
      - +2.596 / +0.061
      - closure_3
-   * - flat setup and hold, shift and capture (ns)
+   * - flat setup and hold, shift (ns)
      - +5.569 / +0.183
      - not run
      - +7.540 / +0.026
      - closure_3
+   * - flat setup and hold, capture with ``scan_en`` timed (ns)
+     - -0.477 / +0.183
+     - not run
+     - +7.540 / +0.026
+     - scan_en_1
    * - flat ``clk_meas`` insertion and skew (ns)
      - 3.913 / 0.676
      - 2.498 / 0.438
@@ -420,9 +549,9 @@ The SRAMs are timed by the kit's Liberty view of each corner, in the partition's
 
 What was not checked, or rests on an estimate:
 
-- The top's sign-off times the partitions by their Liberty views, which leave out the derates of the partition's internal paths. Paths that cross a partition's edge are timed with the real clock arrivals on both sides only by ``make flat-timing``, at the slow and fast corners.
+- The top's sign-off times the partitions by their Liberty views, which carry the partition's derates from release 1.0.1 on (see Timing views). Their check values are single numbers for an ideal input transition, and a clock-to-output table errs by half the difference where an output's earliest and latest paths differ. Paths that cross a partition's edge are timed exactly only by ``make flat-timing``, at the slow and fast corners. The comparison of views with flat timing covers the top's views, not the partition's.
 - The RC corners rest on a nominal extraction deck, scaled by 1.12 and 0.88 for maximum and minimum.
-- ``scan_en`` is held by case analysis in both test modes, so its switch between shift and capture is not timed in any mode. The 10 ns capture window rests on the delay of its distribution, which is not reported. No simulation applies a shift, capture and shift sequence.
+- The capture constraints time ``scan_en`` against each group's own phase with the 16 ns budget of the test pins. Sign-off passes it at both levels, with 0.968 ns of setup at the top's slow corner, but flat timing of the capture mode misses it by 0.477 ns at partition 0's clock gates at the slow corner. The 10 ns capture window is open only at the fast corner, 1.21 ns wide (Capture, scan_en_1). A shift, capture and shift simulation of the final netlists (``make scan-capture-sim``, closure_3) compares every scanned flop with the netlist before scan insertion and finds no mismatch, 10,966 flops compared on the chip and 640 masked behind the SRAMs (test plan, Scan capture on the final netlists). It has no cell delays and applies one random state a run.
 - LVS of the top treats the partition as a black box, which its own run passed. Antenna checks at the top skip the partition's inputs, because its LEF gives no gate area.
 - Equivalence was checked with ``scan_en`` at 0 only, and the ``scan_out`` pins were not compared.
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.

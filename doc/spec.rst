@@ -138,7 +138,7 @@ Clocks and modes
      - 40 ns, rising at 0, 10, 20, 30 ns
      - shift, capture
 
-The partition has one clock port, ``clk``. Its constraints name the clock ``clk_meas`` in func and ``clk_shift`` in shift and capture. Modes are func (``test_mode`` 0, ``scan_en`` 0), shift (1, 1) and capture (1, 0). Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+The partition has one clock port, ``clk``. Its constraints name the clock ``clk_meas`` in func and ``clk_shift`` in shift and capture. Modes are func (``test_mode`` 0, ``scan_en`` 0), shift (1, 1) and capture (1, 0). The capture constraints leave ``scan_en`` free, so that its change into and out of capture is timed. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
 
 Timing budgets
 --------------
@@ -242,6 +242,8 @@ Port budgets count from the mean clock arrival at the port registers, at every c
 The TDC pins lie 23 um from the partition's TDC ports, so most of the 4.54 ns is spare. Their 0.0 ns minimum is taken at the mean clock arrival, because the front end's coarse counter is balanced to the same insertion delay as our registers. The top's tree puts the four partitions' registers up to 0.16 ns apart, so the partition holds its TDC inputs to 0.15 ns before its own mean, a minimum of -0.15 ns in its constraints.
 
 In the test modes a partition's scan and TDC pins are timed against that partition's shift clock. Its registers lie inside the partition, where the top cannot take their mean arrival, so at the top the minimum counts from the shift clock's edge at its source. The top then adds about 1.3 ns of hold delay on those pins of partitions 1 to 3, in the four rows above each partition for the TDC pins.
+
+In capture ``scan_en`` gets the same 16 ns budget against each group's shift clock, and each budget holds for its own group only, because the tester changes ``scan_en`` once, between a ``clk_shift3`` edge and the next ``clk_shift0`` edge. The change must reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. The latest arrival at group 0 and the earliest at group 3, with the scan enables' own setup and hold and the uncertainty of 1.2 ns for setup and 0.05 ns for hold, must therefore leave the tester a window inside those 10 ns at every corner. ``make scan-en-window`` checks it on the flat chip.
 
 Clock tree
 ----------

@@ -49,12 +49,186 @@ The 66,000-cycle window carries ``EDGE_COUNT`` past 2^16. Its bits 17 to 31 and 
 
 The twelve runs take 25.3 s of wall time together (the top's bench check, ``signoff run signoff/tia_top.toml --only bench -j 1``), against a limit of 40 s.
 
+BIST against SRAM faults
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's behavioural SRAM model is ideal, so the ``bist`` run only shows that March C- passes on good SRAMs. A second bench, ``tia_bist_fault_tb``, runs BIST on SRAMs with cell faults. It places ``tia_top`` as ``dut``, drives only its pins and is an extra bench of both sign-off configurations, so it counts for coverage and mutants but not at a release.
+
+Both configurations give the three SRAMs our own model (``tb/sram_models``). It wraps the kit's behavioural core ``SRAM_2P_behavioral_bm_bist``, which is read where the PDK installs it, and passes every pin to the core unchanged. Sign-off builds every simulation with ``FUNCTIONAL`` defined, and under that define the kit's own model is the same core with nothing around it. With no fault selected our model therefore gives the kit's behaviour, so the main bench and gate simulation see the same SRAMs as before. The fault parameter of the kit's core is not used. The flow does not read these models.
+
+With our model in place we ran, on the release 1.0 build, ``signoff run signoff/NAME.toml --only lock,design,bench`` (pass at both levels), ``--only gatesim`` (24 of 24 runs on both netlists at both levels) and ``--only macros`` on the partition, which finds the model's pins equal to the LEF's.
+
+A fault is selected with ``+sram_faultN=PATH,KIND,WORD,BIT``, N from 0 to 11. A model takes the fault whose PATH is part of its own instance path (for example ``u_channel2.u_sum_ram``), and at most one. It keeps the true value of the faulty bit itself and puts it into every word that a port reads from that address. A read in the cycle of a write on the same port returns the word as written, as in the kit's core.
+
+.. list-table:: Fault kinds
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - kind
+     - behaviour of the cell
+     - what it needs of BIST
+   * - ``stuck0``, ``stuck1``
+     - holds 0 (1) whatever either port writes
+     - a read of the other value
+   * - ``read_a``
+     - read inverted on port A, right on port B
+     - reads on port A
+   * - ``read_b``
+     - read inverted on port B, right on port A
+     - reads on port B
+   * - ``write_a``
+     - a write through port A leaves the cell as it was
+     - writes on port A that no other port repeats
+   * - ``write_b``
+     - a write through port B leaves the cell as it was
+     - writes on port B
+   * - ``disturb``
+     - a read without a write flips the cell and returns the flipped value
+     - plain reads, not reads that also write
+
+Each run resets the design, enables the BIST interrupt and writes ``BIST_CTRL.START``. It requires ``BIST_STATUS`` bit 0 while BIST runs and ``irq`` within 11,000 cycles. ``BIST_STATUS`` must then read exactly the done bit, and the any-fail bit with the fail flags of the SRAMs that the run names, and ``IRQ_STATUS`` must read 0x2. The bench takes the expected flags from the same plusargs as the models, so a fault that reaches no SRAM fails the run. The table gives each run's faults as kind, word and bit.
+
+.. list-table:: Runs of ``tia_bist_fault_tb``
+   :header-rows: 1
+
+   * - SRAM
+     - ``faults_1``
+     - ``faults_2``
+     - ``faults_3``
+   * - channel 0 histogram
+     - ``read_a`` 300, 7
+     - ``write_b`` 1, 30
+     - ``stuck1`` 0, 31
+   * - channel 0 sums
+     - ``write_a`` 0, 0
+     - ``read_b`` 254, 2
+     - ``stuck0`` 33, 17
+   * - channel 0 counts
+     - ``disturb`` 255, 15
+     - 
+     - 
+   * - channel 1 histogram
+     - ``write_b`` 511, 31
+     - ``read_a`` 511, 0
+     - 
+   * - channel 1 sums
+     - ``read_b`` 128, 16
+     - ``disturb`` 0, 31
+     - 
+   * - channel 1 counts
+     - ``stuck1`` 17, 3
+     - ``write_a`` 255, 15
+     - ``stuck0`` 255, 15
+   * - channel 2 histogram
+     - ``stuck0`` 256, 20
+     - 
+     - ``disturb`` 511, 1
+   * - channel 2 sums
+     - ``read_a`` 255, 31
+     - ``write_b`` 64, 5
+     - 
+   * - channel 2 counts
+     - ``write_a`` 77, 8
+     - ``read_b`` 0, 0
+     - 
+   * - channel 3 histogram
+     - ``read_b`` 0, 0
+     - ``write_a`` 255, 9
+     - 
+   * - channel 3 sums
+     - ``disturb`` 200, 12
+     - ``stuck1`` 255, 0
+     - ``write_a`` 128, 25
+   * - channel 3 counts
+     - 
+     - ``read_a`` 1, 11
+     - ``write_b`` 200, 6
+   * - ``BIST_STATUS``
+     - 0x07FF_0006
+     - 0x0FBB_0006
+     - 0x0C63_0006
+
+A fourth run, ``clean``, names no fault and requires ``BIST_STATUS`` 0x0000_0002. Every kind appears in each of the three SRAM types. ``read_a``, ``read_b``, ``write_a``, ``write_b`` and ``disturb`` appear in every channel, and ``write_a`` in a pattern SRAM of every channel. The words include the first and last of each SRAM and both sides of address 256. The four runs take about 1.1 s of wall time together.
+
+On the RTL every run passes. With the collar or boundary changed by hand as in the three mutants below, the runs fail on exactly the flags that the table predicts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 42
+
+   * - change
+     - kind that shows it
+     - flags missing
+   * - ``bist_port_b_pin`` stuck at 1 in ``tia_boundary`` (March on port B in both passes)
+     - ``read_a``, ``write_a``
+     - every ``read_a`` and ``write_a`` SRAM
+   * - ``ram_bist_wen`` stuck at 1 in ``tia_bist_collar`` (every March read also writes the word it expects)
+     - ``disturb``
+     - every ``disturb`` SRAM
+   * - ``pattern_men_b`` equal to ``memory_enable & pattern_range`` in ``tia_bist_collar`` (port B of the pattern SRAMs repeats port A's operations)
+     - ``write_a``
+     - ``write_a`` in the sums and counts, not in the histogram
+
+The fault bench runs on the RTL only, because gate simulation takes the design's own bench. The faults are single static bit faults. Coupling faults, address decoder faults and faults that need a delay or a second read (retention, deceptive read disturb) are not modelled, and March C- with solid data would not find the last two.
+
+Scan capture on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-capture-sim`` runs a shift, capture and shift sequence on the final netlists of the partition alone and of the chip (the top's with the four partitions'). ``scripts/scan_capture_sim.py`` traces every chain in the netlist from its ``scan_in`` pin through buffers to its ``scan_out`` pin and checks the lengths against the flow's chain report. The bench (``tb/scan/scan_capture_top_tb.sv``, or the partition's) shifts a random state into all chains, lowers ``scan_en`` for one cycle between a ``clk_shift3`` edge and the next ``clk_shift0`` edge, and shifts the captured state out while new random bits shift in. The TDC and host pins (every input of the partition alone) are held at random values, ``hresetn`` high, ``clk_meas`` and ``hclk`` low. The final netlist runs in Verilator on the cells' Liberty functions and the kit's SRAM model.
+
+The reference is each level's netlist before scan insertion, the flow's synthesis result, in which every flop has the name it has in the final netlist. It runs in Icarus, four-state, under the same bench and clocks. After two shift cycles its flops take the loaded state directly, and they are read after the capture cycle. Both simulations clock the four groups in the order ``clk_shift0`` to ``clk_shift3``, so partition 0 reads the top's boundary registers as loaded and partitions 1 to 3 read them as captured, while the top reads every partition's outputs as loaded.
+
+Every flop on a chain is compared with the reference, except those listed below. The bits that leave a chain during the load must also be the bits shifted in, so a broken chain is reported as such and not as a capture mismatch.
+
+- Masked: flops whose data, clock or reset an SRAM's ``DOUT`` reaches with no flop between, found in the reference netlist. The SRAMs are held off in capture, so these flops take an unknown value. The reference's SRAMs give X, and the kit's model in the two-state simulation gives a known word, so a flop outside the mask that an SRAM output reaches would show as a mismatch.
+- Not compared: the top's five plain flops, the shift clock divider (``phase0``, ``phase1``), ``phase_marker`` and the two stages of the ``test_mode`` synchronizer, which are not on a chain. They are listed in the log with their reason. Any other flop off a chain, or a chain flop without a namesake in the reference, fails the run.
+
+.. list-table:: Scan capture on release 1.0's final netlists (closure_3), seed 1 (``make scan-capture-sim``)
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops on chains
+     - compared
+     - changed by the capture
+     - masked
+     - mismatches
+     - time, 4 threads (2 threads)
+   * - ``tia_channel``
+     - 8, 329 to 330 flops
+     - 2,633
+     - 2,473
+     - 588
+     - 160
+     - 0
+     - 61 s (81 s)
+   * - chip
+     - 35, 329 to 358 flops
+     - 11,606
+     - 10,966
+     - 2,284
+     - 640
+     - 0
+     - 139 s (192 s)
+
+The 640 masked flops are the 160 of each partition: the read data registers behind port A of the three SRAMs (``u_hist.read_data``, ``u_pattern.sum_read_data`` and ``count_read_data``) and the BIST's data registers behind port B (``u_bist.*_data_b``). The four-state reference gives X for exactly these 640. Seed 2 on the chip also passed, with 2,697 flops changed by the capture. ``make scan-capture-sim-fault``, which ``make check-faults`` runs, shows the check failing on two planted faults, each the gate in front of one flop's ``D`` replaced by its complement (``tests/cases/capture_fault.py``):
+
+- In the partition, the XOR in front of ``u_dpll.detect_index[5]``: one mismatch, in chain 7.
+- At the top, the XNOR in front of bit 3 of the BIST address that the four boundary registers pass on: mismatches at the four boundary registers and at ``u_bist.ram_bist_addr[3]`` of partitions 1 to 3, in five chains. Partition 0's register shows none, because it captures at the same ``clk_shift0`` edge as the boundary register, which is the stagger at work.
+
+What this check does not show:
+
+- The simulations have no cell delays. They check the captured function and the order of the capture edges, not whether ``scan_en`` reaches every flop inside its window.
+- A run applies one random state. It samples the capture logic, with about a fifth of the compared flops changing, and is not a test set with a fault coverage. ``SCAN_CAPTURE_SEED`` draws another state.
+- The reference is the synthesized netlist, so an error already made in synthesis is not seen here. Equivalence of the RTL and the netlist is checked by sign-off, with ``scan_en`` at 0.
+- The mask comes from the netlist's structure, not from the state. A flop that an SRAM output reaches only through logic that the state blocks is masked all the same.
+
 Mutants
 -------
 
-The sign-off mutants check draws 30 mutants over all modules and 20 in control logic at each level, and ``--seed`` gives other draws. We ran the default draw and seeds 2 and 3 at both levels.
+The sign-off mutants check draws 30 mutants over all modules and 20 in control logic at each level, and ``--seed`` gives other draws. We ran the default draw and seeds 2 and 3 at both levels on the release 1.0 RTL, with the main bench and the fault bench (BIST against SRAM faults above). The draws are those of the earlier runs, since the RTL has not changed.
 
-.. list-table:: Mutants caught (``signoff run signoff/NAME.toml --only coverage,mutants --seed N``; coverage passed in every run)
+.. list-table:: Mutants caught (``signoff run signoff/NAME.toml --only coverage,mutants --seed N -j 2``, no ``--seed`` for seed 1; coverage passed in every run)
    :header-rows: 1
 
    * - level
@@ -67,7 +241,7 @@ The sign-off mutants check draws 30 mutants over all modules and 20 in control l
      - 19 of 20
    * - top
      - 2
-     - 29 of 30
+     - 30 of 30
      - 19 of 20
    * - top
      - 3
@@ -76,7 +250,7 @@ The sign-off mutants check draws 30 mutants over all modules and 20 in control l
    * - partition
      - 1
      - 29 of 30
-     - 18 of 20
+     - 19 of 20
    * - partition
      - 2
      - 28 of 30
@@ -84,7 +258,9 @@ The sign-off mutants check draws 30 mutants over all modules and 20 in control l
    * - partition
      - 3
      - 30 of 30
-     - 18 of 20
+     - 19 of 20
+
+Three of these mutants are caught only by the fault bench, which does not count at a release. With the main bench alone the scores are 29 of 30 for the top with seed 2 and 18 of 20 for the partition with seeds 1 and 3, still above the bars of 26 and 14.
 
 Every mutant that these runs leave is listed under Equivalent mutants below. The next table names, for each mutant of these draws that the other checks let through, the check that catches it.
 
@@ -100,6 +276,10 @@ Every mutant that these runs leave is listed under Equivalent mutants below. The
      - 1
      - ``tia_mbist``: ``bist_ren`` takes ``!bist_men`` (no March read ever happens)
      - ``scan_shift``: BIST in capture mode sets no fail flag
+   * - top
+     - 2
+     - ``tia_boundary`` of channel 3: ``bist_port_b_pin`` stuck at 1 (both March passes on port B)
+     - ``faults_2`` of the fault bench: the ``read_a`` and ``write_a`` SRAMs of channel 3 set no flag
    * - top
      - 2
      - ``tia_sram_256x16`` of channel 3: ``a_men`` stuck at 1
@@ -133,6 +313,10 @@ Every mutant that these runs leave is listed under Equivalent mutants below. The
      - ``tia_sram_512x32``: ``test_mode`` stuck at 0 in ``a_men``
      - ``scan_shift``: ``HIST[300]`` read in capture returns the stored word
    * - partition
+     - 1
+     - ``tia_bist_collar``: ``ram_bist_wen`` stuck at 1 (every March read also writes the word it expects)
+     - ``faults_3`` of the fault bench: the ``disturb`` SRAM sets no flag
+   * - partition
      - 2
      - ``tia_sram_256x32``: ``~test_mode`` stuck at 1 in ``a_men``
      - ``scan_shift``: ``PAT_SUM[200]`` read in capture returns the stored word
@@ -144,11 +328,15 @@ Every mutant that these runs leave is listed under Equivalent mutants below. The
      - 3
      - ``tia_bist_collar``: ``clear`` stuck at 1 for the fail flags
      - ``scan_shift``: BIST in capture mode sets no fail flag of channel 0
+   * - partition
+     - 3
+     - ``tia_bist_collar``: ``pattern_men_b`` ignores ``hist_men_b`` (port B of the pattern SRAMs repeats port A's operations)
+     - ``faults_3`` of the fault bench: the ``write_a`` sums SRAM of channel 3 sets no flag
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-The survivors below change no output of ``tia_top`` for any input sequence that the interface note allows. Some of them change a partition output that the top never uses. Three only weaken what BIST finds on a defective SRAM. The kit's SRAM model is ideal, and its fault option is a parameter, which the bench does not override, so no simulation of this bench can show them.
+The survivors below change no output of ``tia_top`` for any input sequence that the interface note allows. Some of them change a partition output that the top never uses. The reruns above left exactly these nine, and the reasons are unchanged from the earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +350,6 @@ The survivors below change no output of ``tia_top`` for any input sequence that 
      - 1
      - ``tia_ahb_bridge_meas``: ``busy`` never set
      - ``busy`` only holds back a request toggle that arrives while an access is still on the register bus. In normal traffic the next toggle follows the response. After ``hresetn`` the last access that the bridge accepts is taken before the synchronized ``hresetn`` falls, and it is answered within 6 cycles. The next request must first pass at least one cycle of reset, the address phase, two settling cycles and the two-flop synchronizer, so it arrives after that answer, with ``hclk`` at 50 MHz and with both halves on ``clk_shift0`` in the test modes.
-   * - top
-     - 2
-     - ``tia_boundary`` of channel 3: ``bist_port_b_pin`` stuck at 1
-     - Channel 3 runs both March passes on port B. Port B passes what port A would on an SRAM without defects. Only a defect of port A alone would go unseen.
    * - top
      - 2
      - ``tia_pattern`` of channel 0: ``ram_read_enable`` stuck at 1
@@ -188,10 +372,6 @@ The survivors below change no output of ``tia_top`` for any input sequence that 
      - In functional mode ``clk_meas`` runs during reset and ``request`` takes the boundary's reset ``reg_req``. In the test modes it can keep a 1 through reset and then makes one read of word 0, an SRAM held off in those modes. Its ``reg_ack`` reaches the top 4 cycles after release, while the register bus is not waiting for a channel, so it is dropped. A host request takes longer than that to reach the register bus after a reset.
    * - partition
      - 1
-     - ``tia_bist_collar``: ``ram_bist_wen`` stuck at 1
-     - Every March read also writes ``bist_data``, the value that the read expects, and the kit's model then returns the written word. An SRAM without defects holds that word anyway. Outside BIST the macros do not select their BIST pins.
-   * - partition
-     - 1
      - ``tia_acq_ctrl``: ``acq_busy`` ignores ``clear``
      - ``acq_busy`` rises 3 cycles after the clear pulse at the port instead of 2, which is still within the 3 cycles that the interface note gives. The top first looks at it 5 cycles after the pulse, and the fall of ``acq_busy`` is unchanged.
    * - partition
@@ -202,7 +382,3 @@ The survivors below change no output of ``tia_top`` for any input sequence that 
      - 3
      - ``tia_acq_ctrl``: ``clear`` not reset
      - In functional mode it takes the boundary's reset ``acq_clear``. In the test modes it can keep a 1 through reset and then clears statistics, flags and PLL, which reset has already set to the same values, and starts a sweep whose SRAM writes the test-mode hold blocks. A test mode is left only through another ``rst_meas_n`` (interface note, Test clocks and their phase), which stops the sweep.
-   * - partition
-     - 3
-     - ``tia_bist_collar``: ``pattern_men_b`` ignores ``hist_men_b``
-     - In the port A pass the pattern SRAMs' port B repeats each operation at the same address with the same data, and the compare uses port A. Around a change of ``BIST_EN`` no operation is under way, so no access results.
