@@ -187,6 +187,28 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 22,364 and 6,514
      - 387,558 and 135,804
+   * - `views_1`_
+     - 0d45a84
+     - ``tia_top`` on release 1.0's layout
+     - sign-off timing with the partition's views written again with its derates
+     - +0.226 top (was +0.312)
+     - 0.000
+     - as before / +0.016 shift at ``u_channel3/scan_in[3]`` (was +0.031)
+     - 0
+     - not run
+     - 22,364 and 6,514
+     - 387,558 and 135,804
+   * - `scan_en_1`_
+     - 4d3965f
+     - both, on release 1.0's layout
+     - sign-off timing and flat timing with ``scan_en`` timed in capture
+     - +0.968 top capture; flat capture -0.477
+     - flat capture -3.299
+     - +0.098 fast at ``u_channel2/scan_en``
+     - 0
+     - not run
+     - 22,364 and 6,514
+     - 387,558 and 135,804
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -203,3 +225,5 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _closure_2: closure_2.rst
 .. _closure_3: closure_3.rst
 .. _release_1: release_1.rst
+.. _views_1: views_1.rst
+.. _scan_en_1: scan_en_1.rst

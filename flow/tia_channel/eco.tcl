@@ -89,6 +89,12 @@ proc repair_round {round} {
   dict for {corner scale} $capacitance_scale {
     read_spef -corner $corner $spef.$corner
   }
+
+  # Design repair once more on the extraction. Estimates can read a routed net well short of
+  # its extracted slew: the histogram SRAM's B_MEN read under 0.54 ns by estimate and 0.63 ns
+  # extracted, against its 0.6 ns limit, and the first repair left it alone.
+  repair_design -slew_margin 10 -cap_margin 10
+
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
   # The repair leaves an endpoint now and then (RSZ-0064). Each one left gets a delay cell
