@@ -90,9 +90,8 @@ proc repair_round {round} {
     read_spef -corner $corner $spef.$corner
   }
 
-  # Design repair once more on the extraction. Estimates can read a routed net well short of
-  # its extracted slew: the histogram SRAM's B_MEN read under 0.54 ns by estimate and 0.63 ns
-  # extracted, against its 0.6 ns limit, and the first repair left it alone.
+  # Design repair once more on the extraction, since estimates can read a routed net well
+  # short of its extracted slew.
   repair_design -slew_margin 10 -cap_margin 10
 
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -113,6 +112,21 @@ proc repair_round {round} {
     incr patched
   }
   puts "eco round $round: $patched delay cells after the repair"
+
+  # An input slew that the 2.5 ns limit allows can still leave the gate ahead of an SRAM pin
+  # slow, and design repair then keeps that gate: B_MEN of the histogram SRAM stayed at
+  # 0.63 ns extracted after both repairs. Each SRAM input still above 0.55 ns gets a buffer.
+  set buffered 0
+  foreach pin [get_pins -of_objects [get_cells u_*_ram.u_macro] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > 0.55} {
+      set name [get_full_name $pin]
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+        -buffer_name eco_slew_${round}_$buffered -net_name eco_slew_net_${round}_$buffered
+      puts "eco: buffer ahead of $name"
+      incr buffered
+    }
+  }
+  puts "eco round $round: $buffered buffers ahead of SRAM inputs"
 
   # Legalize new and resized cells
   foreach inst [$block getInsts] {
