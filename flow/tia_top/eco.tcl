@@ -66,6 +66,8 @@ report_state before
 # timing, which counts these inputs from a later reference, then kept +0.02 ns. So each pin
 # short of the target gets the smallest cell that brings it there: a buffer first, then the
 # delay cells from the shortest up, and a second cell only if the longest is not enough.
+# In the build of commit a5e7eb5 the output port scan_out[34] came out short too, so a port is
+# patched like a pin, with the cell put in by hand.
 set hold_margin 0.04
 set delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
@@ -101,14 +103,32 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   foreach pin $short {
     set name [get_full_name $pin]
-    if {[$pin is_top_level_port]} {
-      error "eco: hold short at the port $name, which this stage does not patch"
-    }
     set hold_before [get_property $pin slack_min]
     set setup_before [get_property $pin slack_max]
-    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell [lindex $delay_cells 0] \
-      -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
-    set cell [driver_cell $pin]
+    if {[$pin is_top_level_port]} {
+      # insert_buffer takes no port as a load, so the cell goes in by hand, in the core row
+      # nearest the pin, and is legalized below with the others.
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      set cell_name eco_hold_$patched
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $cell_name]
+      set port_net [odb::dbNet_create $block eco_hold_net_$patched]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $port_net
+      set core [$block getCoreArea]
+      lassign [$bterm getFirstPinLocation] found x y
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set cell [get_cells $cell_name]
+    } else {
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell [lindex $delay_cells 0] \
+        -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+      set cell [driver_cell $pin]
+    }
     set index 0
     while {[get_property $pin slack_min] < $hold_margin && $index < [llength $delay_cells] - 1} {
       incr index
