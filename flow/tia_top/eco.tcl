@@ -108,11 +108,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {[$pin is_top_level_port]} {
       # insert_buffer takes no port as a load, so the cell goes in by hand, in the core row
       # nearest the pin, and is legalized below with the others.
+      # The port keeps a net of its own name, or the netlist would drive the port from two nets.
       set bterm [$block findBTerm $name]
       set net [$bterm getNet]
       set cell_name eco_hold_$patched
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $cell_name]
-      set port_net [odb::dbNet_create $block eco_hold_net_$patched]
+      set port_net_name [$net getName]
+      $net rename eco_hold_net_$patched
+      set port_net [odb::dbNet_create $block $port_net_name]
       $bterm disconnect
       $bterm connect $port_net
       [$inst findITerm A] connect $net
