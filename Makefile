@@ -13,6 +13,7 @@ all: ci
 include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 # MODEL AND CASES
 model-test:

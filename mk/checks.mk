@@ -116,8 +116,10 @@ scan-capture-sim-fault:
 	exit $$failed
 
 # FOUR-STATE RESET SIMULATION
+# CHECKS_FOUR_STATE_PATCH names an RTL patch, such as release 1.1's, for the copy it simulates.
+CHECKS_FOUR_STATE_PATCH ?=
 four-state-sim:
-	scripts/four_state_sim.sh $(CHECKS_WORK)/four_state
+	scripts/four_state_sim.sh $(CHECKS_WORK)/four_state $(CHECKS_FOUR_STATE_PATCH)
 
 # FINAL VIEWS
 # Each level's final netlist and SPEF. The top is timed flat, with the partition's netlist
@@ -138,8 +140,8 @@ CHECKS_FLAT_SPEFS ?= $(CHECKS_TOP_SPEF) $(foreach instance,$(CHECKS_INSTANCES),$
 .PHONY: checks-netlists
 checks-netlists:
 	@mkdir -p $(CHECKS_WORK)/netlists
-	@for level in tia_channel tia_top; do \
-		database=$(CURDIR)/build/flow/$$level/results/ihp-sg13g2/$$level/base/6_final.odb; \
+	@for pair in tia_channel=$(CHECKS_CHANNEL_RESULTS) tia_top=$(CHECKS_TOP_RESULTS); do \
+		level=$${pair%%=*}; database=$${pair#*=}/6_final.odb; \
 		env DATABASE=$$database NETLIST=$(CHECKS_WORK)/netlists/$$level.v openroad -no_init -no_splash -threads 1 \
 			-exit scripts/write_netlist.tcl > $(CHECKS_WORK)/netlists/$$level.log 2>&1 \
 			|| { tail -5 $(CHECKS_WORK)/netlists/$$level.log; rm -f $(CHECKS_WORK)/netlists/$$level.v; exit 1; }; \
