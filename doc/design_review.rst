@@ -1,7 +1,7 @@
 Tabor-TIA design review
 =======================
 
-The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. The status column gives the state at the commit named in the README.
+The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. E1 to E5 come from the review of release 1.1's change to the bridge, which saw only the requirements, the interface note and the proposed fix with the two halves of the bridge. The status column gives the state at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,36 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - The bridge's ``clk_meas`` side finishes an access it has issued and discards its response before it starts another.
      - bench ``reset_fab``
      - bench ``reset_fab`` passes
+   * - E1
+     - With the fix as first proposed, a transfer that arrives before the ``hclk`` side has settled, while ``response_sync`` still shows the stale toggle that ``hresetn`` is about to drop, went to HOLD without loading the request fields. A one-cycle pulse in a test mode with both toggles at 1 and an address phase four edges later then issued the reset value of the fields, a read of ID, so a read returned ``0x5449_4101`` with OKAY and a write had no effect.
+     - high
+     - The request fields load on ``state == IDLE && start && (matched || !settled)``. Before settling an unmatched toggle is only the state that the ``clk_meas`` side is about to drop, so no toggle that it can still accept is outstanding.
+     - bench ``reset_fab_test`` (gaps of 0 to 6 cycles after release, bus idle with both toggle levels)
+     - ``reset_fab_test`` fails on the fix without this change (45 errors, the ID word with OKAY and writes without effect) and passes with it, seeds 1 to 3
+   * - E2
+     - ``hresetn`` resets ``request_write``, ``request_address`` and ``request_wdata`` asynchronously, while the ``clk_meas`` side takes them into ``host_*`` on ``accept`` without a synchronizer. In functional mode ``hresetn`` can fall inside the capture window of the ``clk_meas`` edge that accepts a write, so some address and data bits are taken reset and the others not, and a partial write lands at another address. The note allows only a whole write or none.
+     - high
+     - Not fixed in this ECO. The fix moves the request toggle and fields off ``hresetn`` (reset with ``rst_meas_n``, released in the ``hclk`` domain) and holds the ``hclk`` side after ``hresetn`` until the outstanding response returns, which removes the ``clk_meas`` side's drop. That changes the reset scheme of both halves and adds a reset crossing, and gets its own review.
+     - none yet: zero-delay simulation cannot show it, and sign-off does not judge reset-domain crossings
+     - open
+   * - E3
+     - A transfer that the ``hclk`` side issues on a stale ``ready_sync`` just after ``rst_meas_n`` falls ends with ERROR, but its toggle is taken after the ``clk_meas`` side wakes and the access is carried out. In the test modes any ``rst_meas_n`` pulse can do this, since ``clk_shift0`` stops with ``ready_sync`` frozen at 1.
+     - medium
+     - Not fixed in this ECO, which covers ``hresetn`` alone. The fix keeps ``ready`` low, and copies ``request_sync`` every cycle, until every toggle issued on the stale ``ready_sync`` has passed the synchronizer (a wake count of 7 covers both modes).
+     - none yet
+     - open
+   * - E4
+     - The interface note still gives about 2 cycles of extra latency for the first transfer after ``hresetn``, keeps the test-mode rule on ``hresetn`` and says that the first read can return the ID word.
+     - medium
+     - The note gives the test-mode figure (up to four cycles of settling) and drops the rule and the remark.
+     - interface note, Resets and AHB-Lite transfers
+     - the note gives the test-mode latency and drops the rule for release 1.1
+   * - E5
+     - ``test_mode`` changes only while ``rst_meas_n`` is low, which holds the ``clk_meas`` side in reset but not the ``hclk`` side, whose clock also passes a mux that switches without glitch protection. If ``test_mode`` falls while ``hclk`` is high and ``clk_shift0`` low, the ``hclk`` side's flops see a rising edge while the address phase on the pins is still changing.
+     - low
+     - The note also requires ``hresetn`` low while ``test_mode`` changes.
+     - interface note, Test clocks and their phase, and the integration notes' test sequence
+     - the rule is in both
 
 R1 IR split
 -----------
@@ -123,6 +153,13 @@ S3 Stale response after the fabric reset
 ----------------------------------------
 
 ``hresetn`` clears the slave and the bridge's ``hclk`` side but not an access that the bridge has already issued on the register bus. Its response could return after the reset and answer the first new access. The bridge's ``clk_meas`` side now finishes any access it has issued and discards its response before it starts another, so an interrupted write either completes whole or has no effect.
+
+E1 to E5 The fabric reset in the test modes
+------------------------------------------
+
+In the test modes both halves of the bridge run on ``clk_shift0``. The ``hclk`` side is reset by ``hresetn`` directly and trusted its response synchronizer two cycles after release, while the ``clk_meas`` side drops its handshake state only at the third edge after the first edge with ``hresetn`` low, and the dropped toggle reaches ``response_sync`` two edges later. Release 1.1 holds ``settled`` four cycles in the test modes, holds a transfer that arrives before settling instead of refusing it, and loads the request fields on such a transfer too (E1). The review worked through pulses at every phase and of one and more cycles, both resets together and one inside the other, and a test mode entered and left. Its cases with ``hresetn`` alone in a test mode are runs of ``reset_fab_test`` (test plan). The functional-mode cases and those with both resets rest on the review and on the runs ``reset_fab`` and ``reset_meas``, which pass unchanged; no run applies both resets in a test mode.
+
+E2 and E3 are older than the change and stay open. E2 is a reset-domain crossing that zero-delay simulation cannot show, and its fix changes the reset of both halves. E3 concerns ``rst_meas_n``, which this release does not touch.
 
 Checked without a fault
 -----------------------

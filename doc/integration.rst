@@ -365,9 +365,9 @@ The divider on ``clk_test`` makes four 25 MHz shift clocks. ``clk_shiftK`` rises
 Entry and shift
 ~~~~~~~~~~~~~~~
 
-1. With ``rst_meas_n`` low, set ``test_mode`` to 1. The clock muxes switch without glitch protection, so ``test_mode`` must change only while ``rst_meas_n`` is low. Hold ``hresetn`` high for as long as the chains shift, and set ``scan_en`` to 1. In the test modes ``hresetn`` may fall only while ``rst_meas_n`` is low (interface note, Test clocks and their phase).
-2. Run ``clk_test`` and release ``rst_meas_n``. ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high, and ``scan_phase`` toggles with it.
-3. Shift 358 cycles of 40 ns, the length of the longest chain, to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27 and 40 ns after that edge.
+1. With ``rst_meas_n`` and ``hresetn`` low, set ``test_mode`` to 1. The clock muxes switch without glitch protection, so ``test_mode`` must change only while both resets are low. Set ``scan_en`` to 1, and hold ``hresetn`` high for as long as the chains shift. Release 1.0.1 also needs ``hresetn`` to fall in the test modes only while ``rst_meas_n`` is low (interface note, Test clocks and their phase); release 1.1 does not.
+2. Run ``clk_test``, and release ``hresetn`` and ``rst_meas_n``. ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high, and ``scan_phase`` toggles with it.
+3. Shift 358 cycles of 40 ns (360 in release 1.1, whose chain 33 holds two more flops), the length of the longest chain, to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27 and 40 ns after that edge.
 
 The budgets below count from references that lie at most 2.85 ns after that ``clk_test`` edge at the slow corner (top_route_5), and the 3 ns and 27 ns allow for that. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
 

@@ -164,7 +164,7 @@ Test clocks and their phase
 
 A two-flop Johnson counter on ``clk_test`` makes the four 25 MHz shift clocks. ``clk_shift0`` and ``clk_shift1`` are its two flops and ``clk_shift2`` and ``clk_shift3`` their inverses, each driven by a kit buffer or inverter after the flop, so they rise 0, 10, 20 and 30 ns after a rising edge of ``clk_shift0``. While ``test_mode`` or ``rst_meas_n`` is low, the counter is held at its start state, with ``clk_shift0`` and ``clk_shift1`` low and ``clk_shift2`` and ``clk_shift3`` high. ``test_mode`` is taken through a two-flop synchronizer on ``clk_test`` that is cleared by the same condition, so ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high. ``scan_phase`` is low until then and toggles at each rising edge of ``clk_shift0``, so the tester finds the phase from its edges. ``scan_phase`` is low whenever ``test_mode`` is low.
 
-In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizer is bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset. The shift clocks stop while ``rst_meas_n`` is low, and both ``rst_meas_n`` and ``hresetn`` must be high while the chains shift. ``test_mode`` should change only while ``rst_meas_n`` is low, because the clock muxes switch without glitch protection. In the test modes ``hresetn`` may fall only while ``rst_meas_n`` is low: there both halves of the bridge run on ``clk_shift0``, so its two-flop synchronizers do not separate them, and after ``hresetn`` alone the first read can return the ID word or the data of the read it cut, with OKAY. The reset of one domain alone, as the table below gives it, holds with the functional clocks.
+In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizer is bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset. The shift clocks stop while ``rst_meas_n`` is low, and both ``rst_meas_n`` and ``hresetn`` must be high while the chains shift. ``test_mode`` should change only while ``rst_meas_n`` and ``hresetn`` are both low, because the clock muxes switch without glitch protection, and the ``hclk`` side's flops sit behind one too. From release 1.1 on, the reset of one domain alone, as the table below gives it, holds in every mode. Release 1.0.1 needs ``hresetn`` to fall in the test modes only while ``rst_meas_n`` is low: there both halves of the bridge run on ``clk_shift0``, so its two-flop synchronizers do not separate them, and after ``hresetn`` alone the first read could return the ID word or the data of the read it cut, with OKAY.
 
 Time base and slots
 -------------------
@@ -189,12 +189,12 @@ Resets
 
 ``rst_meas_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. The ``hclk`` side learns that the domain is in or out of reset through a two-flop synchronizer, so a transfer whose address phase lies within 5 ``clk_meas`` periods plus 1 ``hclk`` period (63 ns) after ``rst_meas_n`` rises may still end with ERROR. Every transfer that starts later completes normally. A transfer whose response has not left the ``clk_meas`` domain when ``rst_meas_n`` falls ends with ERROR. A write that ends with ERROR this way may or may not have taken effect before the reset.
 
-``hresetn`` must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. If the bridge had issued an access to the register bus before ``hresetn`` fell, that access completes on the register bus, and its response is discarded. The bridge starts the next access only after that. An interrupted write therefore either completes whole or, if it had not been issued, has no effect.
+``hresetn`` must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. If the bridge had issued an access to the register bus before ``hresetn`` fell, that access completes on the register bus, and its response is discarded. The bridge starts the next access only after that. An interrupted write therefore either completes whole or, if it had not been issued, has no effect. One phase is not covered: ``hresetn`` clears the request fields that the ``clk_meas`` side takes without a synchronizer, so if it falls within the setup and hold window of the ``clk_meas`` edge that takes a write, the write can be taken with some of its address and data bits cleared (design review, E2; not fixed in release 1.1).
 
 AHB-Lite transfers
 ------------------
 
-Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. A read takes 6 ``hclk`` cycles for a top register and 9 to 14 for a channel register, most of it in the synchronizers. The first transfer after ``hresetn`` takes about 2 cycles more. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
+Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. A read takes 6 ``hclk`` cycles for a top register and 9 to 14 for a channel register, most of it in the synchronizers. The first transfer after ``hresetn`` takes about 2 cycles more. In the test modes, where both halves of the bridge run on ``clk_shift0``, it takes up to 2 cycles more again (release 1.1), because the ``hclk`` side then waits four cycles after ``hresetn`` rises instead of two before it issues a transfer. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
 
 - ``hsize`` is not a word (2), or ``haddr[1:0]`` is not 0,
 - the address is not mapped,

@@ -43,11 +43,29 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
 
 Two capture checks rest on the test-mode hold of the SRAMs. The SRAM wrappers hold every macro off in the test modes, so a macro returns the same word, unknown to us, for every read. We therefore only require that a host read of an SRAM word in capture does not return the word stored there, which is a marker that no other SRAM word holds. March C- expects zeros in its second element and ones in its third, so a macro that returns one word for every read must fail by the third element, whatever that word is. The bench reads ``BIST_STATUS`` 1,700 cycles after the start, once the third element has begun, and requires all twelve fail flags.
 
-``hresetn`` alone is not tested in the test modes. There both halves of the bridge run on ``clk_shift0``, and in a separate simulation a one-cycle ``hresetn`` pulse that falls just after a ``clk_shift0`` edge, during a channel read, gave the first read after release the ID word or the cut read's data with OKAY, and the second read ERROR. The interface note therefore lets ``hresetn`` fall in the test modes only while ``rst_meas_n`` is low, and the bench applies ``hresetn`` alone with the functional clocks only. No run pulses ``hresetn`` in a test mode.
+The design's own bench applies ``hresetn`` alone with the functional clocks only. In the test modes both halves of the bridge run on ``clk_shift0``, and in a separate simulation a one-cycle ``hresetn`` pulse that falls just after a ``clk_shift0`` edge, during a channel read, gave the first read after release the ID word or the cut read's data with OKAY, and the second read ERROR. Release 1.0.1's interface therefore lets ``hresetn`` fall in the test modes only while ``rst_meas_n`` is low. Release 1.1 fixes the bridge, and its run ``reset_fab_test`` pulses ``hresetn`` in capture mode (below).
 
 The 66,000-cycle window carries ``EDGE_COUNT`` past 2^16. Its bits 17 to 31 and its saturation are not reached by any run, because they take 2^17 to 2^32 edges.
 
 The twelve runs take 25.3 s of wall time together (the top's bench check, ``signoff run signoff/tia_top.toml --only bench -j 1``), against a limit of 40 s.
+
+``hresetn`` alone in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 fixes the bridge's handshake across ``hresetn`` in the test modes (see the specification and the design review, E1 to E5). Its bench change, ``eco/bench.patch``, adds the run ``reset_fab_test`` to ``tb/tia_tb.sv``. The design's bench already has twelve runs, so the run is an extra bench of ``signoff/tia_top_eco.toml`` with the same top.
+
+The run enters capture mode as ``scan_shift`` does, with ``rst_meas_n`` low while ``test_mode`` changes, and pulses ``hresetn`` alone during reads and writes of a top register (``GATE_LENGTH``, ``GATE_START_LO``), of each channel's ``UI_INIT`` and of SRAM words (``HIST``, ``PAT_SUM`` and ``PAT_COUNT`` of every channel):
+
+- after every ``clk_shift0`` edge of the transfer, from its address edge to one edge past the response, with pulses of one and three cycles and with the toggles of the bridge left at either level,
+- at eight phases of the fall, 2.5 to 37.5 ns after the edge, so that every delay crosses every phase,
+- on an idle bus, with both toggle levels, one-cycle pulses at all eight phases and two- and three-cycle pulses, followed by a first transfer of every kind after a gap of 0 to 6 cycles,
+- after a cut transfer, with the first transfer at gaps of 0 to 3 cycles.
+
+The top nibble of each register word names its register, so neither the ID word nor another register's word can pass as the right data. Every first transfer after release must end OKAY with the right data, a cut register write must read back as the old word or the new one, and a write that ends OKAY must show in the read-back. The SRAMs are held off in the test modes, so their words are written before the test mode and their transfers are judged by the response and the held word. Shift mode has no transfer, since every flop of the bridge is then on a chain, and the interface note requires ``hresetn`` high while the chains shift.
+
+The run fails on release 1.0.1's RTL (76 errors, among them the ID word returned with OKAY for a top register read cut after its third edge, which is the stale read that the defect describes), and it fails on the fix without the change of E1 (45 errors, the ID word with OKAY and writes without effect at gaps of 1 and 2 cycles after an idle-bus pulse with both toggles at 1). It passes on the patched RTL with seeds 1, 2 and 3, with 4,276 checks, in about 8 s. The functional-mode runs ``reset_fab`` and ``reset_meas`` and the ``scan_shift`` run pass unchanged on the patched RTL. These runs were made with Verilator on copies of the trees, outside sign-off. In sign-off's bench on a trial of the stage (run eco_1), all 17 items passed, this run among them. The planted fault ``tests/faults/eco_without_fix.patch``, which takes the fix out of the patched copy, is a fault of ``signoff/tia_top_eco.toml`` and must fail its bench; it runs with the configuration's full sign-off.
+
+The reset-domain hazard E2 and the stale ``ready_sync`` of E3 are not covered by any run: E2 needs a gate-level simulation with timing, and E3 is a ``rst_meas_n`` case that this release does not change.
 
 BIST against SRAM faults
 ~~~~~~~~~~~~~~~~~~~~~~~~
