@@ -210,6 +210,18 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 22,364 and 6,514
      - 387,558 and 135,804
 
+   * - `eco_1`_
+     - 4828b13
+     - ``tia_top``, on a routed top of the a5e7eb5 build
+     - trials of release 1.1's stage through detailed route and fill; sign-off's frozen, equivalence, bench and crossings on the result
+     - +0.162 (start +0.167)
+     - 0.000
+     - +0.234 / +0.025 (start +0.024)
+     - 0
+     - not run
+     - 328 added, 228 removed
+     - not reported
+
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
@@ -227,3 +239,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _release_1: release_1.rst
 .. _views_1: views_1.rst
 .. _scan_en_1: scan_en_1.rst
+.. _eco_1: eco_1.rst
