@@ -24,7 +24,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - high
      - Only the functional buses are registered at the boundary. Test signals pass from pin to port through buffers, and no top flop sits in a partition's chain.
      - ``scripts/scan_shift_sim``, ``scripts/check_chains``
-     - scan shift simulation passes through all 35 chains, and the chain check passes, one shift clock a chain (closure_3)
+     - scan shift simulation passes through all 35 chains, and the chain check passes, one shift clock a chain (release_101)
    * - R3
      - With ``hresetn`` released through a synchronizer, a write in the first cycle after release is ignored and still answered OKAY.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - March C- on port A with port B disabled, then on port B with port A disabled.
      - bench ``bist`` on the final netlist, with ``tests/faults/bist_port_b_write.patch``
-     - bench ``bist`` passes in gate simulation of both levels' final netlists (closure_3); the planted fault, a ``[[fault]]`` of the top's configuration, fails it
+     - bench ``bist`` passes in gate simulation of both levels' final netlists (release_101); the planted fault, a ``[[fault]]`` of the top's configuration, fails it
    * - R5
      - In test modes scanned flops drive ``BIST_EN`` and ``BIST_MEN``, so the SRAMs read and write at random. BIST started during acquisition drops updates, and a host SRAM write during BIST is dropped but answered OKAY.
      - medium
@@ -54,7 +54,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - Skew is judged with the derates and with common path pessimism removed, and the nominal spread is held to 0.4 ns.
      - ``scripts/clock_report``, signoff ``clocks``
-     - flat skew 0.676 ns derated, 0.414 ns nominal at the slow corner (closure_3)
+     - flat skew 0.741 ns derated, 0.484 ns nominal at the slow corner, over the 0.7 ns limit (release_101; 0.676 ns in closure_3); listed in ``signoff/pending``
    * - S1
      - The tester cannot know the phase of the divided shift clocks. After some power-ups ``scan_in`` changes at the real ``clk_shift0`` edge.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - None needed, by reading. The 0.0 ns minimum counts from the mean clock arrival at the port registers, not from the ``clk_meas`` pin.
      - signoff ``slack`` on the partition, flat timing at the top
-     - the partition holds its TDC inputs 0.15 ns before its own mean, and flat functional hold passes with +0.061 ns at the fast corner (closure_3)
+     - the partition holds its TDC inputs 0.15 ns before its own mean, and flat functional hold passes with +0.036 ns at the fast corner (release_101)
    * - S3
      - After ``hresetn`` alone, an old register-bus response could answer the first new access.
      - high
