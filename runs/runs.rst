@@ -222,6 +222,29 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 328 added, 228 removed
      - not reported
 
+   * - `release_101`_
+     - ebf0b07
+     - both
+     - release 1.0.1: one clean build, ``make signoff`` with ``--record``, ``signoff run --release`` on each level in both workloads, ``make handoff``
+     - +0.461 partition, +0.285 top
+     - 0.000
+     - +0.157 / +0.036 partition, +0.234 / +0.024 top; flat test-mode hold -0.004 fast (miss)
+     - 0
+     - 0
+     - 22,430 and 6,464
+     - 385,950 and 134,754
+   * - `release_11`_
+     - 98e2b74
+     - ``tia_top``
+     - release 1.1: the functional ECO stage on release 1.0.1's routed top, sign-off in both workloads, own checks
+     - +0.281
+     - 0.000
+     - +0.234 / +0.025
+     - 0
+     - 0
+     - 6,565 (328 added, 228 removed)
+     - 135,498
+
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
@@ -240,3 +263,5 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _views_1: views_1.rst
 .. _scan_en_1: scan_en_1.rst
 .. _eco_1: eco_1.rst
+.. _release_101: release_101.rst
+.. _release_11: release_11.rst
