@@ -3,7 +3,7 @@ Tabor-TIA integration notes
 
 ``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
 
-Every figure below names the run that made it. The signed-off build is closure_3 (SIGNOFF PASS at both levels in both workloads), and the pin, supply and chain tables come from top_route_5, whose outline and pins closure_3 keeps. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+Every figure below names the run that made it. The current release is release 1.0.1, the clean build of commit ebf0b07 (release_101); release 1.0 was the build of closure_3. The pin, supply and chain tables come from top_route_5, whose outline and pins both releases keep. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
 
 Outline and views
 -----------------
@@ -38,22 +38,22 @@ The block leaves the chip little routing room. TopMetal1 carries the top's wires
      - state
    * - layout
      - ``build/handoff/gds/tia_top.gds``: the top's GDS with the partition's layout merged in
-     - release 1.0 (closure_3)
+     - release 1.0.1 (release_101)
    * - abstracts
      - ``build/handoff/lef/tia_top.lef`` and ``tia_channel.lef``
-     - release 1.0 (closure_3)
+     - release 1.0.1 (release_101)
    * - timing models
      - ``build/handoff/lib/tia_top_{slow,typ,fast}.lib`` and ``tia_channel_{slow,typ,fast}.lib``, each written in a session with one corner loaded, setup and hold values with sign-off's derates, delay arcs nominal (see Timing views); the top's views carry the functional clocks only
-     - release 1.0 (closure_3), written without the corrections, which apply from release 1.0.1 (run views_1)
+     - release 1.0.1 (release_101), with the corrections of run views_1
    * - netlists
      - ``build/handoff/netlist/``: each level with and without its physical cells (fill, taps, diodes)
-     - release 1.0 (closure_3)
+     - release 1.0.1 (release_101)
    * - parasitics
      - ``build/handoff/spef/``: each level at the maximum and minimum RC corners
-     - release 1.0 (closure_3)
+     - release 1.0.1 (release_101)
    * - constraints
-     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist, within 1.1 ps in all twelve combinations (``runs/release_1_handoff_check.txt``)
-     - release 1.0 (closure_3)
+     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist (release_101)
+     - release 1.0.1 (release_101)
 
 ``make handoff`` writes these views from the databases that ``make signoff`` made; none is committed. The project's own mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), so they can be read only where that installation is present.
 
@@ -131,7 +131,7 @@ The top's sign-off timing of release 1.0's layout, run again with the corrected 
      - +0.184, +0.084, +0.031
      - +0.184, +0.081, +0.016
 
-The top's flow reads the same views from clock tree synthesis on, so the rebuilt top is repaired against them. Its hold stage patches every pin short of 0.04 ns at the fast corner, and on release 1.0's layout the corrected views put the scan pins of partition 3 at +0.016 ns, so we expect a few more delay cells on those pins. The setup figures above leave 0.226 ns at the slow corner, and we expect no change to setup closure.
+The top's flow reads the same views from clock tree synthesis on, so the rebuilt top is repaired against them. In release 1.0.1 its hold stage patched eight pins short of 0.04 ns at the fast corner, among them ``u_channel3/scan_in[5]`` (-0.036 ns) and ``u_channel0/tb_time[0]`` (-0.018 ns), and the port ``scan_out[34]`` (+0.021 ns), and left fast hold at +0.024 ns and slow setup at +0.167 ns in its own timing (release_101).
 
 ``make handoff-views-check`` compares the top's slow and fast views with flat timing of the final layout. It writes the flat figures with ``scripts/handoff/flat_ports.tcl``, from each level's final netlist and the partition's SPEF under every instance as ``make flat-timing`` reads them, with the derates of the project's environment constraints and 20 fF on every output. ``scripts/handoff/compare_views.py`` then prints a line for every port, clock and corner, with the view's delay arcs derated by 5% as the chip will derate them, and fails where the view is more lenient than the layout by over 10 ps, or where only one of them times a port. In run views_1, on closure_3's layout, it passed all 210 pairs of port and clock at both corners. The view was at most 6.0 ps lenient, on the earliest delay of ``scan_out[32]`` and ``scan_out[34]`` at the slow corner, and 2.3 ps at the fast corner. ``make handoff-views-check-fault`` writes the slow view again from the view constraints without their derates, and the comparison fails on it, in 140 of the 210 pairs and by up to 0.355 ns (setup of ``tdc3_valid``).
 
@@ -376,7 +376,7 @@ Capture
 
 Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge. Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
 
-The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (run scan_en_1, on the databases of closure_3):
+The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (release_101, on the databases of release 1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -386,35 +386,31 @@ The change has to reach group 0 before its edge 10 ns later, and must not reach 
      - typical
      - fast
    * - group 0, the top's flops and partition 0
-     - 0.15 to 22.27
-     - 0.10 to 13.97
-     - 0.06 to 8.88
+     - 0.59 to 4.60
+     - 0.37 to 2.83
+     - 0.24 to 1.77
    * - group 1
-     - 8.59 to 16.99
-     - 5.28 to 10.59
-     - 3.42 to 6.70
+     - 2.83 to 5.14
+     - 1.77 to 3.22
+     - 1.18 to 2.08
    * - group 2
-     - 2.28 to 9.38
-     - 1.39 to 5.73
-     - 0.90 to 3.56
+     - 2.79 to 5.12
+     - 1.73 to 3.19
+     - 1.15 to 2.05
    * - group 3
-     - 8.72 to 17.17
-     - 5.36 to 10.71
-     - 3.48 to 6.76
+     - 4.27 to 6.91
+     - 2.62 to 4.29
+     - 1.70 to 2.73
    * - partition alone, from its ``scan_en`` port
-     - 0.35 to 7.06
-     - 0.20 to 4.25
-     - 0.13 to 2.61
+     - 0.64 to 2.54
+     - 0.44 to 1.60
+     - 0.32 to 1.04
    * - window for the change after the ``clk_test`` edge
-     - none, it closes 10.44 before the edge
-     - none, it closes 3.25 before the edge
-     - 0 to 1.21
-   * - shortest ``clk_test`` cycle after that edge that leaves a window
-     - 20.44
-     - 13.25
-     - 10, the nominal cycle
+     - 0 to 6.52
+     - 0 to 7.42
+     - 0 to 7.98
 
-On this layout the 10 ns window is open only at the fast corner. The latest arrival is at partition 0's clock gates, at the end of a chain of 51 placement buffers on the top, which reaches partition 2 first and partition 0 last, and of a chain of 13 buffers inside the partition. Neither flow gives ``scan_en`` a budget tighter than the 16 ns of the test pins. Until the distribution is rebuilt, the window can only be had by holding ``clk_test`` longer for the cycle that follows the ``clk_shift3`` edge, both when ``scan_en`` falls and when it rises. Changed right after that edge, ``scan_en`` then needs a cycle longer than 20.44 ns at the slow corner. No simulation has applied such a cycle.
+The window is open at every corner with the nominal 10 ns ``clk_test`` cycle. Its end at the slow corner is group 0's setup at ``u_boundary3/rdata[27]``, and its start is bound by the tester's edge, since group 3's hold closes 1.00 ns before it. Release 1.0 had no such window at the slow and typical corners, where ``scan_en`` reached partition 0's clock gates 22.27 ns after the pin through a chain of 51 placement buffers (run scan_en_1). The flows now give ``scan_en`` a budget of its own (specification, Port budgets), and the rebuilt distribution takes at most 6.91 ns.
 
 In capture the SRAMs are held off, and the flops behind each SRAM's ``DOUT`` take an unknown value, so patterns must mask those bits. The ``tdcK_*`` pins of partition K are taken at ``clk_shiftK``.
 
@@ -510,40 +506,40 @@ Corners and open items
      - fast, 1.32 V, -40 C
      - run
    * - setup and hold of the top, worst of the modes (ns)
-     - +0.312 / +0.184
-     - +1.849 / +0.083
-     - +2.682 / +0.031
-     - closure_3
+     - +0.285 / +0.234
+     - +1.828 / +0.121
+     - +2.674 / +0.024
+     - release_101
    * - setup and hold of the partition, worst of the modes (ns)
-     - +0.491 / +0.153
-     - +1.858 / +0.097
-     - +2.306 / +0.060
-     - closure_3
+     - +0.461 / +0.157
+     - +1.855 / +0.084
+     - +2.309 / +0.036
+     - release_101
    * - flat setup and hold, func (ns)
-     - +0.118 / +0.156
+     - +0.146 / +0.160
      - not run
-     - +2.596 / +0.061
-     - closure_3
+     - +2.611 / +0.036
+     - release_101
    * - flat setup and hold, shift (ns)
-     - +5.569 / +0.183
+     - +5.460 / +0.216
      - not run
-     - +7.540 / +0.026
-     - closure_3
+     - +7.512 / -0.004
+     - release_101
    * - flat setup and hold, capture with ``scan_en`` timed (ns)
-     - -0.477 / +0.183
+     - +5.460 / +0.216
      - not run
-     - +7.540 / +0.026
-     - scan_en_1
+     - +7.512 / -0.004
+     - release_101
    * - flat ``clk_meas`` insertion and skew (ns)
-     - 3.913 / 0.676
-     - 2.498 / 0.438
-     - 1.707 / 0.287
-     - closure_3
+     - 3.895 / 0.741
+     - 2.473 / 0.463
+     - 1.699 / 0.314
+     - release_101
    * - power and static IR drop
      - not run
-     - 208 mW, 0.28% VDD, 0.23% VSS
+     - 202 mW, 0.26% VDD, 0.23% VSS
      - not run
-     - closure_3
+     - release_101
 
 The SRAMs are timed by the kit's Liberty view of each corner, in the partition's sign-off, in the partition's Liberty views for the top and in the flat runs. Their fast view is characterised at -55 C, the cells' at -40 C. Power and IR use the typical views only, and the SRAMs' share of the power comes from the kit's typical Liberty, so both are estimates. No power run has been made at 125 C, where leakage is higher.
 
@@ -551,10 +547,10 @@ What was not checked, or rests on an estimate:
 
 - The top's sign-off times the partitions by their Liberty views, which carry the partition's derates from release 1.0.1 on (see Timing views). Their check values are single numbers for an ideal input transition, and a clock-to-output table errs by half the difference where an output's earliest and latest paths differ. Paths that cross a partition's edge are timed exactly only by ``make flat-timing``, at the slow and fast corners. The comparison of views with flat timing covers the top's views, not the partition's.
 - The RC corners rest on a nominal extraction deck, scaled by 1.12 and 0.88 for maximum and minimum.
-- The capture constraints time ``scan_en`` against each group's own phase with the 16 ns budget of the test pins. Sign-off passes it at both levels, with 0.968 ns of setup at the top's slow corner, but flat timing of the capture mode misses it by 0.477 ns at partition 0's clock gates at the slow corner. The 10 ns capture window is open only at the fast corner, 1.21 ns wide (Capture, scan_en_1). A shift, capture and shift simulation of the final netlists (``make scan-capture-sim``, closure_3) compares every scanned flop with the netlist before scan insertion and finds no mismatch, 10,966 flops compared on the chip and 640 masked behind the SRAMs (test plan, Scan capture on the final netlists). It has no cell delays and applies one random state a run.
+- The capture constraints time ``scan_en`` against each group's own phase with the 16 ns budget of the test pins, and the flows give it a budget of its own. Sign-off and flat timing pass it, and the 10 ns capture window is open at every corner, 6.52 ns wide at the slow corner (Capture, release_101). A shift, capture and shift simulation of the final netlists (``make scan-capture-sim``) compares every scanned flop with the netlist before scan insertion and finds no mismatch, 10,966 flops compared on the chip and 640 masked behind the SRAMs (test plan, Scan capture on the final netlists). It has no cell delays and applies one random state a run.
 - LVS of the top treats the partition as a black box, which its own run passed. Antenna checks at the top skip the partition's inputs, because its LEF gives no gate area.
 - Equivalence was checked with ``scan_en`` at 0 only, and the ``scan_out`` pins were not compared.
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
-- ``make signoff`` ran from a clean checkout as starts on three commits in one build folder (closure_1 to closure_3); no single start from an empty folder has run through.
-- The flat derated skew leaves 24 ps of its 0.7 ns limit (closure_3).
+- Flat hold in shift and capture at the fast corner misses by 0.004 ns at the output ``hreadyout`` (release_101), because flat timing takes the mean ``clk_shift0`` arrival over partition 0's registers too. The chip's test-mode timing, which reads the netlists flat with the stand-alone constraints, sees the same. Release 1.1 reads +0.024 ns there.
+- The flat derated ``clk_meas`` skew at the slow corner is 0.741 ns against 0.7 ns (release_101; release 1.0 read 0.676 ns).

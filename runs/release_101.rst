@@ -1,0 +1,152 @@
+release_101: release 1.0.1 from one clean build
+================================================
+
+Release 1.0.1 is the build of commit ebf0b07, made from an empty build folder by one driver script on a clean clone, with 15 cores:
+
+.. code-block:: text
+
+   make -k -j 4 signoff SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record
+   make release-channel SIGNOFF_THREADS=4 & make release-channel-shift SIGNOFF_THREADS=4   # once the partition's recorded runs had ended
+   make release-top SIGNOFF_THREADS=4 & make release-top-shift SIGNOFF_THREADS=4           # once make signoff had ended
+   make handoff
+
+The partition's release runs went beside the top's flow and recorded runs. A release rebuild therefore needs no stage of an earlier build.
+
+Two earlier clean builds
+------------------------
+
+Two clean builds of earlier commits stopped, and each gave a fix to the top's hold stage (``flow/tia_top/eco.tcl``):
+
+- Commit a5e7eb5 stopped in the top's hold stage: ``eco: hold short at the port scan_out[34], which this stage does not patch``. The port read +0.021 ns of hold at the fast corner against the stage's 0.04 ns target. Commit 41b01ad puts the delay cell ahead of a port by hand, since ``insert_buffer`` takes no port as a load.
+- Commit 41b01ad ran through the flow, but the port's old net kept the port's name, so the written netlist drove ``scan_out[34]`` from two nets. The scan shift simulation could not build the netlist (``uwire "scan_out" must have a single driver``), and sign-off's structure and equivalence checks found the same fault on a copy of that layout (run eco_1). Commit ebf0b07 gives the port's name to the new net.
+
+Recorded runs
+-------------
+
+``make signoff`` ran 9,831 s (2 h 44 min) and ended with status 2, because two of the own checks in its last target failed (below). Its four sign-off runs passed and wrote their figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tia_channel-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tia_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tia_top-shift: 31 passed; not applicable: frozen, rebuilt, record
+   SIGNOFF PASS tia_top: 31 passed; not applicable: frozen, rebuilt, record
+
+Release runs
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS tia_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tia_channel-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tia_top: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS tia_top-shift: 32 passed; not applicable: frozen, rebuilt
+
+The partition's release runs took 2,191 and 2,373 s side by side, beside the top's recorded runs; the top's took 1,553 and 1,573 s side by side. Against the recorded runs each release run adds the ``record`` check (the run's main figures within 2% of ``runs/signoff.csv``), which passes, and the top's add ``faults`` (the planted BIST fault is caught) and ``levels``.
+
+Against release 1.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (closure_3)
+     - release 1.0.1
+   * - partition setup, slow (ns)
+     - +0.491
+     - +0.461
+   * - partition hold, fast (ns)
+     - +0.060
+     - +0.036
+   * - top setup, slow (ns)
+     - +0.312
+     - +0.285
+   * - top hold, fast (ns)
+     - +0.031
+     - +0.024
+   * - partition cell area (um2)
+     - 387,558
+     - 385,950
+   * - top cell area (um2)
+     - 135,804
+     - 134,754
+   * - partition power, functional peak and shift (mW)
+     - 48.9 and 11.1
+     - 47.3 and 10.7
+   * - top power, functional peak and shift (mW)
+     - 208.2 and 49.0
+     - 201.6 and 47.4
+   * - top IR drop, functional peak, VDD / VSS
+     - 0.28% / 0.23%
+     - 0.26% / 0.23%
+   * - flat setup / hold, functional (ns)
+     - +0.118 / +0.061
+     - +0.146 / +0.036
+   * - flat hold, shift and capture, fast (ns)
+     - +0.026
+     - -0.004 (miss)
+   * - flat capture setup, slow, with ``scan_en`` timed (ns)
+     - -0.477 (scan_en_1)
+     - +5.460
+   * - ``scan_en`` window at the slow corner
+     - none (scan_en_1)
+     - 0 to 6.52 ns
+   * - flat ``clk_meas`` skew, slow, derated (ns)
+     - 0.676
+     - 0.741 (miss)
+   * - flat ``clk_meas`` insertion, slow (ns)
+     - 3.913
+     - 3.895
+   * - hold buffers
+     - 2.15%
+     - 2.31%
+   * - mutants caught, partition and top (all, control)
+     - 29 and 18, 30 and 19
+     - 29 and 19, 30 and 19
+
+The partition's timed endpoints grew from 21,928 to 24,630 and the top's from 11,271 to 12,349, because ``scan_en`` is now timed in capture, and the top's excepted endpoints from 4,075 to 7,309, through the false paths between the shift groups that its capture constraints add.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS check_chains: chip, 35 chains, 329 to 358 flops (limit 400), longest/shortest 1.088 (limit 1.10), 0 errors
+   PASS scan_shift_sim: tia_top, 35 of 35 chains shift 486 random bits through 329 to 358 flops
+   PASS four_state_sim: 400 samples after reset in functional and test mode, no unknown control output
+   PASS hold_buffers: 2.31% of cell area on the chip, 0 figures over 8%
+   PASS check_channels: 0 failed
+   PASS flat_timing: func slow, setup WNS 0.146 ns TNS 0.000 ns, hold WNS 0.160 ns TNS 0.000 ns
+   PASS flat_timing: func fast, setup WNS 2.611 ns TNS 0.000 ns, hold WNS 0.036 ns TNS 0.000 ns
+   PASS flat_timing: shift slow, setup WNS 5.460 ns TNS 0.000 ns, hold WNS 0.216 ns TNS 0.000 ns
+   FAIL flat_timing: shift fast, setup WNS 7.512 ns TNS 0.000 ns, hold WNS -0.004 ns TNS -0.004 ns
+   PASS flat_timing: capture slow, setup WNS 5.460 ns TNS 0.000 ns, hold WNS 0.216 ns TNS 0.000 ns
+   FAIL flat_timing: capture fast, setup WNS 7.512 ns TNS 0.000 ns, hold WNS -0.004 ns TNS -0.004 ns
+   PASS scan_en_window: tia_top slow, 11882 of 11882 scan enables, tester window 0.000 to 6.517 ns, 6.517 ns wide
+   PASS scan_en_window: tia_top typ, 11882 of 11882 scan enables, tester window 0.000 to 7.422 ns, 7.422 ns wide
+   PASS scan_en_window: tia_top fast, 11882 of 11882 scan enables, tester window 0.000 to 7.983 ns, 7.983 ns wide
+   PASS scan_capture_sim: tia_channel, 8 chains of 329 to 330 flops, 2473 flops compared (588 changed in capture), 160 masked, 0 chains with mismatches
+   PASS scan_capture_sim: tia_top, 35 chains of 329 to 358 flops, 10966 flops compared (2284 changed in capture), 640 masked, 0 chains with mismatches
+   FAIL clock_report: slow corner, insertion 3.8951 ns (limit 5.1), skew 0.7405 ns (limit 0.7), nominal spread 0.484 ns
+   PASS clock_report: typ corner, insertion 2.4725 ns (limit 5.1), skew 0.4625 ns (limit 0.7), nominal spread 0.297 ns
+   PASS clock_report: fast corner, insertion 1.6990 ns (limit 5.1), skew 0.3135 ns (limit 0.7), nominal spread 0.202 ns
+
+Two misses, both listed in ``signoff/pending``:
+
+- Flat hold in shift and capture at the fast corner is -0.004 ns at the output ``hreadyout``. Its budget counts from the mean ``clk_shift0`` arrival. Flat timing takes that mean over partition 0's registers as well as the top's, and the reference lands on ``u_channel0/u_timestamp.entry_base[4]``, whose clock arrives 1.54 ns after ``clk_test``. The top's sign-off and hold stage see only the top's registers, and pass the path.
+- The flat ``clk_meas`` skew at the slow corner is 0.741 ns against 0.7 ns, late at ``u_channel2/u_count_ram.u_macro/B_CLK`` and early at ``u_boundary1/rdata[10]``. Release 1.0 read 0.676 ns. The cause in the rebuilt partition was not analysed.
+
+The ``scan_en`` window, closed at the slow and typical corners in release 1.0, is open at every corner: ``scan_en`` now reaches its last scan enable 6.91 ns after the pin at the slow corner, against 22.27 ns before.
+
+Hand-off
+--------
+
+``make handoff`` had not ended when this record was written; its result is in the README.
+
+
+What was not run
+----------------
+
+The stricter antenna deck (``make antenna-strict``) and ``make check-faults`` were not run on this build.
+
