@@ -145,6 +145,11 @@ Hand-off
 ``make handoff`` had not ended when this record was written; its result is in the README.
 
 
+After the release runs had started, ``make top-picture`` was run by hand in the release's folder for the layout picture. Its target names the top's GDS, whose flow steps make checked again, and it restarted the top's flow from synthesis; it was stopped three minutes later, in ``3_3_place_gp``. The databases it had rewritten (``1_synth`` to ``3_2_place_iop``) are byte for byte those of the clean build of a5e7eb5, whose inputs to those steps were the same, and the later stages, which sign-off and the hand-off read, kept their dates and content. The top's ``1_2_yosys.v``, which sign-off reads as the synthesised netlist, was rewritten with the same bytes at 20:13, while the top's release runs were under way; both passed. The picture was then drawn from the GDS with ``scripts/gds_picture.py`` directly:
+
+.. image:: img/release_101_top.png
+   :width: 800
+
 What was not run
 ----------------
 
