@@ -142,7 +142,23 @@ The ``scan_en`` window, closed at the slow and typical corners in release 1.0, i
 Hand-off
 --------
 
-``make handoff`` had not ended when this record was written; its result is in the README.
+``make handoff`` took 1,016 s and wrote the views that the integration notes list into ``build/handoff``. Its SDC check times each stand-alone SDC against the project's constraints on the same netlist (``runs/release_101_handoff_check.txt``), and its views check compares the top's Liberty views with flat timing of the final layout:
+
+.. code-block:: text
+
+   tia_top      func     slow            0.2846          0.2859   +0.0013          0.2344          0.2344   +0.0000
+   tia_top      shift    fast            7.4480          7.4480   +0.0000          0.0242          0.0242   +0.0000
+   PASS handoff_check: 12 combinations of level, mode and corner, setup and hold within 0.010 ns and the same constraints but for the reference pins
+   slow   scan_out[34]     clk_meas  max delay    +5.2471   +5.2528 min delay    +4.7046   +4.6989   +0.0057  ok
+   PASS compare_views: 420 ports and clocks within 0.010 ns
+
+The worst view is 5.7 ps lenient, on the earliest delay of ``scan_out[33]`` and ``scan_out[34]`` at the slow corner. The IR results of both workloads are in ``runs/release_101_ir.csv``; the top's drop maps, VDD above VSS:
+
+.. image:: img/release_101_top_ir_func.png
+   :width: 500
+
+.. image:: img/release_101_top_ir_shift.png
+   :width: 500
 
 
 After the release runs had started, ``make top-picture`` was run by hand in the release's folder for the layout picture. Its target names the top's GDS, whose flow steps make checked again, and it restarted the top's flow from synthesis; it was stopped three minutes later, in ``3_3_place_gp``. The databases it had rewritten (``1_synth`` to ``3_2_place_iop``) are byte for byte those of the clean build of a5e7eb5, whose inputs to those steps were the same, and the later stages, which sign-off and the hand-off read, kept their dates and content. The top's ``1_2_yosys.v``, which sign-off reads as the synthesised netlist, was rewritten with the same bytes at 20:13, while the top's release runs were under way; both passed. The picture was then drawn from the GDS with ``scripts/gds_picture.py`` directly:

@@ -142,11 +142,20 @@ The layout, drawn from the ECO's GDS with the partitions' own layout:
 .. image:: img/release_11_top.png
    :width: 800
 
+Hand-off
+--------
+
+``make handoff-1.1`` built release 1.1's views into ``build/handoff-1.1`` and passed both checks:
+
+.. code-block:: text
+
+   PASS handoff_check: 12 combinations of level, mode and corner, setup and hold within 0.010 ns and the same constraints but for the reference pins
+   PASS compare_views: 422 ports and clocks within 0.010 ns
+
 What was not checked
 --------------------
 
 - The flat ``clk_meas`` skew misses at the slow corner (0.738 ns), as in release 1.0.1; the stage adds two sinks to the ``clk_fab`` tree and moves no clock cell.
-- ``make handoff-1.1`` was not run, so no hand-off views of release 1.1 exist yet.
 - No planted fault of the configuration shows ``reset_fab_test`` failing; its failure on release 1.0.1's bridge rests on Verilator runs outside sign-off (test plan).
 - The review's findings E2 and E3 are not fixed and no run covers them.
 - The stricter antenna deck and ``make check-faults`` were not run on this layout.

@@ -34,7 +34,7 @@ Measured on release 1.0.1 (run record `runs/release_101.rst`, commit ebf0b07).
 | scan capture simulation, final netlists | every scanned flop against the netlist before scan insertion | chip: 10,966 flops compared, 640 masked behind the SRAMs, no mismatch; partition alone: 2,473 and 160 | `make scan-capture-sim` |
 | memory BIST, final netlists | all twelve SRAMs | bench `bist` passes in gate simulation of both levels | sign-off gatesim |
 | memory BIST against SRAM faults | the fail flags of the faulty SRAMs exactly | clean run and three fault runs pass on RTL (stuck-at, port A read, port B read and one-port write faults in every SRAM type) | extra bench `tia_bist_fault_tb` |
-| hand-off timing views against flat timing | at most 10 ps lenient | see `runs/release_101.rst` | `make handoff-views-check` |
+| hand-off timing views against flat timing | at most 10 ps lenient | 420 port and clock pairs within 5.7 ps | `make handoff-views-check` |
 | partition utilization | 52% | 52.0% as sized, 54.6% placed | `make check-channels`, `make channel-check` |
 | channels between partitions | at most 40 um | 39.84 um | `make check-channels` |
 | DRC and LVS | clean | clean at both levels, the kit's whole deck on each; the top's in 30 minutes | sign-off |
@@ -49,7 +49,7 @@ Measured on release 1.0.1 (run record `runs/release_101.rst`, commit ebf0b07).
 | 2. IR drop within 2% in both workloads | met: at most 0.118% + 0.26% on VDD at the workload's power, against 1.6% | sign-off IR of both levels |
 | 3. Scan shift simulation on the final netlist through every chain | met: 35 of 35 chains on the staggered clocks | `make scan-shift-sim` |
 | 4. Memory BIST on all twelve SRAMs in simulation of the final netlist | met | sign-off gatesim, bench `bist`, both levels |
-| 5. Hand-off views | `make handoff` on release 1.0.1 builds the top GDS with the partitions, LEF, Liberty per corner, netlists with and without physical cells, SPEF at both RC corners, one stand-alone SDC per mode and level, and IR results of both workloads; see `runs/release_101.rst` for its checks | `doc/integration.rst` |
+| 5. Hand-off views | met: `make handoff` on release 1.0.1 builds the top GDS with the partitions, LEF, Liberty per corner, netlists with and without physical cells, SPEF at both RC corners, one stand-alone SDC per mode and level (within 1.3 ps of the project's constraints), and IR results of both workloads (`runs/release_101_ir.csv`, drop maps in `runs/img/`) | `doc/integration.rst` |
 
 ## Layout of the repository
 
@@ -91,7 +91,6 @@ make check-faults                         # each own check on a planted fault, w
 
 - Flat timing misses hold in shift and capture at the fast corner by 0.004 ns at the output `hreadyout` (release 1.0.1). Its test-mode budget counts from the mean `clk_shift0` arrival, which flat timing takes over partition 0's registers as well as the top's, while the top's sign-off and hold stage see the top's registers only. Sign-off passes the path. Release 1.1's stage leaves it at +0.024 ns.
 - The flat `clk_meas` skew at the slow corner is 0.741 ns against 0.7 ns (release 1.0.1; release 1.0 read 0.676 ns). The late end is partition 2's `u_count_ram` clock and the early end a top boundary register. The cause in the rebuilt partition's tree has not been analysed.
-- Release 1.1: `make handoff-1.1` builds its hand-off views; see `runs/release_11.rst` for the state of that run.
 - The review of release 1.1's change found two older faults of the bridge that it does not fix (design review, E2 and E3): `hresetn` falling inside the capture window of the `clk_meas` edge that takes a write can let part of the write through, and a transfer refused on a stale `ready_sync` just after `rst_meas_n` falls can still be carried out. No run covers either.
 - No Liberty view is written for the test modes; the stand-alone constraints with the netlists and SPEF are the test-mode views (integration notes, Timing views).
 - The stricter antenna deck was not run on release 1.0.1; on release 1.0 it marked three gates inside the partition with ratios of 201.4 to 212.6, under the 220 that may stand.
