@@ -133,7 +133,7 @@ The top's sign-off timing of release 1.0's layout, run again with the corrected 
 
 The top's flow reads the same views from clock tree synthesis on, so the rebuilt top is repaired against them. In release 1.0.1 its hold stage patched eight pins short of 0.04 ns at the fast corner, among them ``u_channel3/scan_in[5]`` (-0.036 ns) and ``u_channel0/tb_time[0]`` (-0.018 ns), and the port ``scan_out[34]`` (+0.021 ns), and left fast hold at +0.024 ns and slow setup at +0.167 ns in its own timing (release_101).
 
-``make handoff-views-check`` compares the top's slow and fast views with flat timing of the final layout. It writes the flat figures with ``scripts/handoff/flat_ports.tcl``, from each level's final netlist and the partition's SPEF under every instance as ``make flat-timing`` reads them, with the derates of the project's environment constraints and 20 fF on every output. ``scripts/handoff/compare_views.py`` then prints a line for every port, clock and corner, with the view's delay arcs derated by 5% as the chip will derate them, and fails where the view is more lenient than the layout by over 10 ps, or where only one of them times a port. In run views_1, on closure_3's layout, it passed all 210 pairs of port and clock at both corners. The view was at most 6.0 ps lenient, on the earliest delay of ``scan_out[32]`` and ``scan_out[34]`` at the slow corner, and 2.3 ps at the fast corner. ``make handoff-views-check-fault`` writes the slow view again from the view constraints without their derates, and the comparison fails on it, in 140 of the 210 pairs and by up to 0.355 ns (setup of ``tdc3_valid``).
+``make handoff-views-check`` compares the top's slow and fast views with flat timing of the final layout. It writes the flat figures with ``scripts/handoff/flat_ports.tcl``, from each level's final netlist and the partition's SPEF under every instance as ``make flat-timing`` reads them, with the derates of the project's environment constraints and 20 fF on every output. ``scripts/handoff/compare_views.py`` then prints a line for every port, clock and corner, with the view's delay arcs derated by 5% as the chip will derate them, and fails where the view is more lenient than the layout by over 10 ps, or where only one of them times a port. In run views_1, on closure_3's layout, it passed all 210 pairs of port and clock at both corners, and on release 1.0.1 (release_101) it passed them again, at most 5.7 ps lenient. The view was at most 6.0 ps lenient, on the earliest delay of ``scan_out[32]`` and ``scan_out[34]`` at the slow corner, and 2.3 ps at the fast corner. ``make handoff-views-check-fault`` writes the slow view again from the view constraints without their derates, and the comparison fails on it, in 140 of the 210 pairs and by up to 0.355 ns (setup of ``tdc3_valid``).
 
 No Liberty view is written for the test modes. Their clocks are generated inside the block by the divider on ``clk_test``, and ``write_timing_model`` relates arcs only to clocks on ports: a trial model of the top in shift mode at the slow corner held two arcs, setup and hold of ``rst_meas_n`` on ``clk_test``, and none on the shift clocks. A view could only relate those paths to ``clk_test``, whose 10 ns period the chip's timer would then apply in place of the 40 ns shift phases. The test-mode views are therefore the stand-alone constraints with the netlists and parasitics. The chip's shift and capture timing must read ``tia_top_physical.v`` and ``tia_channel_physical.v``, the top's SPEF and the partition's SPEF under each of ``u_channel0`` to ``u_channel3`` at the corner's extreme, and time the block with ``tia_top_shift.sdc`` and ``tia_top_capture.sdc``.
 

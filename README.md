@@ -4,9 +4,9 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top of release 1.0.1, drawn from its GDS with the partitions' own layout](runs/img/release_101_top.png)
 
-**Status.** Release 1.0.1 is the build of commit ebf0b07, made from an empty build folder in one run (run record `runs/release_101.rst`): `make signoff` with `--record`, `signoff run --release` on both levels in both workloads, and `make handoff`. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, both recorded and with `--release`. Two of the project's own checks miss on it, both listed in `signoff/pending`: flat hold in shift and capture at the fast corner (-0.004 ns at `hreadyout`) and the flat `clk_meas` skew at the slow corner (0.741 ns against 0.7 ns). Later commits change only the release 1.1 stage, documents and run records; `make signoff` at any later commit rebuilds release 1.0.1.
+**Status.** Release 1.0.1 is the build of commit ebf0b07, made from an empty build folder in one run (run record `runs/release_101.rst`): `make signoff` with `--record`, `signoff run --release` on both levels in both workloads, and `make handoff`. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, both recorded and with `--release`. Two of the project's own checks miss on it, both listed in `signoff/pending`: flat hold in shift and capture at the fast corner (-0.004 ns at `hreadyout`) and the flat `clk_meas` skew at the slow corner (0.741 ns against 0.7 ns). `make handoff` built its views and passed both of its checks. Later commits add the release 1.1 stage, documents and run records, and change no input of release 1.0.1's flow or sign-off, so `make signoff` at a later commit builds the same release; that was not run again.
 
-**Release 1.1** is the functional ECO that lifts the test-mode rule on `hresetn` (interface note, Resets). Its RTL and bench changes are patches in `eco/`, and `make release-1.1` builds it from release 1.0.1's routed top by a scripted stage (`flow/tia_top/functional_eco.tcl`). Built on release 1.0.1's build with the stage of commit 3f43347 and signed off with the configuration of commit 98e2b74 (run record `runs/release_11.rst`), `signoff/tia_top_eco.toml` gives SIGNOFF PASS in the functional-peak run and in the shift workload, recorded. The stage added 328 cells and removed 228, moved none and rerouted 893 nets, inside the goals set from the patch (373, 0 and 1,020); setup is +0.281 ns and hold +0.025 ns. Every own check passes on it but the flat skew, which misses as in release 1.0.1 (0.738 ns).
+**Release 1.1** is the functional ECO that lifts the test-mode rule on `hresetn` (interface note, Resets). Its RTL and bench changes are patches in `eco/`, and `make release-1.1` builds it from release 1.0.1's routed top by a scripted stage (`flow/tia_top/functional_eco.tcl`). Built on release 1.0.1's build with the stage of commit 3f43347 and signed off with the configuration of commit 98e2b74 (run record `runs/release_11.rst`), `signoff/tia_top_eco.toml` gives SIGNOFF PASS in the functional-peak run and in the shift workload, recorded. The stage added 328 cells and removed 228, moved none and rerouted 893 nets, inside the goals set from the patch (373, 0 and 1,020); setup is +0.281 ns and hold +0.025 ns. Every own check passes on it but the flat skew, which misses as in release 1.0.1 (0.738 ns), and `make handoff-1.1` built its views and passed both hand-off checks.
 
 **Release 1.0** was the build of commit ae6bbef (run record `runs/release_1.rst`).
 
@@ -92,6 +92,7 @@ make check-faults                         # each own check on a planted fault, w
 - Flat timing misses hold in shift and capture at the fast corner by 0.004 ns at the output `hreadyout` (release 1.0.1). Its test-mode budget counts from the mean `clk_shift0` arrival, which flat timing takes over partition 0's registers as well as the top's, while the top's sign-off and hold stage see the top's registers only. Sign-off passes the path. Release 1.1's stage leaves it at +0.024 ns.
 - The flat `clk_meas` skew at the slow corner is 0.741 ns against 0.7 ns (release 1.0.1; release 1.0 read 0.676 ns). The late end is partition 2's `u_count_ram` clock and the early end a top boundary register. The cause in the rebuilt partition's tree has not been analysed.
 - The review of release 1.1's change found two older faults of the bridge that it does not fix (design review, E2 and E3): `hresetn` falling inside the capture window of the `clk_meas` edge that takes a write can let part of the write through, and a transfer refused on a stale `ready_sync` just after `rst_meas_n` falls can still be carried out. No run covers either.
+- Sign-off's planted faults rerun only the design's own bench, so no planted fault of release 1.1's configuration shows its run `reset_fab_test` failing; that failure on release 1.0.1's bridge was shown with Verilator outside sign-off (test plan).
 - No Liberty view is written for the test modes; the stand-alone constraints with the netlists and SPEF are the test-mode views (integration notes, Timing views).
 - The stricter antenna deck was not run on release 1.0.1; on release 1.0 it marked three gates inside the partition with ratios of 201.4 to 212.6, under the 220 that may stand.
 - CI (`.ci/run`) last ran at commit a5e7eb5, where it passed in 27.5 minutes; later commits add the release 1.1 stage and its make file, which `make ci` does not run.
