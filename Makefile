@@ -6,7 +6,7 @@ SIGNOFF_THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test cases-check cases bench mutants signoff
+.PHONY: all ci model-test cases-check cases bench mutants known-misses signoff
 
 all: ci
 
@@ -33,6 +33,15 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_top.mutants
 	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_channel.mutants
+
+# KNOWN MISSES
+# Runs of the open review findings E2 and E3 on releases 1.0.1 and 1.1. The target passes while
+# both findings still show on both releases, and fails once one no longer shows or a run cannot
+# decide. It stays out of CI.
+KNOWN_MISSES_WORK ?= $(CURDIR)/build/known_misses
+
+known-misses:
+	scripts/known_misses.sh $(KNOWN_MISSES_WORK)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check four-state-sim bench mutants channel-place channel-check channel-early top-early
