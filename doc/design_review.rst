@@ -54,7 +54,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - Skew is judged with the derates and with common path pessimism removed, and the nominal spread is held to 0.4 ns.
      - ``scripts/clock_report``, signoff ``clocks``
-     - flat skew 0.741 ns derated, 0.484 ns nominal at the slow corner, over the 0.7 ns limit (release_101; 0.676 ns in closure_3); listed in ``signoff/pending``
+     - flat skew 0.741 ns derated, 0.484 ns nominal at the slow corner, over the 0.7 ns limit (release_101; 0.676 ns in closure_3); listed in ``signoff/pending``. Both ends are single sinks that the tree builder left apart from their branches (skew_1)
    * - S1
      - The tester cannot know the phase of the divided shift clocks. After some power-ups ``scan_in`` changes at the real ``clk_shift0`` edge.
      - high
@@ -83,14 +83,14 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - ``hresetn`` resets ``request_write``, ``request_address`` and ``request_wdata`` asynchronously, while the ``clk_meas`` side takes them into ``host_*`` on ``accept`` without a synchronizer. In functional mode ``hresetn`` can fall inside the capture window of the ``clk_meas`` edge that accepts a write, so some address and data bits are taken reset and the others not, and a partial write lands at another address. The note allows only a whole write or none.
      - high
      - Not fixed in this ECO. The fix moves the request toggle and fields off ``hresetn`` (reset with ``rst_meas_n``, released in the ``hclk`` domain) and holds the ``hclk`` side after ``hresetn`` until the outstanding response returns, which removes the ``clk_meas`` side's drop. That changes the reset scheme of both halves and adds a reset crossing, and gets its own review.
-     - none yet: zero-delay simulation cannot show it, and sign-off does not judge reset-domain crossings
-     - open
+     - ``make known-misses``, run E2: the bench lets ``hresetn`` fall 50 ps after the ``clk_meas`` edge that accepts a write, and a seeded model of the capture window gives each captured request bit its old or its reset value
+     - open; the run shows it on both releases (2 of 8 modelled writes took effect in part, at ``0x4503`` and ``0x4102``). Zero-delay simulation alone cannot show it, and sign-off does not judge reset-domain crossings
    * - E3
      - A transfer that the ``hclk`` side issues on a stale ``ready_sync`` just after ``rst_meas_n`` falls ends with ERROR, but its toggle is taken after the ``clk_meas`` side wakes and the access is carried out. In the test modes any ``rst_meas_n`` pulse can do this, since ``clk_shift0`` stops with ``ready_sync`` frozen at 1.
      - medium
      - Not fixed in this ECO, which covers ``hresetn`` alone. The fix keeps ``ready`` low, and copies ``request_sync`` every cycle, until every toggle issued on the stale ``ready_sync`` has passed the synchronizer (a wake count of 7 covers both modes).
-     - none yet
-     - open
+     - ``make known-misses``, run E3: writes around ``rst_meas_n`` pulses in capture mode and in functional mode, each read back after release
+     - open; the run shows it on both releases (42 writes answered ERROR were carried out, 24 of 24 in capture mode and 18 of 84 in functional mode). With a scratch change along the lines of the fix, the run found none of 108
    * - E4
      - The interface note still gives about 2 cycles of extra latency for the first transfer after ``hresetn``, keeps the test-mode rule on ``hresetn`` and says that the first read can return the ID word.
      - medium
@@ -155,11 +155,11 @@ S3 Stale response after the fabric reset
 ``hresetn`` clears the slave and the bridge's ``hclk`` side but not an access that the bridge has already issued on the register bus. Its response could return after the reset and answer the first new access. The bridge's ``clk_meas`` side now finishes any access it has issued and discards its response before it starts another, so an interrupted write either completes whole or has no effect.
 
 E1 to E5 The fabric reset in the test modes
-------------------------------------------
+-------------------------------------------
 
 In the test modes both halves of the bridge run on ``clk_shift0``. The ``hclk`` side is reset by ``hresetn`` directly and trusted its response synchronizer two cycles after release, while the ``clk_meas`` side drops its handshake state only at the third edge after the first edge with ``hresetn`` low, and the dropped toggle reaches ``response_sync`` two edges later. Release 1.1 holds ``settled`` four cycles in the test modes, holds a transfer that arrives before settling instead of refusing it, and loads the request fields on such a transfer too (E1). The review worked through pulses at every phase and of one and more cycles, both resets together and one inside the other, and a test mode entered and left. Its cases with ``hresetn`` alone in a test mode are runs of ``reset_fab_test`` (test plan). The functional-mode cases and those with both resets rest on the review and on the runs ``reset_fab`` and ``reset_meas``, which pass unchanged; no run applies both resets in a test mode.
 
-E2 and E3 are older than the change and stay open. E2 is a reset-domain crossing that zero-delay simulation cannot show, and its fix changes the reset of both halves. E3 concerns ``rst_meas_n``, which this release does not touch.
+E2 and E3 are older than the change and stay open. E2 is a reset-domain crossing that zero-delay simulation cannot show, and its fix changes the reset of both halves. E3 concerns ``rst_meas_n``, which this release does not touch. Both are shown by the runs of ``make known-misses`` (test plan, Known misses), which pass while the faults are there and fail once a finding no longer shows. E3 shows in functional mode as well, not only in the test modes: 18 of 84 writes whose ``rst_meas_n`` pulse fell 3.75 to 18.75 ns before the ``hclk`` edge of their address phase ended with ERROR and were carried out. E2's run rests on a bench model of the capture window. It shows that nothing in the RTL guards the capture, not how real flops resolve.
 
 Checked without a fault
 -----------------------

@@ -225,32 +225,34 @@ The front end's coarse counter is balanced to the insertion delay that ``clk_mea
 .. list-table::
    :header-rows: 1
 
-   * - figure, closure_3
+   * - figure, release_101
      - slow, 1.08 V, 125 C (ns)
      - typical, 1.20 V, 25 C (ns)
      - fast, 1.32 V, -40 C (ns)
    * - insertion, latest arrival with the 5% late derate (limit 5.1 ns)
-     - 3.913
-     - 2.498
-     - 1.707
+     - 3.895
+     - 2.473
+     - 1.699
    * - skew, derated, common path pessimism removed (limit 0.7 ns)
-     - 0.676
-     - 0.438
-     - 0.287
+     - 0.741 (miss)
+     - 0.463
+     - 0.314
    * - nominal arrivals, 11,538 clock pins
-     - 3.312 to 3.727
-     - 2.111 to 2.379
-     - 1.453 to 1.626
-   * - mean arrival, top's own registers
-     - 3.479
-     - 2.223
-     - 1.534
+     - 3.226 to 3.710
+     - 2.057 to 2.355
+     - 1.416 to 1.618
+   * - mean arrival, top's 386 own registers
+     - 3.406
+     - 2.176
+     - 1.500
    * - mean arrival, ``u_channel0`` to ``u_channel3``
-     - 3.577, 3.613, 3.610, 3.640
-     - 2.284, 2.294, 2.293, 2.324
-     - 1.567, 1.570, 1.570, 1.594
+     - 3.460, 3.529, 3.530, 3.512
+     - 2.211, 2.241, 2.242, 2.245
+     - 1.517, 1.532, 1.533, 1.540
 
-The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.06 ns apart at the slow corner (0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
+Release 1.1 reads 3.895 ns and 0.738 ns at the slow corner, since its stage moves no clock buffer. The skew miss comes from two single sinks that the tree builder left apart from their branches, one early in the top and one late in each partition (run skew_1). The body of the tree is as tight as in release 1.0, whose figures were 3.913 ns of insertion and 0.676 ns of skew at the slow corner.
+
+The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.07 ns apart at the slow corner (0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
 
 Fabric and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -553,4 +555,5 @@ What was not checked, or rests on an estimate:
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
 - Flat hold in shift and capture at the fast corner misses by 0.004 ns at the output ``hreadyout`` (release_101), because flat timing takes the mean ``clk_shift0`` arrival over partition 0's registers too. The chip's test-mode timing, which reads the netlists flat with the stand-alone constraints, sees the same. Release 1.1 reads +0.024 ns there.
-- The flat derated ``clk_meas`` skew at the slow corner is 0.741 ns against 0.7 ns (release_101; release 1.0 read 0.676 ns).
+- The flat derated ``clk_meas`` skew at the slow corner is 0.741 ns against 0.7 ns (release_101; release 1.0 read 0.676 ns). Its ends are ``u_boundary1/rdata[10]``, which hangs on a branch buffer of the top's tree 0.113 ns before every other top sink, and partition 2's ``u_count_ram`` port B clock, one latency-balancing buffer later than the other SRAM clock pins (run skew_1). Mending both needs a new layout of both levels.
+- Two older faults of the host bridge stay open in both releases and are shown by ``make known-misses`` (design review, E2 and E3). The host should keep the AHB port idle from one cycle before ``rst_meas_n`` falls until 63 ns after it rises (interface note, Resets), and ``hresetn`` can let a write through in part if it falls within the capture window of the ``clk_meas`` edge that takes the write.

@@ -189,6 +189,8 @@ Resets
 
 ``rst_meas_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. The ``hclk`` side learns that the domain is in or out of reset through a two-flop synchronizer, so a transfer whose address phase lies within 5 ``clk_meas`` periods plus 1 ``hclk`` period (63 ns) after ``rst_meas_n`` rises may still end with ERROR. Every transfer that starts later completes normally. A transfer whose response has not left the ``clk_meas`` domain when ``rst_meas_n`` falls ends with ERROR. A write that ends with ERROR this way may or may not have taken effect before the reset.
 
+One case is not covered. A transfer that the ``hclk`` side issues while it still sees the domain out of reset, just after ``rst_meas_n`` falls, or in the test modes at the first ``clk_shift0`` edge after release, ends with ERROR but can be carried out once the domain leaves reset, so a write answered with ERROR can land after the reset (design review, E3; not fixed in release 1.1). Until it is fixed, the host should keep the port idle from one cycle of its clock before ``rst_meas_n`` falls until 63 ns after it rises. That rule covers every case that the runs of ``make known-misses`` tried, and rests on those runs, not on a proof.
+
 ``hresetn`` must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. If the bridge had issued an access to the register bus before ``hresetn`` fell, that access completes on the register bus, and its response is discarded. The bridge starts the next access only after that. An interrupted write therefore either completes whole or, if it had not been issued, has no effect. One phase is not covered: ``hresetn`` clears the request fields that the ``clk_meas`` side takes without a synchronizer, so if it falls within the setup and hold window of the ``clk_meas`` edge that takes a write, the write can be taken with some of its address and data bits cleared (design review, E2; not fixed in release 1.1).
 
 AHB-Lite transfers

@@ -65,7 +65,40 @@ The top nibble of each register word names its register, so neither the ID word 
 
 The run fails on release 1.0.1's RTL (76 errors, among them the ID word returned with OKAY for a top register read cut after its third edge, which is the stale read that the defect describes), and it fails on the fix without the change of E1 (45 errors, the ID word with OKAY and writes without effect at gaps of 1 and 2 cycles after an idle-bus pulse with both toggles at 1). It passes on the patched RTL with seeds 1, 2 and 3, with 4,276 checks, in about 8 s. The functional-mode runs ``reset_fab`` and ``reset_meas`` and the ``scan_shift`` run pass unchanged on the patched RTL. These runs were made with Verilator on copies of the trees, outside sign-off. In sign-off's bench on a trial of the stage (run eco_1), all 17 items passed, this run among them. A planted fault that took the fix out of the patched copy did not fail sign-off's bench in the first release 1.1 run, because a planted fault reruns only the design's own twelve runs, not the extra benches. So no planted fault of the configuration shows this run failing; its failure on release 1.0.1's bridge rests on the Verilator runs above.
 
-The reset-domain hazard E2 and the stale ``ready_sync`` of E3 are not covered by any run: E2 needs a gate-level simulation with timing, and E3 is a ``rst_meas_n`` case that this release does not change.
+The reset-domain hazard E2 and the stale ``ready_sync`` of E3 are not fixed by release 1.1. The runs below show both.
+
+Known misses
+~~~~~~~~~~~~
+
+``make known-misses`` runs a bench of its own, ``tb/tia_reset_miss_tb.sv``, on copies of release 1.0.1's RTL and of release 1.1's (``eco/rtl.patch`` applied to the copy), with Icarus Verilog and the kit's cell and SRAM models (``scripts/known_misses.sh``). Each run checks a rule of the interface note and prints every breach. The target passes while both findings still show on both releases, fails once one no longer shows, and fails as well on a run that cannot decide (a build error, a crash, a time-out or no verdict line). It is not part of CI, and no sign-off configuration runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - rule checked
+   * - E3
+     - Writes to ``GATE_LENGTH``, ``GATE_START_LO``, channel 1 ``UI_INIT`` and channel 3 ``CONFIG`` around short ``rst_meas_n`` pulses. In functional mode the fall is swept from 28.75 ns before to 21.25 ns after the ``hclk`` edge of the address phase in 2.5 ns steps, with pulses of 1, 4, 8.5 and 15 ns (84 writes). In capture mode the fall comes 2.5 to 37.5 ns after a ``clk_shift0`` edge, for 2 or 6 ``clk_test`` edges, with the address phase at the edge before the pulse or at the first edge after release (24 writes).
+     - a write answered with ERROR has had no effect, read back after release against the register's reset value
+   * - E2
+     - Writes to channel 1 and 2 ``UI_INIT`` and ``GATE_LENGTH``, with ``hresetn`` falling 50 ps after the ``clk_meas`` edge at which the bridge takes the write. A seeded draw then gives each bit of ``host_write``, ``host_address`` and ``host_wdata`` its old value or its reset value, forced for that edge, as a model of a capture window that zero-delay simulation does not have (8 writes).
+     - an interrupted write completes whole or has no effect, read back over every word that a partial address can reach
+
+On commit ca37890 both runs show their findings on both releases, with identical logs:
+
+.. code-block:: text
+
+   MISS E3 release 1.0.1: 42 transfers answered ERROR were carried out (24 of 24 writes answered ERROR in capture mode, 18 of 84 in functional mode)
+   MISS E2 release 1.0.1: 2 of 8 interrupted writes took effect in part (2 violations, capture model random, seed 1; the capture window is a bench model)
+   MISS E3 release 1.1: 42 transfers answered ERROR were carried out (24 of 24 writes answered ERROR in capture mode, 18 of 84 in functional mode)
+   MISS E2 release 1.1: 2 of 8 interrupted writes took effect in part (2 violations, capture model random, seed 1; the capture window is a bench model)
+
+In functional mode, E3 shows for pulses of 1 to 8.5 ns that fall 3.75 to 18.75 ns before the address phase's edge, where the ``clk_meas`` side is out of reset again before the ``hclk`` side issues on its stale ``ready_sync``. No 15 ns pulse showed it. E2's two partial writes landed at ``0x4503`` (channel 0 ``UI_INIT``) and ``0x4102`` (channel 0 ``HIST`` word ``0x102``).
+
+Each check was seen to pass once, outside the repository. With a scratch copy of ``tia_ahb_bridge_meas`` that holds ``ready`` low for six cycles after reset and copies ``request_sync`` into its toggles on every one of them, E3 found none of 108 writes carried out on either release. With the capture model set to keep every bit (``+capture_model=old``) or to clear every bit (``+capture_model=reset``), E2 found no breach.
+
+The runs have limits. E2 rests wholly on the bench's model, so it shows that nothing in the RTL guards the capture, not how real flops resolve, and no timing simulation was run. Its written data keeps bits 2 to 0 clear, so partial writes to ``CTRL``, ``IRQ_STATUS`` and ``BIST_CTRL`` are not tried. E3 does not sweep the ``clk_meas`` phase, which only drifts between trials, and it writes no SRAM word. Both benches read internal signals of the bridge and run on RTL only.
 
 BIST against SRAM faults
 ~~~~~~~~~~~~~~~~~~~~~~~~

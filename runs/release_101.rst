@@ -166,8 +166,33 @@ After the release runs had started, ``make top-picture`` was run by hand in the 
 .. image:: img/release_101_top.png
    :width: 800
 
-What was not run
-----------------
+Later runs
+----------
 
-The stricter antenna deck (``make antenna-strict``) and ``make check-faults`` were not run on this build.
+The stricter antenna deck and ``make check-faults`` were run on this build after the release had landed, from its own clone at ebf0b07. Neither changes a database.
+
+.. code-block:: text
+
+   make antenna-strict          antenna_markers: no marker            (top GDS with the partitions, 12 minutes)
+   make check-faults            27 lines, each "good" on the layout or "caught" on its planted fault, status 0
+
+Release 1.0 had three markers of the stricter deck inside the partition (ratios 201.4 to 212.6); the rebuilt partition of release 1.0.1 has none.
+
+The checks take each level's latest database by date. The hand-run of ``make top-picture`` (above) had rewritten the top's databases up to ``3_2_place_iop``, so the first ``make check-faults`` read the top at that stage: its chain, scan shift, hold buffer and channel lines, and the planted faults made from the top, were of the placement before the clock tree, although their figures matched the final layout's (hold buffers 1.94% there). It was run again with ``CHECKS_TOP_RESULTS`` set to a folder that holds only links to the final top's files (``6_final.*`` and ``1_2_yosys.v``), and gave 27 lines with status 0 again, now on the final layout:
+
+.. code-block:: text
+
+   good chip_chains: PASS check_chains: chip, 35 chains, 329 to 358 flops (limit 400), longest/shortest 1.088 (limit 1.10), 0 errors
+   caught chip_chains_first_stage: FAIL check_chains: chip, 35 chains, 329 to 359 flops (limit 400), longest/shortest 1.091 (limit 1.10), 3 errors
+   good chip_scan_capture: PASS scan_capture_sim: tia_top, 35 chains of 329 to 358 flops, 10966 flops compared (2284 changed in capture), 640 masked, 0 chains with mismatches
+   caught chip_scan_capture_gate: FAIL scan_capture_sim: tia_top, ... 5 chains with mismatches
+   good scan_en_window: PASS scan_en_window: tia_top fast, 11882 of 11882 scan enables, tester window 0.000 to 7.983 ns, 7.983 ns wide
+   caught scan_en_window_late: FAIL scan_en_window: tia_top fast, ... tester window 0.000 to -1.772 ns, -1.772 ns wide
+   good hold_buffers: PASS hold_buffers: 2.31% of cell area on the chip, 0 figures over 8%
+   caught hold_buffers_added: FAIL hold_buffers: 17.01% of cell area on the chip, 2 figures over 8%
+   caught clock_report_delay: FAIL clock_report: slow corner, insertion 5.8354 ns (limit 5.1), skew 4.8796 ns (limit 0.7), nominal spread 4.580 ns
+
+The planted faults are those of the test plan, made from this build's layouts: a skipped and a wrongly clocked chain, a chain across shift groups and one ending on a synchronizer's first stage, a capture fault in each level's netlist, a late ``scan_en``, an unknown reset value, a planted delay for the clock report and one for flat timing, added hold buffers and a wide channel. Each own check passes on the layout and fails on its fault. The choice by date serves a build that runs through, where the last database written is the last stage's. It misleads after a hand-run of an earlier stage in a finished build, as here.
+
+The cause of the skew miss is analysed in run skew_1.
 

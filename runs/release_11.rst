@@ -157,6 +157,21 @@ What was not checked
 
 - The flat ``clk_meas`` skew misses at the slow corner (0.738 ns), as in release 1.0.1; the stage adds two sinks to the ``clk_fab`` tree and moves no clock cell.
 - No planted fault of the configuration shows ``reset_fab_test`` failing; its failure on release 1.0.1's bridge rests on Verilator runs outside sign-off (test plan).
-- The review's findings E2 and E3 are not fixed and no run covers them.
-- The stricter antenna deck and ``make check-faults`` were not run on this layout.
+- The review's findings E2 and E3 are not fixed. ``make known-misses`` shows both on this release's RTL, as on release 1.0.1's (test plan, Known misses).
+
+Later runs
+----------
+
+After the release had landed, the stricter antenna deck and ``make check-faults`` were run on this layout from the release's clone, with the checks pointed at the stage's results (``CHECKS_WORK``, ``CHECKS_TOP_RESULTS`` and ``CHECKS_TOP_REPORTS`` as ``make eco-checks`` sets them):
+
+.. code-block:: text
+
+   make antenna-strict          antenna_markers: no marker            (the stage's GDS with the partitions)
+   make check-faults            27 lines, each "good" on the layout or "caught" on its planted fault, status 0
+   good chip_chains: PASS check_chains: chip, 35 chains, 329 to 360 flops (limit 400), longest/shortest 1.094 (limit 1.10), 0 errors
+   good chip_scan_capture: PASS scan_capture_sim: tia_top, 35 chains of 329 to 360 flops, 10968 flops compared (2246 changed in capture), 640 masked, 0 chains with mismatches
+   caught chip_scan_capture_gate: FAIL scan_capture_sim: tia_top, ... 5 chains with mismatches
+   good hold_buffers: PASS hold_buffers: 2.31% of cell area on the chip, 0 figures over 8%
+
+The top's planted faults were made from the stage's final database, the partition's from release 1.0.1's.
 

@@ -244,6 +244,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 6,565 (328 added, 228 removed)
      - 135,498
+   * - `skew_1`_
+     - 300272a
+     - both, on release 1.0.1's layout, and release 1.0's partition to its clock tree
+     - nominal arrival at every clock pin, to find the ends of the flat skew miss
+     - not run
+     - not run
+     - not run
+     - as built
+     - not run
+     - 22,430 and 6,464
+     - 385,950 and 134,754
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -265,3 +276,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _eco_1: eco_1.rst
 .. _release_101: release_101.rst
 .. _release_11: release_11.rst
+.. _skew_1: skew_1.rst

@@ -8,6 +8,8 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 **Release 1.1** is the functional ECO that lifts the test-mode rule on `hresetn` (interface note, Resets). Its RTL and bench changes are patches in `eco/`, and `make release-1.1` builds it from release 1.0.1's routed top by a scripted stage (`flow/tia_top/functional_eco.tcl`). Built on release 1.0.1's build with the stage of commit 3f43347 and signed off with the configuration of commit 98e2b74 (run record `runs/release_11.rst`), `signoff/tia_top_eco.toml` gives SIGNOFF PASS in the functional-peak run and in the shift workload, recorded. The stage added 328 cells and removed 228, moved none and rerouted 893 nets, inside the goals set from the patch (373, 0 and 1,020); setup is +0.281 ns and hold +0.025 ns. Every own check passes on it but the flat skew, which misses as in release 1.0.1 (0.738 ns), and `make handoff-1.1` built its views and passed both hand-off checks.
 
+**Later runs on both releases.** `make antenna-strict` finds no marker on the final GDS of release 1.0.1 or of release 1.1, and `make check-faults` passes each own check on the final layouts of both releases and catches each planted fault made from them (27 of 27 lines each; run records `runs/release_101.rst` and `runs/release_11.rst`). The skew miss is analysed in `runs/skew_1.rst` (commit 300272a), and `make known-misses` (commit ca37890) shows the review findings E2 and E3 on both releases. These runs change no layout, and the README's figures above still come from release_101 and release_11.
+
 **Release 1.0** was the build of commit ae6bbef (run record `runs/release_1.rst`).
 
 ## Targets
@@ -79,6 +81,7 @@ make release-1.1 SIGNOFF_THREADS=4        # release 1.1: the ECO stage on releas
 make handoff-1.1                          # hand-off views of release 1.1 into build/handoff-1.1
 make antenna-strict                       # the kit's antenna deck without credit for drivers joined above, on the top's GDS (a report)
 make check-faults                         # each own check on a planted fault, which must fail
+make known-misses                         # runs that show the open bridge faults E2 and E3 on both releases (passes while they show)
 ```
 
 `make signoff` builds the partition, its ECO stage and its views, then the top with its own hold ECO stage in a make of its own, so that the top is laid out on the routed partition. Each stage runs again only when the content of its inputs changes. The partition's two sign-off runs go beside the top's flow, and the top's runs follow once the partition's have passed. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The clean build of release 1.0.1 took 2 h 44 min for `make signoff` (9,831 s), the release runs and hand-off after it on 15 cores.
@@ -90,8 +93,8 @@ make check-faults                         # each own check on a planted fault, w
 ## Open
 
 - Flat timing misses hold in shift and capture at the fast corner by 0.004 ns at the output `hreadyout` (release 1.0.1). Its test-mode budget counts from the mean `clk_shift0` arrival, which flat timing takes over partition 0's registers as well as the top's, while the top's sign-off and hold stage see the top's registers only. Sign-off passes the path. Release 1.1's stage leaves it at +0.024 ns.
-- The flat `clk_meas` skew at the slow corner is 0.741 ns against 0.7 ns (release 1.0.1; release 1.0 read 0.676 ns). The late end is partition 2's `u_count_ram` clock and the early end a top boundary register. The cause in the rebuilt partition's tree has not been analysed.
-- The review of release 1.1's change found two older faults of the bridge that it does not fix (design review, E2 and E3): `hresetn` falling inside the capture window of the `clk_meas` edge that takes a write can let part of the write through, and a transfer refused on a stale `ready_sync` just after `rst_meas_n` falls can still be carried out. No run covers either.
+- The flat `clk_meas` skew at the slow corner is 0.741 ns against 0.7 ns (release 1.0.1; release 1.1 0.738 ns, release 1.0 0.676 ns). Both ends are single sinks that the tree builder left apart from their branches (run record `runs/skew_1.rst`). The early end, `u_boundary1/rdata[10]`, hangs on a branch buffer of the top's tree without a leaf buffer, 0.113 ns before every other top sink. The late end, partition 2's `u_count_ram` port B clock, passes one more latency-balancing buffer than the other SRAM clock pins. The body of the partition's tree is as tight as in release 1.0. Mending either end needs a new layout, which neither release allows.
+- The review of release 1.1's change found two older faults of the bridge that it does not fix (design review, E2 and E3). `make known-misses` shows both on both releases. A write answered with ERROR around a short `rst_meas_n` pulse can still be carried out after the reset (E3: 42 writes, in capture mode and in functional mode). `hresetn` falling inside the capture window of the `clk_meas` edge that takes a write can let part of the write through (E2, shown with a bench model of that window: 2 of 8 writes landed at another word). The interface note gives the host a rule that avoids E3 in every case that the runs tried.
 - Sign-off's planted faults rerun only the design's own bench, so no planted fault of release 1.1's configuration shows its run `reset_fab_test` failing; that failure on release 1.0.1's bridge was shown with Verilator outside sign-off (test plan).
+- The own checks take each level's latest database by date. After a hand-run of an earlier stage in a finished build they read that stage: the first `make check-faults` on release 1.0.1 read the top's `3_2_place_iop` that way, and was run again on the final layout (`runs/release_101.rst`, Later runs).
 - No Liberty view is written for the test modes; the stand-alone constraints with the netlists and SPEF are the test-mode views (integration notes, Timing views).
-- The stricter antenna deck was not run on release 1.0.1; on release 1.0 it marked three gates inside the partition with ratios of 201.4 to 212.6, under the 220 that may stand.
