@@ -105,6 +105,16 @@ eco-checks: eco-final
 	$(MAKE) checks CHECKS_WORK=$(ECO_WORK)/checks CHECKS_TOP_RESULTS=$(ECO_RESULTS) CHECKS_TOP_REPORTS=$(ECO_REPORTS) \
 		CHECKS_FOUR_STATE_PATCH=eco/rtl.patch
 
+# RESET_FAB_TEST ON BOTH BRIDGES
+# A planted fault reruns only the design's own bench, so this target stands in for one. The
+# patch's run reset_fab_test must pass on release 1.1 and fail on release 1.0.1's bridge. It stays
+# out of CI.
+ECO_BENCH_FAULT_WORK ?= $(CURDIR)/build/eco_bench_fault
+
+.PHONY: eco-bench-fault
+eco-bench-fault:
+	scripts/eco_bench_fault.sh $(ECO_BENCH_FAULT_WORK)
+
 release-1.1: top-final
 	$(MAKE) eco-final
 	$(MAKE) -k eco-signoff eco-signoff-shift eco-checks
