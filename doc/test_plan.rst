@@ -63,7 +63,16 @@ The run enters capture mode as ``scan_shift`` does, with ``rst_meas_n`` low whil
 
 The top nibble of each register word names its register, so neither the ID word nor another register's word can pass as the right data. Every first transfer after release must end OKAY with the right data, a cut register write must read back as the old word or the new one, and a write that ends OKAY must show in the read-back. The SRAMs are held off in the test modes, so their words are written before the test mode and their transfers are judged by the response and the held word. Shift mode has no transfer, since every flop of the bridge is then on a chain, and the interface note requires ``hresetn`` high while the chains shift.
 
-The run fails on release 1.0.1's RTL (76 errors, among them the ID word returned with OKAY for a top register read cut after its third edge, which is the stale read that the defect describes), and it fails on the fix without the change of E1 (45 errors, the ID word with OKAY and writes without effect at gaps of 1 and 2 cycles after an idle-bus pulse with both toggles at 1). It passes on the patched RTL with seeds 1, 2 and 3, with 4,276 checks, in about 8 s. The functional-mode runs ``reset_fab`` and ``reset_meas`` and the ``scan_shift`` run pass unchanged on the patched RTL. These runs were made with Verilator on copies of the trees, outside sign-off. In sign-off's bench on a trial of the stage (run eco_1), all 17 items passed, this run among them. A planted fault that took the fix out of the patched copy did not fail sign-off's bench in the first release 1.1 run, because a planted fault reruns only the design's own twelve runs, not the extra benches. So no planted fault of the configuration shows this run failing; its failure on release 1.0.1's bridge rests on the Verilator runs above.
+The run fails on release 1.0.1's RTL (76 errors, among them the ID word returned with OKAY for a top register read cut after its third edge, which is the stale read that the defect describes), and it fails on the fix without the change of E1 (45 errors, the ID word with OKAY and writes without effect at gaps of 1 and 2 cycles after an idle-bus pulse with both toggles at 1). It passes on the patched RTL with seeds 1, 2 and 3, with 4,276 checks, in about 8 s. The functional-mode runs ``reset_fab`` and ``reset_meas`` and the ``scan_shift`` run pass unchanged on the patched RTL. These runs were made with Verilator on copies of the trees, outside sign-off. In sign-off's bench on a trial of the stage (run eco_1), all 17 items passed, this run among them. A planted fault that took the fix out of the patched copy did not fail sign-off's bench in the first release 1.1 run, because a planted fault reruns only the design's own twelve runs, not the extra benches. So no planted fault of the configuration shows this run failing. ``make eco-bench-fault`` stands in for one (``scripts/eco_bench_fault.sh``). It builds the patched bench with Verilator against release 1.1's RTL and against release 1.0.1's bridge, on copies of the trees, and requires the run to pass on the first with seeds 1 to 3 and to fail on the second. On commit 4431dfe it passed in 253 s:
+
+.. code-block:: text
+
+   good reset_fab_test release 1.1 seed 1: BENCH PASS (4276 checks, 0 errors)
+   good reset_fab_test release 1.1 seed 2: BENCH PASS (4276 checks, 0 errors)
+   good reset_fab_test release 1.1 seed 3: BENCH PASS (4276 checks, 0 errors)
+   caught reset_fab_test release 1.0.1 bridge seed 1: BENCH FAIL 76 errors (4253 checks, 67 ERROR responses, 9 stale reads with OKAY)
+
+The script fails when the expected outcomes are swapped (``ECO_BENCH_FAULT_SWAP=1``), when the kit's models are missing and on a time-out. The run draws no random numbers, so the three seeds give the same log, and the fix without the change of E1 is not scripted, since no patch for it is kept. The cells come from the kit's Verilog models in zero-delay simulation, not from Liberty as in sign-off's bench.
 
 The reset-domain hazard E2 and the stale ``ready_sync`` of E3 are not fixed by release 1.1. The runs below show both.
 

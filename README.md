@@ -81,6 +81,7 @@ make release-1.1 SIGNOFF_THREADS=4        # release 1.1: the ECO stage on releas
 make handoff-1.1                          # hand-off views of release 1.1 into build/handoff-1.1
 make antenna-strict                       # the kit's antenna deck without credit for drivers joined above, on the top's GDS (a report)
 make check-faults                         # each own check on a planted fault, which must fail
+make eco-bench-fault                      # reset_fab_test must pass on release 1.1's RTL and fail on release 1.0.1's bridge (Verilator)
 make known-misses                         # runs that show the open bridge faults E2 and E3 on both releases (passes while they show)
 ```
 
@@ -88,13 +89,13 @@ make known-misses                         # runs that show the open bridge fault
 
 `make release-1.1` applies the patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/src`, synthesises the copy as the top's flow does, lists the endpoints whose function changed and their new cones (`scripts/eco_plan.py`), and builds them into release 1.0.1's routed top (`flow/tia_top/functional_eco.tcl`). Its sign-off configuration is `signoff/tia_top_eco.toml`, with a frozen table against release 1.0.1's top and goals on the cells added, cells moved and nets rerouted.
 
-`.ci/run` passed on a clean clone of commit e5a0c72 with an empty HOME in 20 min 46 s. `make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault. `make handoff-check-fault` and `make handoff-views-check-fault` do the same for the hand-off checks.
+`.ci/run` passed on a clean clone of commit abe79d4 with an empty HOME in 19 min 6 s; later commits add targets outside CI (`make eco-bench-fault`) and documents. `make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault. `make handoff-check-fault` and `make handoff-views-check-fault` do the same for the hand-off checks.
 
 ## Open
 
 - Flat timing misses hold in shift and capture at the fast corner by 0.004 ns at the output `hreadyout` (release 1.0.1). Its test-mode budget counts from the mean `clk_shift0` arrival, which flat timing takes over partition 0's registers as well as the top's, while the top's sign-off and hold stage see the top's registers only. Sign-off passes the path. Release 1.1's stage leaves it at +0.024 ns.
 - The flat `clk_meas` skew at the slow corner is 0.741 ns against 0.7 ns (release 1.0.1; release 1.1 0.738 ns, release 1.0 0.676 ns). Both ends are single sinks that the tree builder left apart from their branches (run record `runs/skew_1.rst`). The early end, `u_boundary1/rdata[10]`, hangs on a branch buffer of the top's tree without a leaf buffer, 0.113 ns before every other top sink. The late end, partition 2's `u_count_ram` port B clock, passes one more latency-balancing buffer than the other SRAM clock pins. The body of the partition's tree is as tight as in release 1.0. Mending either end needs a new layout, which neither release allows.
 - The review of release 1.1's change found two older faults of the bridge that it does not fix (design review, E2 and E3). `make known-misses` shows both on both releases. A write answered with ERROR around a short `rst_meas_n` pulse can still be carried out after the reset (E3: 42 writes, in capture mode and in functional mode). `hresetn` falling inside the capture window of the `clk_meas` edge that takes a write can let part of the write through (E2, shown with a bench model of that window: 2 of 8 writes landed at another word). The interface note gives the host a rule that avoids E3 in every case that the runs tried.
-- Sign-off's planted faults rerun only the design's own bench, so no planted fault of release 1.1's configuration shows its run `reset_fab_test` failing; that failure on release 1.0.1's bridge was shown with Verilator outside sign-off (test plan).
+- Sign-off's planted faults rerun only the design's own bench, so no planted fault of release 1.1's configuration shows its run `reset_fab_test` failing. `make eco-bench-fault` stands in: the run passes on release 1.1's RTL and fails on release 1.0.1's bridge with 76 errors (test plan).
 - The own checks take each level's latest database by date. After a hand-run of an earlier stage in a finished build they read that stage: the first `make check-faults` on release 1.0.1 read the top's `3_2_place_iop` that way, and was run again on the final layout (`runs/release_101.rst`, Later runs).
 - No Liberty view is written for the test modes; the stand-alone constraints with the netlists and SPEF are the test-mode views (integration notes, Timing views).
