@@ -301,10 +301,14 @@ TOP_CHANNEL_VIEWS = PARTITION_LEF=$(TOP_CHANNEL_LEF) $(if $(TOP_CHANNEL_ROUTED),
 ORFS_TOP = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/tia_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) \
 	$(TOP_CHANNEL_VIEWS)
 
+# The results folder's DEF and GDS lists are left out as for the partition. Kept in, they changed
+# once the top's final GDS was written, so that any later make through top-final ran the top's
+# flow again from synthesis.
 define top_variables
 	@mkdir -p $(TOP_DIGESTS)
 	@$(ORFS_TOP) vars >/dev/null
-	@grep -E '^export [A-Za-z_][A-Za-z0-9_]*=("[^"]*"|[^"]*)$$' $(TOP_OBJECTS)/vars.sh > $@.new
+	@grep -E '^export [A-Za-z_][A-Za-z0-9_]*=("[^"]*"|[^"]*)$$' $(TOP_OBJECTS)/vars.sh \
+		| grep -vE '^export RESULTS_(DEF|GDS|OAS)=' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
