@@ -255,6 +255,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - not run
      - 22,430 and 6,464
      - 385,950 and 134,754
+   * - `rebuild_1`_
+     - abe79d4
+     - both
+     - both releases again from one empty folder: ``make signoff``, ``make release-1.1``, ``make handoff-1.1``; databases byte for byte as released
+     - +0.461 partition, +0.285 top, +0.281 release 1.1
+     - 0.000
+     - +0.157 / +0.036 partition, +0.234 / +0.024 top, +0.234 / +0.025 release 1.1
+     - 0
+     - 0
+     - 22,430 and 6,464 (release 1.1: 6,565)
+     - 385,950 and 134,754
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -277,3 +288,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _release_101: release_101.rst
 .. _release_11: release_11.rst
 .. _skew_1: skew_1.rst
+.. _rebuild_1: rebuild_1.rst

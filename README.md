@@ -4,7 +4,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top of release 1.0.1, drawn from its GDS with the partitions' own layout](runs/img/release_101_top.png)
 
-**Status.** Release 1.0.1 is the build of commit ebf0b07, made from an empty build folder in one run (run record `runs/release_101.rst`): `make signoff` with `--record`, `signoff run --release` on both levels in both workloads, and `make handoff`. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, both recorded and with `--release`. Two of the project's own checks miss on it, both listed in `signoff/pending`: flat hold in shift and capture at the fast corner (-0.004 ns at `hreadyout`) and the flat `clk_meas` skew at the slow corner (0.741 ns against 0.7 ns). `make handoff` built its views and passed both of its checks. Later commits add the release 1.1 stage, documents and run records, and change no input of release 1.0.1's flow or sign-off, so `make signoff` at a later commit builds the same release; that was not run again.
+**Status.** Release 1.0.1 is the build of commit ebf0b07, made from an empty build folder in one run (run record `runs/release_101.rst`): `make signoff` with `--record`, `signoff run --release` on both levels in both workloads, and `make handoff`. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, both recorded and with `--release`. Two of the project's own checks miss on it, both listed in `signoff/pending`: flat hold in shift and capture at the fast corner (-0.004 ns at `hreadyout`) and the flat `clk_meas` skew at the slow corner (0.741 ns against 0.7 ns). `make handoff` built its views and passed both of its checks. Later commits add the release 1.1 stage, checks, documents and run records, and change no input of release 1.0.1's flow or sign-off. A second clean build on commit abe79d4 (run record `runs/rebuild_1.rst`) gave every database that sign-off reads byte for byte again, at both levels and for both releases, and the same sign-off figures but for run times.
 
 **Release 1.1** is the functional ECO that lifts the test-mode rule on `hresetn` (interface note, Resets). Its RTL and bench changes are patches in `eco/`, and `make release-1.1` builds it from release 1.0.1's routed top by a scripted stage (`flow/tia_top/functional_eco.tcl`). Built on release 1.0.1's build with the stage of commit 3f43347 and signed off with the configuration of commit 98e2b74 (run record `runs/release_11.rst`), `signoff/tia_top_eco.toml` gives SIGNOFF PASS in the functional-peak run and in the shift workload, recorded. The stage added 328 cells and removed 228, moved none and rerouted 893 nets, inside the goals set from the patch (373, 0 and 1,020); setup is +0.281 ns and hold +0.025 ns. Every own check passes on it but the flat skew, which misses as in release 1.0.1 (0.738 ns), and `make handoff-1.1` built its views and passed both hand-off checks.
 
@@ -87,9 +87,9 @@ make known-misses                         # runs that show the open bridge fault
 
 `make signoff` builds the partition, its ECO stage and its views, then the top with its own hold ECO stage in a make of its own, so that the top is laid out on the routed partition. Each stage runs again only when the content of its inputs changes. The partition's two sign-off runs go beside the top's flow, and the top's runs follow once the partition's have passed. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The clean build of release 1.0.1 took 2 h 44 min for `make signoff` (9,831 s), the release runs and hand-off after it on 15 cores.
 
-`make release-1.1` applies the patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/src`, synthesises the copy as the top's flow does, lists the endpoints whose function changed and their new cones (`scripts/eco_plan.py`), and builds them into release 1.0.1's routed top (`flow/tia_top/functional_eco.tcl`). Its sign-off configuration is `signoff/tia_top_eco.toml`, with a frozen table against release 1.0.1's top and goals on the cells added, cells moved and nets rerouted.
+`make release-1.1` (after `make signoff`, in the same folder) applies the patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/src`, synthesises the copy as the top's flow does, lists the endpoints whose function changed and their new cones (`scripts/eco_plan.py`), and builds them into release 1.0.1's routed top (`flow/tia_top/functional_eco.tcl`). Its sign-off configuration is `signoff/tia_top_eco.toml`, with a frozen table against release 1.0.1's top and goals on the cells added, cells moved and nets rerouted.
 
-`.ci/run` passed on a clean clone of commit abe79d4 with an empty HOME in 19 min 6 s; later commits add targets outside CI (`make eco-bench-fault`) and documents. `make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault. `make handoff-check-fault` and `make handoff-views-check-fault` do the same for the hand-off checks.
+`.ci/run` passed on a clean clone of commit 01547f1 with an empty HOME in 16 min 0 s; later commits change documents and run records only. `make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault. `make handoff-check-fault` and `make handoff-views-check-fault` do the same for the hand-off checks.
 
 ## Open
 
@@ -97,5 +97,6 @@ make known-misses                         # runs that show the open bridge fault
 - The flat `clk_meas` skew at the slow corner is 0.741 ns against 0.7 ns (release 1.0.1; release 1.1 0.738 ns, release 1.0 0.676 ns). Both ends are single sinks that the tree builder left apart from their branches (run record `runs/skew_1.rst`). The early end, `u_boundary1/rdata[10]`, hangs on a branch buffer of the top's tree without a leaf buffer, 0.113 ns before every other top sink. The late end, partition 2's `u_count_ram` port B clock, passes one more latency-balancing buffer than the other SRAM clock pins. The body of the partition's tree is as tight as in release 1.0. Mending either end needs a new layout, which neither release allows.
 - The review of release 1.1's change found two older faults of the bridge that it does not fix (design review, E2 and E3). `make known-misses` shows both on both releases. A write answered with ERROR around a short `rst_meas_n` pulse can still be carried out after the reset (E3: 42 writes, in capture mode and in functional mode). `hresetn` falling inside the capture window of the `clk_meas` edge that takes a write can let part of the write through (E2, shown with a bench model of that window: 2 of 8 writes landed at another word). The interface note gives the host a rule that avoids E3 in every case that the runs tried.
 - Sign-off's planted faults rerun only the design's own bench, so no planted fault of release 1.1's configuration shows its run `reset_fab_test` failing. `make eco-bench-fault` stands in: the run passes on release 1.1's RTL and fails on release 1.0.1's bridge with 76 errors (test plan).
+- The fix of the top's flow digests (commit 01547f1) has not run through a full build. Before it, a make through `top-final` after `make signoff` ran the top's flow again from synthesis, with the same databases as a result (`runs/rebuild_1.rst`).
 - The own checks take each level's latest database by date. After a hand-run of an earlier stage in a finished build they read that stage: the first `make check-faults` on release 1.0.1 read the top's `3_2_place_iop` that way, and was run again on the final layout (`runs/release_101.rst`, Later runs).
 - No Liberty view is written for the test modes; the stand-alone constraints with the netlists and SPEF are the test-mode views (integration notes, Timing views).
