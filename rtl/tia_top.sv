@@ -179,6 +179,7 @@ module tia_top
   tia_ahb_bridge_fab u_bridge_fab (
     .clk            (fab_clock),
     .rst_n          (hresetn),
+    .test_mode      (test_mode),
     .start          (slave_start),
     .write          (slave_write),
     .address        (slave_address),

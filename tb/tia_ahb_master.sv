@@ -79,7 +79,8 @@ module tia_ahb_master (
   // PIPELINED TRANSFERS
   // Inputs change and outputs are sampled at the falling edge of hclk, half a cycle away from
   // the slave's rising edge. The address of the next transfer sits on the bus during the data
-  // phase of the one before, as AHB-Lite allows.
+  // phase of the one before, as AHB-Lite allows. A fall of hresetn ends the queue at once, as in
+  // a master with an asynchronous reset, so that a pulse between two falling edges is not missed.
   task automatic run();
     int next_issue = 0;
     int address_slot = -1;
@@ -90,7 +91,7 @@ module tia_ahb_master (
     logic ready_now;
 
     forever begin
-      @(negedge hclk);
+      @(negedge hclk or negedge hresetn);
 
       if (!hresetn) begin
         drive_idle();
