@@ -8,25 +8,35 @@ CHECKS_CHANNEL_REPORTS = $(CURDIR)/build/flow/tia_channel/reports/ihp-sg13g2/tia
 CHECKS_TOP_RESULTS = $(CURDIR)/build/flow/tia_top/results/ihp-sg13g2/tia_top/base
 CHECKS_TOP_REPORTS = $(CURDIR)/build/flow/tia_top/reports/ihp-sg13g2/tia_top/base
 
-# The latest database of a level is the one written last, since a rerun from an earlier stage
-# leaves the later ones stale. Recipes expand this only when they run, so a database that the
-# flow writes earlier in the same make is found.
-# $(1) results folder, $(2) stages to choose from.
-CHECKS_STAGES_ROUTED = 6_final 5_3_fillcell 5_2_route 5_1_grt
-CHECKS_STAGES_TREE = $(CHECKS_STAGES_ROUTED) 4_cts
-CHECKS_STAGES_PLACED = $(CHECKS_STAGES_TREE) 3_5_place_dp 3_4_place_resized 3_3_place_gp 3_2_place_iop 3_1_place_gp_skip_io
-CHECKS_STAGES_MACROS = $(CHECKS_STAGES_PLACED) 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell 2_2_floorplan_macro
-checks_latest = $(or $(shell ls -t $(wildcard $(foreach stage,$(2),$(1)/$(stage).odb)) /dev/null 2>/dev/null | grep -v '^/dev/null' | head -1),$(1)/no_database.odb)
+# NAMED DATABASES
+# Every check reads the stage that it names, the final one unless its comment says otherwise.
+# None picks a database by date: a stage rerun by hand in a finished build is newer than the
+# final database and would stand in for it. A named input that is missing fails the check.
+CHECKS_CHANNEL_DATABASE ?= $(CHECKS_CHANNEL_RESULTS)/6_final.odb
+CHECKS_TOP_DATABASE ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+CHECKS_CHANNEL_FLOW_NETLIST ?= $(CHECKS_CHANNEL_RESULTS)/6_final.v
+CHECKS_TOP_FLOW_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
+CHECKS_CHANNEL_PLACED ?= $(CHECKS_CHANNEL_RESULTS)/3_3_place_gp.odb
+
+# "instance=file" names the file, and "none" is no file. Each file is listed once.
+checks_unique = $(if $(1),$(firstword $(1)) $(call checks_unique,$(filter-out $(firstword $(1)),$(1))))
+checks_files = $(call checks_unique,$(filter-out none,$(foreach file,$(1),$(lastword $(subst =, ,$(file))))))
+
+# $(1) check name, $(2) input files
+checks_inputs = for file in $(call checks_files,$(2)); do [ -f $$file ] || { echo "FAIL $(1): $$file not found"; exit 1; }; done
 
 CHECKS_OPENROAD_PYTHON = openroad -python -exit -threads $(CHECKS_THREADS)
 CHECKS_STA = sta -no_init -no_splash -exit
 
-# $(1) log name, $(2) command. The log keeps the tool's output, and the summary lines are
-# printed. A run that ends without a verdict fails.
+# $(1) log name, $(2) command, $(3) input files. The log names the inputs and keeps the tool's
+# output, and the summary lines are printed. A run that ends without a verdict fails.
 define checks_run
 	@mkdir -p $(CHECKS_WORK)
-	@$(2) > $(CHECKS_WORK)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|error|clock_report|insertion|skew|nominal|arrival)' $(CHECKS_WORK)/$(1).log; \
+	@for file in $(call checks_files,$(3)); do \
+		if [ -f $$file ]; then echo "input: $$file"; else echo "FAIL $(1): $$file not found"; fi; \
+	done > $(CHECKS_WORK)/$(1).log; \
+	if grep -q '^FAIL' $(CHECKS_WORK)/$(1).log; then status=1; else $(2) >> $(CHECKS_WORK)/$(1).log 2>&1; status=$$?; fi; \
+	grep -E '^(PASS|FAIL|error|input|clock_report|insertion|skew|nominal|arrival)' $(CHECKS_WORK)/$(1).log; \
 	grep -qE '^(PASS|FAIL)' $(CHECKS_WORK)/$(1).log || { echo "FAIL $(1): no verdict, see $(CHECKS_WORK)/$(1).log"; status=1; }; \
 	exit $$status
 endef
@@ -35,31 +45,30 @@ endef
 	clock-report clock-report-channel clock-report-top clock-report-top-slow clock-report-top-typ clock-report-top-fast \
 	hold-buffers check-channels flat-timing check-faults
 
-checks: check-chains scan-shift-sim four-state-sim clock-report hold-buffers check-channels flat-timing scan-en-window \
-	scan-capture-sim
+checks: check-chains scan-shift-sim four-state-sim clock-report tree-band hold-buffers check-channels flat-timing \
+	scan-en-window scan-capture-sim
 
 # SCAN CHAINS
-# The flow stitches the chains in placement, so the latest placed database of each level is read.
 check-chains:
 	$(call checks_run,check_chains,$(CHECKS_OPENROAD_PYTHON) scripts/check_chains.py \
-		--channel $(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_PLACED)) --channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt \
-		--top $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED)) --top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt)
+		--channel $(CHECKS_CHANNEL_DATABASE) --channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt \
+		--top $(CHECKS_TOP_DATABASE) --top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt,\
+		$(CHECKS_CHANNEL_DATABASE) $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt $(CHECKS_TOP_DATABASE) $(CHECKS_TOP_REPORTS)/scan_chains.rpt)
 
 # SCAN SHIFT SIMULATION
-# Each level's final netlist when it is routed, else its latest placed database, written out
-# as Verilog.
-checks_channel_netlist = $(or $(wildcard $(CHECKS_CHANNEL_RESULTS)/6_final.v),$(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_PLACED)))
-checks_top_netlist = $(or $(wildcard $(CHECKS_TOP_RESULTS)/6_final.v),$(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED)))
-
+# On the flow's final netlist of each level.
 scan-shift-sim: scan-shift-sim-channel scan-shift-sim-top
 
 scan-shift-sim-channel:
-	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_channel --channel $(checks_channel_netlist) \
+	@$(call checks_inputs,scan_shift_sim,$(CHECKS_CHANNEL_FLOW_NETLIST) $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt)
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_channel --channel $(CHECKS_CHANNEL_FLOW_NETLIST) \
 		--channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt --work $(CHECKS_WORK)/scan_shift_channel
 
 scan-shift-sim-top:
-	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_top --channel $(checks_channel_netlist) \
-		--channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt --top $(checks_top_netlist) \
+	@$(call checks_inputs,scan_shift_sim,$(CHECKS_CHANNEL_FLOW_NETLIST) $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt \
+		$(CHECKS_TOP_FLOW_NETLIST) $(CHECKS_TOP_REPORTS)/scan_chains.rpt)
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tia_top --channel $(CHECKS_CHANNEL_FLOW_NETLIST) \
+		--channel-report $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt --top $(CHECKS_TOP_FLOW_NETLIST) \
 		--top-report $(CHECKS_TOP_REPORTS)/scan_chains.rpt --work $(CHECKS_WORK)/scan_shift_top
 
 # SCAN CAPTURE SIMULATION
@@ -82,10 +91,13 @@ scan_capture = $(CHECKS_PYTHON) scripts/scan_capture_sim.py --level $(1) --seed 
 scan-capture-sim: scan-capture-sim-channel scan-capture-sim-top
 
 scan-capture-sim-channel:
-	$(call scan_capture,tia_channel,$(checks_channel_netlist),,$(SCAN_CAPTURE_WORK)/channel)
+	@$(call checks_inputs,scan_capture_sim,$(CHECKS_CHANNEL_FLOW_NETLIST) $(CHECKS_CHANNEL_RESULTS)/1_2_yosys.v)
+	$(call scan_capture,tia_channel,$(CHECKS_CHANNEL_FLOW_NETLIST),,$(SCAN_CAPTURE_WORK)/channel)
 
 scan-capture-sim-top:
-	$(call scan_capture,tia_top,$(checks_channel_netlist),$(checks_top_netlist),$(SCAN_CAPTURE_WORK)/top)
+	@$(call checks_inputs,scan_capture_sim,$(CHECKS_CHANNEL_FLOW_NETLIST) $(CHECKS_CHANNEL_RESULTS)/1_2_yosys.v \
+		$(CHECKS_TOP_FLOW_NETLIST) $(CHECKS_TOP_RESULTS)/1_2_yosys.v)
+	$(call scan_capture,tia_top,$(CHECKS_CHANNEL_FLOW_NETLIST),$(CHECKS_TOP_FLOW_NETLIST),$(SCAN_CAPTURE_WORK)/top)
 
 # The simulation must pass on the final netlists and fail, with mismatches, on copies in which
 # the gate that drives one flop's D is replaced by its complement: a PLL index bit in the
@@ -96,10 +108,11 @@ SCAN_CAPTURE_FAULT_TOP_FLOP ?= u_boundary2/bist_addr_pin[3]$$_DFF_PN0_
 SCAN_CAPTURE_FAULTS = $(SCAN_CAPTURE_WORK)/faults
 
 scan-capture-sim-fault:
+	@$(call checks_inputs,scan_capture_sim_fault,$(CHECKS_CHANNEL_FLOW_NETLIST) $(CHECKS_TOP_FLOW_NETLIST))
 	@mkdir -p $(SCAN_CAPTURE_FAULTS)
-	@$(CHECKS_PYTHON) tests/cases/capture_fault.py $(CHECKS_CHANNEL_RESULTS)/6_final.v $(SCAN_CAPTURE_FAULTS)/tia_channel.v \
+	@$(CHECKS_PYTHON) tests/cases/capture_fault.py $(CHECKS_CHANNEL_FLOW_NETLIST) $(SCAN_CAPTURE_FAULTS)/tia_channel.v \
 		--flop '$(SCAN_CAPTURE_FAULT_CHANNEL_FLOP)' > $(SCAN_CAPTURE_FAULTS)/make.log 2>&1 || { tail -3 $(SCAN_CAPTURE_FAULTS)/make.log; exit 1; }
-	@$(CHECKS_PYTHON) tests/cases/capture_fault.py $(CHECKS_TOP_RESULTS)/6_final.v $(SCAN_CAPTURE_FAULTS)/tia_top.v \
+	@$(CHECKS_PYTHON) tests/cases/capture_fault.py $(CHECKS_TOP_FLOW_NETLIST) $(SCAN_CAPTURE_FAULTS)/tia_top.v \
 		--flop '$(SCAN_CAPTURE_FAULT_TOP_FLOP)' >> $(SCAN_CAPTURE_FAULTS)/make.log 2>&1 || { tail -3 $(SCAN_CAPTURE_FAULTS)/make.log; exit 1; }
 	@cat $(SCAN_CAPTURE_FAULTS)/make.log
 	@failed=0; \
@@ -109,17 +122,15 @@ scan-capture-sim-fault:
 		elif [ $$wanted = fail ] && [ $$status -ne 0 ] && grep -qE '^error: chain .*mismatches' $$log; then \
 			grep -E '^error: chain' $$log; echo "caught $$name: $$verdict"; \
 		else echo "FAIL scan-capture-sim-fault: $$name should $$wanted, gave status $$status: $$verdict"; failed=1; fi; }; \
-	expect pass scan_capture $(call scan_capture,tia_channel,$(CHECKS_CHANNEL_RESULTS)/6_final.v,,$(SCAN_CAPTURE_FAULTS)/scan_capture); \
+	expect pass scan_capture $(call scan_capture,tia_channel,$(CHECKS_CHANNEL_FLOW_NETLIST),,$(SCAN_CAPTURE_FAULTS)/scan_capture); \
 	expect fail scan_capture_gate $(call scan_capture,tia_channel,$(SCAN_CAPTURE_FAULTS)/tia_channel.v,,$(SCAN_CAPTURE_FAULTS)/scan_capture_gate); \
-	expect pass chip_scan_capture $(call scan_capture,tia_top,$(CHECKS_CHANNEL_RESULTS)/6_final.v,$(CHECKS_TOP_RESULTS)/6_final.v,$(SCAN_CAPTURE_FAULTS)/chip_scan_capture); \
-	expect fail chip_scan_capture_gate $(call scan_capture,tia_top,$(CHECKS_CHANNEL_RESULTS)/6_final.v,$(SCAN_CAPTURE_FAULTS)/tia_top.v,$(SCAN_CAPTURE_FAULTS)/chip_scan_capture_gate); \
+	expect pass chip_scan_capture $(call scan_capture,tia_top,$(CHECKS_CHANNEL_FLOW_NETLIST),$(CHECKS_TOP_FLOW_NETLIST),$(SCAN_CAPTURE_FAULTS)/chip_scan_capture); \
+	expect fail chip_scan_capture_gate $(call scan_capture,tia_top,$(CHECKS_CHANNEL_FLOW_NETLIST),$(SCAN_CAPTURE_FAULTS)/tia_top.v,$(SCAN_CAPTURE_FAULTS)/chip_scan_capture_gate); \
 	exit $$failed
 
 # FOUR-STATE RESET SIMULATION
-# CHECKS_FOUR_STATE_PATCH names an RTL patch, such as release 1.1's, for the copy it simulates.
-CHECKS_FOUR_STATE_PATCH ?=
 four-state-sim:
-	scripts/four_state_sim.sh $(CHECKS_WORK)/four_state $(CHECKS_FOUR_STATE_PATCH)
+	scripts/four_state_sim.sh $(CHECKS_WORK)/four_state
 
 # FINAL VIEWS
 # Each level's final netlist and SPEF. The top is timed flat, with the partition's netlist
@@ -139,11 +150,12 @@ CHECKS_FLAT_SPEFS ?= $(CHECKS_TOP_SPEF) $(foreach instance,$(CHECKS_INSTANCES),$
 # They are written at every use, so that the checks never start a flow step.
 .PHONY: checks-netlists
 checks-netlists:
+	@$(call checks_inputs,checks_netlists,$(CHECKS_CHANNEL_DATABASE) $(CHECKS_TOP_DATABASE))
 	@mkdir -p $(CHECKS_WORK)/netlists
-	@for pair in tia_channel=$(CHECKS_CHANNEL_RESULTS) tia_top=$(CHECKS_TOP_RESULTS); do \
-		level=$${pair%%=*}; database=$${pair#*=}/6_final.odb; \
+	@for pair in tia_channel=$(CHECKS_CHANNEL_DATABASE) tia_top=$(CHECKS_TOP_DATABASE); do \
+		level=$${pair%%=*}; database=$${pair#*=}; echo "input: $$database" > $(CHECKS_WORK)/netlists/$$level.log; \
 		env DATABASE=$$database NETLIST=$(CHECKS_WORK)/netlists/$$level.v openroad -no_init -no_splash -threads 1 \
-			-exit scripts/write_netlist.tcl > $(CHECKS_WORK)/netlists/$$level.log 2>&1 \
+			-exit scripts/write_netlist.tcl >> $(CHECKS_WORK)/netlists/$$level.log 2>&1 \
 			|| { tail -5 $(CHECKS_WORK)/netlists/$$level.log; rm -f $(CHECKS_WORK)/netlists/$$level.v; exit 1; }; \
 	done
 
@@ -155,26 +167,62 @@ clock-report: clock-report-channel clock-report-top
 clock-report-channel: checks-netlists
 	$(call checks_run,clock_report_channel,env DESIGN=tia_channel ROOT_PORT=clk SDC=constraints/tia_channel/func.sdc \
 		NETLISTS="$(CHECKS_CHANNEL_NETLIST)" SPEFS="$(CHECKS_CHANNEL_SPEFS)" \
-		$(CHECKS_STA) scripts/clock_report.tcl)
+		$(CHECKS_STA) scripts/clock_report.tcl,$(CHECKS_CHANNEL_NETLIST) $(CHECKS_CHANNEL_SPEFS))
 
 # The flat report runs at every corner, for the insertion that the front end balances to.
 clock-report-top: clock-report-top-slow clock-report-top-typ clock-report-top-fast
 
 clock-report-top-slow clock-report-top-typ clock-report-top-fast: clock-report-top-%: checks-netlists
 	$(call checks_run,clock_report_top_$*,env DESIGN=tia_top ROOT_PORT=clk_meas CORNER=$* SDC=constraints/tia_top/func.sdc \
-		NETLISTS="$(CHECKS_FLAT_NETLISTS)" SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/clock_report.tcl)
+		NETLISTS="$(CHECKS_FLAT_NETLISTS)" SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/clock_report.tcl,\
+		$(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_SPEFS))
+
+# CLOCK TREE BAND
+# The bands of the specification (Clock tree, Skew). On each level's tree database, with
+# placement estimates: every flop and SRAM clock pin on a leaf, and the partition's sinks
+# within its band. Flat on the extracted chip at the slow corner: each partition's band, the
+# spread of the partitions' medians, and the top's sinks against the partitions' bands.
+CHECKS_CHANNEL_TREE ?= $(CHECKS_CHANNEL_RESULTS)/4_cts.odb
+CHECKS_TOP_TREE ?= $(CHECKS_TOP_RESULTS)/4_cts.odb
+CHECKS_CHANNEL_SLOW_LIB ?= $(CURDIR)/build/flow/tia_channel/views/tia_channel_slow.lib
+TREE_BAND_PARTITION = 0.085
+TREE_BAND_PORTS = 0.08
+TREE_BAND_TOP = 0.05
+
+.PHONY: tree-band tree-band-channel tree-band-top tree-band-flat
+
+tree-band: tree-band-channel tree-band-top tree-band-flat
+
+tree-band-channel:
+	$(call checks_run,tree_band_channel,sh -c 'env DATABASE=$(CHECKS_CHANNEL_TREE) SDC=constraints/tia_channel/func.sdc \
+		OUT=$(CHECKS_WORK)/tree_band_channel.txt openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_sinks.tcl \
+		&& $(CHECKS_PYTHON) scripts/clock_sinks.py --clock clk_meas --leaf --band $(TREE_BAND_PARTITION) $(CHECKS_WORK)/tree_band_channel.txt',\
+		$(CHECKS_CHANNEL_TREE))
+
+tree-band-top:
+	$(call checks_run,tree_band_top,sh -c 'env DATABASE=$(CHECKS_TOP_TREE) BLOCK_LIBS=$(CHECKS_CHANNEL_SLOW_LIB) SDC=constraints/tia_top/func.sdc \
+		OUT=$(CHECKS_WORK)/tree_band_top.txt openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_sinks.tcl \
+		&& $(CHECKS_PYTHON) scripts/clock_sinks.py --clock clk_meas --leaf $(CHECKS_WORK)/tree_band_top.txt',\
+		$(CHECKS_TOP_TREE) $(CHECKS_CHANNEL_SLOW_LIB))
+
+tree-band-flat: checks-netlists
+	$(call checks_run,tree_band_flat,sh -c 'env DESIGN=tia_top SDC=constraints/tia_top/func.sdc NETLISTS="$(CHECKS_FLAT_NETLISTS)" \
+		SPEFS="$(CHECKS_FLAT_SPEFS)" OUT=$(CHECKS_WORK)/tree_band_flat.txt $(CHECKS_STA) scripts/clock_sinks.tcl \
+		&& $(CHECKS_PYTHON) scripts/clock_sinks.py --clock clk_meas \
+		--flat $(TREE_BAND_PARTITION) $(TREE_BAND_PORTS) $(TREE_BAND_TOP) $(CHECKS_WORK)/tree_band_flat.txt',\
+		$(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_SPEFS))
 
 # HOLD BUFFER AREA
 hold-buffers:
 	$(call checks_run,hold_buffers,$(CHECKS_OPENROAD_PYTHON) scripts/hold_buffers.py \
-		--channel $(CHECKS_CHANNEL_RESULTS)/6_final.odb --top $(CHECKS_TOP_RESULTS)/6_final.odb)
+		--channel $(CHECKS_CHANNEL_DATABASE) --top $(CHECKS_TOP_DATABASE),$(CHECKS_CHANNEL_DATABASE) $(CHECKS_TOP_DATABASE))
 
 # CHANNELS AND UTILIZATION
-# Utilization is a floorplan figure, so it is read on the placed partition, before the tree
-# and the repairs add their cells.
+# Utilization is a floorplan figure, so it is read on the placed partition (3_3_place_gp),
+# before the tree and the repairs add their cells. The channels are measured on the final top.
 check-channels:
 	$(call checks_run,check_channels,$(CHECKS_OPENROAD_PYTHON) scripts/check_channels.py \
-		--top $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_MACROS)) --channel $(CHECKS_CHANNEL_RESULTS)/3_3_place_gp.odb)
+		--top $(CHECKS_TOP_DATABASE) --channel $(CHECKS_CHANNEL_PLACED),$(CHECKS_TOP_DATABASE) $(CHECKS_CHANNEL_PLACED))
 
 # STRICT ANTENNA DECK ON THE TOP
 # The kit's antenna deck counts a driver that only a higher metal joins, and so passes most
@@ -201,6 +249,7 @@ CHECKS_MODES = func shift capture
 CHECKS_CORNERS = slow fast
 
 flat-timing: checks-netlists
+	@$(call checks_inputs,flat_timing,$(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_SPEFS))
 	@mkdir -p $(CHECKS_WORK)/flat_timing
 	@failed=0; for mode in $(CHECKS_MODES); do for corner in $(CHECKS_CORNERS); do \
 		env DESIGN=tia_top MODE=$$mode CORNER=$$corner SDC=constraints/tia_top/$$mode.sdc \
@@ -220,6 +269,7 @@ CHECKS_WINDOW_CORNERS = slow typ fast
 scan-en-window: $(CHECKS_WINDOW_CORNERS:%=scan-en-window-%)
 
 $(CHECKS_WINDOW_CORNERS:%=scan-en-window-%): scan-en-window-%: checks-netlists
+	@$(call checks_inputs,scan_en_window,$(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_SPEFS) $(CHECKS_CHANNEL_SPEFS))
 	@mkdir -p $(CHECKS_WORK)/scan_en_window
 	@failed=0; \
 	window() { log=$(CHECKS_WORK)/scan_en_window/$$1_$*.log; \
@@ -236,8 +286,9 @@ $(CHECKS_WINDOW_CORNERS:%=scan-en-window-%): scan-en-window-%: checks-netlists
 SCAN_EN_FAULT_CORNER ?= fast
 
 scan-en-window-fault: checks-netlists
+	@$(call checks_inputs,scan_en_window_fault,$(CHECKS_TOP_DATABASE) $(CHECKS_FLAT_SPEFS))
 	@mkdir -p $(CHECKS_WORK)/faults
-	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_en_fault.py $(CHECKS_TOP_RESULTS)/6_final.odb $(CHECKS_WORK)/faults/scan_en.odb \
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_en_fault.py $(CHECKS_TOP_DATABASE) $(CHECKS_WORK)/faults/scan_en.odb \
 		> $(CHECKS_WORK)/faults/scan_en_make.log 2>&1 || { tail -3 $(CHECKS_WORK)/faults/scan_en_make.log; exit 1; }
 	@env DATABASE=$(CHECKS_WORK)/faults/scan_en.odb NETLIST=$(CHECKS_WORK)/faults/scan_en.v openroad -no_init -no_splash -threads 1 \
 		-exit scripts/write_netlist.tcl >> $(CHECKS_WORK)/faults/scan_en_make.log 2>&1 || { tail -3 $(CHECKS_WORK)/faults/scan_en_make.log; exit 1; }
@@ -255,18 +306,21 @@ scan-en-window-fault: checks-netlists
 
 # PLANTED FAULTS
 # Each check runs on a good input and must pass, then on a copy with a planted fault and must
-# fail. The faults are made in build/checks/faults from each level's latest placed database,
-# the clock fault from the partition's latest one with a clock tree and the channel fault from
-# the top's latest one with the partitions placed. Flat timing is shown on the partition alone,
-# with a clock fault in its final views.
+# fail. The faults are made in CHECKS_WORK/faults from the final database of each level. A run
+# on a build in progress names its stages here: the chain and hold faults need a placed
+# partition, the clock fault one with its tree, and the channel fault the top with its
+# partitions placed. Flat timing is shown on the partition alone, with a clock fault in its
+# final views.
 CHECKS_FAULTS = $(CHECKS_WORK)/faults
-CHECKS_FAULT_CHANNEL = $(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_PLACED))
-CHECKS_FAULT_CHANNEL_TREE = $(call checks_latest,$(CHECKS_CHANNEL_RESULTS),$(CHECKS_STAGES_TREE))
-CHECKS_FAULT_TOP = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_MACROS))
-CHECKS_FAULT_TOP_PLACED = $(call checks_latest,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES_PLACED))
+CHECKS_FAULT_CHANNEL ?= $(CHECKS_CHANNEL_DATABASE)
+CHECKS_FAULT_CHANNEL_TREE ?= $(CHECKS_CHANNEL_DATABASE)
+CHECKS_FAULT_TOP ?= $(CHECKS_TOP_DATABASE)
+CHECKS_FAULT_TOP_PLACED ?= $(CHECKS_TOP_DATABASE)
 CHECKS_FAULT_REPORT = $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt
 
 check-faults: checks-netlists scan-capture-sim-fault scan-en-window-fault
+	@$(call checks_inputs,check_faults,$(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULT_CHANNEL_TREE) $(CHECKS_FAULT_TOP) \
+		$(CHECKS_FAULT_TOP_PLACED) $(CHECKS_CHANNEL_DATABASE) $(CHECKS_CHANNEL_PLACED) $(CHECKS_FAULT_REPORT) $(CHECKS_TOP_REPORTS)/scan_chains.rpt)
 	@mkdir -p $(CHECKS_FAULTS)
 	@echo "faults made from $(CHECKS_FAULT_CHANNEL), $(CHECKS_FAULT_CHANNEL_TREE), $(CHECKS_FAULT_TOP_PLACED) and $(CHECKS_FAULT_TOP)"
 	@$(CHECKS_OPENROAD_PYTHON) tests/cases/scan_fault.py --kind skip $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/scan_skip.odb > $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
@@ -276,7 +330,7 @@ check-faults: checks-netlists scan-capture-sim-fault scan-en-window-fault
 	@$(CHECKS_OPENROAD_PYTHON) tests/cases/hold_fault.py $(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULTS)/hold.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
 	@$(CHECKS_OPENROAD_PYTHON) tests/cases/channel_fault.py $(CHECKS_FAULT_TOP) $(CHECKS_FAULTS)/channel.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
 	@$(CHECKS_OPENROAD_PYTHON) tests/cases/clock_fault.py $(CHECKS_FAULT_CHANNEL_TREE) $(CHECKS_FAULTS)/clock.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
-	@$(CHECKS_OPENROAD_PYTHON) tests/cases/clock_fault.py $(CHECKS_CHANNEL_RESULTS)/6_final.odb $(CHECKS_FAULTS)/timing.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/clock_fault.py $(CHECKS_CHANNEL_DATABASE) $(CHECKS_FAULTS)/timing.odb >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
 	@printf 'read_db %s\nwrite_verilog %s\n' $(CHECKS_FAULTS)/timing.odb $(CHECKS_FAULTS)/timing.v > $(CHECKS_FAULTS)/timing_write.tcl
 	@openroad -no_init -no_splash -exit $(CHECKS_FAULTS)/timing_write.tcl >> $(CHECKS_FAULTS)/make.log 2>&1 || { tail -3 $(CHECKS_FAULTS)/make.log; exit 1; }
 	@failed=0; \
@@ -296,7 +350,7 @@ check-faults: checks-netlists scan-capture-sim-fault scan-en-window-fault
 	timing() { env DESIGN=tia_channel MODE=func CORNER=slow SDC=constraints/tia_channel/func.sdc NETLISTS=$$1 SPEFS=$(CHECKS_CHANNEL_SPEF) \
 		$(CHECKS_STA) scripts/flat_timing.tcl; }; \
 	holds() { $(CHECKS_OPENROAD_PYTHON) scripts/hold_buffers.py --channel $$1 --top $(CHECKS_FAULT_TOP); }; \
-	channels() { $(CHECKS_OPENROAD_PYTHON) scripts/check_channels.py --top $$1 --channel $(CHECKS_CHANNEL_RESULTS)/3_3_place_gp.odb; }; \
+	channels() { $(CHECKS_OPENROAD_PYTHON) scripts/check_channels.py --top $$1 --channel $(CHECKS_CHANNEL_PLACED); }; \
 	expect pass chains chains $(CHECKS_FAULT_CHANNEL); \
 	expect fail chains_skip chains $(CHECKS_FAULTS)/scan_skip.odb; \
 	expect fail chains_clock chains $(CHECKS_FAULTS)/scan_clock.odb; \

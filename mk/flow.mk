@@ -138,7 +138,7 @@ channel-detail-place: $(CHANNEL_RESULTS)/3_place.odb
 # The hook reads the flow SDC and its pieces again, so they are inputs of this step.
 $(CHANNEL_DIGESTS)/4_1_cts: $(CHANNEL_DIGESTS)/variables.sh $(CHANNEL_RESULTS)/3_place.odb FORCE
 	$(call step_digest,$@,$<,$(notdir $@),$(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_RESULTS)/3_place.sdc \
-		$(CHANNEL_LATE_INPUTS) flow/tia_channel/pre_cts.tcl flow/tia_channel/post_cts.tcl constraints/tia_channel/flow.sdc \
+		$(CHANNEL_LATE_INPUTS) flow/tia_channel/pre_cts.tcl flow/tia_channel/post_cts.tcl flow/clock_band.tcl constraints/tia_channel/flow.sdc \
 		constraints/tia_channel/ports_meas.sdc constraints/environment.sdc)
 
 $(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_DIGESTS)/4_1_cts
@@ -291,7 +291,15 @@ TOP_CHANNEL_ROUTED = $(and $(wildcard $(CHANNEL_LEF)),$(wildcard $(CHANNEL_GDS))
 TOP_CHANNEL_LEF = $(TOP_WORK)/channel/tia_channel.lef
 TOP_CHANNEL_SOURCE = $(if $(TOP_CHANNEL_ROUTED),$(CHANNEL_LEF),$(CHANNEL_ABSTRACT))
 
+# A partly written set of views stops every top step. The top would otherwise be laid out
+# again on the placed partition's abstract.
+TOP_CHANNEL_VIEW_FILES = $(CHANNEL_LEF) $(CHANNEL_GDS) $(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_TYP) $(CHANNEL_LIB_FAST)
+top_channel_missing = $(filter-out $(wildcard $(TOP_CHANNEL_VIEW_FILES)),$(TOP_CHANNEL_VIEW_FILES))
+top_channel_message = FAIL top flow: partition views incomplete, no $(top_channel_missing), run make channel-views
+top_channel_complete = $(if $(TOP_CHANNEL_ROUTED),,$(if $(wildcard $(TOP_CHANNEL_VIEW_FILES)),echo "$(top_channel_message)"; exit 1))
+
 $(TOP_CHANNEL_LEF): $(TOP_CHANNEL_SOURCE)
+	@$(top_channel_complete)
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
@@ -305,6 +313,7 @@ ORFS_TOP = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/tia_top/config.mk WORK_HOME
 # once the top's final GDS was written, so that any later make through top-final ran the top's
 # flow again from synthesis.
 define top_variables
+	@$(top_channel_complete)
 	@mkdir -p $(TOP_DIGESTS)
 	@$(ORFS_TOP) vars >/dev/null
 	@grep -E '^export [A-Za-z_][A-Za-z0-9_]*=("[^"]*"|[^"]*)$$' $(TOP_OBJECTS)/vars.sh \
@@ -320,7 +329,7 @@ $(TOP_DIGESTS)/variables.sh: $(TOP_FLOORPLAN)/outline.mk FORCE
 
 # Steps after placement lie outside the stages that the digest script sorts variables into,
 # so their digests take the configuration and hooks as files.
-TOP_LATE_INPUTS = $(TOP_FLOW)/config.mk $(filter-out $(TOP_FLOW)/eco.tcl,$(wildcard $(TOP_FLOW)/*.tcl)) $(TOP_CHANNEL_LEF) \
+TOP_LATE_INPUTS = $(TOP_FLOW)/config.mk $(filter-out $(TOP_FLOW)/eco.tcl,$(wildcard $(TOP_FLOW)/*.tcl)) flow/clock_band.tcl $(TOP_CHANNEL_LEF) \
 	$(if $(TOP_CHANNEL_ROUTED),$(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_TYP) $(CHANNEL_LIB_FAST))
 
 # SYNTHESIS

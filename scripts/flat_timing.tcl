@@ -68,9 +68,63 @@ if {[info exists ::env(REPORT)]} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORT)
 }
 
+# TEST-MODE REFERENCES
+# The port budgets of the test modes must count from the reference that the top's sign-off
+# takes with the partitions as macros: the register nearest the mean arrival over the top's
+# own registers, or the clock's edge where the top has none. The references that the timer
+# holds are read back from the constraints and compared with that. Functional budgets count
+# from the mean over every register of their clock and are only listed.
+source [file join [file dirname [info script]] .. constraints $::env(DESIGN) top_arrival.sdc]
+close [file tempfile written .sdc]
+write_sdc -no_timestamp $written
+set channel [open $written]
+set lines [split [read $channel] \n]
+close $channel
+file delete $written
+
+set references {}
+foreach line $lines {
+  if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\]} $line -> direction clock]} continue
+  set reference ""
+  regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference
+  dict set references $clock $reference 1
+}
+if {![dict size $references]} {
+  fail "$mode $corner: no port delay was read back from the constraints"
+}
+
+# Pins are compared as objects, since names may be written with escapes.
+set references_differ 0
+dict for {clock used} $references {
+  set expected ""
+  if {$mode ne "func"} {
+    set expected [lindex [at_top_mean_arrival $clock] 3]
+  }
+  foreach reference [dict keys $used] {
+    set pin ""
+    if {$reference eq ""} {
+      puts "reference $mode $corner $clock: clock edge"
+    } else {
+      set pin [get_pins -quiet $reference]
+      if {[llength $pin] != 1} {
+        fail "$mode $corner: the reference pin $reference of $clock is not found again"
+      }
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+      puts [format "reference %s %s %s: %s at %.3f ns" $mode $corner $clock [get_full_name $pin] \
+        [sta::time_sta_ui [lindex $arrival 1]]]
+    }
+    if {$mode ne "func" && $pin ne $expected} {
+      puts "FAIL flat_timing: $mode $corner budgets on $clock count from\
+        [expr {$pin eq "" ? "the clock edge" : [get_full_name $pin]}], not from\
+        [expr {$expected eq "" ? "the clock edge" : [get_full_name $expected]}]"
+      set references_differ 1
+    }
+  }
+}
+
 set setup_ns [expr {$setup * 1e9}]
 set hold_ns [expr {$hold * 1e9}]
-set passed [expr {$setup_ns >= 0.0 && $hold_ns >= 0.0}]
+set passed [expr {$setup_ns >= 0.0 && $hold_ns >= 0.0 && !$references_differ}]
 puts [format "%s flat_timing: %s %s, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns, %s" \
   [expr {$passed ? "PASS" : "FAIL"}] $mode $corner $setup_ns [expr {$setup_total * 1e9}] $hold_ns \
   [expr {$hold_total * 1e9}] $parasitics]

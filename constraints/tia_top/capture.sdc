@@ -21,12 +21,12 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] .. environment.sdc]
 
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] top_arrival.sdc]
 
 # PARTITION PINS
 # Chains 8K to 8K+7 and the tdcK pins belong to partition K, which runs on clk_shiftK.
 for {set partition 0} {$partition < 4} {incr partition} {
-  set tester [at_mean_arrival clk_shift$partition]
+  set tester [at_top_mean_arrival clk_shift$partition]
   set first [expr {8 * $partition}]
   set chain_inputs [get_ports "tdc${partition}_*"]
   set chain_outputs {}
@@ -42,7 +42,7 @@ for {set partition 0} {$partition < 4} {incr partition} {
 
 # ALL OTHER PORTS
 # The top's own flops shift on clk_shift0, and the tester times every other pin against it.
-set tester [at_mean_arrival clk_shift0]
+set tester [at_top_mean_arrival clk_shift0]
 set other_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock
     hwdata[*] hready scan_in[32] scan_in[33] scan_in[34]}]
 set_input_delay {*}$tester -max 16.0 $other_inputs
@@ -56,7 +56,7 @@ set_output_delay {*}$tester -min 0.0 $other_outputs
 # scan_en reaches every group, and each group takes it against its own phase with the scan
 # budget, as it takes its chain pins.
 for {set group 0} {$group < 4} {incr group} {
-  set tester [at_mean_arrival clk_shift$group]
+  set tester [at_top_mean_arrival clk_shift$group]
   set_input_delay {*}$tester -max 16.0 -add_delay [get_ports scan_en]
   set_input_delay {*}$tester -min 0.0 -add_delay [get_ports scan_en]
 }

@@ -24,13 +24,13 @@ set_clock_groups -logically_exclusive -group {clk_meas clk_fab} -group {clk_test
 # registers sit up to 0.9 ns earlier, and the scan_phase flop, on the shift clock's source,
 # 1.9 ns earlier. Their output hold is given here for the flow to repair, with 0.3 ns to spare,
 # since the routed skew left hrdata 0.12 ns short of a repair made to 0.05 ns.
-source /opt/signoff/sdc.tcl
-set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.3 -add_delay [get_ports {hreadyout hresp hrdata[*] irq scan_phase}]
+source $::env(PROJECT_ROOT)/constraints/tia_top/top_arrival.sdc
+set_output_delay {*}[at_top_mean_arrival clk_shift0] -min -0.3 -add_delay [get_ports {hreadyout hresp hrdata[*] irq scan_phase}]
 
-# Flat, the clk_shift0 mean takes in partition 0's 2,645 registers, which the clock reaches
-# up to 0.40 ns (fast) after the top's own. The top's chain outputs are timed against it, so
-# they get 0.5 ns to spare. With 0.3 ns, scan_out[32] still missed flat hold by 0.07 ns.
-set_output_delay {*}[at_mean_arrival clk_shift0] -min -0.5 -add_delay [get_ports {scan_out[32] scan_out[33] scan_out[34]}]
+# The top's chain outputs get 0.5 ns to spare. The margin dates from flat timing that took
+# partition 0's 2,645 registers into the clk_shift0 mean, up to 0.40 ns (fast) after the top's
+# own, where scan_out[32] missed flat hold by 0.07 ns with 0.3 ns.
+set_output_delay {*}[at_top_mean_arrival clk_shift0] -min -0.5 -add_delay [get_ports {scan_out[32] scan_out[33] scan_out[34]}]
 
 # The partitions' scan inputs carry the hold delay of the test modes, and their functional
 # setup is thin. Flat timing sees the partition's own paths with their derates, which its
@@ -58,7 +58,7 @@ set_false_path -from [get_clocks clk_fab] -to [get_clocks clk_meas] -through $sc
 # partitions, so their minimum counts from the clock's edge at its source, and the flow adds
 # the hold delay that this needs.
 for {set partition 0} {$partition < 4} {incr partition} {
-  set tester [at_mean_arrival clk_shift$partition]
+  set tester [at_top_mean_arrival clk_shift$partition]
   set partition_inputs [get_ports "tdc${partition}_*"]
   for {set chain [expr {8 * $partition}]} {$chain < 8 * $partition + 8} {incr chain} {
     lappend partition_inputs [get_ports "scan_in\[$chain\]"]
@@ -71,7 +71,7 @@ for {set partition 0} {$partition < 4} {incr partition} {
 # scan_en gets the capture constraints' budget against each group's phase, so that the flow
 # repairs it as sign-off times it.
 for {set group 0} {$group < 4} {incr group} {
-  set tester [at_mean_arrival clk_shift$group]
+  set tester [at_top_mean_arrival clk_shift$group]
   set_input_delay {*}$tester -max 16.0 -add_delay [get_ports scan_en]
   set_input_delay {*}$tester -min 0.0 -add_delay [get_ports scan_en]
 }

@@ -10,7 +10,10 @@ load_design 5_route.odb 5_route.sdc
 
 # CONSTRAINTS
 # The routed database's SDC was written after the tree, so its port delays already carry
-# their reference pins.
+# their reference pins, each the top register nearest its clock's mean over the top's own
+# registers, as sign-off takes it. They were chosen on placement parasitics for both corners
+# at once, and in release_101 they sat 1 to 17 ps after the pins that sign-off chose on the
+# extracted layout. This stage therefore sees input hold up to 17 ps better than sign-off.
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -20,6 +20,20 @@ foreach net [get_nets -quiet clknet_*] {
   }
 }
 
+# LEAF BUFFERS
+# A sink that the tree builder hangs on a buffer above the leaf level arrives a stage or two
+# before the rest (release 1.0.1's earliest clk_meas sink, 0.11 ns early). Such sinks get a leaf
+# buffer of their own. The band is only reported here: placement estimates put the top's
+# sinks about 0.5 ns later than the routed, extracted top, so the top's band is judged on the
+# extraction.
+source $::env(PROJECT_ROOT)/flow/clock_band.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_band::leaf_buffers clk_meas
+estimate_parasitics -placement
+set sinks [clock_band::arrivals clk_meas]
+clock_band::summary top $sinks [clock_band::median $sinks] 0.075
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the port registers, which exists only
 # once the tree is built, so the constraints are read again before timing repair. Reading

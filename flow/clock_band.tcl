@@ -1,0 +1,316 @@
+# Both levels' tree hooks source this after the tree builder and before timing repair. Arrivals
+# are the slow corner's, nominal, on placement estimates.
+
+namespace eval clock_band {
+  variable buffer_cell sg13g2_buf_16
+  variable stage_ns 0.12
+  variable added 0
+  variable removed 0
+}
+
+proc clock_band::is_gate {inst} {
+  return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
+proc clock_band::is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# The tree builder's dummy loads are buffers whose output drives nothing.
+proc clock_band::drives_load {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flop clock pins and SRAM clock pins. Clock gates pass the clock on, so they are no sinks.
+proc clock_band::sinks {} {
+  set found {}
+  foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */?_CLK]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[is_gate $inst]} {
+      continue
+    }
+    lappend found $pin
+  }
+  return $found
+}
+
+# The latest rising arrival of one clock at a pin, in ns, or an empty string. Several clocks
+# can reach a pin through the clock muxes, so the paths are read one by one.
+proc clock_band::arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) } [$path tag] -> name] || $name ne $clock} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e9}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Sink arrivals of one clock, as a list of {pin name arrival}, for sinks that the clock reaches.
+proc clock_band::arrivals {clock} {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach pin [sinks] {
+    set time [arrival $pin $clock]
+    if {$time eq ""} {
+      continue
+    }
+    lappend result [list $pin [[sta::sta_to_db_pin $pin] getName] $time]
+  }
+  return $result
+}
+
+proc clock_band::median {arrivals} {
+  set values [lsort -real [lmap entry $arrivals {lindex $entry 2}]]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc clock_band::summary {label arrivals centre half} {
+  set values [lsort -real [lmap entry $arrivals {lindex $entry 2}]]
+  set outside 0
+  foreach value $values {
+    if {abs($value - $centre) > $half} {
+      incr outside
+    }
+  }
+  puts [format "clock band %s: %d sinks, %.3f to %.3f ns, median %.3f, band %.3f to %.3f, %d outside" $label \
+    [llength $values] [lindex $values 0] [lindex $values end] [median $arrivals] \
+    [expr {$centre - $half}] [expr {$centre + $half}] $outside]
+  return $outside
+}
+
+# LEAF BUFFERS
+# The tree builder hangs a few sinks on a buffer that also drives lower buffers, one or two
+# stages early. The sinks of such a net move behind a leaf buffer of their own at their centre.
+proc clock_band::leaf_buffers {clock} {
+  variable buffer_cell
+  variable added
+  set block [ord::get_db_block]
+  set nets {}
+  foreach entry [arrivals $clock] {
+    set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict lappend nets [$net getName] $iterm
+    }
+  }
+  set count 0
+  dict for {name iterms} $nets {
+    set net [$block findNet $name]
+    set mixed 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_buffer [$load getInst]] && [drives_load [$load getInst]]} {
+        set mixed 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && !$mixed && ([is_buffer [$driver getInst]] || [is_gate [$driver getInst]])} {
+      continue
+    }
+    if {$driver eq "NULL" && !$mixed} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set loads {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      lappend loads [sta::find_pin [$iterm getName]]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {$x / [llength $iterms] / $units}]
+    set y [expr {$y / [llength $iterms] / $units}]
+    insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads -buffer_cell $buffer_cell -location [list $x $y] \
+      -buffer_name clkleaf -net_name clkleaf_net
+    incr count
+    incr added
+  }
+  puts "clock band: $count leaf buffers added on $clock"
+}
+
+# SUBTREES
+# The sinks below every buffer and gate, as a dict of instance name to sink pin names.
+proc clock_band::below {inst} {
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal]} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[is_buffer $next] || ([is_gate $next] && [[$load getMTerm] getName] eq "CLK")} {
+        lappend found {*}[below $next]
+      } elseif {[string match *CLK [[$load getMTerm] getName]]} {
+        lappend found [$load getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_band::driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "NULL"
+  }
+  return [$driver getInst]
+}
+
+proc clock_band::input_of {inst} {
+  if {[is_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# A buffer taken out of the tree: its loads go to its input net. remove_buffers strips every
+# buffer of the design when its argument is empty, so the cell is looked up first.
+proc clock_band::remove_buffer {inst} {
+  variable removed
+  set cell [sta::find_instance [$inst getName]]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "clock band: no instance [$inst getName]"
+  }
+  remove_buffers [list $cell]
+  incr removed
+}
+
+# BAND REPAIR
+# A sink above the band loses the balancing buffer nearest to it whose whole subtree may move
+# one stage earlier. A sink below the band gets a buffer ahead of the largest group around
+# it that may move one stage later: its clock gate, its leaf, or the sink alone.
+proc clock_band::repair {clock centre half rounds} {
+  variable buffer_cell
+  variable stage_ns
+  variable added
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set times {}
+    foreach entry [arrivals $clock] {
+      dict set times [lindex $entry 1] [lindex $entry 2]
+    }
+    set late {}
+    set early {}
+    dict for {name time} $times {
+      if {$time > $centre + $half} {
+        lappend late [list $name $time]
+      } elseif {$time < $centre - $half} {
+        lappend early [list $name $time]
+      }
+    }
+    puts [format "clock band round %d: %d late, %d early" $round [llength $late] [llength $early]]
+    if {![llength $late] && ![llength $early]} {
+      return 1
+    }
+    set touched {}
+
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      lassign $entry name time
+      set inst [driver_of [$block findITerm $name]]
+      set chain {}
+      while {$inst ne "NULL" && ([is_buffer $inst] || [is_gate $inst])} {
+        lappend chain $inst
+        set inst [driver_of [input_of $inst]]
+      }
+      foreach inst $chain {
+        if {[dict exists $touched [$inst getName]]} {
+          break
+        }
+        if {![string match delaybuf* [$inst getName]]} {
+          continue
+        }
+        set stage [expr {[arrival [sta::find_pin [$inst getName]/X] $clock] - [arrival [sta::find_pin [$inst getName]/A] $clock]}]
+        set under [lmap pin [below $inst] {expr {[dict exists $times $pin] ? [dict get $times $pin] : $centre}}]
+        set latest [tcl::mathfunc::max {*}$under]
+        set earliest [tcl::mathfunc::min {*}$under]
+        if {$latest - $stage <= $centre + $half && $earliest - $stage >= $centre - $half} {
+          foreach pin [below $inst] {
+            dict set touched $pin 1
+          }
+          dict set touched [$inst getName] 1
+          remove_buffer $inst
+          break
+        }
+      }
+    }
+
+    foreach entry [lsort -real -index 1 $early] {
+      lassign $entry name time
+      if {[dict exists $touched $name]} {
+        continue
+      }
+      set sink [$block findITerm $name]
+      set leaf [driver_of $sink]
+      set groups {}
+      set gate "NULL"
+      set inst $leaf
+      while {$inst ne "NULL" && ([is_buffer $inst] || [is_gate $inst])} {
+        if {[is_gate $inst]} {
+          set gate $inst
+          break
+        }
+        set inst [driver_of [input_of $inst]]
+      }
+      if {$gate ne "NULL"} {
+        lappend groups [list [input_of $gate] [below $gate]]
+      }
+      if {$leaf ne "NULL" && [is_buffer $leaf]} {
+        lappend groups [list [input_of $leaf] [below $leaf]]
+      }
+      lappend groups [list $sink [list $name]]
+      foreach group $groups {
+        lassign $group input pins
+        set under [lmap pin $pins {expr {[dict exists $times $pin] ? [dict get $times $pin] : $centre}}]
+        if {[tcl::mathfunc::max {*}$under] + $stage_ns > $centre + $half} {
+          continue
+        }
+        if {[lsearch -exact [lmap pin $pins {dict exists $touched $pin}] 1] >= 0} {
+          continue
+        }
+        lassign [$input getAvgXY] found x y
+        set units [$block getDbUnitsPerMicron]
+        set load [sta::find_pin [$input getName]]
+        insert_buffer -load_pins [list $load] \
+          -buffer_cell $buffer_cell -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name clkband -net_name clkband_net
+        incr added
+        foreach pin $pins {
+          dict set touched $pin 1
+        }
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+  return 0
+}
