@@ -6,14 +6,13 @@ SIGNOFF_THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test cases-check cases bench mutants known-misses signoff
+.PHONY: all ci model-test cases-check cases bench mutants reset-crossing signoff
 
 all: ci
 
 include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
-include mk/eco.mk
 
 # MODEL AND CASES
 model-test:
@@ -34,14 +33,14 @@ mutants:
 	$(SIGNOFF) run signoff/tia_top.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_top.mutants
 	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_channel.mutants
 
-# KNOWN MISSES
-# Runs of the open review findings E2 and E3 on releases 1.0.1 and 1.1. The target passes while
-# both findings still show on both releases, and fails once one no longer shows or a run cannot
-# decide. It stays out of CI.
-KNOWN_MISSES_WORK ?= $(CURDIR)/build/known_misses
+# RESET CROSSINGS
+# The bridge's runs E2 and E3 in Icarus, with a model of the clk_meas capture window. Both must
+# pass on rtl/ and fail with release 1.1's bridge planted from tests/faults, and a run that
+# cannot decide fails the target. It stays out of CI.
+RESET_CROSSING_WORK ?= $(CURDIR)/build/reset_crossing
 
-known-misses:
-	scripts/known_misses.sh $(KNOWN_MISSES_WORK)
+reset-crossing:
+	scripts/reset_crossing.sh $(RESET_CROSSING_WORK)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check four-state-sim bench mutants channel-place channel-check channel-early top-early

@@ -74,7 +74,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 21,
+    "seconds": 39,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

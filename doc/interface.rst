@@ -181,29 +181,39 @@ Resets
      - what it clears
      - what it leaves
    * - ``rst_meas_n`` low
-     - every ``clk_meas`` register: the time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` side, interrupt status and enable, and all channel registers, calibration table, PLL and statistics
-     - SRAM contents, and the ``hclk`` side
+     - every ``clk_meas`` register: the time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` request state, interrupt status and enable, and all channel registers, calibration table, PLL and statistics
+     - SRAM contents, the ``hclk`` side, and an answer that the bridge has already given
    * - ``hresetn`` low
-     - the AHB slave, the bridge's ``hclk`` side and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low; the bridge's ``clk_meas`` side drops its handshake state through its own synchronizer
-     - every ``clk_meas`` register, and an access that the bridge has already issued to the register bus
+     - the AHB slave, the state of the bridge's ``hclk`` side and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low
+     - every ``clk_meas`` register, the bridge's request registers, and a request that the bridge has already sent
+   * - both low
+     - all of the above, and the bridge's request registers
+     - SRAM contents
 
-``rst_meas_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. The ``hclk`` side learns that the domain is in or out of reset through a two-flop synchronizer, so a transfer whose address phase lies within 5 ``clk_meas`` periods plus 1 ``hclk`` period (63 ns) after ``rst_meas_n`` rises may still end with ERROR. Every transfer that starts later completes normally. A transfer whose response has not left the ``clk_meas`` domain when ``rst_meas_n`` falls ends with ERROR. A write that ends with ERROR this way may or may not have taken effect before the reset.
+``rst_meas_n`` is asserted asynchronously at any time and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. After release the bridge's ``clk_meas`` side takes no request until its ready flag rises at the eleventh ``clk_meas`` edge, and the ``hclk`` side learns of it through a two-flop synchronizer, so a transfer whose address phase ends within 11 ``clk_meas`` periods (94 ns) after ``rst_meas_n`` rises may still end with ERROR. Every later transfer completes normally. In the test modes a transfer whose address phase ends at one of the first nine ``clk_shift0`` edges after ``rst_meas_n`` rises ends with ERROR, and from the tenth edge on transfers complete (release 1.1: the first three edges).
 
-One case is not covered. A transfer that the ``hclk`` side issues while it still sees the domain out of reset, just after ``rst_meas_n`` falls, or in the test modes at the first ``clk_shift0`` edge after release, ends with ERROR but can be carried out once the domain leaves reset, so a write answered with ERROR can land after the reset (design review, E3; not fixed in release 1.1). Until it is fixed, the host should keep the port idle from one cycle of its clock before ``rst_meas_n`` falls until 63 ns after it rises. That rule covers every case that the runs of ``make known-misses`` tried, and rests on those runs, not on a proof.
+A transfer under way when ``rst_meas_n`` falls ends normally, with its own data, if the register bus had answered it and one more ``clk_meas`` edge had passed before the fall. Otherwise it ends with ERROR. This includes a transfer that the ``hclk`` side sends just after the fall, before it sees the domain in reset, or in the test modes at the first two ``clk_shift0`` edges after release. A transfer that ends with ERROR has had no effect, with one exception. A write to a channel table (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) changes its SRAM word two ``clk_meas`` edges after the bridge issues it to the register bus, and its answer becomes final one edge after the register bus gives it. If ``rst_meas_n`` falls between those edges, the write ends with ERROR although the word has changed. In functional mode that window is five ``clk_meas`` cycles (about 43 ns) for a ``HIST`` write. In the test modes it runs from the partition's write to the first ``clk_shift0`` edge after the answer, and it has not been measured there. Closing this needs the partition to answer before it writes. A register that such a write reached is cleared by the reset, and a ``CTRL`` or ``BIST_CTRL`` command answered with ERROR has not started, apart from a fall inside the capture window of the one edge that both starts it and decides its answer.
 
-``hresetn`` must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. If the bridge had issued an access to the register bus before ``hresetn`` fell, that access completes on the register bus, and its response is discarded. The bridge starts the next access only after that. An interrupted write therefore either completes whole or, if it had not been issued, has no effect. One phase is not covered: ``hresetn`` clears the request fields that the ``clk_meas`` side takes without a synchronizer, so if it falls within the setup and hold window of the ``clk_meas`` edge that takes a write, the write can be taken with some of its address and data bits cleared (design review, E2; not fixed in release 1.1).
+``hresetn`` is asserted at any phase of ``hclk`` and must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. ``hresetn`` alone does not clear the bridge's request registers, which the ``clk_meas`` side reads, so it has no effect on a request that has been sent. If the bridge had sent a request before ``hresetn`` fell, the ``clk_meas`` side carries it out whole and its response is discarded. The next transfer waits for that response before the bridge sends it. An interrupted write therefore either completes whole or, if it had not been sent, has no effect. Both resets low together clear the request registers and return the bridge to its start state, and the first transfer after them follows the rule for ``rst_meas_n`` above.
+
+In the test modes both halves of the bridge run on ``clk_shift0``, and the tester times the resets against it:
+
+- ``hresetn`` changes 0 to 16 ns after a rising edge of ``clk_shift0``, as every other AHB input does in the test-mode constraints.
+- ``rst_meas_n`` falls 32 to 38 ns after a rising edge of ``clk_shift0``, between ``clk_shift3``'s rising edge and the next ``clk_shift0`` edge, when both flops of the divider are low. The fall clears the divider directly, and at any other phase it could cut a shift clock's edge short and clock some of the ``hclk`` side's flops and not others.
+- Both resets are low for at least one ``clk_shift0`` cycle.
+- After the chains have been loaded, ``hresetn`` and ``rst_meas_n`` are low together at least once before the AHB port is used, because the load leaves the bridge's handshake registers and the slave in any state.
 
 AHB-Lite transfers
 ------------------
 
-Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. A read takes 6 ``hclk`` cycles for a top register and 9 to 14 for a channel register, most of it in the synchronizers. The first transfer after ``hresetn`` takes about 2 cycles more. In the test modes, where both halves of the bridge run on ``clk_shift0``, it takes up to 2 cycles more again (release 1.1), because the ``hclk`` side then waits four cycles after ``hresetn`` rises instead of two before it issues a transfer. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
+Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. In functional mode a transfer holds the data phase for 9 ``hclk`` cycles at a top register and 11 to 12 at a channel register, most of it in the synchronizers (release 1.1: 6 and 8 to 9). The bridge loads a request at one edge, decides to send it at the next and flips the request toggle at the one after, so that neither ``hresetn`` nor a metastable decision can cut a request in half. The ``clk_meas`` side flips its response toggle two edges after the register bus answers, so that ``rst_meas_n`` cannot cut an answer that it has given. In the test modes, where both halves of the bridge run on ``clk_shift0``, a transfer takes 13 ``clk_shift0`` cycles at a top register and 18 at a channel register (release 1.1: 9 and 14). The first transfer after ``hresetn`` takes no longer, in every mode, unless the bridge had sent a request before ``hresetn`` fell. It then waits for that request's response first. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
 
 - ``hsize`` is not a word (2), or ``haddr[1:0]`` is not 0,
 - the address is not mapped,
 - the ``clk_meas`` domain is in reset,
 - a rule of the register map below refuses the access.
 
-An ERROR response has no effect on any register or memory. Read data is 0 with ERROR.
+An ERROR response has no effect on any register or memory, apart from a channel table write that ``rst_meas_n`` cuts in the window given under Resets. Read data is 0 with ERROR.
 
 Address map
 -----------
@@ -435,10 +445,10 @@ Where requests meet
      - no effect
    * - TDC edges while idle or in clear
      - ignored
-   * - ``hresetn`` with an access issued to the register bus
-     - that access completes, its response is dropped, the next access follows it
+   * - ``hresetn`` with a request sent to the ``clk_meas`` side
+     - that access completes whole, its response is dropped, the next access follows it
    * - ``rst_meas_n`` during a transfer
-     - ERROR; a write may or may not have taken effect
+     - OKAY with the transfer's own data if the register bus had answered and one more ``clk_meas`` edge had passed, otherwise ERROR with no effect; a channel table write cut in the window of Resets ends with ERROR and has changed its word
    * - a bin count or pattern count at its maximum
      - it stays there; the pattern sum stops with its count; the sticky flag in ``STATUS`` is set
 

@@ -140,6 +140,42 @@ Clocks and modes
 
 The partition has one clock port, ``clk``. Its constraints name the clock ``clk_meas`` in func and ``clk_shift`` in shift and capture. Modes are func (``test_mode`` 0, ``scan_en`` 0), shift (1, 1) and capture (1, 0). The capture constraints leave ``scan_en`` free, so that its change into and out of capture is timed. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
 
+Host bridge across the two resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host bridge crosses between the clock domains and between their resets. Its ``hclk`` side loads ``request_write``, ``request_address`` and ``request_wdata`` at one edge, decides the send into ``commit`` at the next and flips ``request_toggle`` from ``commit`` at the one after. The ``clk_meas`` side takes the fields once the synchronized toggle has moved and runs the access on the register bus. It takes the answer into ``response_error`` and ``response_rdata`` and flips ``response_toggle`` two edges later. ``ready`` tells the ``hclk`` side that the ``clk_meas`` side is out of reset. A request is outstanding while the synchronized response toggle differs from the request toggle, and the ``hclk`` side sends nothing while one is outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - cleared by
+   * - AHB slave, bridge state (``holding``, ``sending``, ``waiting``), ``held_error``
+     - ``hclk``
+     - ``hresetn``
+   * - ``commit``, ``request_toggle``, the request fields, the response and ready synchronizers
+     - ``hclk``
+     - both resets low together, released on ``hclk`` by ``u_handshake_reset_sync``
+   * - ``ready``, ``wake_count``, ``request_seen``, ``host_*``
+     - ``clk_meas``
+     - ``rst_meas_n``, released by the domain's reset synchronizer
+   * - request synchronizer, ``refusing``, ``answer``, ``answer_held``, ``response_toggle``, ``response_error``, ``response_rdata``
+     - ``clk_meas``
+     - none
+
+``hresetn`` alone touches no register that the ``clk_meas`` side reads, and ``rst_meas_n`` alone touches none that the ``hclk`` side reads but ``ready``. Every register that decides a change of ``request_toggle`` or ``response_toggle`` is a flop that the other side's reset never reaches, or one that a reset can only leave metastable for a whole cycle before the toggle moves, so neither toggle can be seen as two flips.
+
+While ``hresetn`` alone is low, the ``clk_meas`` side runs on. It finishes an access that it has taken and answers it, and the ``hclk`` side drops that answer. The request toggle and fields keep their values, so the ``clk_meas`` side never takes a field as it changes. After release the ``hclk`` side holds a new transfer in wait states until the response toggle equals the request toggle, and only then loads and sends it. A reset at the load edge stops the send that would follow. At the decision edge it can only leave ``commit`` metastable, which settles before the toggle flips, so the whole request is sent or none of it. At the flip edge it reaches nothing that the flip reads.
+
+While ``rst_meas_n`` alone is low, the ``hclk`` side sees ``ready`` low through its synchronizer and ends every transfer that it has not sent with ERROR. A request that it has sent ends only when the response toggle moves, so an answer given before the reset is still delivered with its own data. The ``clk_meas`` side gives every request without an answer an ERROR answer of its own. ``refusing`` is a flop that samples whether ``ready`` will be low after each edge, so it is high at every edge in reset (the clock runs on in functional mode) and at every edge of the wake. At each such edge the side copies the synchronized request toggle into ``response_toggle`` and sets ``response_error`` if the copy moves it. An answer taken from the register bus at edge e1 flips the toggle at e3 only if ``refusing`` is low there, that is if ``ready`` was still high after e2. A reset at or before e2 may have cut the capture, so the answer is dropped and refused instead. The register bus can therefore have written an SRAM for a write that ends with ERROR (see the interface note, Resets).
+
+After release the wake copies the synchronized request toggle into ``request_seen`` at every edge until ``ready`` rises, so a request sent just before or during the reset is refused and never carried out. ``ready`` rises at the eleventh ``clk_meas`` edge after release in functional mode (two in the reset synchronizer, then ``wake_count`` from 0 to 8) and at the ninth ``clk_shift0`` edge in the test modes, where the synchronizer is bypassed. Until the ready synchronizer shows the fall, the ``hclk`` side can still decide a send, and the toggle then flips one edge later. In functional mode that last flip comes within 3 ``hclk`` periods and 3 ns of the fall (63 ns). The copy at the eleventh edge reads what the request synchronizer's first stage took at the ninth edge, at least 8 ``clk_meas`` periods less the synchronizer's capture window and the domain's skew (67 ns) after the fall, even for a pulse shorter than one cycle. In the test modes ``clk_shift0`` stops during the reset (see the interface note for the phase of the fall), the stale sends are decided at the first two edges after release, and their flips are copied by the sixth edge. A flip that missed the wake would be accepted after it and answered normally, so the bound decides only between ERROR and a late but whole access.
+
+The slave reads ``held_error``, which takes ``response_error`` at every ``hclk`` edge but the one that forwards a response. ``response_error`` settles no later than ``response_toggle`` moves, so ``held_error`` has had a full cycle when the slave samples it, and ``response_rdata`` is still from the answer.
+
+Both resets low together clear both sides' handshake registers. The wake then aligns ``response_toggle`` with the request toggle at 0. A test mode is entered and left only while both resets are low, so the clock muxes switch while every bridge register on ``hclk`` and the ``clk_meas`` registers that drive the register bus are held in reset. The unreset ``clk_meas`` registers may take a stray value then, and the wake aligns them before ``ready`` rises. Every bridge register is on a scan chain, so after the chains have been loaded both resets must be low together once before the AHB port is used.
+
 Timing budgets
 --------------
 
@@ -241,7 +277,7 @@ Port budgets count from the mean clock arrival at the port registers, at every c
 
 The TDC pins lie 23 um from the partition's TDC ports, so most of the 4.54 ns is spare. Their 0.0 ns minimum is taken at the mean clock arrival, because the front end's coarse counter is balanced to the same insertion delay as our registers. The top's tree puts the four partitions' registers up to 0.16 ns apart, so the partition holds its TDC inputs to 0.15 ns before its own mean, a minimum of -0.15 ns in its constraints.
 
-In the test modes a partition's scan and TDC pins are timed against that partition's shift clock. Its registers lie inside the partition, where the top cannot take their mean arrival, so at the top the minimum counts from the shift clock's edge at its source. The top then adds about 1.3 ns of hold delay on those pins of partitions 1 to 3, in the four rows above each partition for the TDC pins.
+In the test modes every budget of the top counts from the mean arrival of its shift clock over the top's own registers, with the partitions' registers left out, at every corner. That is the reference that the top's sign-off sees with the partitions as macros. The top's flow and flat timing take the same one, so both judge a test-mode port against the same edge as sign-off, and flat timing fails where a test-mode budget counts from any other reference. The top's registers take ``clk_shift0``, which times the top's other pins and partition 0's pins. A partition's scan and TDC pins are timed against that partition's shift clock, and ``clk_shift1`` to ``clk_shift3`` reach no register of the top, so the pins of partitions 1 to 3 count from their shift clock's edge at its source. The top then adds about 1.3 ns of hold delay on those pins, in the four rows above each partition for the TDC pins.
 
 In capture ``scan_en`` gets the same 16 ns budget against each group's shift clock, and each budget holds for its own group only, because the tester changes ``scan_en`` once, between a ``clk_shift3`` edge and the next ``clk_shift0`` edge. The change must reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. The latest arrival at group 0 and the earliest at group 3, with the scan enables' own setup and hold and the uncertainty of 1.2 ns for setup and 0.05 ns for hold, must therefore leave the tester a window inside those 10 ns at every corner. ``make scan-en-window`` checks it on the flat chip.
 
@@ -289,23 +325,35 @@ We build the trunk and the branches by hand, with a ``sg13g2_buf_16`` every 500 
 Skew
 ~~~~
 
-Skew is judged at the slow corner with the derates. It is the latest late arrival less the earliest early arrival over every flop and SRAM clock pin of the domain, with common path pessimism removed, so the trunk drops out. If U is the unshared latency of each leaf and s the nominal spread, the derated skew is 1.05 (U + s) - 0.95 U = 0.1 U + 1.05 s. With U = 2.75 ns (branch, mux and partition), s may be at most 0.40 ns, which gives 0.695 ns against the 0.7 ns limit. We split the spread as follows.
+Skew is judged at the slow corner with the derates. It is the latest late arrival less the earliest early arrival over every flop and SRAM clock pin of the domain, with common path pessimism removed, so the trunk drops out. If U is the unshared latency of each leaf and s the nominal spread, the derated skew is 1.05 (U + s) - 0.95 U = 0.1 U + 1.05 s.
+
+The limit is 0.7 ns. We build to 0.65 ns, so that 50 ps are left for the changes of placement that a release brings (release 1.0.1 moved from 0.676 to 0.741 ns on a change of the partition's ``scan_en`` buffering alone). U stays at its 2.75 ns (branch 0.85, clock mux 0.40, partition tree 1.50). Taking the 50 ps from U would need 0.5 ns less of it, while the branches must cross 2.3 mm and the partition's tree needs its levels for 2,639 sinks at a fanout of 8. So the margin comes from the spread, which may be at most (0.65 - 0.275) / 1.05 = 0.357 ns. We allow 0.35 ns, which gives 0.6425 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - spread
      - nominal (ns)
+     - band
    * - inside a partition
-     - 0.15
-   * - between the partitions' clock ports
+     - 0.17
+     - every flop and SRAM clock pin within 0.085 ns of the partition's median arrival
+   * - between the partitions
+     - 0.08
+     - the four partitions' medians within 0.08 ns
+   * - the top's leaves beyond the partitions' leaves
      - 0.10
-   * - between the top's leaves and the partitions' leaves
-     - 0.15
+     - every top sink at most 0.05 ns before the earliest partition band or after the latest
    * - total
-     - 0.40
+     - 0.35
+     -
 
-The split leaves 5 ps, so the 0.40 ns total is a hard limit for the tree. Each 0.1 ns taken off the unshared latency frees about 10 ps of spread.
+The tree builder leaves two kinds of sink outside such a band, and each level's hook after the tree mends them before timing repair:
+
+- A flop or SRAM clock pin that hangs on a buffer which also drives lower tree buffers arrives a stage early. The sinks of such a net move behind a leaf buffer of their own. Every flop and SRAM clock pin then hangs on a leaf, which is a buffer or clock gate that drives no further tree buffer (the tree builder's dummy loads, which drive nothing, do not count). Clock gates are the exception. A gate stands at the level where its registers, through the gate and its own subtree, land in the band, so it may hang above the leaf level, and its registers hang on the leaves of its subtree.
+- The tree builder balances its macro tree (SRAM clock pins and clock gates) in whole buffer stages, and may put a stage too many ahead of a pin or a gate. In the partition, a sink above the band loses the balancing buffer nearest to it whose whole subtree may move one stage earlier, and a sink below it gets a buffer ahead of the largest group around it (its gate, its leaf, or itself) that may move one stage later. The hook aims at 0.06 ns either side of the median, since routing widens the band.
+
+The partition's band and both levels' leaf rule are checked on each level's tree database with placement estimates (``make tree-band``). The top's band is checked on the routed and extracted chip, flat, because placement estimates put the top's sinks about 0.5 ns later than the extraction and misjudge the long hand-built branches against the tree below each mux.
 
 Shift clocks
 ~~~~~~~~~~~~

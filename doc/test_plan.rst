@@ -27,9 +27,9 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
    * - ``saturation``
      - Bins and pattern counts preset just below their maximum, the sticky flags, and the sum that stops with its count, against the model.
    * - ``reset_meas``
-     - ``rst_meas_n`` alone during an acquisition and during a transfer: ERROR while in reset, the first transfers once the interface's bound after release has passed, reset values, SRAM contents kept, and the histogram counts up to the cycle of the reset.
+     - ``rst_meas_n`` alone during an acquisition and during a transfer: ERROR while in reset, the first transfers once the interface's bound after release has passed, reset values, SRAM contents kept, and the histogram counts up to the cycle of the reset. Then register writes around short ``rst_meas_n`` pulses in functional and capture mode, each read back after release, and the bound in capture mode (see Reset crossings below).
    * - ``reset_fab``
-     - ``hresetn`` alone during SRAM reads, writes and an acquisition, transfers in the first cycle after release, the ``clk_meas`` side kept. ``irq`` must be low 1 ns after ``hresetn`` falls, before any ``hclk`` edge. ``hresetn`` alone is applied with the functional clocks only (see below).
+     - ``hresetn`` alone during SRAM reads, writes and an acquisition, transfers in the first cycle after release, the ``clk_meas`` side kept. ``irq`` must be low 1 ns after ``hresetn`` falls, before any ``hclk`` edge. Then ``hresetn`` alone in capture mode, at every edge and phase of a transfer and on an idle bus (see below).
    * - ``conflicts``
      - Host requests to SRAMs, the calibration table, ``CTRL`` and ``BIST_CTRL`` during clear, acquisition and BIST, each with the outcome that the interface note gives.
    * - ``bist``
@@ -43,71 +43,128 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
 
 Two capture checks rest on the test-mode hold of the SRAMs. The SRAM wrappers hold every macro off in the test modes, so a macro returns the same word, unknown to us, for every read. We therefore only require that a host read of an SRAM word in capture does not return the word stored there, which is a marker that no other SRAM word holds. March C- expects zeros in its second element and ones in its third, so a macro that returns one word for every read must fail by the third element, whatever that word is. The bench reads ``BIST_STATUS`` 1,700 cycles after the start, once the third element has begun, and requires all twelve fail flags.
 
-The design's own bench applies ``hresetn`` alone with the functional clocks only. In the test modes both halves of the bridge run on ``clk_shift0``, and in a separate simulation a one-cycle ``hresetn`` pulse that falls just after a ``clk_shift0`` edge, during a channel read, gave the first read after release the ID word or the cut read's data with OKAY, and the second read ERROR. Release 1.0.1's interface therefore lets ``hresetn`` fall in the test modes only while ``rst_meas_n`` is low. Release 1.1 fixes the bridge, and its run ``reset_fab_test`` pulses ``hresetn`` in capture mode (below).
-
 The 66,000-cycle window carries ``EDGE_COUNT`` past 2^16. Its bits 17 to 31 and its saturation are not reached by any run, because they take 2^17 to 2^32 edges.
 
-The twelve runs take 25.3 s of wall time together (the top's bench check, ``signoff run signoff/tia_top.toml --only bench -j 1``), against a limit of 40 s.
+The twelve runs take 38.9 s of wall time together on release 1.2's RTL (the top's bench check, ``signoff run signoff/tia_top.toml --only bench -j 1``, on a shared machine with a load of about 8), against a limit of 40 s. ``reset_fab`` takes 13.2 s of it, nearly all in capture mode, and ``reset_meas`` 0.9 s. The margin is small. Should a change push the total past 40 s, the capture-mode part of ``reset_fab`` can move to an extra bench of the top's configuration, which loses the planted fault that shows it failing.
 
 ``hresetn`` alone in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 fixes the bridge's handshake across ``hresetn`` in the test modes (see the specification and the design review, E1 to E5). Its bench change, ``eco/bench.patch``, adds the run ``reset_fab_test`` to ``tb/tia_tb.sv``. The design's bench already has twelve runs, so the run is an extra bench of ``signoff/tia_top_eco.toml`` with the same top.
-
-The run enters capture mode as ``scan_shift`` does, with ``rst_meas_n`` low while ``test_mode`` changes, and pulses ``hresetn`` alone during reads and writes of a top register (``GATE_LENGTH``, ``GATE_START_LO``), of each channel's ``UI_INIT`` and of SRAM words (``HIST``, ``PAT_SUM`` and ``PAT_COUNT`` of every channel):
+In the test modes both halves of the bridge run on ``clk_shift0``. The second part of ``reset_fab`` enters capture mode as ``scan_shift`` does, with both resets low while ``test_mode`` changes, and pulses ``hresetn`` alone during reads and writes of a top register (``GATE_LENGTH``, ``GATE_START_LO``), of each channel's ``UI_INIT`` and of SRAM words (``HIST``, ``PAT_SUM`` and ``PAT_COUNT`` of every channel):
 
 - after every ``clk_shift0`` edge of the transfer, from its address edge to one edge past the response, with pulses of one and three cycles and with the toggles of the bridge left at either level,
 - at eight phases of the fall, 2.5 to 37.5 ns after the edge, so that every delay crosses every phase,
 - on an idle bus, with both toggle levels, one-cycle pulses at all eight phases and two- and three-cycle pulses, followed by a first transfer of every kind after a gap of 0 to 6 cycles,
 - after a cut transfer, with the first transfer at gaps of 0 to 3 cycles.
 
-The top nibble of each register word names its register, so neither the ID word nor another register's word can pass as the right data. Every first transfer after release must end OKAY with the right data, a cut register write must read back as the old word or the new one, and a write that ends OKAY must show in the read-back. The SRAMs are held off in the test modes, so their words are written before the test mode and their transfers are judged by the response and the held word. Shift mode has no transfer, since every flop of the bridge is then on a chain, and the interface note requires ``hresetn`` high while the chains shift.
+The top nibble of each register word names its register, so neither the ID word nor another register's word can pass as the right data. Every first transfer after release must end OKAY with the right data, a cut register write must read back as the old word or the new one, and a write that ends OKAY must show in the read-back. The SRAMs are held off in the test modes, so their words are written before the test mode and their transfers are judged by the response and the held word. Shift mode has no transfer, since every flop of the bridge is then on a chain, and the interface note requires ``hresetn`` high while the chains shift. No run applies both resets together in a test mode, other than to enter and leave it.
 
-The run fails on release 1.0.1's RTL (76 errors, among them the ID word returned with OKAY for a top register read cut after its third edge, which is the stale read that the defect describes), and it fails on the fix without the change of E1 (45 errors, the ID word with OKAY and writes without effect at gaps of 1 and 2 cycles after an idle-bus pulse with both toggles at 1). It passes on the patched RTL with seeds 1, 2 and 3, with 4,276 checks, in about 8 s. The functional-mode runs ``reset_fab`` and ``reset_meas`` and the ``scan_shift`` run pass unchanged on the patched RTL. These runs were made with Verilator on copies of the trees, outside sign-off. In sign-off's bench on a trial of the stage (run eco_1), all 17 items passed, this run among them. A planted fault that took the fix out of the patched copy did not fail sign-off's bench in the first release 1.1 run, because a planted fault reruns only the design's own twelve runs, not the extra benches. So no planted fault of the configuration shows this run failing. ``make eco-bench-fault`` stands in for one (``scripts/eco_bench_fault.sh``). It builds the patched bench with Verilator against release 1.1's RTL and against release 1.0.1's bridge, on copies of the trees, and requires the run to pass on the first with seeds 1 to 3 and to fail on the second. On commit 4431dfe it passed in 253 s:
+This part was written for release 1.1's fix of the handshake (design review, E1). It used to be a run of its own, ``reset_fab_test``, outside the twelve runs. It is now the second half of ``reset_fab``, so that sign-off runs it on RTL and on both netlists, mutants see it, and a planted fault can show it failing. ``tests/faults/release_101_bridge.patch`` puts release 1.0.1's bridge and its wiring back into the tree, and sign-off's faults check requires ``reset_fab`` to fail on it:
+
+.. list-table:: ``reset_fab`` (``signoff run signoff/tia_top.toml -j 4 --only lock,design,bench``, and ``--only faults`` for the planted bridge)
+   :header-rows: 1
+
+   * - RTL
+     - checks
+     - errors
+     - capture-mode transfers answered ERROR
+     - stale reads with OKAY
+   * - release 1.2
+     - 5,512
+     - 0
+     - 0
+     - 0
+   * - release 1.0.1's bridge, planted
+     - 4,602
+     - 76
+     - 67
+     - 9
+
+Among the stale reads is the ID word returned with OKAY for a top register read cut after its third edge, which is the defect that release 1.1 fixed. The part draws no random numbers.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+The bridge crosses between the two resets as well as between the two clocks. The review of release 1.1's change found two faults in these crossings that release 1.2 fixes (design review, E2 and E3). Each has a run that must pass on release 1.2's RTL and fail on release 1.1's bridge, which ``tests/faults/release_11_bridge.patch`` plants into the tree.
+
+Writes around ``rst_meas_n`` (E3)
+"""""""""""""""""""""""""""""""""
+
+The second part of ``reset_meas`` writes ``GATE_LENGTH``, ``GATE_START_LO``, channel 1 ``UI_INIT`` and channel 3 ``CONFIG`` around short ``rst_meas_n`` pulses and reads each back after release:
+
+- In functional mode the fall is swept from 28.75 ns before to 21.25 ns after the ``hclk`` edge of the address phase in 2.5 ns steps, with pulses of 1, 4, 8.5 and 15 ns (84 writes). The falls lie 1.25 ns off the ``hclk`` grid, so none meets an edge.
+- In capture mode the fall comes 2.5 to 37.5 ns after a ``clk_shift0`` edge, for 2 or 6 ``clk_test`` edges, with the address phase at the edge before the pulse or at the first edge after release (24 writes).
+- In capture mode a read of ``ID`` has its address phase at the ninth ``clk_shift0`` edge after release, and another at the tenth.
+
+``rst_meas_n`` clears every register written here, so a write that it answers with ERROR must read the reset value after release, since it was either refused or cleared. A write answered OKAY must read its word or the reset value. A write that a pulse cuts in capture mode must end with ERROR. Every read-back comes after the interface's bound and must end OKAY, the read at the ninth edge must end with ERROR, and the one at the tenth OKAY with the ID word (interface note, Resets). Each sweep must contain writes answered with ERROR, so that the rule is tried. The part needs nothing inside the design, so it runs in sign-off on RTL and on both netlists, and mutants see it. Sign-off's faults check requires ``reset_meas`` to fail on release 1.1's bridge.
+
+.. list-table:: ``reset_meas`` (``signoff run signoff/tia_top.toml -j 4 --only lock,design,bench``, and ``--only faults`` for the planted bridge)
+   :header-rows: 1
+
+   * - RTL
+     - functional mode, writes answered ERROR and carried out
+     - capture mode, the same
+     - read at the ninth edge
+     - verdict
+   * - release 1.2
+     - 84 of 84, none carried out
+     - 24 of 24, none carried out
+     - ERROR
+     - ``BENCH PASS``, 644 checks
+   * - release 1.1's bridge, planted
+     - 84 of 84, 17 carried out
+     - 24 of 24, 24 carried out
+     - OKAY
+     - ``BENCH FAIL``, 42 errors
+
+Interrupted writes (E2)
+"""""""""""""""""""""""
+
+``make reset-crossing`` runs a bench of its own, ``tb/tia_reset_cross_tb.sv``, with Icarus Verilog and the kit's cell and SRAM models (``scripts/reset_crossing.sh``). It builds two copies of ``rtl/``, one as it stands and one with release 1.1's bridge planted, and runs E3 and E2 on each. Both runs must pass on the first copy and fail on the second. A run that cannot decide fails the target, which covers a patch that does not apply, a build error, a crash, a time-out (300 s) and a missing verdict line. The target is not part of CI.
+
+Its E3 is the sweep of ``reset_meas`` without the reads at the ninth and tenth edge. E2 writes channel 1 and channel 2 ``UI_INIT`` and ``GATE_LENGTH`` (8 writes) with ``hresetn`` falling 50 ps after the ``clk_meas`` edge at which the bridge takes the write. An interrupted write must complete whole or have no effect, which is read back over every word that a partial address can reach.
+
+Zero-delay simulation alone cannot show E2, because a flop there takes the value that its input had before the edge, however soon after the edge the input changes. The run rests on a bench model of the capture window of the ``clk_meas`` flops that take the request fields (``host_write``, ``host_address`` and ``host_wdata``, taken at the edge after which ``host_request`` is high):
+
+- At every such edge the model compares ``request_write``, ``request_address`` and ``request_wdata`` from 100 ps before to 100 ps after the edge. Each bit that changes within that window takes its value before or after the change, by a seeded draw (seed 1), and the model forces it into the flop.
+- It acts on whatever changes a field there, not on ``hresetn`` in particular. A change in the edge's own time step comes from the same clock, as in the test modes, and is left alone.
+- At every such edge it also requires that the flops hold the fields of the edge, so that a design that takes them in some other way stops the run as undecided instead of escaping the model.
+
+In release 1.1 ``hresetn`` clears the request fields, so the model acts at the 8 edges of the trials and a partial write can land. In release 1.2 ``hresetn`` alone leaves the fields, so nothing changes within any window. The model then has nothing to act on, and E2 passes for that reason, not because of how a flop would resolve. The run shows that the RTL no longer changes the fields around the capture. It does not show how a real flop behaves, and no timing simulation was run.
+
+``make reset-crossing`` on the working tree of release 1.2 (18 s):
 
 .. code-block:: text
 
-   good reset_fab_test release 1.1 seed 1: BENCH PASS (4276 checks, 0 errors)
-   good reset_fab_test release 1.1 seed 2: BENCH PASS (4276 checks, 0 errors)
-   good reset_fab_test release 1.1 seed 3: BENCH PASS (4276 checks, 0 errors)
-   caught reset_fab_test release 1.0.1 bridge seed 1: BENCH FAIL 76 errors (4253 checks, 67 ERROR responses, 9 stale reads with OKAY)
+   pass E3 main: none of 108 writes answered ERROR was carried out (24 in capture mode, 84 in functional mode, 108 trials)
+   pass E2 main: 8 interrupted writes completed whole or had no effect (capture model random, seed 1, acted at 0 of 506 loading edges)
+   caught E3 release 1.1 bridge: 43 violations, 43 writes answered ERROR were carried out (24 of 24 in capture mode, 19 of 84 in functional mode)
+   caught E2 release 1.1 bridge: 2 of 8 interrupted writes took effect in part (2 violations; capture model random, seed 1, acted at 8 of 506 loading edges)
 
-The script fails when the expected outcomes are swapped (``ECO_BENCH_FAULT_SWAP=1``), when the kit's models are missing and on a time-out. The run draws no random numbers, so the three seeds give the same log, and the fix without the change of E1 is not scripted, since no patch for it is kept. The cells come from the kit's Verilog models in zero-delay simulation, not from Liberty as in sign-off's bench.
+On release 1.1's bridge Icarus finds 19 of the 84 functional-mode writes carried out and Verilator 17. We have not traced the difference, and both are failures. E2's two partial writes landed at ``0x4503`` (channel 0 ``UI_INIT``) and ``0x4102`` (channel 0 ``HIST`` word ``0x102``). With seeds 2 and 3 the draw gave 1 and 3 partial writes. With every changed bit at its earlier value (``+capture_model=old``, the zero-delay result) the write lands whole, and with every bit at its later value (``+capture_model=new``) it becomes a read of ``ID``, so both pass there. While ``rtl/`` still held release 1.1's bridge, the target failed as it should, with E2 and E3 failing on ``rtl/`` and the patch not yet written. It also failed with a time-out of 1 s.
 
-The reset-domain hazard E2 and the stale ``ready_sync`` of E3 are not fixed by release 1.1. The runs below show both.
+The runs have limits. The model covers the request fields only, and not ``response_error`` and ``response_rdata`` on their way back. E2's written data keeps bits 2 to 0 clear, so partial writes to ``CTRL``, ``IRQ_STATUS`` and ``BIST_CTRL`` are not tried. E3 does not sweep the ``clk_meas`` phase, which only drifts between trials, and it writes no SRAM word. The Icarus bench reads ports of the bridge inside the design and runs on RTL only.
 
-Known misses
-~~~~~~~~~~~~
-
-``make known-misses`` runs a bench of its own, ``tb/tia_reset_miss_tb.sv``, on copies of release 1.0.1's RTL and of release 1.1's (``eco/rtl.patch`` applied to the copy), with Icarus Verilog and the kit's cell and SRAM models (``scripts/known_misses.sh``). Each run checks a rule of the interface note and prints every breach. The target passes while both findings still show on both releases, fails once one no longer shows, and fails as well on a run that cannot decide (a build error, a crash, a time-out or no verdict line). It is not part of CI, and no sign-off configuration runs it.
+Planted faults
+""""""""""""""
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - what it does
-     - rule checked
-   * - E3
-     - Writes to ``GATE_LENGTH``, ``GATE_START_LO``, channel 1 ``UI_INIT`` and channel 3 ``CONFIG`` around short ``rst_meas_n`` pulses. In functional mode the fall is swept from 28.75 ns before to 21.25 ns after the ``hclk`` edge of the address phase in 2.5 ns steps, with pulses of 1, 4, 8.5 and 15 ns (84 writes). In capture mode the fall comes 2.5 to 37.5 ns after a ``clk_shift0`` edge, for 2 or 6 ``clk_test`` edges, with the address phase at the edge before the pulse or at the first edge after release (24 writes).
-     - a write answered with ERROR has had no effect, read back after release against the register's reset value
-   * - E2
-     - Writes to channel 1 and 2 ``UI_INIT`` and ``GATE_LENGTH``, with ``hresetn`` falling 50 ps after the ``clk_meas`` edge at which the bridge takes the write. A seeded draw then gives each bit of ``host_write``, ``host_address`` and ``host_wdata`` its old value or its reset value, forced for that edge, as a model of a capture window that zero-delay simulation does not have (8 writes).
-     - an interrupted write completes whole or has no effect, read back over every word that a partial address can reach
+   * - patch
+     - what it plants
+     - must fail
+   * - ``tests/faults/bist_port_b_write.patch``
+     - port B of the histogram SRAM never writes in BIST
+     - ``bist``
+   * - ``tests/faults/release_11_bridge.patch``
+     - release 1.1's bridge and wiring
+     - ``reset_meas``, and E2 and E3 of ``make reset-crossing``
+   * - ``tests/faults/release_101_bridge.patch``
+     - release 1.0.1's bridge and wiring
+     - ``reset_fab`` (``reset_meas`` fails on it as well)
 
-On commit ca37890 both runs show their findings on both releases, with identical logs:
-
-.. code-block:: text
-
-   MISS E3 release 1.0.1: 42 transfers answered ERROR were carried out (24 of 24 writes answered ERROR in capture mode, 18 of 84 in functional mode)
-   MISS E2 release 1.0.1: 2 of 8 interrupted writes took effect in part (2 violations, capture model random, seed 1; the capture window is a bench model)
-   MISS E3 release 1.1: 42 transfers answered ERROR were carried out (24 of 24 writes answered ERROR in capture mode, 18 of 84 in functional mode)
-   MISS E2 release 1.1: 2 of 8 interrupted writes took effect in part (2 violations, capture model random, seed 1; the capture window is a bench model)
-
-In functional mode, E3 shows for pulses of 1 to 8.5 ns that fall 3.75 to 18.75 ns before the address phase's edge, where the ``clk_meas`` side is out of reset again before the ``hclk`` side issues on its stale ``ready_sync``. No 15 ns pulse showed it. E2's two partial writes landed at ``0x4503`` (channel 0 ``UI_INIT``) and ``0x4102`` (channel 0 ``HIST`` word ``0x102``).
-
-Each check was seen to pass once, outside the repository. With a scratch copy of ``tia_ahb_bridge_meas`` that holds ``ready`` low for six cycles after reset and copies ``request_sync`` into its toggles on every one of them, E3 found none of 108 writes carried out on either release. With the capture model set to keep every bit (``+capture_model=old``) or to clear every bit (``+capture_model=reset``), E2 found no breach.
-
-The runs have limits. E2 rests wholly on the bench's model, so it shows that nothing in the RTL guards the capture, not how real flops resolve, and no timing simulation was run. Its written data keeps bits 2 to 0 clear, so partial writes to ``CTRL``, ``IRQ_STATUS`` and ``BIST_CTRL`` are not tried. E3 does not sweep the ``clk_meas`` phase, which only drifts between trials, and it writes no SRAM word. Both benches read internal signals of the bridge and run on RTL only.
+The two bridge patches are written by ``tests/faults/bridge_releases.sh`` from git, as the reverse difference between the working tree's ``tia_ahb_bridge_fab``, ``tia_ahb_bridge_meas``, ``tia_ahb_slave`` and ``tia_top`` and those of commit 2e1032c (release 1.1's RTL) and of its parent 8cdb6c3 (release 1.0.1's). They must be written again after every change to those files. The faults check ran with ``signoff run signoff/tia_top.toml -j 4 --only faults``, which needs no layout, and all three were caught.
 
 BIST against SRAM faults
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ module tia_ahb_bridge_fab
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
+  input  logic                      handshake_rst_n,    // low only while both resets are low
 
   // FROM THE AHB SLAVE
   input  logic                      start,
@@ -13,6 +13,7 @@ module tia_ahb_bridge_fab
   input  logic [31:0]               wdata,
   output logic                      done,
   output logic                      forwarded,          // with done: the response below is valid
+  output logic                      held_error,
 
   // TO AND FROM THE CLK_MEAS SIDE
   output logic                      request_toggle,
@@ -20,104 +21,99 @@ module tia_ahb_bridge_fab
   output logic [HOST_ADDR_BITS-1:0] request_address,
   output logic [31:0]               request_wdata,
   input  logic                      response_toggle,
+  input  logic                      response_error,
   input  logic                      meas_ready
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] HOLD = 2'd1;
-  localparam logic [1:0] WAIT = 2'd2;
-  localparam logic [1:0] REFUSE = 2'd3;
-
-  logic [1:0] state;
-  logic [3:0] settle;
-  logic       settled;
-  logic       response_sync;
-  logic       ready_sync;
-  logic       matched;
-  logic       issue;
+  // One flop per state, idle when all are low, so that hresetn falling at
+  // any phase can only lower the load and issue enables below.
+  logic holding;                                   // waiting for the previous response
+  logic sending;                                   // fields loaded, toggle at the next edge
+  logic waiting;                                   // toggle sent
+  logic commit;                                    // toggle flips at the next edge
+  logic idle;
+  logic response_sync;
+  logic ready_sync;
+  logic matched;
+  logic load;
+  logic issue;
 
   tia_sync u_response_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .d    (response_toggle),
     .q    (response_sync)
   );
 
   tia_sync u_ready_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .d    (meas_ready),
     .q    (ready_sync)
   );
 
-  // The clk_meas side drops its handshake state within four clk_meas cycles of
-  // hresetn falling. With clk_meas more than twice as fast, two cycles of settling
-  // make sure that response_sync shows it. In the test modes both halves run on
-  // clk_shift0, and the dropped state reaches response_sync five edges after the
-  // first edge with hresetn low, so settling takes four cycles there.
-  assign settled = test_mode ? settle[3] : settle[1];
-  assign matched = response_sync == request_toggle;
+  assign idle = !holding && !sending && !waiting;
+  assign matched = !commit && response_sync == request_toggle;
 
-  assign issue = (state == IDLE && start && matched && settled && ready_sync)
-              || (state == HOLD && matched && settled && ready_sync);
+  assign load = (idle && start && matched)
+             || (holding && ready_sync && matched);
+  assign issue = sending && ready_sync && matched;
 
-  assign forwarded = state == WAIT && matched;
-  assign done = forwarded
-             || state == REFUSE
-             || (state == HOLD && settled && (!ready_sync || !matched))
-             || (state == WAIT && !ready_sync);
+  // A sent request always gets an answer, ERROR included, even across
+  // rst_meas_n, so waiting ends only on the response toggle. Ending it on
+  // ready_sync low could turn an answer given before the reset into ERROR.
+  assign forwarded = waiting && matched;
+  assign done = forwarded || ((holding || sending) && !ready_sync);
 
+  // STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      settle <= '0;
-      request_toggle <= 1'b0;
+      holding <= 1'b0;
+      sending <= 1'b0;
+      waiting <= 1'b0;
     end else begin
-      settle <= {settle[2:0], 1'b1};
-      if (issue) begin
-        request_toggle <= ~request_toggle;
-      end
-      case (state)
-        IDLE: begin
-          if (start && settled && !matched) begin
-            state <= REFUSE;
-          end else if (issue) begin
-            state <= WAIT;
-          end else if (start) begin
-            state <= HOLD;
-          end
-        end
-        HOLD: begin
-          if (issue) begin
-            state <= WAIT;
-          end else if (done) begin
-            state <= IDLE;
-          end
-        end
-        WAIT: begin
-          if (done) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      holding <= (idle && start && !matched)
+              || (holding && ready_sync && !matched)
+              || (sending && ready_sync && !matched);
+      sending <= load;
+      waiting <= issue || (waiting && !done);
     end
   end
 
-  // Loaded only while no request is outstanding, so the clk_meas side never
-  // sees these change under a pending toggle. Before settling, an unmatched
-  // toggle is only the clk_meas side's state that hresetn is about to drop.
+  // response_error settles no later than the response toggle moves. The slave
+  // reads this copy, taken at least one edge after the response synchronizer
+  // moved, so it has had a whole cycle to settle when the slave samples it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      held_error <= 1'b1;
+    end else if (!forwarded) begin
+      held_error <= response_error;
+    end
+  end
+
+  // HANDSHAKE REGISTERS
+  // hresetn alone leaves these, since the clk_meas side may still be taking
+  // them. The fields load at one edge, the send is decided into commit at the
+  // next and the toggle flips at the one after. hresetn can cut the decision
+  // and leave commit metastable, but commit has a whole cycle to settle, so
+  // the toggle that u_request_sync samples flips cleanly or not at all.
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      commit <= 1'b0;
+      request_toggle <= 1'b0;
       request_write <= 1'b0;
       request_address <= '0;
       request_wdata <= '0;
-    end else if (state == IDLE && start && (matched || !settled)) begin
-      request_write <= write;
-      request_address <= address;
-      request_wdata <= wdata;
+    end else begin
+      commit <= issue;
+      if (commit) begin
+        request_toggle <= ~request_toggle;
+      end
+      if (load) begin
+        request_write <= write;
+        request_address <= address;
+        request_wdata <= wdata;
+      end
     end
   end
 

@@ -4,7 +4,6 @@ module tia_ahb_bridge_meas
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      hresetn,
 
   // FROM THE CLK_FAB SIDE
   input  logic                      request_toggle,
@@ -26,94 +25,90 @@ module tia_ahb_bridge_meas
   input  logic [31:0]               host_rdata
 );
 
-  logic       request_sync;
-  logic       fab_active;
-  logic       request_seen;
-  logic [1:0] wake_count;
-  logic       busy;
-  logic       accept;
-  logic       answer;
+  // The clk_fab side may still send a request on a stale ready_sync up to
+  // three hclk periods after this domain's reset falls. Eight cycles of wake
+  // let the last such toggle pass u_request_sync before ready rises.
+  localparam logic [3:0] WAKE_CYCLES = 4'd8;
 
+  logic       request_sync;
+  logic       request_seen;
+  logic [3:0] wake_count;
+  logic       accept;
+  logic       refusing;                            // ready low after the last edge
+  logic       answer;                              // host_ack at the last edge
+  logic       answer_held;
+
+  // Not reset, so that the toggle that the wake copies and the refusal below
+  // compare against never moves with rst_meas_n.
   tia_sync u_request_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (request_toggle),
     .q    (request_sync)
   );
 
-  tia_sync u_fab_reset_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (hresetn),
-    .q    (fab_active)
-  );
+  assign accept = ready && request_sync != request_seen;
 
-  // A request toggle that hresetn clears can pass for a new request before
-  // fab_active falls. It then carries the reset value of the request, a read
-  // of ID, which has no side effect.
-  assign accept = ready && fab_active && !busy && request_sync != request_seen;
-  assign answer = ready && fab_active && host_ack;
-
-  // HANDSHAKE
-  // After a reset here the response toggle is set to the request toggle, so a
-  // request raised before the reset ends with ERROR and is never carried out.
-  // An hresetn returns both toggles to zero, so an access already issued
-  // completes without moving the response toggle, and its response is dropped.
+  // WAKE
+  // While ready is low, request_seen follows the request toggle, so a request
+  // sent before or during the reset is never carried out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
       wake_count <= '0;
       request_seen <= 1'b0;
-      response_toggle <= 1'b0;
     end else if (!ready) begin
       wake_count <= wake_count + 1'b1;
-      if (wake_count == 2'd2) begin
+      request_seen <= request_sync;
+      if (wake_count == WAKE_CYCLES) begin
         ready <= 1'b1;
-        request_seen <= request_sync;
-        response_toggle <= request_sync;
       end
-    end else if (!fab_active) begin
-      request_seen <= 1'b0;
-      response_toggle <= 1'b0;
     end else if (accept) begin
       request_seen <= request_sync;
-    end else if (answer) begin
-      response_toggle <= request_seen;
     end
   end
 
+  // REQUEST
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       host_request <= 1'b0;
-    end else begin
-      host_request <= accept;
-      if (accept) begin
-        busy <= 1'b1;
-      end else if (host_ack) begin
-        busy <= 1'b0;
-      end
-    end
-  end
-
-  // REQUEST AND RESPONSE DATA
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       host_write <= 1'b0;
       host_address <= '0;
       host_wdata <= '0;
-      response_error <= 1'b1;
-      response_rdata <= '0;
     end else begin
+      host_request <= accept;
       if (accept) begin
         host_write <= request_write;
         host_address <= request_address;
         host_wdata <= request_wdata;
       end
-      if (answer) begin
-        response_error <= host_error;
-        response_rdata <= host_rdata;
+    end
+  end
+
+  // RESPONSE
+  // The response registers have no reset, and every input that decides them
+  // here comes from a flop, so rst_meas_n can never cut a change of the
+  // response toggle or turn an answer already given into ERROR. The register
+  // bus's answer is taken at one edge, and the toggle flips two edges later
+  // only if ready was still high after the edge between. An answer that the
+  // reset may have cut is dropped there, and the refusal below answers its
+  // request with ERROR. Refusing covers every edge at which the wake copies
+  // the request toggle, and the edges in reset.
+  always_ff @(posedge clk) begin
+    refusing <= !ready && wake_count != WAKE_CYCLES;
+    answer <= host_ack;
+    answer_held <= answer;
+    if (host_ack) begin
+      response_error <= host_error;
+      response_rdata <= host_rdata;
+    end
+    if (refusing) begin
+      if (response_toggle != request_sync) begin
+        response_error <= 1'b1;
       end
+      response_toggle <= request_sync;
+    end else if (answer_held) begin
+      response_toggle <= !response_toggle;
     end
   end
 

@@ -43,8 +43,9 @@ module tia_ahb_slave
   assign failed = !forwarded || response_error;
 
   // hreadyout high marks the cycle in which an address phase is taken.
-  // response_error and response_rdata come from clk_meas and are sampled
-  // only when done says that they are stable.
+  // response_error is the bridge's held_error, loaded on hclk, and
+  // response_rdata comes from clk_meas, still since the answer that loaded
+  // it. Both are sampled only with done.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       hreadyout <= 1'b1;

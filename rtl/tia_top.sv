@@ -49,6 +49,8 @@ module tia_top
   logic       fab_clock;
   logic [3:0] channel_clock;
   logic       meas_reset_n;
+  logic       handshake_clear_n;                    // low only while both resets are low
+  logic       handshake_reset_n;
 
   // HOST PATH
   logic                      slave_start;
@@ -63,6 +65,7 @@ module tia_top
   logic [31:0]               request_wdata;
   logic                      response_toggle;
   logic                      response_error;
+  logic                      held_error;
   logic [31:0]               response_rdata;
   logic                      meas_ready;
   logic                      host_request;
@@ -172,32 +175,44 @@ module tia_top
     .wdata         (slave_wdata),
     .done          (bridge_done),
     .forwarded     (bridge_forwarded),
-    .response_error(response_error),
+    .response_error(held_error),
     .response_rdata(response_rdata)
+  );
+
+  // The bridge's clk_fab handshake registers are read by the clk_meas side,
+  // so neither reset alone may clear them.
+  assign handshake_clear_n = hresetn | rst_meas_n;
+
+  tia_reset_sync u_handshake_reset_sync (
+    .clk       (fab_clock),
+    .rst_n     (handshake_clear_n),
+    .test_mode (test_mode),
+    .rst_sync_n(handshake_reset_n)
   );
 
   tia_ahb_bridge_fab u_bridge_fab (
     .clk            (fab_clock),
     .rst_n          (hresetn),
-    .test_mode      (test_mode),
+    .handshake_rst_n(handshake_reset_n),
     .start          (slave_start),
     .write          (slave_write),
     .address        (slave_address),
     .wdata          (slave_wdata),
     .done           (bridge_done),
     .forwarded      (bridge_forwarded),
+    .held_error     (held_error),
     .request_toggle (request_toggle),
     .request_write  (request_write),
     .request_address(request_address),
     .request_wdata  (request_wdata),
     .response_toggle(response_toggle),
+    .response_error (response_error),
     .meas_ready     (meas_ready)
   );
 
   tia_ahb_bridge_meas u_bridge_meas (
     .clk            (meas_clock),
     .rst_n          (meas_reset_n),
-    .hresetn        (hresetn),
     .request_toggle (request_toggle),
     .request_write  (request_write),
     .request_address(request_address),

@@ -115,9 +115,9 @@ reason = "the flow stitches the top's own chains 32 to 34 by placement; their sc
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge_fab.request_toggle*", "hresetn"]
-to = ["u_bridge_meas.u_request_sync.stage1*", "u_bridge_meas.u_fab_reset_sync.stage1*"]
-reason = "the bridge's request toggle and the fabric reset enter clk_meas through two-flop synchronizers"
+from = ["u_bridge_fab.request_toggle*"]
+to = ["u_bridge_meas.u_request_sync.stage1*"]
+reason = "the bridge's request toggle enters clk_meas through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -128,30 +128,30 @@ reason = "the response toggle, the clk_meas side's ready flag and the interrupt 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge_fab.request_write*", "u_bridge_fab.request_address*", "u_bridge_fab.request_wdata*"]
-reason = "loaded only while no request is outstanding, and taken into u_bridge_meas.host_* once the synchronized request toggle has moved"
+reason = "loaded only while no request is outstanding, two clk_fab cycles before the request toggle moves, and cleared only while both resets are low; taken into u_bridge_meas.host_* once the synchronized request toggle has moved"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge_meas.response_error*", "u_bridge_meas.response_rdata*"]
-reason = "held from the answer until the next request, and taken into the slave's output registers once the synchronized response toggle has moved"
+reason = "not reset; loaded with the answer two clk_meas cycles before the response toggle moves, or with a refusal at the same edge, and held until the next request; response_error is taken into u_bridge_fab.held_error in every clk_fab cycle but the one that forwards a response, and response_rdata into the slave's output register with that response, once the synchronized response toggle has moved"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_meas_n"]
 modes = ["func"]
-reason = "asserted at any time and released through the two-flop reset synchronizer u_scan_ctrl.u_meas_reset_sync"
+reason = "asserted at any time and released through the two-flop reset synchronizers u_scan_ctrl.u_meas_reset_sync and, while hresetn is low as well, u_handshake_reset_sync on clk_fab"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_meas_n"]
 modes = ["shift", "capture"]
-reason = "in the test modes the reset synchronizer is bypassed and the tester drives rst_meas_n directly, held high while the chains shift"
+reason = "in the test modes the reset synchronizers are bypassed and the tester drives rst_meas_n directly, held high while the chains shift"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 modes = ["shift", "capture"]
-reason = "in the test modes hresetn is a tester pin held high while the chains shift, and it clears the clk_fab registers, which then run on clk_shift0, directly"
+reason = "in the test modes hresetn is a tester pin held high while the chains shift; it clears the clk_fab registers, which then run on clk_shift0, directly, and the bridge's clk_fab handshake registers only while rst_meas_n is low as well"
 
 # UNREAD INPUTS
 [[allow]]
@@ -182,3 +182,13 @@ sources.VSS = [["TopMetal2", 1450.49, 45.78], ["TopMetal2", 2873.21, 45.78], ["T
 [[fault]]
 patch = "tests/faults/bist_port_b_write.patch"
 fails = "bench:run/test=bist"
+
+# Release 1.1's and release 1.0.1's bridges. tests/faults/bridge_releases.sh writes both patches
+# again after a change to the bridge or its wiring.
+[[fault]]
+patch = "tests/faults/release_11_bridge.patch"
+fails = "bench:run/test=reset_meas"
+
+[[fault]]
+patch = "tests/faults/release_101_bridge.patch"
+fails = "bench:run/test=reset_fab"

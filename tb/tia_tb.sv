@@ -51,6 +51,12 @@ module tia_tb;
   localparam int CASE_WORDS = 512 + 256 + 256 + RESULT_WORDS;
   localparam real HCLK_PERIOD_NS = 20.0;
 
+  // After rst_meas_n rises, a transfer completes once its address phase ends more than
+  // WAKE_MEAS_CYCLES clk_meas periods later, or in the test modes at clk_shift0 edge
+  // WAKE_SHIFT_EDGE or later. Earlier ones may end with ERROR, and in the test modes must.
+  localparam real WAKE_MEAS_CYCLES = 11.0;
+  localparam int  WAKE_SHIFT_EDGE = 10;
+
   // CLOCKS
   real period_ns = 8.503;
   logic clk_meas = 1'b0;
@@ -427,6 +433,43 @@ module tia_tb;
     #(period_ns / 3.0) rst_meas_n = 1'b1;
 
     #200.0;
+  endtask
+
+  // Capture mode with the host port on clk_shift0. A second rst_meas_n pulse gives the divider an
+  // asserting edge of its reset, as in scan_shift.
+  task automatic enter_capture_mode();
+    clk_test_on = 1'b1;
+    rst_meas_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge clk_test);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    shift_bus = 1'b1;
+    output_change_ns = -1.0;
+    @(negedge clk_test);
+    rst_meas_n = 1'b1;
+
+    repeat (2) @(negedge clk_test);
+    rst_meas_n = 1'b0;
+    repeat (2) @(negedge clk_test);
+    hresetn = 1'b1;
+    @(negedge clk_test);
+    rst_meas_n = 1'b1;
+    repeat (12) @(posedge shift_clock);
+  endtask
+
+  task automatic leave_capture_mode();
+    hresetn = 1'b0;
+    rst_meas_n = 1'b0;
+    #50.0;
+    test_mode = 1'b0;
+    shift_bus = 1'b0;
+    output_change_ns = -1.0;
+    repeat (8) @(posedge clk_test);
+    @(negedge clk_test);
+    expect_true("scan_phase low after test mode", scan_phase === 1'b0);
+    clk_test_on = 1'b0;
+    reset_all();
   endtask
 
   task automatic wait_meas(input longint value);
@@ -1109,7 +1152,7 @@ module tia_tb;
     logic [31:0] data;
     longint      start;
     real         release_ns;
-    real         bound_ns = 2.0 * period_ns + 3.0 * HCLK_PERIOD_NS;
+    real         bound_ns = WAKE_MEAS_CYCLES * period_ns;
     int          resp [2];
     longint      fall_time;
 
@@ -1239,6 +1282,230 @@ module tia_tb;
       #200.0;
       reg_check(top_addr(ID), ID_VALUE, $sformatf("ID after a reset in round %0d", round));
     end
+  endtask
+
+  // Writes around short rst_meas_n pulses, to registers that rst_meas_n clears. A write that
+  // ended with ERROR must read the reset value after release, since a write carried out before
+  // the reset was cleared by it. One that ended OKAY reads its word or, if the reset came after
+  // it, the reset value.
+  localparam int HOST_TARGETS = 4;
+  localparam int FUNCTIONAL = 0;
+  localparam int CAPTURE = 1;
+
+  int host_writes [2];
+  int host_errors [2];                                  // writes answered ERROR
+  int host_carried [2];                                 // of those, carried out
+
+  function automatic logic [31:0] host_target_addr(input int target);
+    case (target)
+      0: return top_addr(GATE_LENGTH);
+      1: return channel_addr(1, UI_INIT);
+      2: return top_addr(GATE_START_LO);
+      default: return channel_addr(3, CONFIG);
+    endcase
+  endfunction
+
+  function automatic string host_target_name(input int target);
+    case (target)
+      0: return "GATE_LENGTH";
+      1: return "channel 1 UI_INIT";
+      2: return "GATE_START_LO";
+      default: return "channel 3 CONFIG";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] host_target_reset(input int target);
+    return target == 1 ? 32'h0004_0000 : 32'h0;
+  endfunction
+
+  function automatic logic [31:0] host_target_word(input int target, input int trial);
+    case (target)
+      0: return 32'hE300_0000 | 32'(trial);
+      1: return 32'h00E3_0000 | 32'(trial & 'hFFFF);
+      2: return 32'h3E00_0000 | 32'(trial);
+      default: return 32'(1 + trial % 15);
+    endcase
+  endfunction
+
+  // The read-back comes after the interface's bound on the wake-up, so it must end OKAY. A write
+  // cut in capture mode must end with ERROR, since its response cannot have left the domain.
+  task automatic judge_host_write(input int mode, input int target, input logic [31:0] wdata, input int resp,
+                                  input string what);
+    logic [31:0] data;
+    logic [31:0] reset_word;
+    int          read_resp;
+
+    reset_word = host_target_reset(target);
+    host_writes[mode]++;
+    checks++;
+    if (resp != ERROR && (mode == CAPTURE || resp != OKAY)) begin
+      fail($sformatf("%s: the write got %s, expected %s", what, resp_name(resp), mode == CAPTURE ? "ERROR" : "OKAY or ERROR"));
+      return;
+    end
+    if (resp == ERROR)
+      host_errors[mode]++;
+
+    master.read(host_target_addr(target), data, read_resp);
+    checks++;
+    if (read_resp != OKAY) begin
+      fail($sformatf("%s: read-back of %s got %s", what, host_target_name(target), resp_name(read_resp)));
+      return;
+    end
+
+    checks++;
+    if (resp == ERROR && data === wdata) begin
+      host_carried[mode]++;
+      fail($sformatf("%s: write of 0x%08h to %s answered ERROR but carried out", what, wdata, host_target_name(target)));
+    end else if (data !== reset_word && !(resp == OKAY && data === wdata)) begin
+      fail($sformatf("%s: %s reads 0x%08h after a write of 0x%08h answered %s, expected 0x%08h%s", what,
+                     host_target_name(target), data, wdata, resp_name(resp), reset_word,
+                     resp == OKAY ? $sformatf(" or 0x%08h", wdata) : ""));
+    end
+  endtask
+
+  // The write's address phase is taken at the third hclk edge. rst_meas_n falls offset_ns after
+  // that edge and stays low for width_ns.
+  task automatic host_functional_trial(input int trial, input int target, input real offset_ns, input real width_ns);
+    logic [31:0] wdata;
+    int          resp;
+
+    wdata = host_target_word(target, trial);
+    @(posedge hclk);
+    #1.0;
+    fork
+      begin
+        repeat (2) @(posedge hclk);
+        #1.0;
+        master.write(host_target_addr(target), wdata, resp);
+      end
+      begin
+        @(posedge hclk);
+        #(2.0 * HCLK_PERIOD_NS + offset_ns) rst_meas_n = 1'b0;
+        #(width_ns) rst_meas_n = 1'b1;
+      end
+    join
+    #300.0;
+    judge_host_write(FUNCTIONAL, target, wdata, resp,
+                     $sformatf("functional trial %0d, rst_meas_n low %0.1f ns from %0.2f ns after the address edge", trial,
+                               width_ns, offset_ns));
+  endtask
+
+  // In capture mode rst_meas_n stops clk_shift0. With at_release low the address phase is taken
+  // at the last edge before the pulse, which falls phase_ns after it. With at_release high the
+  // pulse falls phase_ns after an edge, while clk_shift0 is high, so the master puts the write on
+  // the bus at the clock's early fall and the first edge after release takes it.
+  task automatic host_capture_trial(input int trial, input int target, input logic at_release, input real phase_ns,
+                                    input int low_edges);
+    logic [31:0] wdata;
+    int          resp;
+    string       where;
+
+    wdata = host_target_word(target, trial);
+    where = "at the edge before the pulse";
+    if (at_release)
+      where = "at the first edge after release";
+    @(posedge shift_clock);
+    if (at_release) begin
+      #(phase_ns - 1.0);
+      fork
+        master.write(host_target_addr(target), wdata, resp);
+        begin
+          #1.0 rst_meas_n = 1'b0;
+          repeat (low_edges) @(posedge clk_test);
+          @(negedge clk_test) rst_meas_n = 1'b1;
+        end
+      join
+    end else begin
+      #1.0;
+      fork
+        master.write(host_target_addr(target), wdata, resp);
+        begin
+          @(negedge shift_clock);
+          @(posedge shift_clock);
+          #(phase_ns) rst_meas_n = 1'b0;
+          repeat (low_edges) @(posedge clk_test);
+          @(negedge clk_test) rst_meas_n = 1'b1;
+        end
+      join
+    end
+    repeat (12) @(posedge shift_clock);
+    judge_host_write(CAPTURE, target, wdata, resp,
+                     $sformatf("capture trial %0d, address %s, rst_meas_n falls %0.1f ns after a clk_shift0 edge for %0d clk_test edges",
+                               trial, where, phase_ns, low_edges));
+  endtask
+
+  task automatic test_reset_meas_host();
+    real widths [4] = '{1.0, 4.0, period_ns, 15.0};
+    int  lows [2] = '{2, 6};
+    int  trial = 0;
+
+    $display("CHECK reset_meas: register writes around rst_meas_n pulses, in functional mode every 2.5 ns from 28.75 ns before to 21.25 ns after the address edge and in capture mode every 5 ns of a clk_shift0 period; a write answered ERROR has had no effect");
+    for (int mode = 0; mode < 2; mode++) begin
+      host_writes[mode] = 0;
+      host_errors[mode] = 0;
+      host_carried[mode] = 0;
+    end
+
+    // FUNCTIONAL MODE
+    // Falls are 1.25 ns off the 2.5 ns grid, so that none meets an hclk edge.
+    reset_all();
+    for (int target = 0; target < HOST_TARGETS; target++)
+      reg_write(host_target_addr(target), host_target_word(target, 0));
+    for (int target = 0; target < HOST_TARGETS; target++)
+      reg_check(host_target_addr(target), host_target_word(target, 0), {host_target_name(target), " before the pulses"});
+    for (int w = 0; w < 4; w++)
+      for (int step = 0; step <= 20; step++) begin
+        trial++;
+        host_functional_trial(trial, trial % HOST_TARGETS, -28.75 + 2.5 * step, widths[w]);
+      end
+
+    // CAPTURE MODE
+    enter_capture_mode();
+    for (int target = 0; target < HOST_TARGETS; target++)
+      reg_write(host_target_addr(target), host_target_word(target, 0));
+    for (int target = 0; target < HOST_TARGETS; target++)
+      reg_check(host_target_addr(target), host_target_word(target, 0),
+                {host_target_name(target), " in capture mode before the pulses"});
+    for (int l = 0; l < 2; l++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        trial++;
+        host_capture_trial(trial, trial % HOST_TARGETS, 1'b0, 2.5 + 5.0 * slot, lows[l]);
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        trial++;
+        host_capture_trial(trial, trial % HOST_TARGETS, 1'b1, 2.5 + 5.0 * slot, lows[l]);
+      end
+    end
+
+    // The bound in capture mode, from both sides
+    for (int edge_index = WAKE_SHIFT_EDGE - 1; edge_index <= WAKE_SHIFT_EDGE; edge_index++) begin
+      logic [31:0] data;
+      int          resp;
+      int          want;
+      want = edge_index < WAKE_SHIFT_EDGE ? ERROR : OKAY;
+      @(posedge shift_clock);
+      #(12.5 + 15.0 * (edge_index - WAKE_SHIFT_EDGE + 1)) rst_meas_n = 1'b0;
+      repeat (2) @(posedge clk_test);
+      @(negedge clk_test) rst_meas_n = 1'b1;
+      repeat (edge_index - 1) @(posedge shift_clock);
+      master.read(top_addr(ID), data, resp);
+      checks++;
+      if (resp != want)
+        fail($sformatf("read of ID with its address phase at clk_shift0 edge %0d after release: expected %s, got %s", edge_index,
+                       resp_name(want), resp_name(resp)));
+      else if (resp == OKAY)
+        expect_equal($sformatf("ID read at clk_shift0 edge %0d after release", edge_index), data, ID_VALUE);
+      repeat (12) @(posedge shift_clock);
+    end
+    leave_capture_mode();
+    reg_check(top_addr(ID), ID_VALUE, "ID after test mode and reset");
+
+    $display("reset_meas: functional mode, %0d writes, %0d answered ERROR, %0d of them carried out", host_writes[FUNCTIONAL],
+             host_errors[FUNCTIONAL], host_carried[FUNCTIONAL]);
+    $display("reset_meas: capture mode, %0d writes, %0d answered ERROR, %0d of them carried out", host_writes[CAPTURE],
+             host_errors[CAPTURE], host_carried[CAPTURE]);
+    expect_true($sformatf("the functional sweep has writes answered ERROR (%0d)", host_errors[FUNCTIONAL]), host_errors[FUNCTIONAL] > 0);
+    expect_true($sformatf("the capture sweep has writes answered ERROR (%0d)", host_errors[CAPTURE]), host_errors[CAPTURE] > 0);
   endtask
 
   // RUN: RESET_FAB
@@ -1385,7 +1652,7 @@ module tia_tb;
     reg_check(channel_addr(0, CONFIG), 32'h3, "channel 0 CONFIG");
   endtask
 
-  // RUN: RESET_FAB_TEST
+  // RUN: RESET_FAB IN CAPTURE MODE
   localparam int TOP_READ = 0;
   localparam int TOP_WRITE = 1;
   localparam int CHANNEL_READ = 2;
@@ -1753,7 +2020,7 @@ module tia_tb;
   task automatic test_reset_fab_test();
     int span [KINDS];
 
-    $display("CHECK reset_fab_test: hresetn alone in capture mode during top, channel and SRAM reads and writes and on an idle bus with both toggle levels, falling every 5 ns of a clk_shift0 period, over 1 to 3 edges, first transfer 0 to %0d cycles after release", GAPS - 1);
+    $display("CHECK reset_fab: hresetn alone in capture mode during top, channel and SRAM reads and writes and on an idle bus with both toggle levels, falling every 5 ns of a clk_shift0 period, over 1 to 3 edges, first transfer 0 to %0d cycles after release", GAPS - 1);
     reset_all();
 
     // The SRAMs are held in test modes, so a read there returns the word of the last read in
@@ -1774,25 +2041,7 @@ module tia_tb;
     end
 
     // CAPTURE MODE
-    clk_test_on = 1'b1;
-    rst_meas_n = 1'b0;
-    hresetn = 1'b0;
-    repeat (4) @(posedge clk_test);
-    test_mode = 1'b1;
-    scan_en = 1'b0;
-    shift_bus = 1'b1;
-    output_change_ns = -1.0;
-    @(negedge clk_test);
-    rst_meas_n = 1'b1;
-
-    // A second rst_meas_n pulse gives the divider an asserting edge of its reset, as in scan_shift.
-    repeat (2) @(negedge clk_test);
-    rst_meas_n = 1'b0;
-    repeat (2) @(negedge clk_test);
-    hresetn = 1'b1;
-    @(negedge clk_test);
-    rst_meas_n = 1'b1;
-    repeat (12) @(posedge shift_clock);
+    enter_capture_mode();
 
     // No transfer in shift mode, where the chains move the bridge's flops and hresetn must stay high.
     reg_check(top_addr(ID), ID_VALUE, "ID in capture mode");
@@ -1853,7 +2102,7 @@ module tia_tb;
       end
 
     for (int kind = 0; kind < KINDS; kind++) begin
-      $display("reset_fab_test: %s: %0d pulses at one, %0d cut, %0d on an idle bus before one, first after release at gaps %s after a pulse at a transfer and %s on an idle bus, %0d ERROR, %0d stale, %0d writes lost, %0d cycles a transfer",
+      $display("reset_fab: capture mode, %s: %0d pulses at one, %0d cut, %0d on an idle bus before one, first after release at gaps %s after a pulse at a transfer and %s on an idle bus, %0d ERROR, %0d stale, %0d writes lost, %0d cycles a transfer",
                kind_name(kind), kind_pulses[kind], kind_cut[kind], kind_idle[kind], gap_list(kind_cut_gaps[kind]),
                gap_list(kind_idle_gaps[kind]), kind_errors[kind], kind_stale[kind], kind_lost[kind], span[kind]);
       expect_true($sformatf("hresetn cut %0d of %0d %s transfers", kind_cut[kind], kind_pulses[kind], kind_name(kind)),
@@ -1866,17 +2115,7 @@ module tia_tb;
       reg_check(known_addr[i], known_value[i], $sformatf("word 0x%08h after the pulses", known_addr[i]));
 
     // FUNCTIONAL MODE AGAIN
-    hresetn = 1'b0;
-    rst_meas_n = 1'b0;
-    #50.0;
-    test_mode = 1'b0;
-    shift_bus = 1'b0;
-    output_change_ns = -1.0;
-    repeat (8) @(posedge clk_test);
-    @(negedge clk_test);
-    expect_true("scan_phase low after test mode", scan_phase === 1'b0);
-    clk_test_on = 1'b0;
-    reset_all();
+    leave_capture_mode();
     reg_check(top_addr(ID), ID_VALUE, "ID after test mode and reset");
     reg_check(top_addr(GATE_LENGTH), 32'h0, "GATE_LENGTH after test mode and reset");
     reg_write(top_addr(GATE_LENGTH), 32'h0000_2468);
@@ -2302,9 +2541,14 @@ module tia_tb;
 
     case (test_name)
       "workload", "forward", "tracking", "gate", "saturation": run_case(test_name);
-      "reset_meas": test_reset_meas();
-      "reset_fab": test_reset_fab();
-      "reset_fab_test": test_reset_fab_test();
+      "reset_meas": begin
+        test_reset_meas();
+        test_reset_meas_host();
+      end
+      "reset_fab": begin
+        test_reset_fab();
+        test_reset_fab_test();
+      end
       "conflicts": test_conflicts();
       "bist": test_bist();
       "scan_shift": test_scan_shift();

@@ -31,7 +31,7 @@ set fab [at_mean_arrival clk_fab]
 
 # CROSSINGS
 # clk_meas and clk_fab are unrelated. Every path between them ends on a synchronizer's first
-# stage (request, fabric reset, response, ready and interrupt) or on the bridge's request and
+# stage (request, response, ready and interrupt) or on the bridge's request and
 # response registers, which hold still while a synchronized toggle passes. The bound of one
 # clk_meas period lets such data settle before the toggle is seen, and hold has no meaning
 # across the two clocks. The bound is set between the clocks, because the flow's scan swap
@@ -51,16 +51,13 @@ set host_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hbur
 set_input_delay {*}$fab -max 10.0 $host_inputs
 set_input_delay {*}$fab -min 0.0 $host_inputs
 
-# hresetn also reaches the clk_meas side, through a synchronizer. The bound counts from the
-# fabric's clock edge, so it holds the 10 ns outside the block and one clk_meas period inside.
-set_max_delay 18.503 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_meas]
-
 set host_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
 set_output_delay {*}$fab -max 10.0 $host_outputs
 set_output_delay {*}$fab -min 0.0 $host_outputs
 
 # RESET
-# rst_meas_n is asserted at any time and released through the reset synchronizer.
+# rst_meas_n is asserted at any time and released through the reset synchronizers, on clk_meas
+# and, with hresetn low as well, on clk_fab for the bridge's handshake registers.
 set_max_delay 8.503 -ignore_clock_latency -from [get_ports rst_meas_n]
 set_false_path -hold -from [get_ports rst_meas_n]
 

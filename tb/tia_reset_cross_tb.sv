@@ -1,5 +1,5 @@
-// Runs that show the host bridge's open reset findings E2 and E3.
-module tia_reset_miss_tb;
+// Reset-crossing runs of the host bridge, with a model of the clk_meas capture window.
+module tia_reset_cross_tb;
 
   import tia_pkg::*;
 
@@ -18,7 +18,6 @@ module tia_reset_miss_tb;
 
   localparam logic [31:0] UI_INIT_RESET = 32'h0004_0000;
   localparam real HCLK_PERIOD_NS = 20.0;
-  localparam logic [1:0] NONSEQ = 2'b10;
 
   // CLOCKS
   real  period_ns = 8.503;
@@ -182,6 +181,100 @@ module tia_reset_miss_tb;
       bench_error($sformatf("%s: 0x%08h reads 0x%08h, expected 0x%08h", what, addr, data, want));
   endtask
 
+  // CAPTURE MODEL
+  // The clk_meas side takes the request fields without a synchronizer, at the edge after which
+  // it raises host_request. Zero-delay simulation gives such a flop the value before the edge.
+  // A real flop whose input changes within WINDOW_NS of its edge may take the value before or
+  // after the change, so at every such edge the model sets each changed bit to one of the two
+  // by a seeded draw (+capture_model=random), or to the earlier (old) or later (new) value for
+  // all of them. Changes in the edge's own time step come from the same clock, as in the test
+  // modes, and are ordinary paths.
+  localparam real WINDOW_NS = 0.1;
+  localparam int  REQUEST_BITS = 1 + HOST_ADDR_BITS + 32;
+
+  string  capture_model = "random";
+  integer seed = 1;
+  integer first_seed = 1;
+  int     loading_edges = 0;
+  int     model_edges = 0;                              // loading edges with a change in the window
+  int     model_bits = 0;                               // bits that the model set apart from zero delay
+
+  logic [REQUEST_BITS-1:0] request;
+  logic [REQUEST_BITS-1:0] request_early = '0;
+  logic [REQUEST_BITS-1:0] captured;
+  logic [REQUEST_BITS-1:0] modelled;
+  logic                    model_write = 1'b0;
+  logic [15:0]             model_address = '0;
+  logic [31:0]             model_data = '0;
+  logic                    model_acted = 1'b0;          // since the bench last cleared it
+
+  assign request = {dut.u_bridge_meas.request_write, dut.u_bridge_meas.request_address, dut.u_bridge_meas.request_wdata};
+  assign captured = {dut.u_bridge_meas.host_write, dut.u_bridge_meas.host_address, dut.u_bridge_meas.host_wdata};
+
+  always @(request)
+    request_early <= #(WINDOW_NS) request;
+
+  always @(posedge dut.u_bridge_meas.clk) begin
+    logic [REQUEST_BITS-1:0] early;
+    logic [REQUEST_BITS-1:0] at_edge;
+    logic [REQUEST_BITS-1:0] settled;
+    logic [REQUEST_BITS-1:0] late;
+    logic [REQUEST_BITS-1:0] changed_early;
+    logic [REQUEST_BITS-1:0] changed_late;
+    logic [REQUEST_BITS-1:0] old_value;
+    logic [REQUEST_BITS-1:0] new_value;
+    logic [REQUEST_BITS-1:0] changed;
+    logic [REQUEST_BITS-1:0] keep_old;
+    logic                    keep_write;
+    logic [15:0]             keep_address;
+    logic [31:0]             keep_data;
+
+    early = request_early;
+    at_edge = request;
+    #0.001;
+    settled = request;
+    if (dut.u_bridge_meas.host_request === 1'b1) begin
+      loading_edges++;
+      if (captured !== at_edge)
+        bench_error($sformatf("capture model: host_request rose, but host_* hold 0x%h, not the request fields 0x%h of the edge",
+                              captured, at_edge));
+      #(WINDOW_NS - 0.001);
+      late = request;
+      changed_early = early ^ at_edge;
+      changed_late = settled ^ late;
+      old_value = (changed_early & early) | (~changed_early & at_edge);
+      new_value = (changed_late & late) | (~changed_late & at_edge);
+      changed = changed_early | changed_late;
+      if (changed != '0) begin
+        if (capture_model == "old") begin
+          keep_old = '1;
+        end else if (capture_model == "new") begin
+          keep_old = '0;
+        end else begin
+          keep_write = 1'($random(seed));
+          keep_address = 16'($random(seed));
+          keep_data = 32'($random(seed));
+          keep_old = {keep_write, keep_address, keep_data};
+        end
+        modelled = (changed & keep_old & old_value) | (changed & ~keep_old & new_value) | (~changed & at_edge);
+        model_edges++;
+        model_bits += $countones(modelled ^ at_edge);
+        {model_write, model_address, model_data} = modelled;
+        model_acted = 1'b1;
+        force dut.u_bridge_meas.host_write = model_write;
+        force dut.u_bridge_meas.host_address = model_address;
+        force dut.u_bridge_meas.host_wdata = model_data;
+        #0.001;
+        release dut.u_bridge_meas.host_write;
+        release dut.u_bridge_meas.host_address;
+        release dut.u_bridge_meas.host_wdata;
+        $display("%t capture model: request fields changed within %0.2f ns of the edge in bits 0x%h; took write %b, address 0x%04h, data 0x%08h (zero delay: write %b, address 0x%04h, data 0x%08h)",
+                 $realtime, WINDOW_NS, changed, model_write, model_address, model_data, at_edge[REQUEST_BITS-1],
+                 at_edge[REQUEST_BITS-2 -: 16], at_edge[31:0]);
+      end
+    end
+  end
+
   // RESETS AND MODES
   task automatic reset_functional();
     rst_meas_n = 1'b0;
@@ -197,8 +290,8 @@ module tia_reset_miss_tb;
     #200.0;
   endtask
 
-  // Capture mode as the test plan enters it. The second rst_meas_n pulse gives the divider an
-  // asserting edge of its reset, which it has not seen while test_mode was low.
+  // Capture mode as the design's bench enters it. The second rst_meas_n pulse gives the divider
+  // an asserting edge of its reset, which it has not seen while test_mode was low.
   task automatic enter_capture_mode();
     clk_test_on = 1'b1;
     rst_meas_n = 1'b0;
@@ -226,7 +319,6 @@ module tia_reset_miss_tb;
   int e3_trials [2];
   int e3_errors [2];                                    // writes answered ERROR
   int e3_carried [2];                                   // of those, carried out
-  int e3_other [2];                                     // read neither the written nor the reset value
 
   function automatic logic [31:0] e3_addr(input int target);
     case (target)
@@ -259,41 +351,44 @@ module tia_reset_miss_tb;
     endcase
   endfunction
 
+  // The read-back waits out the domain's wake-up, which ERROR answers.
   task automatic e3_judge(input int mode, input int target, input logic [31:0] value, input int resp, input string what);
     logic [31:0] data;
     logic [31:0] reset_value;
+    int          read_resp = ERROR;
+    int          polls = 0;
+
     reset_value = e3_reset_value(target);
     e3_trials[mode]++;
     if (resp != OKAY && resp != ERROR) begin
       bench_error($sformatf("%s: the write got %s", what, resp_name(resp)));
       return;
     end
-    read_okay(e3_addr(target), data, {what, ", read-back"});
+    while (read_resp != OKAY && polls < 20) begin
+      master.read(e3_addr(target), data, read_resp);
+      polls++;
+    end
+    if (read_resp != OKAY) begin
+      bench_error($sformatf("%s: read-back still ERROR after %0d reads", what, polls));
+      return;
+    end
     if (resp == ERROR)
       e3_errors[mode]++;
     if (resp == ERROR && data === value) begin
       e3_carried[mode]++;
       violation($sformatf("E3 %s: write of 0x%08h to %s answered ERROR but carried out, reads 0x%08h after the pulse",
                           what, value, e3_name(target), data));
-    end else if (data !== value && data !== reset_value) begin
-      e3_other[mode]++;
-      violation($sformatf("E3 %s: %s reads 0x%08h after a write of 0x%08h answered %s, expected 0x%08h or 0x%08h",
-                          what, e3_name(target), data, value, resp_name(resp), value, reset_value));
+    end else if (data !== reset_value && !(resp == OKAY && data === value)) begin
+      violation($sformatf("E3 %s: %s reads 0x%08h after a write of 0x%08h answered %s", what, e3_name(target), data, value,
+                          resp_name(resp)));
     end
   endtask
 
   // Functional mode. rst_meas_n falls offset_ns after the hclk edge that takes the address phase
   // and stays low for width_ns.
-  real meas_rise_ns = 0.0;
-
-  always @(posedge clk_meas)
-    meas_rise_ns = $realtime;
-
   task automatic e3_functional_trial(input int trial, input int target, input real offset_ns, input real width_ns);
     logic [31:0] value;
     int          resp;
-    string       what;
-    real         meas_phase_ns;
     value = e3_value(target, trial);
 
     // The write is put on the bus at the falling edge after the second rising edge, so the
@@ -309,14 +404,12 @@ module tia_reset_miss_tb;
       begin
         @(posedge hclk);
         #(2.0 * HCLK_PERIOD_NS + offset_ns) rst_meas_n = 1'b0;
-        meas_phase_ns = $realtime - meas_rise_ns;
         #(width_ns) rst_meas_n = 1'b1;
       end
     join
     #300.0;
-    what = $sformatf("functional trial %0d, rst_meas_n low %0.1f ns from %0.2f ns after the address edge, %0.1f ns after a clk_meas edge",
-                     trial, width_ns, offset_ns, meas_phase_ns);
-    e3_judge(0, target, value, resp, what);
+    e3_judge(0, target, value, resp, $sformatf("functional trial %0d, rst_meas_n low %0.1f ns from %0.2f ns after the address edge",
+                                               trial, width_ns, offset_ns));
   endtask
 
   // Capture mode. With at_release low the address phase is taken at the last clk_shift0 edge
@@ -327,14 +420,11 @@ module tia_reset_miss_tb;
                                   input int low_edges);
     logic [31:0] value;
     int          resp;
-    string       what;
     string       where;
     value = e3_value(target, trial);
     where = "at the edge before the pulse";
     if (at_release)
       where = "at the first edge after release";
-    what = $sformatf("capture trial %0d, address %s, rst_meas_n falls %0.1f ns after a clk_shift0 edge for %0d clk_test edges",
-                     trial, where, phase_ns, low_edges);
 
     @(posedge bus_clock);
     if (at_release) begin
@@ -361,15 +451,15 @@ module tia_reset_miss_tb;
       join
     end
     repeat (12) @(posedge bus_clock);
-    e3_judge(1, target, value, resp, what);
+    e3_judge(1, target, value, resp,
+             $sformatf("capture trial %0d, address %s, rst_meas_n falls %0.1f ns after a clk_shift0 edge for %0d clk_test edges",
+                       trial, where, phase_ns, low_edges));
   endtask
 
   task automatic run_e3();
-    int   trial = 0;
-    real  widths [4];
-    int   lows [2];
-    int   shown;
-    int   other;
+    real widths [4];
+    int  lows [2];
+    int  trial = 0;
 
     widths[0] = 1.0;
     widths[1] = 4.0;
@@ -381,10 +471,9 @@ module tia_reset_miss_tb;
       e3_trials[mode] = 0;
       e3_errors[mode] = 0;
       e3_carried[mode] = 0;
-      e3_other[mode] = 0;
     end
 
-    $display("CHECK E3: rst_meas_n pulses around a register write, in functional mode every 2.5 ns from 28.75 ns before to 21.25 ns after the address edge and in capture mode every 5 ns of a clk_shift0 period; a write answered ERROR must have no effect");
+    $display("CHECK E3: rst_meas_n pulses around a register write, in functional mode every 2.5 ns from 28.75 ns before to 21.25 ns after the address edge and in capture mode every 5 ns of a clk_shift0 period; a write answered ERROR has had no effect");
 
     // FUNCTIONAL MODE
     reset_functional();
@@ -426,32 +515,23 @@ module tia_reset_miss_tb;
              e3_carried[0]);
     $display("e3: capture mode, %0d trials, %0d writes answered ERROR, %0d of them carried out", e3_trials[1], e3_errors[1],
              e3_carried[1]);
-    shown = e3_carried[0] + e3_carried[1];
-    other = e3_other[0] + e3_other[1];
-    if (other > 0)
-      $display("e3: %0d read-backs showed neither the written nor the reset value", other);
+    if (e3_errors[0] == 0 || e3_errors[1] == 0)
+      bench_error("a sweep had no write answered ERROR, so the rule was not tried");
     if (bench_errors + master.protocol_errors > 0)
       $display("VERDICT E3 UNDECIDED: %0d bench errors, %0d AHB protocol errors", bench_errors, master.protocol_errors);
-    else if (shown > 0)
-      $display("VERDICT E3 MISS: %0d transfers answered ERROR were carried out (%0d of %0d writes answered ERROR in capture mode, %0d of %0d in functional mode)",
-               shown, e3_carried[1], e3_errors[1], e3_carried[0], e3_errors[0]);
+    else if (violations > 0)
+      $display("VERDICT E3 FAIL: %0d violations, %0d writes answered ERROR were carried out (%0d of %0d in capture mode, %0d of %0d in functional mode)",
+               violations, e3_carried[0] + e3_carried[1], e3_carried[1], e3_errors[1], e3_carried[0], e3_errors[0]);
     else
-      $display("VERDICT E3 NOT SHOWN: none of %0d transfers answered ERROR was carried out (%0d trials)", e3_errors[0] + e3_errors[1],
-               e3_trials[0] + e3_trials[1]);
+      $display("VERDICT E3 PASS: none of %0d writes answered ERROR was carried out (%0d in capture mode, %0d in functional mode, %0d trials)",
+               e3_errors[0] + e3_errors[1], e3_errors[1], e3_errors[0], e3_trials[0] + e3_trials[1]);
   endtask
 
   // RUN: E2
-  // hresetn falls in the capture window of the clk_meas edge that accepts a write. Zero-delay
-  // simulation takes every request bit before the reset, so the bench models the window: hresetn
-  // falls 50 ps after the edge, and each captured bit of host_write, host_address and host_wdata
-  // is then set to the old value or to its reset value, 0, by a seeded random draw. This is a
-  // model of a capture inside the setup and hold window, not what the RTL does in zero delay.
+  // hresetn falls 50 ps after the clk_meas edge at which the bridge takes a write, inside the
+  // window of the capture model. Whatever request bits change there are the model's to decide.
   localparam int E2_TRIALS = 8;
-  localparam real CAPTURE_DELAY_NS = 0.05;
-
-  string  capture_model = "random";                     // random, old or reset
-  integer seed = 1;
-  integer first_seed;
+  localparam real E2_DELAY_NS = 0.05;
 
   // Words that keep what a write leaves: the top's RW registers, and a channel's SRAM words,
   // calibration table and idle-only registers. Elsewhere a partial write cannot act. Unmapped and
@@ -465,69 +545,22 @@ module tia_reset_miss_tb;
     return 1'b0;
   endfunction
 
-  // Captured request of the model, forced onto the clk_meas side's flops
-  logic        taken_write;
-  logic [15:0] taken_address;
-  logic [31:0] taken_data;
-
-  // hresetn falls at the accepting edge; the model then decides every captured bit.
-  task automatic capture_window(input logic [15:0] word, input logic keep_write, input logic [15:0] keep_address,
-                                input logic [31:0] keep_data, output logic found);
-    logic        old_write;
-    logic [15:0] old_address;
-    logic [31:0] old_data;
-    int          cycles = 0;
-
-    found = 1'b0;
-    while (!found && cycles < 400) begin
-      @(negedge clk_meas);
-      cycles++;
-      found = dut.u_bridge_meas.accept === 1'b1 && dut.u_bridge_meas.request_write === 1'b1
-           && dut.u_bridge_meas.request_address === word;
-    end
-    if (!found)
-      return;
-
-    @(posedge clk_meas);
-    #(CAPTURE_DELAY_NS);
-    old_write = dut.u_bridge_meas.host_write;
-    old_address = dut.u_bridge_meas.host_address;
-    old_data = dut.u_bridge_meas.host_wdata;
-    hresetn = 1'b0;
-    taken_write = old_write & keep_write;
-    taken_address = old_address & keep_address;
-    taken_data = old_data & keep_data;
-    force dut.u_bridge_meas.host_write = taken_write;
-    force dut.u_bridge_meas.host_address = taken_address;
-    force dut.u_bridge_meas.host_wdata = taken_data;
-    #0.001;
-    release dut.u_bridge_meas.host_write;
-    release dut.u_bridge_meas.host_address;
-    release dut.u_bridge_meas.host_wdata;
-    $display("%t e2: hresetn falls at the clk_meas edge that accepts the write; modelled capture: write %b, address 0x%04h, data 0x%08h (request write %b, address 0x%04h, data 0x%08h)",
-             $realtime, taken_write, taken_address, taken_data, old_write, old_address, old_data);
-
-    repeat (2) @(posedge hclk);
-    #1.0 hresetn = 1'b1;
-  endtask
-
-  // Words that a partial address of the present trial can hit, and what they held before it
+  // Words that a partial address of the present trial can hit, and what they held before it.
+  // A request field can only fall to its reset value, 0, so these are the word's bit subsets.
   logic [15:0] check_words [64];
   logic [31:0] check_old [64];
   int          check_count;
 
   task automatic e2_trial(input int trial, input logic [15:0] word, input logic [31:0] wdata, output logic partial);
     logic [15:0] subset;
-    logic        keep_write;
-    logic [15:0] keep_address;
-    logic [31:0] keep_data;
-    logic        found;
+    logic        found = 1'b0;
+    logic        listed;
     logic [31:0] data;
     int          resp;
+    int          cycles = 0;
     int          first_violations;
     string       outcome;
 
-    // every word that a partial address can hit
     check_count = 0;
     subset = word;
     forever begin
@@ -547,34 +580,40 @@ module tia_reset_miss_tb;
       read_okay({14'h0, check_words[i], 2'b00}, data, $sformatf("E2 trial %0d read before", trial));
       check_old[i] = data;
     end
+    $display("e2 trial %0d: write of 0x%08h to word 0x%04h, %0d words checked", trial, wdata, word, check_count);
 
-    // bits of the capture: 1 takes the old value, 0 the reset value
-    if (capture_model == "old") begin
-      keep_write = 1'b1;
-      keep_address = '1;
-      keep_data = '1;
-    end else if (capture_model == "reset") begin
-      keep_write = 1'b0;
-      keep_address = '0;
-      keep_data = '0;
-    end else begin
-      keep_write = 1'($random(seed));
-      keep_address = 16'($random(seed));
-      keep_data = 32'($random(seed));
-    end
-    $display("e2 trial %0d: write of 0x%08h to word 0x%04h, %0d words checked, capture model %s, old bits write %b, address 0x%04h, data 0x%08h",
-             trial, wdata, word, check_count, capture_model, keep_write, keep_address, keep_data);
-
+    model_acted = 1'b0;
     fork
       master.write({14'h0, word, 2'b00}, wdata, resp);
-      capture_window(word, keep_write, keep_address, keep_data, found);
+      begin
+        while (!found && cycles < 400) begin
+          @(posedge dut.u_bridge_meas.clk);
+          #(E2_DELAY_NS / 2.0);
+          cycles++;
+          found = dut.u_bridge_meas.host_request === 1'b1 && dut.u_bridge_meas.host_write === 1'b1
+               && dut.u_bridge_meas.host_address === word;
+        end
+        if (found) begin
+          #(E2_DELAY_NS / 2.0) hresetn = 1'b0;
+          repeat (2) @(posedge hclk);
+          #1.0 hresetn = 1'b1;
+        end
+      end
     join
     if (!found) begin
-      bench_error($sformatf("E2 trial %0d: no accepting clk_meas edge for the write to 0x%04h", trial, word));
+      bench_error($sformatf("E2 trial %0d: no clk_meas edge took the write to 0x%04h", trial, word));
       return;
     end
     if (resp != ABORTED)
       bench_error($sformatf("E2 trial %0d: the write ended %s, expected it cut by hresetn", trial, resp_name(resp)));
+    if (model_acted && model_write) begin
+      listed = 1'b0;
+      for (int i = 0; i < check_count; i++)
+        listed |= check_words[i] == model_address;
+      if (!listed && storage_word(model_address))
+        bench_error($sformatf("E2 trial %0d: the model took address 0x%04h, which is not a bit subset of 0x%04h", trial,
+                              model_address, word));
+    end
     #400.0;
 
     // whole or no effect
@@ -596,6 +635,10 @@ module tia_reset_miss_tb;
     partial = violations > first_violations;
     if (partial)
       outcome = "partial write";
+    if (model_acted)
+      outcome = {outcome, ", capture modelled"};
+    else
+      outcome = {outcome, ", no request bit changed in the window"};
     $display("e2 trial %0d: %s", trial, outcome);
   endtask
 
@@ -617,17 +660,11 @@ module tia_reset_miss_tb;
   endfunction
 
   task automatic run_e2();
-    logic        partial;
-    int          partial_trials = 0;
+    logic partial;
+    int   partial_trials = 0;
 
-    void'($value$plusargs("seed=%d", seed));
-    first_seed = seed;
-    void'($value$plusargs("capture_model=%s", capture_model));
-    if (capture_model != "random" && capture_model != "old" && capture_model != "reset")
-      bench_error($sformatf("unknown capture model %s", capture_model));
-    $display("CHECK E2: hresetn at the clk_meas edge that accepts a write, %0d writes; an interrupted write completes whole or has no effect", E2_TRIALS);
-    $display("e2: capture model %s, seed %0d. The bit choice is a bench model of a capture window, not the design's behaviour in zero-delay simulation.",
-             capture_model, first_seed);
+    $display("CHECK E2: hresetn %0.0f ps after the clk_meas edge that takes a write, %0d writes; an interrupted write completes whole or has no effect",
+             1000.0 * E2_DELAY_NS, E2_TRIALS);
 
     reset_functional();
     for (int trial = 0; trial < E2_TRIALS; trial++) begin
@@ -636,15 +673,15 @@ module tia_reset_miss_tb;
         partial_trials++;
     end
 
-    $display("e2: %0d of %0d interrupted writes broke the rule, %0d violations", partial_trials, E2_TRIALS, violations);
+    $display("e2: %0d of %0d interrupted writes took effect in part, %0d violations", partial_trials, E2_TRIALS, violations);
     if (bench_errors + master.protocol_errors > 0)
       $display("VERDICT E2 UNDECIDED: %0d bench errors, %0d AHB protocol errors", bench_errors, master.protocol_errors);
     else if (violations > 0)
-      $display("VERDICT E2 MISS: %0d of %0d interrupted writes took effect in part (%0d violations, capture model %s, seed %0d; the capture window is a bench model)",
-               partial_trials, E2_TRIALS, violations, capture_model, first_seed);
+      $display("VERDICT E2 FAIL: %0d of %0d interrupted writes took effect in part (%0d violations; capture model %s, seed %0d, acted at %0d of %0d loading edges)",
+               partial_trials, E2_TRIALS, violations, capture_model, first_seed, model_edges, loading_edges);
     else
-      $display("VERDICT E2 NOT SHOWN: %0d interrupted writes completed whole or had no effect (capture model %s, seed %0d)", E2_TRIALS,
-               capture_model, first_seed);
+      $display("VERDICT E2 PASS: %0d interrupted writes completed whole or had no effect (capture model %s, seed %0d, acted at %0d of %0d loading edges)",
+               E2_TRIALS, capture_model, first_seed, model_edges, loading_edges);
   endtask
 
   // WATCHDOG
@@ -659,24 +696,26 @@ module tia_reset_miss_tb;
 
   // RUN SELECTION
   initial begin
-    $timeformat(-9, 1, " ns", 12);
+    $timeformat(-9, 3, " ns", 14);
     void'($value$plusargs("run=%s", run_name));
-    $display("run %s, clk_meas period %0.3f ns", run_name, period_ns);
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("capture_model=%s", capture_model));
+    first_seed = seed;
+    $display("run %s, clk_meas period %0.3f ns, capture model %s, seed %0d", run_name, period_ns, capture_model, first_seed);
 
     #1.0;
-    if (run_name == "E3")
+    if (capture_model != "random" && capture_model != "old" && capture_model != "new")
+      $display("VERDICT %s UNDECIDED: unknown capture model %s, expected random, old or new", run_name, capture_model);
+    else if (run_name == "E3")
       run_e3();
     else if (run_name == "E2")
       run_e2();
     else
       $display("VERDICT %s UNDECIDED: unknown run, expected +run=E2 or +run=E3", run_name);
 
-    errors_line();
+    $display("bench errors %0d, AHB protocol errors %0d, violations %0d, capture model acted at %0d of %0d loading edges and set %0d bits",
+             bench_errors, master.protocol_errors, violations, model_edges, loading_edges, model_bits);
     $finish;
   end
-
-  task automatic errors_line();
-    $display("bench errors %0d, AHB protocol errors %0d, violations %0d", bench_errors, master.protocol_errors, violations);
-  endtask
 
 endmodule
