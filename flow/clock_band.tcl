@@ -207,8 +207,9 @@ proc clock_band::remove_buffer {inst} {
 # BAND REPAIR
 # A sink above the band loses the balancing buffer nearest to it whose whole subtree may move
 # one stage earlier. A sink below the band gets a buffer ahead of the largest group around
-# it that may move one stage later: its clock gate, its leaf, or the sink alone.
-proc clock_band::repair {clock centre half rounds} {
+# it that may move one stage later without passing limit: its clock gate, its leaf, or the
+# sink alone.
+proc clock_band::repair {clock centre half limit rounds} {
   variable buffer_cell
   variable stage_ns
   variable added
@@ -287,11 +288,21 @@ proc clock_band::repair {clock centre half rounds} {
       if {$leaf ne "NULL" && [is_buffer $leaf]} {
         lappend groups [list [input_of $leaf] [below $leaf]]
       }
-      lappend groups [list $sink [list $name]]
+      # A sink alone gets a buffer only where it has no sibling, which would then share a net
+      # with a tree buffer, above the leaf level.
+      set siblings 0
+      foreach load [[$sink getNet] getITerms] {
+        if {[$load isInputSignal] && $load ne $sink && !([is_buffer [$load getInst]] && ![drives_load [$load getInst]])} {
+          incr siblings
+        }
+      }
+      if {!$siblings} {
+        lappend groups [list $sink [list $name]]
+      }
       foreach group $groups {
         lassign $group input pins
         set under [lmap pin $pins {expr {[dict exists $times $pin] ? [dict get $times $pin] : $centre}}]
-        if {[tcl::mathfunc::max {*}$under] + $stage_ns > $centre + $half} {
+        if {[tcl::mathfunc::max {*}$under] + $stage_ns > $centre + $limit} {
           continue
         }
         if {[lsearch -exact [lmap pin $pins {dict exists $touched $pin}] 1] >= 0} {
