@@ -1,7 +1,7 @@
 Tabor-TIA design review
 =======================
 
-The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. E1 to E5 come from the review of release 1.1's change to the bridge, which saw only the requirements, the interface note and the proposed fix with the two halves of the bridge. The status column gives the state at the commit named in the README.
+The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. E1 to E5 come from the review of release 1.1's change to the bridge, which saw only the requirements, the interface note and the proposed fix with the two halves of the bridge. F1 to F7 come from the review of release 1.2's change to the bridge, which saw only the requirements, release 1.1's interface note and the written proposal for release 1.2, before its RTL. The status column gives the state at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -77,20 +77,20 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - With the fix as first proposed, a transfer that arrives before the ``hclk`` side has settled, while ``response_sync`` still shows the stale toggle that ``hresetn`` is about to drop, went to HOLD without loading the request fields. A one-cycle pulse in a test mode with both toggles at 1 and an address phase four edges later then issued the reset value of the fields, a read of ID, so a read returned ``0x5449_4101`` with OKAY and a write had no effect.
      - high
      - The request fields load on ``state == IDLE && start && (matched || !settled)``. Before settling an unmatched toggle is only the state that the ``clk_meas`` side is about to drop, so no toggle that it can still accept is outstanding.
-     - bench ``reset_fab_test`` (gaps of 0 to 6 cycles after release, bus idle with both toggle levels)
-     - ``reset_fab_test`` fails on the fix without this change (45 errors, the ID word with OKAY and writes without effect) and passes with it, seeds 1 to 3
+     - bench ``reset_fab``, its capture-mode part (release 1.1's run ``reset_fab_test``: gaps of 0 to 6 cycles after release, bus idle with both toggle levels)
+     - release 1.1's ``reset_fab_test`` failed on the fix without this change (45 errors, the ID word with OKAY and writes without effect) and passed with it, seeds 1 to 3; in release 1.2 the part passes within ``reset_fab``, and ``reset_fab`` fails with release 1.0.1's bridge planted
    * - E2
      - ``hresetn`` resets ``request_write``, ``request_address`` and ``request_wdata`` asynchronously, while the ``clk_meas`` side takes them into ``host_*`` on ``accept`` without a synchronizer. In functional mode ``hresetn`` can fall inside the capture window of the ``clk_meas`` edge that accepts a write, so some address and data bits are taken reset and the others not, and a partial write lands at another address. The note allows only a whole write or none.
      - high
-     - Not fixed in this ECO. The fix moves the request toggle and fields off ``hresetn`` (reset with ``rst_meas_n``, released in the ``hclk`` domain) and holds the ``hclk`` side after ``hresetn`` until the outstanding response returns, which removes the ``clk_meas`` side's drop. That changes the reset scheme of both halves and adds a reset crossing, and gets its own review.
-     - ``make known-misses``, run E2: the bench lets ``hresetn`` fall 50 ps after the ``clk_meas`` edge that accepts a write, and a seeded model of the capture window gives each captured request bit its old or its reset value
-     - open; the run shows it on both releases (2 of 8 modelled writes took effect in part, at ``0x4503`` and ``0x4102``). Zero-delay simulation alone cannot show it, and sign-off does not judge reset-domain crossings
+     - Release 1.2: the request toggle, the request fields and the ``hclk`` side's synchronizers are cleared only while both resets are low (``u_handshake_reset_sync``), so ``hresetn`` alone never changes what the ``clk_meas`` side takes. A transfer after ``hresetn`` waits for the answer to a request already sent. Release 1.1 left it open.
+     - ``make reset-crossing``, run E2: ``hresetn`` falls 50 ps after the ``clk_meas`` edge that accepts a write, and a seeded model of the capture window gives every request bit that changes within 100 ps of a loading edge its old or its new value. It must pass on ``rtl/`` and fail with release 1.1's bridge planted (``tests/faults/release_11_bridge.patch``)
+     - fixed; the run passes on release 1.2 (the model acted at none of 506 loading edges) and fails on release 1.1's bridge (2 of 8 writes in part). Zero-delay simulation alone cannot show it, and sign-off does not judge reset-domain crossings
    * - E3
      - A transfer that the ``hclk`` side issues on a stale ``ready_sync`` just after ``rst_meas_n`` falls ends with ERROR, but its toggle is taken after the ``clk_meas`` side wakes and the access is carried out. In the test modes any ``rst_meas_n`` pulse can do this, since ``clk_shift0`` stops with ``ready_sync`` frozen at 1.
      - medium
-     - Not fixed in this ECO, which covers ``hresetn`` alone. The fix keeps ``ready`` low, and copies ``request_sync`` every cycle, until every toggle issued on the stale ``ready_sync`` has passed the synchronizer (a wake count of 7 covers both modes).
-     - ``make known-misses``, run E3: writes around ``rst_meas_n`` pulses in capture mode and in functional mode, each read back after release
-     - open; the run shows it on both releases (42 writes answered ERROR were carried out, 24 of 24 in capture mode and 18 of 84 in functional mode). With a scratch change along the lines of the fix, the run found none of 108
+     - Release 1.2: after ``rst_meas_n`` the ``clk_meas`` side keeps ``ready`` low and copies the synchronized request toggle into both of its toggles for 8 cycles, until every send made on a stale ``ready_sync`` has passed the synchronizer, in both modes. Release 1.1 left it open.
+     - bench ``reset_meas`` (the same writes, in sign-off's bench on RTL and netlists) with the planted fault ``tests/faults/release_11_bridge.patch``, and ``make reset-crossing`` run E3: writes around ``rst_meas_n`` pulses in capture mode and in functional mode, each read back after release
+     - fixed; ``reset_meas`` passes on release 1.2 and fails with release 1.1's bridge planted (42 errors); run E3 finds none of 108 writes carried out on release 1.2 and 43 on release 1.1's bridge
    * - E4
      - The interface note still gives about 2 cycles of extra latency for the first transfer after ``hresetn``, keeps the test-mode rule on ``hresetn`` and says that the first read can return the ID word.
      - medium
@@ -103,6 +103,48 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - The note also requires ``hresetn`` low while ``test_mode`` changes.
      - interface note, Test clocks and their phase, and the integration notes' test sequence
      - the rule is in both
+   * - F1
+     - ``hresetn`` falling at the edge where the request toggle would flip leaves the toggle metastable. The ``clk_meas`` side, not in reset, can see a flip and a flip back and run the cut access twice, so the first read after release returns the old read's data with OKAY.
+     - high
+     - The send is decided into a ``commit`` flop that only both resets clear, and the toggle flips from it at the next ``hclk`` edge, so ``hresetn`` can leave only ``commit`` metastable, with a whole cycle to settle. One ``hclk`` cycle more per transfer, and the wake after ``rst_meas_n`` grows to 8 cycles (94 ns window), both stated in the interface note.
+     - the argument in the specification (Host bridge across the two resets); bench ``reset_fab`` for the cycle-level behaviour. Zero-delay simulation cannot show a metastable flop
+     - fixed by argument; not shown in simulation
+   * - F2
+     - A write that the partition has made and answered is reported as ERROR if ``rst_meas_n`` falls before the answer crosses back, because the reset clears the answer. The SRAM word stays written.
+     - high
+     - The answer registers have no reset and are loaded only from flops, the wake gives ERROR only to a request without an answer, and the ``hclk`` side waits for an answer given before the fall. A channel table write cut within 5 ``clk_meas`` cycles after the bridge issues it, before the partition answers, can still end with ERROR after its SRAM word changed. Closing that needs the partition to answer before it writes.
+     - bench ``reset_meas`` (falls around the answer); ``make reset-crossing-miss`` for the open window
+     - fixed for given answers; the table-write window is open and listed in ``signoff/pending``
+   * - F3
+     - ``hresetn`` alone no longer realigns the two toggles. After a scan load the first transfer can wait forever with ``hreadyout`` low.
+     - medium
+     - Rule of use in the interface note (Resets): after a scan load, ``hresetn`` and ``rst_meas_n`` are low together once before the AHB port is used. Both low clear the handshake registers, and the wake aligns the rest.
+     - bench ``scan_shift``
+     - rule stated
+   * - F4
+     - The divider is cleared asynchronously by ``rst_meas_n``, so a fall at the ``clk_test`` edge that raises ``clk_shift0`` can give a runt that clocks only some of the ``hclk`` side's flops, and the cut transfer ends OKAY with the previous data.
+     - medium
+     - Rule of use in the interface note: in the test modes ``rst_meas_n`` falls 32 to 38 ns after a rising edge of ``clk_shift0``, while both divider flops are low, so the fall cuts no shift-clock edge. A synchronous stop in the divider was weighed and not taken, since it changes the shift clocks' start.
+     - interface note, Resets; no run, since zero-delay simulation shows no runt
+     - rule stated
+   * - F5
+     - No phase is given for the release of ``hresetn`` against ``clk_shift0`` in the test modes, and a release inside the removal window can give 0 with OKAY.
+     - medium
+     - The interface note states the window that the test-mode constraints already time: ``hresetn`` changes 0 to 16 ns after a rising edge of ``clk_shift0``.
+     - signoff ``slack`` (recovery and removal in shift and capture)
+     - rule stated and timed
+   * - F6
+     - The proposal's latency text contradicts its state table, and the interface-note edits that its latencies need are not listed.
+     - medium
+     - The specification and the interface note give the measured figures of the RTL: 9 ``hclk`` cycles for a top register and 11 to 12 for a channel register, 13 and 18 ``clk_shift0`` cycles in capture mode, 94 ns after ``rst_meas_n``, and the tenth ``clk_shift0`` edge in the test modes.
+     - bench ``reset_meas`` (the bounds after release in both modes)
+     - documents corrected
+   * - F7
+     - Wording: "neither reset alone touches a register the other side reads" is wrong for ``rst_meas_n`` and ``ready``, the stale-send margin leaves out the domain's skew, and the wake counter's size is unclear.
+     - low
+     - The specification corrects the sentence, gives the margin with the 0.7 ns skew (67.0 ns against 63 ns) and the counter's width and reset values.
+     - specification, Host bridge across the two resets
+     - documents corrected
 
 R1 IR split
 -----------
@@ -157,9 +199,14 @@ S3 Stale response after the fabric reset
 E1 to E5 The fabric reset in the test modes
 -------------------------------------------
 
-In the test modes both halves of the bridge run on ``clk_shift0``. The ``hclk`` side is reset by ``hresetn`` directly and trusted its response synchronizer two cycles after release, while the ``clk_meas`` side drops its handshake state only at the third edge after the first edge with ``hresetn`` low, and the dropped toggle reaches ``response_sync`` two edges later. Release 1.1 holds ``settled`` four cycles in the test modes, holds a transfer that arrives before settling instead of refusing it, and loads the request fields on such a transfer too (E1). The review worked through pulses at every phase and of one and more cycles, both resets together and one inside the other, and a test mode entered and left. Its cases with ``hresetn`` alone in a test mode are runs of ``reset_fab_test`` (test plan). The functional-mode cases and those with both resets rest on the review and on the runs ``reset_fab`` and ``reset_meas``, which pass unchanged; no run applies both resets in a test mode.
+In the test modes both halves of the bridge run on ``clk_shift0``. The ``hclk`` side is reset by ``hresetn`` directly and trusted its response synchronizer two cycles after release, while the ``clk_meas`` side drops its handshake state only at the third edge after the first edge with ``hresetn`` low, and the dropped toggle reaches ``response_sync`` two edges later. Release 1.1 holds ``settled`` four cycles in the test modes, holds a transfer that arrives before settling instead of refusing it, and loads the request fields on such a transfer too (E1). The review worked through pulses at every phase and of one and more cycles, both resets together and one inside the other, and a test mode entered and left. Its cases with ``hresetn`` alone in a test mode are runs of ``reset_fab_test``, which release 1.2 folds into ``reset_fab`` (test plan). The functional-mode cases and those with both resets rest on the review and on the runs ``reset_fab`` and ``reset_meas``, which pass unchanged; no run applies both resets in a test mode.
 
-E2 and E3 are older than the change and stay open. E2 is a reset-domain crossing that zero-delay simulation cannot show, and its fix changes the reset of both halves. E3 concerns ``rst_meas_n``, which this release does not touch. Both are shown by the runs of ``make known-misses`` (test plan, Known misses), which pass while the faults are there and fail once a finding no longer shows. E3 shows in functional mode as well, not only in the test modes: 18 of 84 writes whose ``rst_meas_n`` pulse fell 3.75 to 18.75 ns before the ``hclk`` edge of their address phase ended with ERROR and were carried out. E2's run rests on a bench model of the capture window. It shows that nothing in the RTL guards the capture, not how real flops resolve.
+E2 and E3 are older than release 1.1's change, which left them open. Release 1.2 fixes both (F1 to F7 below). E3 shows in functional mode as well, not only in the test modes: 18 of 84 writes whose ``rst_meas_n`` pulse fell 3.75 to 18.75 ns before the ``hclk`` edge of their address phase ended with ERROR and were carried out. E2's run rests on a bench model of the capture window. It shows that nothing in the RTL guards the capture, not how real flops resolve.
+
+F1 to F7 The bridge across the two resets
+-----------------------------------------
+
+Release 1.2's bridge clears its ``hclk`` handshake registers only while both resets are low and holds the ``clk_meas`` side in a wake after ``rst_meas_n``. The proposal was reviewed before its RTL, against release 1.1's interface note. The review worked ``hresetn`` at each phase of ``hclk`` and of ``clk_shift0`` and inside the capture window of an accepting ``clk_meas`` edge, ``rst_meas_n`` pulses of one and more cycles at each phase in every mode, both resets together and one inside the other, and a test mode entered and left. It found two faults of the proposal (F1, F2), three gaps in its rules of use (F3 to F5) and errors in its text (F6, F7), and it listed 25 cases that it found correct. F1 and F2 changed the RTL and cost two more ``hclk`` cycles per transfer than the first RTL. F3 to F5 became rules in the interface note. The RTL that followed was not reviewed again.
 
 Checked without a fault
 -----------------------

@@ -72,6 +72,7 @@ report_state before
 # In the build of commit a5e7eb5 the output port scan_out[34] came out short too, so a port is
 # patched like a pin, with the cell put in by hand.
 set hold_margin 0.04
+set setup_margin 0.1
 set delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set block [ord::get_db_block]
 
@@ -139,6 +140,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
     while {[get_property $pin slack_min] < $hold_margin && $index < [llength $delay_cells] - 1} {
       incr index
       replace_cell $cell [lindex $delay_cells $index]
+    }
+
+    # A delay cell is much slower at the slow corner than at the fast one. Where the one cell
+    # that meets hold leaves less than the setup margin, the next smaller cell and a second
+    # small cell in series go in instead. In the trial tree_1 one sg13g2_dlygate4sd3_1 took
+    # u_channel3/scan_in[1] from 0.639 to 0.024 ns of setup, and -0.023 ns once routed again.
+    if {$index > 0 && [get_property $pin slack_max] < $setup_margin && ![$pin is_top_level_port]} {
+      incr index -1
+      replace_cell $cell [lindex $delay_cells $index]
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell [lindex $delay_cells 0] \
+        -buffer_name eco_hold_second_$patched -net_name eco_hold_second_net_$patched
+      set second [driver_cell $pin]
+      set step 0
+      while {[get_property $pin slack_min] < $hold_margin && $step < $index} {
+        incr step
+        replace_cell $second [lindex $delay_cells $step]
+      }
+      puts [format "eco: %s %s in series" [get_full_name $second] [lindex $delay_cells $step]]
     }
     puts [format "eco: %s %s ahead of %s, hold %.3f to %.3f ns, setup %.3f to %.3f ns" [get_full_name $cell] \
       [lindex $delay_cells $index] $name $hold_before [get_property $pin slack_min] $setup_before [get_property $pin slack_max]]
@@ -218,4 +237,8 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 set fast_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 if {$fast_hold < 0} {
   error "eco: fast-corner hold still fails after the route ($fast_hold ns)"
+}
+set slow_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$slow_setup < 0} {
+  error "eco: slow-corner setup fails after the route ($slow_setup ns)"
 }

@@ -86,8 +86,11 @@ foreach entry $mux_pins {
 # The top's own leaves are delayed to the partitions' latency by short stages ahead of their
 # mux. In the routed top, eleven stages put the top's registers at a mean of 3.70 ns against
 # the partitions' 3.42 to 3.58 ns, and seven put them at 3.07 to 3.13 ns against 3.44 to
-# 3.52 ns, about 0.145 ns a stage with the tree below. Ten are used.
-set padding_stages 10
+# 3.52 ns, about 0.145 ns a stage with the tree below. Release 1.0.1 used ten. With release
+# 1.2's netlist the tree builder puts two more levels below the mux, and ten stages put the
+# top's registers at a mean of 3.58 to 3.67 ns against the partitions' 3.45 to 3.53 ns (trial
+# tree_1, slow corner), so nine are used.
+set padding_stages 9
 set meas_pin [get_pins u_scan_ctrl.u_meas_clock_mux.u_mux/A0]
 set padding_net $centre_net
 for {set step 1} {$step <= $padding_stages} {incr step} {
