@@ -6,7 +6,7 @@ SIGNOFF_THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test cases-check cases bench mutants reset-crossing signoff
+.PHONY: all ci model-test cases-check cases bench mutants reset-crossing reset-crossing-miss signoff
 
 all: ci
 
@@ -41,6 +41,12 @@ RESET_CROSSING_WORK ?= $(CURDIR)/build/reset_crossing
 
 reset-crossing:
 	scripts/reset_crossing.sh $(RESET_CROSSING_WORK)
+
+# Table writes cut by rst_meas_n, the interface's known miss: fails while any write answered ERROR changed its word.
+RESET_CROSSING_MISS_WORK ?= $(CURDIR)/build/reset_crossing_miss
+
+reset-crossing-miss:
+	scripts/reset_crossing.sh --miss $(RESET_CROSSING_MISS_WORK)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check four-state-sim bench mutants channel-place channel-check channel-early top-early

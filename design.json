@@ -74,7 +74,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 39,
+    "seconds": 44,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

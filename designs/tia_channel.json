@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 21,
+    "seconds": 44,
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
     "plusargs": [

@@ -27,7 +27,7 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
    * - ``saturation``
      - Bins and pattern counts preset just below their maximum, the sticky flags, and the sum that stops with its count, against the model.
    * - ``reset_meas``
-     - ``rst_meas_n`` alone during an acquisition and during a transfer: ERROR while in reset, the first transfers once the interface's bound after release has passed, reset values, SRAM contents kept, and the histogram counts up to the cycle of the reset. Then register writes around short ``rst_meas_n`` pulses in functional and capture mode, each read back after release, and the bound in capture mode (see Reset crossings below).
+     - ``rst_meas_n`` alone during an acquisition and during a transfer: ERROR while in reset, the first transfers once the interface's bound after release has passed, reset values, SRAM contents kept, and the histogram counts up to the cycle of the reset. Then register writes around short ``rst_meas_n`` pulses in functional and capture mode, each read back after release, and the bound in capture mode. Last, reads and writes with ``rst_meas_n`` falling late in the transfer, which must end OKAY with their own data once the answer has been given (see Reset crossings below).
    * - ``reset_fab``
      - ``hresetn`` alone during SRAM reads, writes and an acquisition, transfers in the first cycle after release, the ``clk_meas`` side kept. ``irq`` must be low 1 ns after ``hresetn`` falls, before any ``hclk`` edge. Then ``hresetn`` alone in capture mode, at every edge and phase of a transfer and on an idle bus (see below).
    * - ``conflicts``
@@ -35,7 +35,7 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
    * - ``bist``
      - March C- on all twelve SRAMs with no fail flag, the cycle count within 5% of 10,300, the tables overwritten, and a BIST cut by ``rst_meas_n``, which must leave ones below one address in every SRAM.
    * - ``scan_shift``
-     - 400 shift cycles of random scan data with ``scan_phase`` checked at every ``clk_test`` edge. In capture mode the host port runs on ``clk_shift0``, each partition takes its TDC pins only at its own phase, host reads never return the word stored in the SRAM, and a BIST sets all twelve fail flags. After test mode the SRAM words written before it are still there.
+     - 400 shift cycles of random scan data with ``scan_phase`` checked at every ``clk_test`` edge, and random AHB inputs on ``clk_shift0`` meanwhile. Both resets are then applied together as the interface note requires after a load, and the first transfers, from the tenth ``clk_shift0`` edge after release, must end OKAY with the right data. In capture mode the host port runs on ``clk_shift0``, each partition takes its TDC pins only at its own phase, host reads never return the word stored in the SRAM, and a BIST sets all twelve fail flags. After test mode the SRAM words written before it are still there.
    * - ``regs``
      - ID and reset values, read-back of every RW register, ERROR for read-only writes, unmapped words, sizes and alignment, IDLE and BUSY, the calibration table, and the interrupt.
    * - ``window``
@@ -45,7 +45,7 @@ Two capture checks rest on the test-mode hold of the SRAMs. The SRAM wrappers ho
 
 The 66,000-cycle window carries ``EDGE_COUNT`` past 2^16. Its bits 17 to 31 and its saturation are not reached by any run, because they take 2^17 to 2^32 edges.
 
-The twelve runs take 38.9 s of wall time together on release 1.2's RTL (the top's bench check, ``signoff run signoff/tia_top.toml --only bench -j 1``, on a shared machine with a load of about 8), against a limit of 40 s. ``reset_fab`` takes 13.2 s of it, nearly all in capture mode, and ``reset_meas`` 0.9 s. The margin is small. Should a change push the total past 40 s, the capture-mode part of ``reset_fab`` can move to an extra bench of the top's configuration, which loses the planted fault that shows it failing.
+The twelve runs take 44 s of wall time together on release 1.2's RTL with the checks for F2 and F3 (design review) added (the top's bench check, ``signoff run signoff/tia_top.toml --only bench -j 1``, on a shared machine with a load of about 6), against a limit of 40 s. ``reset_fab`` takes 12.0 s of it, nearly all in capture mode, ``reset_meas`` 1.4 s and ``scan_shift`` 0.8 s. The same check before those additions, at a load of about 2, gave 27 s. The additions lengthen ``reset_meas`` from 157 to 239 us of simulated time and ``scan_shift`` from 139 to 142 us, about 0.3 s of wall time at that load, so the rest of the rise is the machine's load. The limit is therefore met only on a quiet machine. Should a change push the total past 40 s, the capture-mode part of ``reset_fab`` can move to an extra bench of the top's configuration, which loses the planted fault that shows it failing.
 
 ``hresetn`` alone in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,12 +110,12 @@ The second part of ``reset_meas`` writes ``GATE_LENGTH``, ``GATE_START_LO``, cha
      - 84 of 84, none carried out
      - 24 of 24, none carried out
      - ERROR
-     - ``BENCH PASS``, 644 checks
+     - ``BENCH PASS``, 1,045 checks
    * - release 1.1's bridge, planted
      - 84 of 84, 17 carried out
      - 24 of 24, 24 carried out
      - OKAY
-     - ``BENCH FAIL``, 42 errors
+     - ``BENCH FAIL``, 75 errors
 
 Interrupted writes (E2)
 """""""""""""""""""""""
@@ -144,6 +144,76 @@ In release 1.1 ``hresetn`` clears the request fields, so the model acts at the 8
 On release 1.1's bridge Icarus finds 19 of the 84 functional-mode writes carried out and Verilator 17. We have not traced the difference, and both are failures. E2's two partial writes landed at ``0x4503`` (channel 0 ``UI_INIT``) and ``0x4102`` (channel 0 ``HIST`` word ``0x102``). With seeds 2 and 3 the draw gave 1 and 3 partial writes. With every changed bit at its earlier value (``+capture_model=old``, the zero-delay result) the write lands whole, and with every bit at its later value (``+capture_model=new``) it becomes a read of ``ID``, so both pass there. While ``rtl/`` still held release 1.1's bridge, the target failed as it should, with E2 and E3 failing on ``rtl/`` and the patch not yet written. It also failed with a time-out of 1 s.
 
 The runs have limits. The model covers the request fields only, and not ``response_error`` and ``response_rdata`` on their way back. E2's written data keeps bits 2 to 0 clear, so partial writes to ``CTRL``, ``IRQ_STATUS`` and ``BIST_CTRL`` are not tried. E3 does not sweep the ``clk_meas`` phase, which only drifts between trials, and it writes no SRAM word. The Icarus bench reads ports of the bridge inside the design and runs on RTL only.
+
+Answers given before ``rst_meas_n`` falls (F2)
+""""""""""""""""""""""""""""""""""""""""""""""
+
+The third part of ``reset_meas`` moves a 15 ns ``rst_meas_n`` pulse through the last five ``hclk`` cycles of a transfer in functional mode, in 5 ns steps, for four kinds of transfer with 20 falls each: reads of ``GATE_LENGTH`` and of channel 2 ``UI_INIT``, each preset to a word of its own, and writes of ``GATE_LENGTH`` and of ``CTRL.CLEAR``. The bench cannot see the answer, so it bounds it from the pins. The slave forwards a response at the ``hclk`` edge after the response synchronizer has moved, so the response toggle flipped before the edge two cycles ahead of the response, and the answer had been final for one ``clk_meas`` period before that. The data phase of the transfers answered OKAY gives that edge, since a fall after the answer does not move it. The checks are:
+
+- every fall after that point ends OKAY, and a read answered OKAY returns its preset word,
+- a ``GATE_LENGTH`` write reads 0 after release whatever its answer, because the reset clears the register,
+- a ``CTRL.CLEAR`` answered with ERROR has not started, so word 0 of channel 0's three tables keeps its marker,
+- no data phase answered OKAY is longer than the interface note's figure, and the sweep has answers of both kinds.
+
+Falls between the answer and that point are judged only by the general rule (OKAY with the right data, or ERROR with no effect). On release 1.2 the part gives:
+
+.. list-table:: ``reset_meas``, answers around ``rst_meas_n`` (``signoff run signoff/tia_top.toml -j 4 --only lock,design,bench``), times from the address edge
+   :header-rows: 1
+
+   * - transfer
+     - data phase answered OKAY (``hclk`` cycles)
+     - last fall answered ERROR
+     - first fall answered OKAY
+     - OKAY required after
+   * - read of ``GATE_LENGTH``
+     - 8
+     - 96.25 ns
+     - 101.25 ns
+     - 111.50 ns
+   * - read of channel 2 ``UI_INIT``
+     - 11
+     - 146.25 ns
+     - 151.25 ns
+     - 171.50 ns
+   * - write of ``GATE_LENGTH``
+     - 8
+     - 91.25 ns
+     - 96.25 ns
+     - 111.50 ns
+   * - write of ``CTRL.CLEAR``
+     - 8
+     - 91.25 ns
+     - 96.25 ns
+     - 111.50 ns
+
+The bench counts the data phase from the address edge to the edge that returns the response, one cycle less than the interface note's 9 and 11 to 12. Of the 80 transfers 52 ended OKAY, and 36 falls lay after the bound. To see the part fail, we ran it on a scratch copy of ``rtl/`` in which the wake sets ``response_error`` at every refusing edge, so that the reset turns an answer not yet forwarded into ERROR. Seven transfers with falls 116.25 to 126.25 ns after the address edge then ended with ERROR, and the run failed. Release 1.1's bridge, planted for the faults check, fails this part as well, with transfers whose falls came after the answer ending with ERROR, and raises the errors of ``reset_meas`` from 42 to 75.
+
+Scan load and both resets (F3)
+""""""""""""""""""""""""""""""
+
+After the chains have been loaded, ``hresetn`` and ``rst_meas_n`` must be low together once before the AHB port is used (interface note, Resets). In RTL the chains are not stitched, so ``scan_in`` reaches no flop and a load cannot disturb the bridge. Instead, ``scan_shift`` drives the AHB inputs with random values at every falling edge of ``clk_shift0`` through its 400 shift cycles: select, transfer type, direction, size, an address in the top or a channel window, and data. The slave and both halves of the bridge are left wherever that traffic takes them, with transfers cut at any point. In the netlist the flops shift and ignore these inputs. The run then applies both resets as the note times them (``hresetn`` 8 ns and ``rst_meas_n`` 35 ns after a ``clk_shift0`` edge, both low for 50 ns, ``hresetn`` released first) and stays in capture mode. Five transfers follow back to back from the tenth ``clk_shift0`` edge after release: reads of ``ID`` and channel 1 ``UI_INIT``, a write and read of ``GATE_LENGTH``, and a read of channel 3 ``HIST[300]``. Each must end OKAY, the register reads with their right words and the SRAM read with anything but the stored word, since the SRAMs are held off. The marker words read after test mode also show that none of the random writes reached an SRAM.
+
+The top's mutants run leaves ``handshake_clear_n`` stuck at 1 in ``tia_top`` as a survivor, and this part does not catch it. We built the bench on a copy of ``rtl/`` with that change, and ``scan_shift`` passed from a start of zeros and of ones. We found no sequence that the interface note allows in which the mutant changes a pin in zero-delay simulation. After any reset of the ``clk_meas`` side, the wake copies the synchronized request toggle into ``response_toggle`` and ``request_seen`` whatever its level, so the toggles agree again before ``ready`` rises. ``commit`` falls at the first edge, since ``hresetn`` clears the state that sets it. In the test modes a stale ``ready_sync`` or ``response_sync`` is replaced within two ``clk_shift0`` edges, and a transfer taken before the tenth edge ends with ERROR either way. The clearing guards against flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce.
+
+Table writes cut by ``rst_meas_n`` (known miss)
+""""""""""""""""""""""""""""""""""""""""""""""
+
+A channel table write that ``rst_meas_n`` cuts in the window of the interface note (Resets) ends with ERROR after its SRAM word has changed. ``make reset-crossing-miss`` measures that window. It runs the Icarus bench of ``make reset-crossing`` once more (run ``MISS``, ``scripts/reset_crossing.sh --miss``) on ``rtl/`` alone. The run writes channel 1 ``HIST[0x123]``, ``PAT_SUM[0x45]`` and ``PAT_COUNT[0x67]``, each preset to a known word, and lowers ``rst_meas_n`` for 15 ns at 0.5 to 79.5 ns after the ``clk_meas`` edge at which the bridge raises ``host_request`` for the write, in 1 ns steps (240 writes). After release each word is read back. A write answered ERROR that changed its word is counted as the miss. An OKAY without the new word, or a word that is neither the old nor the new one, is a violation. The target fails while the miss shows, printing ``MISS`` with the count and the window. A bench error, a sweep without both answers, a build error, a crash, a time-out (300 s) or a missing verdict fails it as undecided, and a time-out of 1 s was seen to do so. It stays out of CI.
+
+``make reset-crossing-miss`` on release 1.2 (23 s):
+
+.. code-block:: text
+
+   MISS main: 126 of 204 writes answered ERROR changed their word (HIST 42, PAT_SUM 42, PAT_COUNT 42), for falls 26.5 to 67.5 ns after the issue edge, a window of about 42 ns
+
+The window is the same for the three tables, 42 falls at 1 ns steps, or five ``clk_meas`` periods, as the interface note gives for ``HIST``. It opens at the third ``clk_meas`` edge after the one at which ``host_request`` rises (25.5 ns), the first edge at which a fall finds the word changed, and closes five periods later. The 36 falls after it ended OKAY with the new word, and the 78 before it ended with ERROR and the old word. The run looks inside the design for ``host_request`` and runs on RTL only.
+
+What these runs do not show
+"""""""""""""""""""""""""""
+
+- F1, a request toggle that ``hresetn`` leaves metastable: zero-delay simulation gives ``commit`` a clean level at every edge, so the fix rests on the argument in the specification (Host bridge across the two resets). ``reset_fab`` shows only that ``hresetn`` at every edge and phase of a transfer leaves it correct.
+- F4, a runt on a shift clock from a fall of ``rst_meas_n`` at the wrong phase: the RTL divider and the bench's model of it stop cleanly at any phase. The capture-mode falls of ``reset_meas`` still lie 2.5 to 37.5 ns after a ``clk_shift0`` edge, most of them outside the 32 to 38 ns that the interface note now requires, so they show the RTL's behaviour and not the rule of use.
+- No gate-level or timing simulation of these cases was run.
 
 Planted faults
 """"""""""""""

@@ -1,7 +1,15 @@
 #!/bin/sh
 set -u
 
-[ $# -eq 1 ] || { echo "usage: reset_crossing.sh WORK"; exit 2; }
+# --miss runs the known miss of channel table writes (MISS) on rtl/ alone
+trees="main release_1.1"
+runs="E3 E2"
+if [ "${1:-}" = --miss ]; then
+  trees=main
+  runs=MISS
+  shift
+fi
+[ $# -eq 1 ] || { echo "usage: reset_crossing.sh [--miss] WORK"; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$1" || { echo "FAIL reset_crossing: cannot create $1"; exit 2; }
 work=$(cd "$1" && pwd)
@@ -27,7 +35,7 @@ files=$(cd "$root" && python3 -c "import json; print(*json.load(open('design.jso
 printf '+timescale+1ns/1ps\n' > "$work/timescale.cf"
 
 # main must pass every run, and the planted release 1.1 bridge must fail every run
-for tree in main release_1.1; do
+for tree in $trees; do
   dir=$work/$tree
   if [ "$tree" = main ]; then
     name="main"
@@ -63,7 +71,7 @@ for tree in main release_1.1; do
   fi
 
   # RUNS
-  for run in E3 E2; do
+  for run in $runs; do
     if [ "$built" != yes ]; then
       echo "FAIL $run $name: $built"
       status=2
@@ -85,6 +93,9 @@ for tree in main release_1.1; do
       status=2
     else
       case "$verdict" in
+        "VERDICT MISS SHOWN: "*)
+          echo "MISS $name: $text"
+          [ "$status" -eq 2 ] || status=1 ;;
         "VERDICT $run $want: "*)
           if [ "$want" = PASS ]; then
             echo "pass $run $name: $text"

@@ -1508,6 +1508,160 @@ module tia_tb;
     expect_true($sformatf("the capture sweep has writes answered ERROR (%0d)", host_errors[CAPTURE]), host_errors[CAPTURE] > 0);
   endtask
 
+  // Falls of rst_meas_n late in a transfer, around the answer (functional mode). The slave forwards
+  // a response at hclk edge h when the response synchronizer moved at h - 1, so the response
+  // toggle had flipped before h - 2, and the answer had been final for one clk_meas period before
+  // that. A fall later than that must leave the transfer OKAY with its own data. The data phase of
+  // the transfers answered OKAY gives h, since a fall after the answer does not move it. Earlier
+  // falls may give either outcome, and ERROR must have had no effect.
+  localparam int ANSWER_KINDS = 4;
+  localparam int ANSWER_STEPS = 20;
+
+  int  answer_trials = 0;
+  int  answer_okay = 0;
+  int  answer_late = 0;                                 // falls after the answer, which must give OKAY
+  real answer_offset [ANSWER_STEPS];
+  int  answer_resp [ANSWER_STEPS];
+  int  answer_cycles_seen;                              // longest data phase answered OKAY
+
+  function automatic string answer_name(input int kind);
+    case (kind)
+      0: return "read of GATE_LENGTH";
+      1: return "read of channel 2 UI_INIT";
+      2: return "write of GATE_LENGTH";
+      default: return "write of CTRL.CLEAR";
+    endcase
+  endfunction
+
+  // the data phase that the interface note gives, the longer one for a channel register
+  function automatic int answer_cycles(input int kind);
+    return kind == 1 ? 12 : 9;
+  endfunction
+
+  function automatic logic [31:0] table_zero(input int m);
+    return channel_addr(0, m == 0 ? HIST : m == 1 ? PAT_SUM : PAT_COUNT);
+  endfunction
+
+  task automatic answer_trial(input int trial, input int kind, input int step, input real offset_ns);
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [31:0] after;
+    int          resp;
+    real         address_ns;
+    int          cycles;
+    string       what;
+
+    word = kind == 1 ? 32'h00A2_0000 | 32'(trial & 'hFFFF) : 32'hA200_0000 | 32'(trial);
+    if (kind == 0 || kind == 2)
+      reg_write(top_addr(GATE_LENGTH), kind == 0 ? word : 32'h0000_0021);
+    if (kind == 1)
+      reg_write(channel_addr(2, UI_INIT), word);
+
+    @(posedge hclk);
+    #1.0;
+    fork
+      begin
+        repeat (2) @(posedge hclk);
+        #1.0;
+        case (kind)
+          0: master.read(top_addr(GATE_LENGTH), data, resp);
+          1: master.read(channel_addr(2, UI_INIT), data, resp);
+          2: master.write(top_addr(GATE_LENGTH), word, resp);
+          default: master.write(top_addr(CTRL), CLEAR, resp);
+        endcase
+        cycles = int'(($realtime - HCLK_PERIOD_NS / 2.0 - address_ns) / HCLK_PERIOD_NS);
+      end
+      begin
+        @(posedge hclk);
+        address_ns = $realtime + 2.0 * HCLK_PERIOD_NS;
+        #(2.0 * HCLK_PERIOD_NS + offset_ns) rst_meas_n = 1'b0;
+        #15.0 rst_meas_n = 1'b1;
+      end
+    join
+    #300.0;
+
+    what = $sformatf("%s, rst_meas_n falls %0.2f ns after the address edge", answer_name(kind), offset_ns);
+    answer_trials++;
+    answer_offset[step] = offset_ns;
+    answer_resp[step] = resp;
+    checks++;
+    if (resp != OKAY && resp != ERROR) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    if (resp == OKAY) begin
+      answer_okay++;
+      if (cycles > answer_cycles_seen)
+        answer_cycles_seen = cycles;
+      checks++;
+      if (cycles > answer_cycles(kind))
+        fail($sformatf("%s: data phase of %0d hclk cycles, longer than %0d", what, cycles, answer_cycles(kind)));
+    end
+    if (kind < 2 && resp == OKAY)
+      expect_equal($sformatf("%s: read data with OKAY", what), data, word);
+
+    // rst_meas_n clears the register, so every write must read its reset value. A clear answered
+    // with ERROR must not have started, so word 0 of every table keeps its marker.
+    if (kind == 2)
+      reg_check(top_addr(GATE_LENGTH), 32'h0, {what, ": GATE_LENGTH after release"});
+    if (kind == 3)
+      for (int m = 0; m < 3; m++) begin
+        reg_read(table_zero(m), after);
+        if (resp == ERROR)
+          expect_equal($sformatf("%s: channel 0 table %0d word 0 after a clear answered ERROR", what, m), after,
+                       32'h0000_C1A0 | 32'(m));
+        if (after !== (32'h0000_C1A0 | 32'(m)))
+          reg_write(table_zero(m), 32'h0000_C1A0 | 32'(m));
+      end
+  endtask
+
+  task automatic test_reset_meas_answer();
+    int  trial = 0;
+    real final_ns;
+    real last_error;
+    real first_okay;
+
+    $display("CHECK reset_meas: rst_meas_n falls every 5 ns through the last %0d hclk cycles of a transfer; a fall after the answer leaves it OKAY with its own data, and ERROR has no effect",
+             ANSWER_STEPS / 4);
+    reset_all();
+    for (int m = 0; m < 3; m++)
+      reg_write(table_zero(m), 32'h0000_C1A0 | 32'(m));
+    for (int kind = 0; kind < ANSWER_KINDS; kind++) begin
+      answer_cycles_seen = 0;
+      for (int step = 0; step < ANSWER_STEPS; step++) begin
+        trial++;
+        answer_trial(trial, kind, step, HCLK_PERIOD_NS * (answer_cycles(kind) - 6) + 1.25 + 5.0 * step);
+      end
+
+      // the answer was final before this time in every trial
+      final_ns = HCLK_PERIOD_NS * (answer_cycles_seen - 2) - period_ns;
+      last_error = -1.0;
+      first_okay = -1.0;
+      for (int step = 0; step < ANSWER_STEPS; step++) begin
+        if (answer_resp[step] == ERROR)
+          last_error = answer_offset[step];
+        if (answer_resp[step] == OKAY && first_okay < 0.0)
+          first_okay = answer_offset[step];
+        if (answer_offset[step] > final_ns) begin
+          answer_late++;
+          checks++;
+          if (answer_resp[step] != OKAY)
+            fail($sformatf("%s, rst_meas_n falls %0.2f ns after the address edge, after the answer (final by %0.2f ns): expected OKAY, got %s",
+                           answer_name(kind), answer_offset[step], final_ns, resp_name(answer_resp[step])));
+        end
+      end
+      $display("reset_meas: %s, data phase %0d hclk cycles, last ERROR for a fall at %0.2f ns, first OKAY at %0.2f ns after the address edge, OKAY required after %0.2f ns",
+               answer_name(kind), answer_cycles_seen, last_error, first_okay, final_ns);
+      checks++;
+      if (answer_cycles_seen == 0)
+        fail($sformatf("%s: no transfer of the sweep was answered OKAY", answer_name(kind)));
+    end
+    $display("reset_meas: %0d transfers with rst_meas_n falling near the answer, %0d OKAY, %0d falls after the answer",
+             answer_trials, answer_okay, answer_late);
+    expect_true($sformatf("the answer sweep has transfers answered ERROR (%0d of %0d OKAY)", answer_okay, answer_trials),
+                answer_okay < answer_trials);
+  endtask
+
   // RUN: RESET_FAB
   task automatic pulse_hresetn_during(input logic write, input logic [31:0] addr, input logic [31:0] wdata, input int delay,
                                       input int low_cycles, output int resp, output logic [31:0] data);
@@ -2372,6 +2526,22 @@ module tia_tb;
     return words[m] ^ (32'(k) << 4);
   endfunction
 
+  logic shift_traffic = 1'b0;
+
+  task automatic drive_random_ahb();
+    logic [31:0] word;
+    word = $urandom;
+    master.hsel = word[0] | word[1];
+    master.htrans = word[3:2];
+    master.hwrite = word[4];
+    master.hsize = word[7:5] == 3'd0 ? 3'd0 : 3'd2;
+    if (word[10:8] < 3'd3)
+      master.haddr = top_addr(32'(word[14:11]));
+    else
+      master.haddr = channel_addr(32'(word[9:8]), 32'(word[21:11]));
+    master.hwdata = $urandom;
+  endtask
+
   task automatic test_scan_shift();
     int          edges = 0;
     int          shift_cycles = 400;
@@ -2414,6 +2584,18 @@ module tia_tb;
     rst_meas_n = 1'b1;
     window_start_ns = $realtime;
 
+    // Random AHB inputs on clk_shift0 while the chains shift. In the netlist the flops shift and
+    // ignore them. In RTL they leave the slave and both halves of the bridge in whatever state the
+    // traffic reaches, with transfers cut at any point, which stands in for the loaded state.
+    shift_traffic = 1'b1;
+    fork
+      while (shift_traffic) begin
+        @(negedge shift_clock);
+        if (shift_traffic)
+          drive_random_ahb();
+      end
+    join_none
+
     // Rising edges are counted from the one after test_mode and rst_meas_n are both high. The
     // synchronizer puts the first rise of clk_shift0, and so the first toggle of scan_phase, at
     // the third.
@@ -2440,15 +2622,42 @@ module tia_tb;
     // partition takes its TDC pins 10K ns after the rising edge of clk_shift0 and at no other
     // phase. The PLL started flag shows whether a pulse was taken.
     $display("CHECK scan_shift: host port on clk_shift0 in capture mode, TDC pins taken at the phase of each partition's shift clock, SRAMs held off for host reads and BIST");
-    rst_meas_n = 1'b0;
-    hresetn = 1'b0;
+    // Both resets low together after the load, timed as the interface note gives them: hresetn
+    // 8 ns and rst_meas_n 35 ns after a clk_shift0 edge. The first transfers follow at the tenth
+    // edge after release and must all complete with the right data.
+    @(negedge shift_clock);
+    shift_traffic = 1'b0;
+    master.drive_idle();
+    master.hsel = 1'b1;
+    master.hsize = 3'd2;
+    @(posedge shift_clock);
+    #8.0 hresetn = 1'b0;
+    #27.0 rst_meas_n = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     #50.0;
     hresetn = 1'b1;
     @(negedge clk_test);
     rst_meas_n = 1'b1;
-    repeat (12) @(posedge shift_clock);
+    repeat (WAKE_SHIFT_EDGE - 1) @(posedge shift_clock);
+    master.queue_count = 0;
+    master.push(1'b0, top_addr(ID), 32'h0, 3'd2);
+    master.push(1'b0, channel_addr(1, UI_INIT), 32'h0, 3'd2);
+    master.push(1'b1, top_addr(GATE_LENGTH), 32'h5C0F_0003, 3'd2);
+    master.push(1'b0, top_addr(GATE_LENGTH), 32'h0, 3'd2);
+    master.push(1'b0, channel_addr(3, HIST + 300), 32'h0, 3'd2);
+    master.execute();
+    for (int i = 0; i < 5; i++) begin
+      checks++;
+      if (master.queue_resp[i] != OKAY)
+        fail($sformatf("transfer %0d after the scan load and both resets, address 0x%08h: expected OKAY, got %s", i + 1,
+                       master.queue_addr[i], resp_name(master.queue_resp[i])));
+    end
+    expect_equal("ID, first read after the scan load and both resets", master.queue_rdata[0], ID_VALUE);
+    expect_equal("channel 1 UI_INIT after the scan load and both resets", master.queue_rdata[1], 32'h0004_0000);
+    expect_equal("GATE_LENGTH written after the scan load and both resets", master.queue_rdata[3], 32'h5C0F_0003);
+    expect_true($sformatf("channel 3 HIST[300] read in capture mode after the scan load is not the stored word (got 0x%08h)",
+                          master.queue_rdata[4]), master.queue_rdata[4] !== kept_word(3, 0));
 
     reg_check(top_addr(ID), ID_VALUE, "ID in capture mode");
     reg_write(top_addr(GATE_LENGTH), 32'hFFFF_FFFF);
@@ -2544,6 +2753,7 @@ module tia_tb;
       "reset_meas": begin
         test_reset_meas();
         test_reset_meas_host();
+        test_reset_meas_answer();
       end
       "reset_fab": begin
         test_reset_fab();
