@@ -266,6 +266,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 22,430 and 6,464 (release 1.1: 6,565)
      - 385,950 and 134,754
+   * - `tree_1`_
+     - 51c1389, 2980ef6
+     - both, trials
+     - partition's tree stage on release 1.0.1's placement; both levels routed with the clock band hook and release 1.2's bridge; flat skew 0.708 ns with ten padding stages
+     - +0.396 partition (its ECO stage), +0.055 top (sign-off slack)
+     - 0.000
+     - +0.163 / +0.038 partition, +0.234 / +0.033 top
+     - 0
+     - not run
+     - not counted
+     - not counted
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -289,3 +300,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _release_11: release_11.rst
 .. _skew_1: skew_1.rst
 .. _rebuild_1: rebuild_1.rst
+.. _tree_1: tree_1.rst
