@@ -432,7 +432,9 @@ module tia_tb;
     @(posedge clk_meas);
     #(period_ns / 3.0) rst_meas_n = 1'b1;
 
-    #200.0;
+    // The bridge takes transfers WAKE_MEAS_CYCLES clk_meas periods after release, which is
+    // longer than 200 ns in the shift workload, where clk_meas runs at the 40 ns shift period.
+    #((WAKE_MEAS_CYCLES * period_ns + 40.0 > 200.0) ? WAKE_MEAS_CYCLES * period_ns + 40.0 : 200.0);
   endtask
 
   // Capture mode with the host port on clk_shift0. A second rst_meas_n pulse gives the divider an
