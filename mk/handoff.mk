@@ -284,3 +284,29 @@ handoff-check-fault: $(HANDOFF)/sdc/tia_channel_func.sdc $(call handoff_design_f
 handoff-ir:
 	@mkdir -p $(HANDOFF)/ir
 	$(PYTHON) scripts/handoff/ir_map.py $(HANDOFF_IR_RUNS) --out $(HANDOFF)/ir
+
+# LEF VIEWS AGAINST AN EARLIER RELEASE
+# Compares each level's abstract in build/handoff/lef with the file of the same name in
+# LEF_BASELINE (a folder that holds an earlier release's tia_channel.lef and tia_top.lef):
+# outline, pins, pin order, directions, layers and shapes (scripts/lef_compare.py). Both levels
+# are compared, and the target fails if either differs or cannot be read.
+# 'make lef-compare-fault' moves one pin of the partition's abstract by one track and changes
+# one pin's layer in the top's, and must see both comparisons fail.
+LEF_BASELINE ?=
+LEF_FAULTS = build/checks/lef_faults
+
+.PHONY: lef-compare lef-compare-fault
+lef-compare:
+	@test -n "$(LEF_BASELINE)" || { echo "FAIL lef-compare: set LEF_BASELINE to a folder of an earlier release's LEF views"; exit 1; }
+	@failed=0; for level in tia_channel tia_top; do \
+		$(PYTHON) scripts/lef_compare.py $(LEF_BASELINE)/$$level.lef $(HANDOFF)/lef/$$level.lef || failed=1; \
+	done; exit $$failed
+
+lef-compare-fault:
+	@mkdir -p $(LEF_FAULTS)
+	@awk '!done && /^ *RECT/ {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1} {print}' $(HANDOFF)/lef/tia_channel.lef > $(LEF_FAULTS)/tia_channel.lef
+	@awk '!done && /^ *LAYER Metal/ && inpin {sub(/Metal[0-9]/, "Metal6"); done = 1} /^ *PIN / {inpin = 1} {print}' $(HANDOFF)/lef/tia_top.lef > $(LEF_FAULTS)/tia_top.lef
+	@caught=0; for level in tia_channel tia_top; do \
+		if $(PYTHON) scripts/lef_compare.py $(HANDOFF)/lef/$$level.lef $(LEF_FAULTS)/$$level.lef; then \
+			echo "missed $$level: the planted change passed"; else caught=$$((caught + 1)); fi; \
+	done; test $$caught -eq 2 && echo "PASS lef-compare-fault: 2 of 2 planted changes fail"
