@@ -74,7 +74,9 @@ if {[info exists ::env(REPORT)]} {
 # own registers, or the clock's edge where the top has none. The references that the timer
 # holds are read back from the constraints and compared with that. Functional budgets count
 # from the mean over every register of their clock and are only listed.
-source [file join [file dirname [info script]] .. constraints $::env(DESIGN) top_arrival.sdc]
+# The procedure lives with the top's constraints; on the partition alone it falls back to
+# at_mean_arrival, since no instance of tia_channel stands below.
+source [file join [file dirname [info script]] .. constraints tia_top top_arrival.sdc]
 close [file tempfile written .sdc]
 write_sdc -no_timestamp $written
 set channel [open $written]
