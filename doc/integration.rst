@@ -3,7 +3,9 @@ Tabor-TIA integration notes
 
 ``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
 
-Every figure below names the run that made it. The current release is release 1.0.1, the clean build of commit ebf0b07 (release_101); release 1.0 was the build of closure_3. The pin, supply and chain tables come from top_route_5, whose outline and pins both releases keep. Where a later run changes a figure, the run name shows which one is meant. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+Every figure below names the run that made it. The current release is release 1.2, the clean build of commit de71b23 (release_12). It is a new layout of both levels, with the host bridge that mends the reset crossings (design review, E2, E3 and F1 to F7) and the clock tree bands of the specification. Release 1.0.1, the clean build of commit ebf0b07 (release_101), and release 1.1, which builds from its own commit abe79d4 (rebuild_1), are earlier releases, and release 1.0 was the build of closure_3. Release 1.1's figures stay in its run records. A figure that names an earlier run was not measured again on release 1.2.
+
+Release 1.2 keeps the outline, the pins, their order and the routing layers of both levels as in release 1.1, and its run record compares the LEF views of the two releases. The pin and supply tables come from top_route_5, whose outline and pins every later release keeps. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
 
 Outline and views
 -----------------
@@ -38,24 +40,24 @@ The block leaves the chip little routing room. TopMetal1 carries the top's wires
      - state
    * - layout
      - ``build/handoff/gds/tia_top.gds``: the top's GDS with the partition's layout merged in
-     - release 1.0.1 (release_101)
+     - release 1.2 (release_12)
    * - abstracts
      - ``build/handoff/lef/tia_top.lef`` and ``tia_channel.lef``
-     - release 1.0.1 (release_101)
+     - release 1.2 (release_12)
    * - timing models
      - ``build/handoff/lib/tia_top_{slow,typ,fast}.lib`` and ``tia_channel_{slow,typ,fast}.lib``, each written in a session with one corner loaded, setup and hold values with sign-off's derates, delay arcs nominal (see Timing views); the top's views carry the functional clocks only
-     - release 1.0.1 (release_101), with the corrections of run views_1
+     - release 1.2 (release_12)
    * - netlists
      - ``build/handoff/netlist/``: each level with and without its physical cells (fill, taps, diodes)
-     - release 1.0.1 (release_101)
+     - release 1.2 (release_12)
    * - parasitics
      - ``build/handoff/spef/``: each level at the maximum and minimum RC corners
-     - release 1.0.1 (release_101)
+     - release 1.2 (release_12)
    * - constraints
-     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist (release_101)
-     - release 1.0.1 (release_101)
+     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist (release_12)
+     - release 1.2 (release_12)
 
-``make handoff`` writes these views from the databases that ``make signoff`` made; none is committed. The project's own mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), so they can be read only where that installation is present.
+``make handoff`` writes these views from the databases that ``make signoff`` made; none is committed. The project's own mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), and the top's test-mode constraints from ``at_top_mean_arrival`` (``constraints/tia_top/top_arrival.sdc``), which is built on the same installation. They can therefore be read only where that installation is present.
 
 Timing views
 ~~~~~~~~~~~~
@@ -180,37 +182,37 @@ The specification's limit is 2% of 1.2 V, 24.0 mV, on each rail at 1.25 times a 
      - VSS, functional peak
      - VDD, shift
      - VSS, shift
-   * - partition, closure_3
-     - 1.613
-     - 1.319
-     - 0.468
-     - 0.436
-   * - top, closure_3
-     - 3.307
-     - 2.811
-     - 0.560
-     - 0.642
+   * - partition, release_12
+     - 1.403
+     - 1.321
+     - 0.393
+     - 0.393
+   * - top, release_12
+     - 3.204
+     - 2.740
+     - 0.630
+     - 0.625
    * - block, sum
-     - 4.920
-     - 4.130
-     - 1.028
-     - 1.078
+     - 4.607
+     - 4.061
+     - 1.023
+     - 1.018
    * - block at 1.25 times the power
-     - 6.15
-     - 5.16
-     - 1.29
-     - 1.35
+     - 5.76
+     - 5.08
+     - 1.28
+     - 1.27
    * - left for the ring, 24.0 less the line above
-     - 17.9 (1.49%)
-     - 18.8 (1.57%)
+     - 18.2 (1.52%)
+     - 18.9 (1.58%)
      - 22.7 (1.89%)
      - 22.7 (1.89%)
 
-The drops are estimates, because the power behind them comes from the typical views only (see Corners and open items). The binding case is VDD in the functional peak. With the chip at 1.25 times the block's peak power, the ring must keep the VDD taps within 17.9 mV of 1.2 V and the VSS taps within 18.8 mV of ground. The sum takes each level's worst point, which lie in different places, so it errs on the safe side.
+The drops are estimates, because the power behind them comes from the typical views only (see Corners and open items). The binding case is VDD in the functional peak. With the chip at 1.25 times the block's peak power, the ring must keep the VDD taps within 18.2 mV of 1.2 V and the VSS taps within 18.9 mV of ground (release_12; closure_3 left 17.9 and 18.8 mV). The sum takes each level's worst point, which lie in different places, so it errs on the safe side.
 
 Note that the allowance comes from the measured drops, not from the budget. The specification shares the limit as 0.3% for the partition and 1.3% for the top at the workload's power, which is the whole 2% at 1.25 times. A level that grows up to its share leaves the ring nothing.
 
-The functional peak draws 208 mW and the shift workload 49.0 mW at the typical corner (closure_3, each partition with the power of its own run; ``runs/release_1_ir.csv``). At 1.2 V that is 173 mA and 40.8 mA on each rail, or 217 mA and 51 mA at 1.25 times. The split between the six taps is not reported. An even split gives 36 mA a tap in the functional peak at 1.25 times.
+The functional peak draws 203.1 mW and the shift workload 48.0 mW at the typical corner (release_12, each partition with the power of its own run; ``runs/release_12_ir.csv``). At 1.2 V that is 169 mA and 40.0 mA on each rail, or 212 mA and 50 mA at 1.25 times. The split between the six taps is not reported. An even split gives 35 mA a tap in the functional peak at 1.25 times.
 
 Clocks
 ------
@@ -222,42 +224,44 @@ Measurement clock
 
 The front end's coarse counter is balanced to the insertion delay that ``clk_meas`` has in the block. Insertion and skew are measured flat by ``make clock-report``, across the top and all four partitions with their extracted parasitics scaled to each corner as sign-off scales them. The limits hold at the slow corner.
 
+Release 1.2 builds to 0.65 ns of derated flat skew, with the bands of the specification (Clock tree, Skew) inside each partition, between the partitions and for the top's leaves, and ``make tree-band`` checks them. The front end's coarse counter must be balanced to release 1.2's insertion below. It is 0.14 ns shorter than release 1.0.1's (3.895 ns at the slow corner), mainly because the partitions' late tails are gone.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure, release_101
+   * - figure, release_12
      - slow, 1.08 V, 125 C (ns)
      - typical, 1.20 V, 25 C (ns)
      - fast, 1.32 V, -40 C (ns)
    * - insertion, latest arrival with the 5% late derate (limit 5.1 ns)
-     - 3.895
-     - 2.473
-     - 1.699
-   * - skew, derated, common path pessimism removed (limit 0.7 ns)
-     - 0.741 (miss)
-     - 0.463
-     - 0.314
-   * - nominal arrivals, 11,538 clock pins
-     - 3.226 to 3.710
-     - 2.057 to 2.355
-     - 1.416 to 1.618
-   * - mean arrival, top's 386 own registers
-     - 3.406
-     - 2.176
-     - 1.500
+     - 3.755
+     - 2.407
+     - 1.661
+   * - skew, derated, common path pessimism removed (limit 0.7 ns, built to 0.65 ns)
+     - 0.493
+     - 0.326
+     - 0.230
+   * - nominal arrivals, 11,540 clock pins
+     - 3.335 to 3.576
+     - 2.132 to 2.292
+     - 1.461 to 1.582
+   * - mean arrival, top's 388 own registers
+     - 3.442
+     - 2.210
+     - 1.532
    * - mean arrival, ``u_channel0`` to ``u_channel3``
-     - 3.460, 3.529, 3.530, 3.512
-     - 2.211, 2.241, 2.242, 2.245
-     - 1.517, 1.532, 1.533, 1.540
+     - 3.502, 3.489, 3.494, 3.408
+     - 2.243, 2.219, 2.222, 2.177
+     - 1.544, 1.522, 1.525, 1.497
 
-Release 1.1 reads 3.895 ns and 0.738 ns at the slow corner, since its stage moves no clock buffer. The skew miss comes from two single sinks that the tree builder left apart from their branches, one early in the top and one late in each partition (run skew_1). The body of the tree is as tight as in release 1.0, whose figures were 3.913 ns of insertion and 0.676 ns of skew at the slow corner.
+Release 1.0.1 misses the skew limit on two single sinks that the tree builder left apart from their branches, one early in the top and one late in each partition (run skew_1). Release 1.1 kept that tree and reads 0.738 ns (release_11). The body of the tree is as tight as in release 1.0, whose figures were 3.913 ns of insertion and 0.676 ns of skew at the slow corner. In release 1.2 a hook after the tree at each level puts such sinks on leaves of their own and brings the partition's sinks into its band (run tree_1).
 
-The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.07 ns apart at the slow corner (0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
+The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.09 ns apart at the slow corner in release 1.2 (0.07 ns in release 1.0.1, 0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
 
 Fabric and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mean ``hclk`` arrival at the block's ``clk_fab`` registers lies 0.670, 0.424 and 0.283 ns after the pin at the slow, typical and fast corners (sign-off timing, top_route_5). ``clk_test`` feeds the two-flop divider that makes the four shift clocks (see Test). The sign-off counts the ``clk_shift0`` budgets from the top's register nearest the mean arrival, which the clock reaches 2.850, 1.765 and 1.159 ns after the ``clk_test`` pin at the same corners. The insertion of ``clk_shift1`` to ``clk_shift3``, whose registers lie inside the partitions, is not reported.
+The ``hclk`` reference of the functional budgets, the register nearest the mean ``clk_fab`` arrival, lies 0.691 and 0.292 ns after the pin at the slow and fast corners in flat timing of release 1.2 (release_12; top_route_5 gave means of 0.670, 0.424 and 0.283 ns at the slow, typical and fast corners). ``clk_test`` feeds the two-flop divider that makes the four shift clocks (see Test). The top's sign-off, its flow and flat timing count the ``clk_shift0`` budgets from the top's register nearest the mean arrival over the top's own registers (Test-mode budgets), which the clock reached 3.064 and 1.234 ns after the ``clk_test`` pin at the slow and fast corners in release 1.2 (``u_boundary1/reg_wdata[12]``, flat timing, release_12; 2.850, 1.765 and 1.159 ns at the three corners in top_route_5). The typical corner was not run flat. The insertion of ``clk_shift1`` to ``clk_shift3``, whose registers lie inside the partitions, is not reported.
 
 Port budgets
 ------------
@@ -287,18 +291,18 @@ The constraints give the chip's share of each path crossing the block's edge. A 
      - ``clk_meas``
      - 4.0 / 0.0, idle in functional mode
      - mean ``clk_meas`` arrival
-   * - ``hresetn``, into the ``clk_meas`` side
-     - none
-     - at most 18.503 to the first synchronizer stage, the 10 ns outside included
-     - the fabric's clock edge
    * - ``rst_meas_n``
      - none
-     - at most 8.503 to the registers that it reaches directly, which are the reset synchronizer's in functional mode
+     - at most 8.503 to the registers that it reaches directly, which in functional mode are the first stages of ``u_scan_ctrl.u_meas_reset_sync`` and ``u_handshake_reset_sync``
      - the pin
 
 The TDC input window follows from the first row. The front end may change a TDC pin only between 0.0 and 3.4 ns after the mean ``clk_meas`` arrival, so every code must be stable from 3.4 ns after one edge until the next edge, 5.1 ns later. Because the front end's counter is balanced to the same mean, its own clock edge is the reference. The mean's delay from the ``clk_meas`` pin at each corner is given under Measurement clock.
 
 The host port is timed against ``hclk`` as it arrives at the block's ``clk_fab`` registers (Fabric and test clocks), so the fabric's timing to the block must include that delay. ``irq`` comes from a register on ``clk_fab`` and has the same 10 ns budget as the other outputs. Test-mode budgets are given under Test.
+
+``hresetn`` is timed as a host input only. In release 1.2 it reaches no ``clk_meas`` register, and the ``clk_meas`` side's synchronizer of it is gone, so the 18.503 ns bound of earlier releases no longer applies. It clears the bridge's handshake registers only together with ``rst_meas_n``, through ``u_handshake_reset_sync`` on ``hclk`` (Resets).
+
+Every transfer to the block is carried to the ``clk_meas`` domain and back. In release 1.2 the data phase takes 9 ``hclk`` cycles at a top register and 11 to 12 at a channel register in functional mode (release 1.1: 6 and 8 to 9), and the fabric must allow for these wait states.
 
 Resets
 ------
@@ -314,30 +318,35 @@ The block has two reset pins, one for each functional clock domain. Each may be 
      - release
    * - ``clk_meas``: time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` side, interrupt status and all four partitions
      - ``rst_meas_n``
-     - asynchronous, at any time
-     - through the two-flop synchronizer ``u_scan_ctrl.u_meas_reset_sync``, so the domain leaves reset at the second ``clk_meas`` rising edge after the pin rises
-   * - ``clk_fab``: AHB slave, the bridge's ``hclk`` side and the ``irq`` register
+     - asynchronous, at any time in functional mode, and in the test modes as given under Test
+     - through the two-flop synchronizer ``u_scan_ctrl.u_meas_reset_sync``, so the domain leaves reset at the second ``clk_meas`` rising edge after the pin rises, and the bridge takes requests from the eleventh edge on
+   * - ``clk_fab``: AHB slave, the bridge's ``hclk`` state and ``held_error``, and the ``irq`` register
      - ``hresetn``
      - asynchronous, at least one ``hclk`` cycle low
      - synchronous to ``hclk``, by the chip's fabric, because the block uses the pin directly and times it as a host input
+   * - the bridge's handshake registers on ``hclk``: ``commit``, the request toggle and fields, the response and ready synchronizers
+     - both
+     - while ``hresetn`` and ``rst_meas_n`` are both low
+     - through the two-flop synchronizer ``u_handshake_reset_sync`` on ``hclk``, at the second ``hclk`` rising edge after either pin rises
 
-The partitions have no reset pin of their own at the top. They take the synchronized ``rst_meas_n``.
+Neither reset alone clears a register that the other side of the bridge reads, apart from the ready flag, which ``rst_meas_n`` clears. In the test modes both synchronizers are bypassed and the pins act directly. The partitions have no reset pin of their own at the top. They take the synchronized ``rst_meas_n``.
 
 Start-up
 ~~~~~~~~
 
 1. Hold ``rst_meas_n`` and ``hresetn`` low, ``test_mode`` and ``scan_en`` low, and start ``clk_meas`` and ``hclk``. ``clk_test`` may run or stand still, because ``test_mode`` holds the divider.
 2. Release ``hresetn`` synchronously to ``hclk``, and ``rst_meas_n`` at any time. Their order is free.
-3. Transfers end with ERROR while the ``clk_meas`` domain is in reset and may still do so up to 63 ns after ``rst_meas_n`` rises. Reading ``ID`` (word 0x000, 0x5449_4101) until it answers OKAY shows that the domain is ready.
+3. Transfers end with ERROR while the ``clk_meas`` domain is in reset, and a transfer whose address phase ends within 11 ``clk_meas`` periods (94 ns) after ``rst_meas_n`` rises may still do so. Reading ``ID`` (word 0x000, 0x5449_4101) until it answers OKAY shows that the domain is ready.
 4. The SRAMs are not reset. Write ``CTRL.CLEAR`` and wait for ``IRQ_STATUS`` bit 2 (at most 520 ``clk_meas`` cycles) before the first acquisition.
 
 One domain alone
 ~~~~~~~~~~~~~~~~
 
-- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer with ERROR until the domain is back. A transfer whose response has not left the ``clk_meas`` domain when the reset falls ends with ERROR, and a write that ends this way may or may not have taken effect.
-- ``hresetn`` alone clears the AHB slave, the bridge's ``hclk`` side and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low. The ``clk_meas`` side keeps its state, and an acquisition or BIST in progress goes on. An access that the bridge had already issued completes on the register bus and its response is dropped. The first transfer in the first cycle after ``hresetn`` rises is taken.
+- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer that it has not sent with ERROR until the domain is back. A transfer under way when the reset falls ends with OKAY and its own data if the register bus had answered it and one more ``clk_meas`` edge had passed, and otherwise with ERROR and no effect. A request sent just before or during the reset is refused and never carried out after the domain wakes. The exception is a channel table write cut by the reset, which can end with ERROR after its SRAM word has changed (Corners and open items).
+- ``hresetn`` alone clears the AHB slave, the bridge's ``hclk`` state and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low. It leaves the bridge's handshake registers and every ``clk_meas`` register, and an acquisition or BIST in progress goes on. A request that the bridge had sent before the fall is carried out whole and its response is dropped, and one not yet sent has no effect. The first transfer in the first cycle after ``hresetn`` rises is taken, and the bridge holds it in wait states until the dropped response has returned.
+- Both resets low together also clear the handshake registers and return the bridge to its start state. The first transfer after them follows the rule for ``rst_meas_n``.
 
-The bench's ``reset_meas`` and ``reset_fab`` tests apply each reset alone in mid-traffic and access the block in the first cycle after it ends. Both pass on the RTL and in gate simulation of the final netlists of top_route_5.
+The bench's ``reset_meas`` and ``reset_fab`` tests apply each reset alone in mid-traffic and access the block in the first cycle after it ends, and ``reset_fab`` applies ``hresetn`` alone in capture mode as well (test plan). Both pass on release 1.2's RTL, and in sign-off's gate simulation of release 1.2's synthesised and final netlists (release_12). ``make reset-crossing`` runs the cases of the design review's findings E2 and E3 on the RTL, with a model of the ``clk_meas`` capture window for E2 (test plan).
 
 Test
 ----
@@ -362,23 +371,24 @@ Test
      - 0
      - as in shift
 
-The divider on ``clk_test`` makes four 25 MHz shift clocks. ``clk_shiftK`` rises 10K ns after ``clk_shift0``, so every rising edge of ``clk_test`` raises exactly one shift clock, in the order 0, 1, 2, 3. The tester sees the shift clocks only through ``scan_phase``, which toggles at every rising edge of ``clk_shift0``. In both test modes the reset synchronizer is bypassed, so ``rst_meas_n`` clears the ``clk_meas`` registers directly, and it also holds the divider.
+The divider on ``clk_test`` makes four 25 MHz shift clocks. ``clk_shiftK`` rises 10K ns after ``clk_shift0``, so every rising edge of ``clk_test`` raises exactly one shift clock, in the order 0, 1, 2, 3. The tester sees the shift clocks only through ``scan_phase``, which toggles at every rising edge of ``clk_shift0``. In both test modes the reset synchronizers are bypassed, so ``rst_meas_n`` clears the ``clk_meas`` registers directly and also holds the divider, and both resets low together clear the bridge's handshake registers directly. Both halves of the bridge then run on ``clk_shift0``, and the tester times the resets against it (Resets in the test modes).
 
 Entry and shift
 ~~~~~~~~~~~~~~~
 
-1. With ``rst_meas_n`` and ``hresetn`` low, set ``test_mode`` to 1. The clock muxes switch without glitch protection, so ``test_mode`` must change only while both resets are low. Set ``scan_en`` to 1, and hold ``hresetn`` high for as long as the chains shift. Release 1.0.1 also needs ``hresetn`` to fall in the test modes only while ``rst_meas_n`` is low (interface note, Test clocks and their phase); release 1.1 does not.
-2. Run ``clk_test``, and release ``hresetn`` and ``rst_meas_n``. ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high, and ``scan_phase`` toggles with it.
-3. Shift 358 cycles of 40 ns (360 in release 1.1, whose chain 33 holds two more flops), the length of the longest chain, to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27 and 40 ns after that edge.
+1. With ``rst_meas_n`` and ``hresetn`` low, set ``test_mode`` to 1. The clock muxes switch without glitch protection, so ``test_mode`` must change only while both resets are low. Set ``scan_en`` to 1.
+2. Run ``clk_test``, and release ``hresetn`` and ``rst_meas_n``. Once the shift clocks run, ``hresetn`` may change only 0 to 16 ns after a rising edge of ``clk_shift0``, so it is simplest to release it first, while ``rst_meas_n`` still holds the divider. ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high, and ``scan_phase`` toggles with it. Hold ``hresetn`` high for as long as the chains shift.
+3. Shift as many cycles of 40 ns as the longest chain holds (Chains; 359 in release 1.2) to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3.1 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27.1 and 40 ns after that edge.
+4. After the load, and before the AHB port is used, lower ``hresetn`` and ``rst_meas_n`` together at least once, timed as given under Resets in the test modes, because the load leaves the slave and the bridge's handshake registers in any state.
 
-The budgets below count from references that lie at most 2.85 ns after that ``clk_test`` edge at the slow corner (top_route_5), and the 3 ns and 27 ns allow for that. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
+The scan budgets count from references that lay at most 3.06 ns after the ``clk_test`` edge that raises their clock, at the slow corner in release 1.2 (the ``clk_shift0`` reference, flat timing, release_12), and the 3.1 ns and 27.1 ns of step 3 allow for that. Release 1.0.1's notes gave 3 and 27 ns from a reference 2.85 ns after the edge (top_route_5). The references of ``clk_shift1`` to ``clk_shift3``, their edges at the divider, were taken as earlier than the ``clk_shift0`` reference, as in top_route_5, and were not reported in release 1.2. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
 
 Capture
 ~~~~~~~
 
-Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge. Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
+Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge, from 0.25 ns after the ``clk_test`` edge that raises ``clk_shift3`` to 7.99 ns after it (the window below, release_12). Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
 
-The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (release_101, on the databases of release 1.0.1):
+The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (release_12):
 
 .. list-table::
    :header-rows: 1
@@ -388,38 +398,49 @@ The change has to reach group 0 before its edge 10 ns later, and must not reach 
      - typical
      - fast
    * - group 0, the top's flops and partition 0
-     - 0.59 to 4.60
-     - 0.37 to 2.83
-     - 0.24 to 1.77
+     - 0.60 to 3.57
+     - 0.36 to 2.29
+     - 0.24 to 1.54
    * - group 1
-     - 2.83 to 5.14
-     - 1.77 to 3.22
-     - 1.18 to 2.08
+     - 3.00 to 5.34
+     - 1.89 to 3.36
+     - 1.26 to 2.18
    * - group 2
-     - 2.79 to 5.12
-     - 1.73 to 3.19
-     - 1.15 to 2.05
+     - 2.14 to 4.30
+     - 1.34 to 2.69
+     - 0.90 to 1.73
    * - group 3
-     - 4.27 to 6.91
-     - 2.62 to 4.29
-     - 1.70 to 2.73
+     - 3.08 to 5.44
+     - 1.90 to 3.38
+     - 1.25 to 2.16
    * - partition alone, from its ``scan_en`` port
-     - 0.64 to 2.54
-     - 0.44 to 1.60
-     - 0.32 to 1.04
+     - 0.67 to 2.54
+     - 0.45 to 1.61
+     - 0.33 to 1.05
    * - window for the change after the ``clk_test`` edge
-     - 0 to 6.52
-     - 0 to 7.42
-     - 0 to 7.98
+     - 0.25 to 7.99
+     - 0.19 to 8.32
+     - 0.19 to 8.55
 
-The window is open at every corner with the nominal 10 ns ``clk_test`` cycle. Its end at the slow corner is group 0's setup at ``u_boundary3/rdata[27]``, and its start is bound by the tester's edge, since group 3's hold closes 1.00 ns before it. Release 1.0 had no such window at the slow and typical corners, where ``scan_en`` reached partition 0's clock gates 22.27 ns after the pin through a chain of 51 placement buffers (run scan_en_1). The flows now give ``scan_en`` a budget of its own (specification, Port budgets), and the rebuilt distribution takes at most 6.91 ns.
+The window is open at every corner with the nominal 10 ns ``clk_test`` cycle. Its end at the slow corner is group 0's setup at ``u_boundary3/rdata[24]``. Its start now lies after the tester's edge: group 3's hold at ``u_channel3/u_bist.hist_data_b[16]`` closes 0.249 ns after the ``clk_test`` edge at the slow corner (0.191 typical, 0.185 fast), so ``scan_en`` must change at least 0.25 ns after that edge. In release 1.0.1 the same hold closed 1.00 ns before the edge (release_101), and the window began at the edge; the new partition's tree and ``scan_en`` buffering put group 3's earliest scan enable 1.19 ns earlier from the pin (3.08 against 4.27 ns). Release 1.0 had no window at the slow and typical corners, where ``scan_en`` reached partition 0's clock gates 22.27 ns after the pin through a chain of 51 placement buffers (run scan_en_1). The flows give ``scan_en`` a budget of its own (specification, Port budgets), and the distribution takes at most 5.44 ns.
 
 In capture the SRAMs are held off, and the flops behind each SRAM's ``DOUT`` take an unknown value, so patterns must mask those bits. The ``tdcK_*`` pins of partition K are taken at ``clk_shiftK``.
+
+Resets in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the test modes both halves of the bridge run on ``clk_shift0``, and the tester keeps to these rules (interface note, Resets):
+
+- ``hresetn`` changes 0 to 16 ns after a rising edge of ``clk_shift0``, the window that the test-mode constraints time for every host input.
+- ``rst_meas_n`` falls 32 to 38 ns after a rising edge of ``clk_shift0``, between the ``clk_shift3`` edge and the next ``clk_shift0`` edge, while both flops of the divider are low. The fall clears the divider at once, and at another phase it could cut a shift clock's edge short and clock only some of the ``hclk`` side's flops. Its rise needs no phase, because the shift clocks stand still while it is low, and the release must reach every register within 20 ns (Test-mode budgets).
+- Both resets are low together for at least one ``clk_shift0`` cycle.
+
+After ``rst_meas_n`` rises, a transfer whose address phase ends at one of the first nine ``clk_shift0`` edges ends with ERROR, and from the tenth edge on transfers complete, in 13 ``clk_shift0`` cycles at a top register and 18 at a channel register. The test modes are left by lowering both resets as above and setting ``test_mode`` to 0 while both are low, which also meets step 4 of Entry and shift.
 
 Chains
 ~~~~~~
 
-The table below is generated by ``scripts/chain_table.py`` from the final database of top_route_5 and from the log of ``make check-chains``. It fails unless that log holds a passing chip verdict and one length for every chain of the database. Each chain's shift clock is traced in the database from its first flop, or from its partition's clock pin, back to the divider.
+The table below is generated by ``scripts/chain_table.py`` from the final database of release 1.2 (release_12) and from the log of ``make check-chains``. It fails unless that log holds a passing chip verdict and one length for every chain of the database. Each chain's shift clock is traced in the database from its first flop, or from its partition's clock pin, back to the divider.
 
 .. include:: generated/scan_chains.rst
 
@@ -430,9 +451,9 @@ Regenerate it with:
    make check-chains
    openroad -python -exit -threads 1 scripts/chain_table.py \
        build/flow/tia_top/results/ihp-sg13g2/tia_top/base/6_final.odb \
-       --check-log build/checks/check_chains.log --run top_route_5 --output doc/generated/scan_chains.rst
+       --check-log build/checks/check_chains.log --run release_12 --output doc/generated/scan_chains.rst
 
-The scan shift simulation passes 486 random bits through all 35 chains of the final netlists on the staggered clocks (top_route_5). It drives and samples every chain at one instant in each cycle, without cell delays, so it shows the order of the stitching, not the tester's timing.
+The scan shift simulation passes 487 random bits through all 35 chains of the final netlists on the staggered clocks (release_12). It drives and samples every chain at one instant in each cycle, without cell delays, so it shows the order of the stitching, not the tester's timing.
 
 Test-mode budgets
 ~~~~~~~~~~~~~~~~~
@@ -447,11 +468,11 @@ Test-mode budgets
    * - ``scan_in[8K+7:8K]``, ``scan_out[8K+7:8K]``, ``tdcK_*``
      - ``clk_shiftK``
      - 16.0 / 0.0
-     - for K = 0 the mean arrival at the top's registers, for K = 1 to 3 the clock's edge at its source in the divider
-   * - every other pin, with ``scan_in[34:32]``, ``scan_out[34:32]``, ``scan_phase`` and the host port
+     - for K = 0 the mean ``clk_shift0`` arrival at the top's own registers, for K = 1 to 3 the clock's edge at its source in the divider
+   * - every other pin, with ``scan_in[34:32]``, ``scan_out[34:32]``, ``scan_phase`` and the host port (``hresetn`` included)
      - ``clk_shift0``
      - 16.0 / 0.0
-     - mean ``clk_shift0`` arrival at the top's registers
+     - mean ``clk_shift0`` arrival at the top's own registers, the partitions' registers left out
    * - ``scan_en``, in capture
      - each ``clk_shiftK`` in turn, for group K only
      - 16.0 / 0.0
@@ -459,7 +480,9 @@ Test-mode budgets
    * - ``rst_meas_n``
      - none
      - at most 20.0 to every register
-     - the pin, changed only while the shift clocks stand still
+     - the pin, which falls 32 to 38 ns after a rising ``clk_shift0`` edge and rises while the divider holds the shift clocks
+
+The top's sign-off sees the partitions as macros, so its reference is the mean over the top's own registers, and from release 1.2 on the top's flow and flat timing take the same one (specification, Port budgets). Each reference is the top's register nearest that mean, and flat timing fails where a test-mode budget counts from another. ``clk_shift1`` to ``clk_shift3`` reach no register of the top, so the pins of partitions 1 to 3 count from their clock's edge at its source. Release 1.0.1's flat timing still took partition 0's registers into the ``clk_shift0`` mean, and its flat hold miss of -0.004 ns at ``hreadyout`` in the test modes (release_101) came from that reference.
 
 The top adds about 1.3 ns of hold delay on the scan and TDC pins of partitions 1 to 3, because their minimum counts from the clock's source. ``scan_en`` has no such delay, and its thinnest hold is at partition 2, +0.098 ns at the fast corner in the top's sign-off (scan_en_1).
 
@@ -508,40 +531,40 @@ Corners and open items
      - fast, 1.32 V, -40 C
      - run
    * - setup and hold of the top, worst of the modes (ns)
-     - +0.285 / +0.234
-     - +1.828 / +0.121
-     - +2.674 / +0.024
-     - release_101
+     - +0.237 / +0.244
+     - +1.814 / +0.115
+     - +2.638 / +0.041
+     - release_12
    * - setup and hold of the partition, worst of the modes (ns)
-     - +0.461 / +0.157
-     - +1.855 / +0.084
-     - +2.309 / +0.036
-     - release_101
+     - +0.516 / +0.176
+     - +1.870 / +0.097
+     - +2.307 / +0.027
+     - release_12
    * - flat setup and hold, func (ns)
-     - +0.146 / +0.160
+     - +0.177 / +0.180
      - not run
-     - +2.611 / +0.036
-     - release_101
+     - +2.612 / +0.027
+     - release_12
    * - flat setup and hold, shift (ns)
-     - +5.460 / +0.216
+     - +5.743 / +0.244
      - not run
-     - +7.512 / -0.004
-     - release_101
+     - +7.638 / +0.041
+     - release_12
    * - flat setup and hold, capture with ``scan_en`` timed (ns)
-     - +5.460 / +0.216
+     - +5.743 / +0.244
      - not run
-     - +7.512 / -0.004
-     - release_101
+     - +7.638 / +0.041
+     - release_12
    * - flat ``clk_meas`` insertion and skew (ns)
-     - 3.895 / 0.741
-     - 2.473 / 0.463
-     - 1.699 / 0.314
-     - release_101
+     - 3.755 / 0.493
+     - 2.407 / 0.326
+     - 1.661 / 0.230
+     - release_12
    * - power and static IR drop
      - not run
-     - 202 mW, 0.26% VDD, 0.23% VSS
+     - 203.1 mW, 0.267% VDD, 0.228% VSS
      - not run
-     - release_101
+     - release_12
 
 The SRAMs are timed by the kit's Liberty view of each corner, in the partition's sign-off, in the partition's Liberty views for the top and in the flat runs. Their fast view is characterised at -55 C, the cells' at -40 C. Power and IR use the typical views only, and the SRAMs' share of the power comes from the kit's typical Liberty, so both are estimates. No power run has been made at 125 C, where leakage is higher.
 
@@ -549,11 +572,14 @@ What was not checked, or rests on an estimate:
 
 - The top's sign-off times the partitions by their Liberty views, which carry the partition's derates from release 1.0.1 on (see Timing views). Their check values are single numbers for an ideal input transition, and a clock-to-output table errs by half the difference where an output's earliest and latest paths differ. Paths that cross a partition's edge are timed exactly only by ``make flat-timing``, at the slow and fast corners. The comparison of views with flat timing covers the top's views, not the partition's.
 - The RC corners rest on a nominal extraction deck, scaled by 1.12 and 0.88 for maximum and minimum.
-- The capture constraints time ``scan_en`` against each group's own phase with the 16 ns budget of the test pins, and the flows give it a budget of its own. Sign-off and flat timing pass it, and the 10 ns capture window is open at every corner, 6.52 ns wide at the slow corner (Capture, release_101). A shift, capture and shift simulation of the final netlists (``make scan-capture-sim``) compares every scanned flop with the netlist before scan insertion and finds no mismatch, 10,966 flops compared on the chip and 640 masked behind the SRAMs (test plan, Scan capture on the final netlists). It has no cell delays and applies one random state a run.
+- The capture constraints time ``scan_en`` against each group's own phase with the 16 ns budget of the test pins, and the flows give it a budget of its own. The capture window is timed flat by ``make scan-en-window`` (Capture). The shift, capture and shift simulation of the final netlists (``make scan-capture-sim``) compares every scanned flop with the netlist before scan insertion (test plan, Scan capture on the final netlists), but it has no cell delays and applies one random state a run.
 - LVS of the top treats the partition as a black box, which its own run passed. Antenna checks at the top skip the partition's inputs, because its LEF gives no gate area.
 - Equivalence was checked with ``scan_en`` at 0 only, and the ``scan_out`` pins were not compared.
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
-- Flat hold in shift and capture at the fast corner misses by 0.004 ns at the output ``hreadyout`` (release_101), because flat timing takes the mean ``clk_shift0`` arrival over partition 0's registers too. The chip's test-mode timing, which reads the netlists flat with the stand-alone constraints, sees the same. Release 1.1 reads +0.024 ns there.
-- The flat derated ``clk_meas`` skew at the slow corner is 0.741 ns against 0.7 ns (release_101; release 1.0 read 0.676 ns). Its ends are ``u_boundary1/rdata[10]``, which hangs on a branch buffer of the top's tree 0.113 ns before every other top sink, and partition 2's ``u_count_ram`` port B clock, one latency-balancing buffer later than the other SRAM clock pins (run skew_1). Mending both needs a new layout of both levels.
-- Two older faults of the host bridge stay open in both releases and are shown by ``make known-misses`` (design review, E2 and E3). The host should keep the AHB port idle from one cycle before ``rst_meas_n`` falls until 63 ns after it rises (interface note, Resets), and ``hresetn`` can let a write through in part if it falls within the capture window of the ``clk_meas`` edge that takes the write.
+- No Liberty view is written for the test modes, because their clocks are generated inside the block and ``write_timing_model`` relates arcs only to clocks on ports (Timing views). The chip times shift and capture from the stand-alone constraints with the netlists and parasitics.
+- A channel table write (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) that ``rst_meas_n`` cuts within five ``clk_meas`` cycles after the bridge issues it ends with ERROR although its SRAM word has changed (interface note, Resets). ``make reset-crossing-miss`` on release 1.2's RTL found 126 of 204 table writes answered ERROR that had changed their word, for falls 26.5 to 67.5 ns after the issue edge. The window has not been measured in the test modes. Closing it needs the partition to answer before it writes, so after a ``rst_meas_n`` that may have cut a table write, the host should write that word again or clear the tables.
+- The fixes of F1 and F4 (design review) rest on argument and rules of use, not on simulation. That ``hresetn`` can leave only ``commit`` metastable, with a cycle to settle before the request toggle flips, is argued in the specification (Host bridge across the two resets). That a fall of ``rst_meas_n`` cuts no shift-clock edge rests on the test-mode rule (Resets in the test modes). Zero-delay simulation shows neither a metastable flop nor a runt edge, and no gate-level or timing simulation of the reset crossings was run.
+- The top's mutant that holds ``handshake_clear_n`` at 1, so that the handshake registers are never cleared, survives the bench. After any reset of the ``clk_meas`` side the wake realigns the toggles, so the clearing matters only for flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce (test plan, Scan load and both resets).
+- The stricter antenna deck (``make antenna-strict``, a report) marks 38 shapes inside the partition, ratios 217.1 to 221.8 against 200, where release 1.0.1 had none. Sign-off's antenna check and the kit's deck pass (release_12).
+- The four partitions' median ``clk_meas`` arrivals spread 0.094 ns at the slow corner, flat and extracted, against the 0.08 ns of the specification's band between the partitions; partition 3 is the early one (median 3.402 ns against 3.483 to 3.496 ns). Every sink of every partition and of the top lies inside its band, and the flat derated skew is 0.493 ns. The spread lies in the hand-built branches to the clock muxes and the top's tree below them; mending it needs a new layout of the top (release_12).

@@ -278,6 +278,18 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - not counted
      - not counted
 
+   * - `release_12`_
+     - de71b23
+     - both
+     - release 1.2: one clean build of a new layout of both levels, ``make signoff`` with ``--record``, ``signoff run --release`` on each level in both workloads, ``make handoff``; flat skew 0.493 ns, partitions' medians 0.094 ns apart (miss)
+     - +0.516 partition, +0.237 top
+     - 0.000
+     - +0.176 / +0.027 partition, +0.244 / +0.041 top; flat test-mode hold +0.041 fast
+     - 0
+     - 0
+     - 22,505 and 6,543
+     - 387,750 and 136,459
+
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
 .. _channel_route_1: channel_route_1.rst
@@ -301,3 +313,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _skew_1: skew_1.rst
 .. _rebuild_1: rebuild_1.rst
 .. _tree_1: tree_1.rst
+.. _release_12: release_12.rst
