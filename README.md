@@ -4,7 +4,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top of release 1.2, drawn from its GDS with the partitions' own layout](runs/img/release_12_top.png)
 
-**Status.** The current release is 1.2, the build of commit de71b23 from an empty build folder (run record `runs/release_12.rst`). It is a new layout of both levels: the clock tree is built to a skew budget with margin, the test-mode port budgets have one clock reference, and the host bridge no longer has the reset faults E2 and E3 (design review). `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded by `make signoff` with `--record` and again with `--release`. `make handoff` built its views and passed both of its checks. Every own check passes but one, and `make antenna-strict` reports markers (below): the four partitions' median `clk_meas` arrivals spread 0.094 ns against the specification's band of 0.08 ns (`make tree-band`), while the flat derated skew is 0.493 ns against 0.7 ns. `make reset-crossing` passes, and `make reset-crossing-miss` shows one open window of the bridge's resets. Both misses stand in `signoff/pending` with their figures and causes. The figures in this README come from that build; later commits change documents and run records only.
+**Status.** The current release is 1.2, the build of commit de71b23 from an empty build folder (run record `runs/release_12.rst`). It is a new layout of both levels: the clock tree is built to a skew budget with margin, the test-mode port budgets have one clock reference, and the host bridge no longer has the reset faults E2 and E3 (design review). `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded by `make signoff` with `--record` and again with `--release`. `make handoff` built its views and passed both of its checks. Every own check passes but one, and `make antenna-strict` reports markers (below): the four partitions' median `clk_meas` arrivals spread 0.094 ns against the specification's band of 0.08 ns (`make tree-band`), while the flat derated skew is 0.493 ns against 0.7 ns. `make reset-crossing` passes, and `make reset-crossing-miss` shows one open window of the bridge's resets. Both misses stand in `signoff/pending` with their figures and causes. The figures in this README come from that build. Later commits add the LEF comparison (`make lef-compare`, commit 25e9fc7) and a fix to the partition's flat timing pair of `make check-faults` (commit ef33ca3), and change documents and run records; none changes an input of the flows or of sign-off.
 
 ## Targets
 
