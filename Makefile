@@ -6,7 +6,7 @@ SIGNOFF_THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test cases-check cases bench mutants reset-crossing reset-crossing-miss signoff
+.PHONY: all ci model-test cases-check cases bench mutants reset-crossing signoff
 
 all: ci
 
@@ -34,19 +34,15 @@ mutants:
 	$(SIGNOFF) run signoff/tia_channel.toml -j $(SIGNOFF_THREADS) --only coverage,mutants --out build/signoff/tia_channel.mutants
 
 # RESET CROSSINGS
-# The bridge's runs E2 and E3 in Icarus, with a model of the clk_meas capture window. Both must
-# pass on rtl/ and fail with release 1.1's bridge planted from tests/faults, and a run that
-# cannot decide fails the target. It stays out of CI.
+# The bridge's runs E2 and E3 in Icarus, with a model of the clk_meas capture window, and the
+# channel table write run TABLE. All three must pass on rtl/. E2 and E3 must fail with release
+# 1.1's bridge planted from tests/faults, and TABLE with release 1.2's table write strobes and
+# with a commit one edge early or late. A run that cannot decide fails the target. It stays
+# out of CI.
 RESET_CROSSING_WORK ?= $(CURDIR)/build/reset_crossing
 
 reset-crossing:
 	scripts/reset_crossing.sh $(RESET_CROSSING_WORK)
-
-# Table writes cut by rst_meas_n, the interface's known miss: fails while any write answered ERROR changed its word.
-RESET_CROSSING_MISS_WORK ?= $(CURDIR)/build/reset_crossing_miss
-
-reset-crossing-miss:
-	scripts/reset_crossing.sh --miss $(RESET_CROSSING_MISS_WORK)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check four-state-sim bench mutants channel-place channel-check channel-early top-early

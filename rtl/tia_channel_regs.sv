@@ -61,6 +61,10 @@ module tia_channel_regs
   logic                     access_done;
   logic                     pending;
   logic                     in_reset;
+  logic                     table_answered;
+  logic                     hist_commit;
+  logic                     sum_commit;
+  logic                     count_commit;
 
   logic                     is_hist;
   logic                     is_sum;
@@ -118,6 +122,28 @@ module tia_channel_regs
 
   assign pending = request | access_data | access_done;
 
+  // TABLE WRITE COMMIT
+  // A table write reaches its SRAM only at the clk_meas edge at which the bridge's answer
+  // becomes final: reg_ack at edge P, the top's boundary register at P+1, the bridge's answer
+  // register at P+2, and from P+3 on rst_meas_n no longer turns the answer into ERROR. The
+  // commit flops, set at P+2 and cleared at once by the reset, make the SRAM write at P+3, so
+  // a fall before that edge leaves the word and gives ERROR, and a later one gives OKAY with
+  // the new word. Each table has its own commit flop, so that no decode of the request
+  // address lies between the reset and a write enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_answered <= 1'b0;
+      hist_commit <= 1'b0;
+      sum_commit <= 1'b0;
+      count_commit <= 1'b0;
+    end else begin
+      table_answered <= reg_ack & request_write & (is_hist | is_sum | is_count);
+      hist_commit <= table_answered & is_hist;
+      sum_commit <= table_answered & is_sum;
+      count_commit <= table_answered & is_count;
+    end
+  end
+
   // DECODE
   assign is_hist = request_addr[10:9] == 2'b00;
   assign is_sum = request_addr[10:8] == 3'b010;
@@ -133,9 +159,9 @@ module tia_channel_regs
   assign write_strobe = request & request_write;
   assign hist_read = request & ~request_write & is_hist;
   assign pattern_read = request & ~request_write & (is_sum | is_count);
-  assign hist_write = write_strobe & is_hist;
-  assign sum_write = write_strobe & is_sum;
-  assign count_write = write_strobe & is_count;
+  assign hist_write = hist_commit;
+  assign sum_write = sum_commit;
+  assign count_write = count_commit;
   assign host_addr = request_addr[HIST_ADDR_BITS-1:0];
   assign host_data = request_data;
   assign cal_select = pending & is_cal;

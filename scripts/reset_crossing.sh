@@ -1,21 +1,12 @@
 #!/bin/sh
 set -u
 
-# --miss runs the known miss of channel table writes (MISS) on rtl/ alone
-trees="main release_1.1"
-runs="E3 E2"
-if [ "${1:-}" = --miss ]; then
-  trees=main
-  runs=MISS
-  shift
-fi
-[ $# -eq 1 ] || { echo "usage: reset_crossing.sh [--miss] WORK"; exit 2; }
+[ $# -eq 1 ] || { echo "usage: reset_crossing.sh WORK"; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$1" || { echo "FAIL reset_crossing: cannot create $1"; exit 2; }
 work=$(cd "$1" && pwd)
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 limit=${RESET_CROSSING_TIMEOUT:-300}
-fault=$root/tests/faults/release_11_bridge.patch
 
 # 0 as expected, 1 a run with the wrong outcome, 2 a run that could not decide
 status=0
@@ -34,16 +25,20 @@ files=$(cd "$root" && python3 -c "import json; print(*json.load(open('design.jso
   echo "FAIL reset_crossing: cannot read design.json"; exit 2; }
 printf '+timescale+1ns/1ps\n' > "$work/timescale.cf"
 
-# main must pass every run, and the planted release 1.1 bridge must fail every run
-for tree in $trees; do
+# main must pass every run. Release 1.1's bridge must fail E3 and E2, and release 1.2's table
+# write strobes and a commit one edge early or late must fail TABLE.
+for tree in main release_1.1 release_1.2 early late; do
   dir=$work/$tree
-  if [ "$tree" = main ]; then
-    name="main"
-    want=PASS
-  else
-    name="release 1.1 bridge"
-    want=FAIL
-  fi
+  case $tree in
+    main)
+      name="main"; want=PASS; runs="E3 E2 TABLE"; fault="" ;;
+    release_1.1)
+      name="release 1.1 bridge"; want=FAIL; runs="E3 E2"; fault=$root/tests/faults/release_11_bridge.patch ;;
+    release_1.2)
+      name="release 1.2 table writes"; want=FAIL; runs="TABLE"; fault=$root/tests/faults/release_12_table_write.patch ;;
+    early|late)
+      name="table commit $tree"; want=FAIL; runs="TABLE"; fault=$root/tests/faults/table_commit_$tree.patch ;;
+  esac
 
   # RTL COPY
   rm -rf "$dir"
@@ -93,9 +88,6 @@ for tree in $trees; do
       status=2
     else
       case "$verdict" in
-        "VERDICT MISS SHOWN: "*)
-          echo "MISS $name: $text"
-          [ "$status" -eq 2 ] || status=1 ;;
         "VERDICT $run $want: "*)
           if [ "$want" = PASS ]; then
             echo "pass $run $name: $text"

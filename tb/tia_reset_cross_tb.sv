@@ -684,24 +684,23 @@ module tia_reset_cross_tb;
                E2_TRIALS, capture_model, first_seed, model_edges, loading_edges);
   endtask
 
-  // RUN: MISS
-  // A channel table write changes its SRAM word two clk_meas edges after the bridge issues it, and
-  // its answer is final one edge after the register bus gives it. rst_meas_n falls offset_ns after
-  // the edge at which the bridge issues the write (host_request rises), for HIST, PAT_SUM and
-  // PAT_COUNT words of channel 1, and each word is read back after release. A write answered ERROR
-  // that changed its word is the known miss. Any other outcome but OKAY with the new word or ERROR
-  // with the old one is a violation.
-  localparam int  MISS_TABLES = 3;
-  localparam int  MISS_STEPS = 80;
-  localparam real MISS_STEP_NS = 1.0;
+  // RUN: TABLE
+  // rst_meas_n falls offset_ns after the edge at which the bridge issues a channel table write
+  // (host_request rises), for HIST, PAT_SUM and PAT_COUNT words of channel 1, and each word is
+  // read back after release. Only OKAY with the new word and ERROR with the old one pass. The
+  // sweep crosses the edge at which the answer becomes final, so a commit one edge early shows
+  // as ERROR with the new word and one edge late as OKAY with the old.
+  localparam int  TABLE_TABLES = 3;
+  localparam int  TABLE_STEPS = 80;
+  localparam real TABLE_STEP_NS = 1.0;
 
-  int  miss_trials = 0;
-  int  miss_errors = 0;                                 // writes answered ERROR
-  int  miss_count [MISS_TABLES];                        // of those, with the word changed
-  real miss_first_ns = -1.0;
-  real miss_last_ns = -1.0;
+  int  table_trials = 0;
+  int  table_errors = 0;                                 // writes answered ERROR
+  int  table_count [TABLE_TABLES];                        // of those, with the word changed
+  real table_first_ns = -1.0;
+  real table_last_ns = -1.0;
 
-  function automatic string miss_name(input int table_index);
+  function automatic string table_name(input int table_index);
     case (table_index)
       0: return "HIST";
       1: return "PAT_SUM";
@@ -709,7 +708,7 @@ module tia_reset_cross_tb;
     endcase
   endfunction
 
-  function automatic logic [15:0] miss_word(input int table_index);
+  function automatic logic [15:0] table_word(input int table_index);
     case (table_index)
       0: return 16'h5123;
       1: return 16'h5245;
@@ -717,7 +716,7 @@ module tia_reset_cross_tb;
     endcase
   endfunction
 
-  task automatic miss_trial(input int trial, input int table_index, input real offset_ns);
+  task automatic table_trial(input int trial, input int table_index, input real offset_ns);
     logic [15:0] word;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -729,10 +728,10 @@ module tia_reset_cross_tb;
     int          cycles = 0;
     string       what;
 
-    word = miss_word(table_index);
+    word = table_word(table_index);
     old_value = table_index == 2 ? 32'h0000_A5A5 ^ 32'(trial) : 32'hA5A5_0000 ^ 32'(trial);
     new_value = table_index == 2 ? 32'h0000_5A5A ^ 32'(trial) : 32'h5A5A_0000 ^ 32'(trial);
-    what = $sformatf("miss trial %0d, %s write, rst_meas_n falls %0.2f ns after the issue edge", trial, miss_name(table_index),
+    what = $sformatf("table trial %0d, %s write, rst_meas_n falls %0.2f ns after the issue edge", trial, table_name(table_index),
                      offset_ns);
     write_okay({14'h0, word, 2'b00}, old_value, {what, ", set-up"});
     check_word({14'h0, word, 2'b00}, old_value, {what, ", set-up"});
@@ -768,16 +767,16 @@ module tia_reset_cross_tb;
       return;
     end
 
-    miss_trials++;
+    table_trials++;
     if (resp == ERROR)
-      miss_errors++;
+      table_errors++;
     if (resp == ERROR && data === new_value) begin
-      miss_count[table_index]++;
-      if (miss_first_ns < 0.0 || offset_ns < miss_first_ns)
-        miss_first_ns = offset_ns;
-      if (offset_ns > miss_last_ns)
-        miss_last_ns = offset_ns;
-      $display("%t miss: %s: answered ERROR, word changed to 0x%08h", $realtime, what, data);
+      table_count[table_index]++;
+      if (table_first_ns < 0.0 || offset_ns < table_first_ns)
+        table_first_ns = offset_ns;
+      if (offset_ns > table_last_ns)
+        table_last_ns = offset_ns;
+      violation($sformatf("%s: answered ERROR, but the word changed to 0x%08h", what, data));
     end else if (resp == OKAY && data !== new_value) begin
       violation($sformatf("%s: answered OKAY, but the word reads 0x%08h, not 0x%08h", what, data, new_value));
     end else if (resp == ERROR && data !== old_value) begin
@@ -788,37 +787,35 @@ module tia_reset_cross_tb;
     end
   endtask
 
-  task automatic run_miss();
+  task automatic run_table();
     int trial = 0;
     int total;
 
-    $display("CHECK MISS: rst_meas_n falls every %0.1f ns from %0.1f to %0.1f ns after the clk_meas edge that issues a channel table write; a write answered ERROR must have had no effect",
-             MISS_STEP_NS, MISS_STEP_NS / 2.0, MISS_STEP_NS * (MISS_STEPS - 0.5));
-    for (int t = 0; t < MISS_TABLES; t++)
-      miss_count[t] = 0;
+    $display("CHECK TABLE: rst_meas_n falls every %0.1f ns from %0.1f to %0.1f ns after the clk_meas edge that issues a channel table write; a write answered ERROR must have had no effect",
+             TABLE_STEP_NS, TABLE_STEP_NS / 2.0, TABLE_STEP_NS * (TABLE_STEPS - 0.5));
+    for (int t = 0; t < TABLE_TABLES; t++)
+      table_count[t] = 0;
     reset_functional();
-    for (int t = 0; t < MISS_TABLES; t++)
-      for (int step = 0; step < MISS_STEPS; step++) begin
+    for (int t = 0; t < TABLE_TABLES; t++)
+      for (int step = 0; step < TABLE_STEPS; step++) begin
         trial++;
-        miss_trial(trial, t, MISS_STEP_NS * (step + 0.5));
+        table_trial(trial, t, TABLE_STEP_NS * (step + 0.5));
       end
 
-    total = miss_count[0] + miss_count[1] + miss_count[2];
-    $display("miss: %0d trials, %0d writes answered ERROR, %0d of them changed their word (HIST %0d, PAT_SUM %0d, PAT_COUNT %0d)",
-             miss_trials, miss_errors, total, miss_count[0], miss_count[1], miss_count[2]);
-    if (miss_errors == 0 || miss_errors == miss_trials)
+    total = table_count[0] + table_count[1] + table_count[2];
+    $display("table: %0d trials, %0d writes answered ERROR, %0d of them changed their word (HIST %0d, PAT_SUM %0d, PAT_COUNT %0d)",
+             table_trials, table_errors, total, table_count[0], table_count[1], table_count[2]);
+    if (table_errors == 0 || table_errors == table_trials)
       bench_error("the sweep did not give both OKAY and ERROR, so it did not cross the answer");
     if (bench_errors + master.protocol_errors > 0)
-      $display("VERDICT MISS UNDECIDED: %0d bench errors, %0d AHB protocol errors", bench_errors, master.protocol_errors);
+      $display("VERDICT TABLE UNDECIDED: %0d bench errors, %0d AHB protocol errors", bench_errors, master.protocol_errors);
+    else if (violations > 0 && total > 0)
+      $display("VERDICT TABLE FAIL: %0d violations, %0d of %0d writes answered ERROR changed their word (HIST %0d, PAT_SUM %0d, PAT_COUNT %0d), for falls %0.1f to %0.1f ns after the issue edge",
+               violations, total, table_errors, table_count[0], table_count[1], table_count[2], table_first_ns, table_last_ns);
     else if (violations > 0)
-      $display("VERDICT MISS FAIL: %0d violations besides the known miss, %0d writes answered ERROR changed their word", violations,
-               total);
-    else if (total > 0)
-      $display("VERDICT MISS SHOWN: %0d of %0d writes answered ERROR changed their word (HIST %0d, PAT_SUM %0d, PAT_COUNT %0d), for falls %0.1f to %0.1f ns after the issue edge, a window of about %0.0f ns",
-               total, miss_errors, miss_count[0], miss_count[1], miss_count[2], miss_first_ns, miss_last_ns,
-               miss_last_ns - miss_first_ns + MISS_STEP_NS);
+      $display("VERDICT TABLE FAIL: %0d violations, none of %0d writes answered ERROR changed its word", violations, table_errors);
     else
-      $display("VERDICT MISS PASS: none of %0d writes answered ERROR changed its word (%0d trials)", miss_errors, miss_trials);
+      $display("VERDICT TABLE PASS: none of %0d writes answered ERROR changed its word (%0d trials)", table_errors, table_trials);
   endtask
 
   // WATCHDOG
@@ -847,10 +844,10 @@ module tia_reset_cross_tb;
       run_e3();
     else if (run_name == "E2")
       run_e2();
-    else if (run_name == "MISS")
-      run_miss();
+    else if (run_name == "TABLE")
+      run_table();
     else
-      $display("VERDICT %s UNDECIDED: unknown run, expected +run=E2, +run=E3 or +run=MISS", run_name);
+      $display("VERDICT %s UNDECIDED: unknown run, expected +run=E2, +run=E3 or +run=TABLE", run_name);
 
     $display("bench errors %0d, AHB protocol errors %0d, violations %0d, capture model acted at %0d of %0d loading edges and set %0d bits",
              bench_errors, master.protocol_errors, violations, model_edges, loading_edges, model_bits);
