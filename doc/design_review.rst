@@ -1,7 +1,7 @@
 Tabor-TIA design review
 =======================
 
-The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. E1 to E5 come from the review of release 1.1's change to the bridge, which saw only the requirements, the interface note and the proposed fix with the two halves of the bridge. F1 to F7 come from the review of release 1.2's change to the bridge, which saw only the requirements, release 1.1's interface note and the written proposal for release 1.2, before its RTL. The status column gives the state at the commit named in the README.
+The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. E1 to E5 come from the review of release 1.1's change to the bridge, which saw only the requirements, the interface note and the proposed fix with the two halves of the bridge. F1 to F7 come from the review of release 1.2's change to the bridge, which saw only the requirements, release 1.1's interface note and the written proposal for release 1.2, before its RTL. T1 to T4 come from the review of release 1.2.1's change to the channel's table writes, which saw only the requirements, release 1.2's interface note, the written proposal and its RTL with the surrounding units. The status column gives the state at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +113,8 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - A write that the partition has made and answered is reported as ERROR if ``rst_meas_n`` falls before the answer crosses back, because the reset clears the answer. The SRAM word stays written.
      - high
      - The answer registers have no reset and are loaded only from flops, the wake gives ERROR only to a request without an answer, and the ``hclk`` side waits for an answer given before the fall. A channel table write cut within 5 ``clk_meas`` cycles after the bridge issues it, before the partition answers, can still end with ERROR after its SRAM word changed. Closing that needs the partition to answer before it writes.
-     - bench ``reset_meas`` (falls around the answer); ``make reset-crossing-miss`` for the open window
-     - fixed for given answers; the table-write window is open and listed in ``signoff/pending``
+     - bench ``reset_meas`` (falls around the answer); ``make reset-crossing`` run ``TABLE`` for table writes (T1 to T4)
+     - fixed for given answers; the table-write window is closed in release 1.2.1 to one edge's capture window (T1)
    * - F3
      - ``hresetn`` alone no longer realigns the two toggles. After a scan load the first transfer can wait forever with ``hreadyout`` low.
      - medium
@@ -145,6 +145,30 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - The specification corrects the sentence, gives the margin with the 0.7 ns skew (67.0 ns against 63 ns) and the counter's width and reset values.
      - specification, Host bridge across the two resets
      - documents corrected
+   * - T1
+     - The table write and the bridge's final answer are decided at one edge by two flops far apart. A ``rst_meas_n`` fall inside that edge's capture window, widened by the reset's skew between the bridge's ``ready`` and the partition's commit flop, gives ERROR with the word changed or OKAY with the word unchanged, and the reset can clear the request address as the SRAM samples it. With one commit flop for all tables, a clearing address could also pass through another table's decode.
+     - high
+     - One commit flop per table, so that no decode lies between the reset and a write enable. The window itself stays: closing it needs one flop to decide both the answer and the write.
+     - not covered: zero-delay simulation cannot show it, and no gate-level sweep with the layout's delays was run
+     - open, listed in ``signoff/pending``
+   * - T2
+     - In the test modes partition N writes 10N ns after the bridge's answer is final on ``clk_shift0``. Only the tester's rule (the fall 32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap, and a fall inside it gives OKAY with the word unchanged.
+     - medium
+     - Rule of use, already in the interface note (Resets), since the same rule keeps the shift clock divider whole.
+     - not covered: the ``TABLE`` run is in functional mode only
+     - rule stated; not simulated
+   * - T3
+     - Where T1 strikes, OKAY with the word unchanged is worse for the host than ERROR with the word changed, which a repeated write mends.
+     - medium
+     - None besides T1's.
+     - as T1
+     - open, with T1
+   * - T4
+     - The bench must kill mutants of the new logic: a commit one edge early or late changes only the outcome of reset falls, and a table read that commits writes stale data.
+     - low
+     - The ``TABLE`` run sweeps the fall in 1 ns steps across the commit edge and reads each word back.
+     - ``make reset-crossing`` with release 1.2's strobes and a commit one edge early or late planted (all three fail); the read mutant is left to sign-off's mutants
+     - early and late commits caught
 
 R1 IR split
 -----------
@@ -207,6 +231,11 @@ F1 to F7 The bridge across the two resets
 -----------------------------------------
 
 Release 1.2's bridge clears its ``hclk`` handshake registers only while both resets are low and holds the ``clk_meas`` side in a wake after ``rst_meas_n``. The proposal was reviewed before its RTL, against release 1.1's interface note. The review worked ``hresetn`` at each phase of ``hclk`` and of ``clk_shift0`` and inside the capture window of an accepting ``clk_meas`` edge, ``rst_meas_n`` pulses of one and more cycles at each phase in every mode, both resets together and one inside the other, and a test mode entered and left. It found two faults of the proposal (F1, F2), three gaps in its rules of use (F3 to F5) and errors in its text (F6, F7), and it listed 25 cases that it found correct. F1 and F2 changed the RTL and cost two more ``hclk`` cycles per transfer than the first RTL. F3 to F5 became rules in the interface note. The RTL that followed was not reviewed again.
+
+T1 to T4 The channel table write commit
+---------------------------------------
+
+In release 1.2 a table write reached its SRAM two ``clk_meas`` edges after the bridge issued it, while its answer became final five cycles later, so a ``rst_meas_n`` fall in between gave ERROR with the word changed (126 of 204 falls in the ``TABLE`` sweep). Release 1.2.1 moves the write to the edge at which the answer becomes final. The review worked ``rst_meas_n`` pulses of one and more cycles at and between every edge from the issue to the response, in functional mode and in the test modes with and without the tester's rule, ``hresetn`` at each phase, both resets together and one inside the other, a test mode entered and left, a read after a write and writes during an acquisition, a clear or BIST. It found every case correct outside the capture window of the commit edge (T1) and, in the test modes, outside the gap that the tester's rule covers (T2). Per-table commit flops came from T1 and were simulated; the RTL after them was not reviewed again.
 
 Checked without a fault
 -----------------------

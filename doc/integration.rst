@@ -342,7 +342,7 @@ Start-up
 One domain alone
 ~~~~~~~~~~~~~~~~
 
-- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer that it has not sent with ERROR until the domain is back. A transfer under way when the reset falls ends with OKAY and its own data if the register bus had answered it and one more ``clk_meas`` edge had passed, and otherwise with ERROR and no effect. A request sent just before or during the reset is refused and never carried out after the domain wakes. The exception is a channel table write cut by the reset, which can end with ERROR after its SRAM word has changed (Corners and open items).
+- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer that it has not sent with ERROR until the domain is back. A transfer under way when the reset falls ends with OKAY and its own data if the register bus had answered it and one more ``clk_meas`` edge had passed, and otherwise with ERROR and no effect. A request sent just before or during the reset is refused and never carried out after the domain wakes. From release 1.2.1 on, a channel table write changes its SRAM word at the edge at which its answer becomes final, so it too ends with OKAY and the new word or with ERROR and the old one, apart from a fall inside that edge's capture window (Corners and open items).
 - ``hresetn`` alone clears the AHB slave, the bridge's ``hclk`` state and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low. It leaves the bridge's handshake registers and every ``clk_meas`` register, and an acquisition or BIST in progress goes on. A request that the bridge had sent before the fall is carried out whole and its response is dropped, and one not yet sent has no effect. The first transfer in the first cycle after ``hresetn`` rises is taken, and the bridge holds it in wait states until the dropped response has returned.
 - Both resets low together also clear the handshake registers and return the bridge to its start state. The first transfer after them follows the rule for ``rst_meas_n``.
 
@@ -578,7 +578,7 @@ What was not checked, or rests on an estimate:
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
 - No Liberty view is written for the test modes, because their clocks are generated inside the block and ``write_timing_model`` relates arcs only to clocks on ports (Timing views). The chip times shift and capture from the stand-alone constraints with the netlists and parasitics.
-- A channel table write (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) that ``rst_meas_n`` cuts within five ``clk_meas`` cycles after the bridge issues it ends with ERROR although its SRAM word has changed (interface note, Resets). ``make reset-crossing-miss`` on release 1.2's RTL found 126 of 204 table writes answered ERROR that had changed their word, for falls 26.5 to 67.5 ns after the issue edge. The window has not been measured in the test modes. Closing it needs the partition to answer before it writes, so after a ``rst_meas_n`` that may have cut a table write, the host should write that word again or clear the tables.
+- A channel table write and its answer are decided at one ``clk_meas`` edge by flops in the partition and in the bridge. A ``rst_meas_n`` fall inside that edge's capture window, widened by the reset's skew between the two, can end with ERROR after the word changed or with OKAY and the old word (design review, T1). In the test modes partition N writes 10N ns after the answer is final, and only the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap (T2). ``make reset-crossing`` shows the functional case in zero-delay simulation only, and no gate-level or timing simulation of it was run. A host that must be sure of a table word after a ``rst_meas_n`` that may have cut its write can read it back.
 - The fixes of F1 and F4 (design review) rest on argument and rules of use, not on simulation. That ``hresetn`` can leave only ``commit`` metastable, with a cycle to settle before the request toggle flips, is argued in the specification (Host bridge across the two resets). That a fall of ``rst_meas_n`` cuts no shift-clock edge rests on the test-mode rule (Resets in the test modes). Zero-delay simulation shows neither a metastable flop nor a runt edge, and no gate-level or timing simulation of the reset crossings was run.
 - The top's mutant that holds ``handshake_clear_n`` at 1, so that the handshake registers are never cleared, survives the bench. After any reset of the ``clk_meas`` side the wake realigns the toggles, so the clearing matters only for flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce (test plan, Scan load and both resets).
 - The stricter antenna deck (``make antenna-strict``, a report) marks 38 shapes inside the partition, ratios 217.1 to 221.8 against 200, where release 1.0.1 had none. Sign-off's antenna check and the kit's deck pass (release_12).

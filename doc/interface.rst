@@ -192,7 +192,7 @@ Resets
 
 ``rst_meas_n`` is asserted asynchronously at any time and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. After release the bridge's ``clk_meas`` side takes no request until its ready flag rises at the eleventh ``clk_meas`` edge, and the ``hclk`` side learns of it through a two-flop synchronizer, so a transfer whose address phase ends within 11 ``clk_meas`` periods (94 ns) after ``rst_meas_n`` rises may still end with ERROR. Every later transfer completes normally. In the test modes a transfer whose address phase ends at one of the first nine ``clk_shift0`` edges after ``rst_meas_n`` rises ends with ERROR, and from the tenth edge on transfers complete (release 1.1: the first three edges).
 
-A transfer under way when ``rst_meas_n`` falls ends normally, with its own data, if the register bus had answered it and one more ``clk_meas`` edge had passed before the fall. Otherwise it ends with ERROR. This includes a transfer that the ``hclk`` side sends just after the fall, before it sees the domain in reset, or in the test modes at the first two ``clk_shift0`` edges after release. A transfer that ends with ERROR has had no effect, with one exception. A write to a channel table (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) changes its SRAM word two ``clk_meas`` edges after the bridge issues it to the register bus, and its answer becomes final one edge after the register bus gives it. If ``rst_meas_n`` falls between those edges, the write ends with ERROR although the word has changed. In functional mode that window is five ``clk_meas`` cycles (about 43 ns) for a ``HIST`` write. In the test modes it runs from the partition's write to the first ``clk_shift0`` edge after the answer, and it has not been measured there. Closing this needs the partition to answer before it writes. A register that such a write reached is cleared by the reset, and a ``CTRL`` or ``BIST_CTRL`` command answered with ERROR has not started, apart from a fall inside the capture window of the one edge that both starts it and decides its answer.
+A transfer under way when ``rst_meas_n`` falls ends normally, with its own data, if the register bus had answered it and one more ``clk_meas`` edge had passed before the fall. Otherwise it ends with ERROR. This includes a transfer that the ``hclk`` side sends just after the fall, before it sees the domain in reset, or in the test modes at the first two ``clk_shift0`` edges after release. A transfer that ends with ERROR has had no effect. A write to a channel table (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) changes its SRAM word at the ``clk_meas`` edge at which its answer becomes final (release 1.2: two edges after the bridge issued it, up to five cycles before the answer), so a fall before that edge leaves the word and gives ERROR, and a later fall gives OKAY with the new word. A fall inside the capture window of that one edge, widened by the reset's skew between the bridge and the partition, can still end either way. A register that a write answered with ERROR had reached is cleared by the reset, and a ``CTRL`` or ``BIST_CTRL`` command answered with ERROR has not started, apart from a fall inside the capture window of the one edge that both starts it and decides its answer.
 
 ``hresetn`` is asserted at any phase of ``hclk`` and must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. ``hresetn`` alone does not clear the bridge's request registers, which the ``clk_meas`` side reads, so it has no effect on a request that has been sent. If the bridge had sent a request before ``hresetn`` fell, the ``clk_meas`` side carries it out whole and its response is discarded. The next transfer waits for that response before the bridge sends it. An interrupted write therefore either completes whole or, if it had not been sent, has no effect. Both resets low together clear the request registers and return the bridge to its start state, and the first transfer after them follows the rule for ``rst_meas_n`` above.
 
@@ -213,7 +213,7 @@ Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain 
 - the ``clk_meas`` domain is in reset,
 - a rule of the register map below refuses the access.
 
-An ERROR response has no effect on any register or memory, apart from a channel table write that ``rst_meas_n`` cuts in the window given under Resets. Read data is 0 with ERROR.
+An ERROR response has no effect on any register or memory. Read data is 0 with ERROR.
 
 Address map
 -----------
@@ -448,7 +448,7 @@ Where requests meet
    * - ``hresetn`` with a request sent to the ``clk_meas`` side
      - that access completes whole, its response is dropped, the next access follows it
    * - ``rst_meas_n`` during a transfer
-     - OKAY with the transfer's own data if the register bus had answered and one more ``clk_meas`` edge had passed, otherwise ERROR with no effect; a channel table write cut in the window of Resets ends with ERROR and has changed its word
+     - OKAY with the transfer's own data if the register bus had answered and one more ``clk_meas`` edge had passed, otherwise ERROR with no effect
    * - a bin count or pattern count at its maximum
      - it stays there; the pattern sum stops with its count; the sticky flag in ``STATUS`` is set
 

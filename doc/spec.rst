@@ -163,12 +163,19 @@ The host bridge crosses between the clock domains and between their resets. Its 
    * - request synchronizer, ``refusing``, ``answer``, ``answer_held``, ``response_toggle``, ``response_error``, ``response_rdata``
      - ``clk_meas``
      - none
+   * - each channel's ``table_answered``, ``hist_commit``, ``sum_commit``, ``count_commit``
+     - ``clk_meas`` (the partition's clock)
+     - ``rst_meas_n``, at once
 
 ``hresetn`` alone touches no register that the ``clk_meas`` side reads, and ``rst_meas_n`` alone touches none that the ``hclk`` side reads but ``ready``. Every register that decides a change of ``request_toggle`` or ``response_toggle`` is a flop that the other side's reset never reaches, or one that a reset can only leave metastable for a whole cycle before the toggle moves, so neither toggle can be seen as two flips.
 
 While ``hresetn`` alone is low, the ``clk_meas`` side runs on. It finishes an access that it has taken and answers it, and the ``hclk`` side drops that answer. The request toggle and fields keep their values, so the ``clk_meas`` side never takes a field as it changes. After release the ``hclk`` side holds a new transfer in wait states until the response toggle equals the request toggle, and only then loads and sends it. A reset at the load edge stops the send that would follow. At the decision edge it can only leave ``commit`` metastable, which settles before the toggle flips, so the whole request is sent or none of it. At the flip edge it reaches nothing that the flip reads.
 
-While ``rst_meas_n`` alone is low, the ``hclk`` side sees ``ready`` low through its synchronizer and ends every transfer that it has not sent with ERROR. A request that it has sent ends only when the response toggle moves, so an answer given before the reset is still delivered with its own data. The ``clk_meas`` side gives every request without an answer an ERROR answer of its own. ``refusing`` is a flop that samples whether ``ready`` will be low after each edge, so it is high at every edge in reset (the clock runs on in functional mode) and at every edge of the wake. At each such edge the side copies the synchronized request toggle into ``response_toggle`` and sets ``response_error`` if the copy moves it. An answer taken from the register bus at edge e1 flips the toggle at e3 only if ``refusing`` is low there, that is if ``ready`` was still high after e2. A reset at or before e2 may have cut the capture, so the answer is dropped and refused instead. The register bus can therefore have written an SRAM for a write that ends with ERROR (see the interface note, Resets).
+While ``rst_meas_n`` alone is low, the ``hclk`` side sees ``ready`` low through its synchronizer and ends every transfer that it has not sent with ERROR. A request that it has sent ends only when the response toggle moves, so an answer given before the reset is still delivered with its own data. The ``clk_meas`` side gives every request without an answer an ERROR answer of its own. ``refusing`` is a flop that samples whether ``ready`` will be low after each edge, so it is high at every edge in reset (the clock runs on in functional mode) and at every edge of the wake. At each such edge the side copies the synchronized request toggle into ``response_toggle`` and sets ``response_error`` if the copy moves it. An answer taken from the register bus at edge e1 flips the toggle at e3 only if ``refusing`` is low there, that is if ``ready`` was still high after e2. A reset at or before e2 may have cut the capture, so the answer is dropped and refused instead.
+
+A channel table write (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) writes its SRAM at that same edge e2, so that the word changes exactly when the answer becomes final. The partition answers at edge P, the top's boundary register takes the answer at P+1 and the bridge's ``answer`` at P+2 (e1), and ``refusing`` decides at P+3 (e2). ``table_answered`` is set at P+1 and the table's commit flop at P+2, and the commit flop drives the SRAM's write enable into edge P+3. Both are cleared at once by ``rst_meas_n``. A fall before P+3 therefore leaves the word and gives ERROR, and a later fall gives OKAY with the new word. The request address and data registers hold until the next request, which the bridge sends only after the answer. In the test modes the partition's edges come 0 to 30 ns after the matching ``clk_shift0`` edge, and the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps the fall outside every clock's edge of that cycle, so the count of edges decides as it does in functional mode.
+
+One case is left. A fall inside the capture window of edge P+3, widened by the difference between the reset's arrival at the bridge's ``ready`` and at the partition's commit flop, can still give ERROR with the word changed or OKAY with the word unchanged, and the reset can clear the request address while the SRAM samples it. Zero-delay simulation cannot show this window, and it has not been measured in the layout.
 
 After release the wake copies the synchronized request toggle into ``request_seen`` at every edge until ``ready`` rises, so a request sent just before or during the reset is refused and never carried out. ``ready`` rises at the eleventh ``clk_meas`` edge after release in functional mode (two in the reset synchronizer, then ``wake_count`` from 0 to 8) and at the ninth ``clk_shift0`` edge in the test modes, where the synchronizer is bypassed. Until the ready synchronizer shows the fall, the ``hclk`` side can still decide a send, and the toggle then flips one edge later. In functional mode that last flip comes within 3 ``hclk`` periods and 3 ns of the fall (63 ns). The copy at the eleventh edge reads what the request synchronizer's first stage took at the ninth edge, at least 8 ``clk_meas`` periods less the synchronizer's capture window and the domain's skew (67 ns) after the fall, even for a pulse shorter than one cycle. In the test modes ``clk_shift0`` stops during the reset (see the interface note for the phase of the fall), the stale sends are decided at the first two edges after release, and their flips are copied by the sixth edge. A flip that missed the wake would be accepted after it and answered normally, so the bound decides only between ERROR and a late but whole access.
 

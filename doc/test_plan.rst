@@ -120,7 +120,7 @@ The second part of ``reset_meas`` writes ``GATE_LENGTH``, ``GATE_START_LO``, cha
 Interrupted writes (E2)
 """""""""""""""""""""""
 
-``make reset-crossing`` runs a bench of its own, ``tb/tia_reset_cross_tb.sv``, with Icarus Verilog and the kit's cell and SRAM models (``scripts/reset_crossing.sh``). It builds two copies of ``rtl/``, one as it stands and one with release 1.1's bridge planted, and runs E3 and E2 on each. Both runs must pass on the first copy and fail on the second. A run that cannot decide fails the target, which covers a patch that does not apply, a build error, a crash, a time-out (300 s) and a missing verdict line. The target is not part of CI.
+``make reset-crossing`` runs a bench of its own, ``tb/tia_reset_cross_tb.sv``, with Icarus Verilog and the kit's cell and SRAM models (``scripts/reset_crossing.sh``). It builds copies of ``rtl/``: one as it stands, which must pass E3, E2 and ``TABLE``, one with release 1.1's bridge planted, which must fail E3 and E2, and three with a table write fault planted (release 1.2's strobes, a commit one edge early, a commit one edge late), each of which must fail ``TABLE``. A run that cannot decide fails the target, which covers a patch that does not apply, a build error, a crash, a time-out (300 s) and a missing verdict line. The target is not part of CI.
 
 Its E3 is the sweep of ``reset_meas`` without the reads at the ninth and tenth edge. E2 writes channel 1 and channel 2 ``UI_INIT`` and ``GATE_LENGTH`` (8 writes) with ``hresetn`` falling 50 ps after the ``clk_meas`` edge at which the bridge takes the write. An interrupted write must complete whole or have no effect, which is read back over every word that a partial address can reach.
 
@@ -132,61 +132,18 @@ Zero-delay simulation alone cannot show E2, because a flop there takes the value
 
 In release 1.1 ``hresetn`` clears the request fields, so the model acts at the 8 edges of the trials and a partial write can land. In release 1.2 ``hresetn`` alone leaves the fields, so nothing changes within any window. The model then has nothing to act on, and E2 passes for that reason, not because of how a flop would resolve. The run shows that the RTL no longer changes the fields around the capture. It does not show how a real flop behaves, and no timing simulation was run.
 
-``make reset-crossing`` on the working tree of release 1.2 (18 s):
+``make reset-crossing`` on commit 87393bd, release 1.2.1 (57 s):
 
 .. code-block:: text
 
    pass E3 main: none of 108 writes answered ERROR was carried out (24 in capture mode, 84 in functional mode, 108 trials)
    pass E2 main: 8 interrupted writes completed whole or had no effect (capture model random, seed 1, acted at 0 of 506 loading edges)
+   pass TABLE main: none of 204 writes answered ERROR changed its word (240 trials)
    caught E3 release 1.1 bridge: 43 violations, 43 writes answered ERROR were carried out (24 of 24 in capture mode, 19 of 84 in functional mode)
    caught E2 release 1.1 bridge: 2 of 8 interrupted writes took effect in part (2 violations; capture model random, seed 1, acted at 8 of 506 loading edges)
-
-On release 1.1's bridge Icarus finds 19 of the 84 functional-mode writes carried out and Verilator 17. We have not traced the difference, and both are failures. E2's two partial writes landed at ``0x4503`` (channel 0 ``UI_INIT``) and ``0x4102`` (channel 0 ``HIST`` word ``0x102``). With seeds 2 and 3 the draw gave 1 and 3 partial writes. With every changed bit at its earlier value (``+capture_model=old``, the zero-delay result) the write lands whole, and with every bit at its later value (``+capture_model=new``) it becomes a read of ``ID``, so both pass there. While ``rtl/`` still held release 1.1's bridge, the target failed as it should, with E2 and E3 failing on ``rtl/`` and the patch not yet written. It also failed with a time-out of 1 s.
-
-The runs have limits. The model covers the request fields only, and not ``response_error`` and ``response_rdata`` on their way back. E2's written data keeps bits 2 to 0 clear, so partial writes to ``CTRL``, ``IRQ_STATUS`` and ``BIST_CTRL`` are not tried. E3 does not sweep the ``clk_meas`` phase, which only drifts between trials, and it writes no SRAM word. The Icarus bench reads ports of the bridge inside the design and runs on RTL only.
-
-Answers given before ``rst_meas_n`` falls (F2)
-""""""""""""""""""""""""""""""""""""""""""""""
-
-The third part of ``reset_meas`` moves a 15 ns ``rst_meas_n`` pulse through the last five ``hclk`` cycles of a transfer in functional mode, in 5 ns steps, for four kinds of transfer with 20 falls each: reads of ``GATE_LENGTH`` and of channel 2 ``UI_INIT``, each preset to a word of its own, and writes of ``GATE_LENGTH`` and of ``CTRL.CLEAR``. The bench cannot see the answer, so it bounds it from the pins. The slave forwards a response at the ``hclk`` edge after the response synchronizer has moved, so the response toggle flipped before the edge two cycles ahead of the response, and the answer had been final for one ``clk_meas`` period before that. The data phase of the transfers answered OKAY gives that edge, since a fall after the answer does not move it. The checks are:
-
-- every fall after that point ends OKAY, and a read answered OKAY returns its preset word,
-- a ``GATE_LENGTH`` write reads 0 after release whatever its answer, because the reset clears the register,
-- a ``CTRL.CLEAR`` answered with ERROR has not started, so word 0 of channel 0's three tables keeps its marker,
-- no data phase answered OKAY is longer than the interface note's figure, and the sweep has answers of both kinds.
-
-Falls between the answer and that point are judged only by the general rule (OKAY with the right data, or ERROR with no effect). On release 1.2 the part gives:
-
-.. list-table:: ``reset_meas``, answers around ``rst_meas_n`` (``signoff run signoff/tia_top.toml -j 4 --only lock,design,bench``), times from the address edge
-   :header-rows: 1
-
-   * - transfer
-     - data phase answered OKAY (``hclk`` cycles)
-     - last fall answered ERROR
-     - first fall answered OKAY
-     - OKAY required after
-   * - read of ``GATE_LENGTH``
-     - 8
-     - 96.25 ns
-     - 101.25 ns
-     - 111.50 ns
-   * - read of channel 2 ``UI_INIT``
-     - 11
-     - 146.25 ns
-     - 151.25 ns
-     - 171.50 ns
-   * - write of ``GATE_LENGTH``
-     - 8
-     - 91.25 ns
-     - 96.25 ns
-     - 111.50 ns
-   * - write of ``CTRL.CLEAR``
-     - 8
-     - 91.25 ns
-     - 96.25 ns
-     - 111.50 ns
-
-The bench counts the data phase from the address edge to the edge that returns the response, one cycle less than the interface note's 9 and 11 to 12. Of the 80 transfers 52 ended OKAY, and 36 falls lay after the bound. To see the part fail, we ran it on a scratch copy of ``rtl/`` in which the wake sets ``response_error`` at every refusing edge, so that the reset turns an answer not yet forwarded into ERROR. Seven transfers with falls 116.25 to 126.25 ns after the address edge then ended with ERROR, and the run failed. Release 1.1's bridge, planted for the faults check, fails this part as well, with transfers whose falls came after the answer ending with ERROR, and raises the errors of ``reset_meas`` from 42 to 75.
+   caught TABLE release 1.2 table writes: 126 violations, 126 of 204 writes answered ERROR changed their word (HIST 42, PAT_SUM 42, PAT_COUNT 42), for falls 26.5 to 67.5 ns after the issue edge
+   caught TABLE table commit early: 24 violations, 24 of 204 writes answered ERROR changed their word (HIST 8, PAT_SUM 8, PAT_COUNT 8), for falls 60.5 to 67.5 ns after the issue edge
+   caught TABLE table commit late: 27 violations, none of 204 writes answered ERROR changed its word
 
 Scan load and both resets (F3)
 """"""""""""""""""""""""""""""
@@ -195,18 +152,12 @@ After the chains have been loaded, ``hresetn`` and ``rst_meas_n`` must be low to
 
 The top's mutants run leaves ``handshake_clear_n`` stuck at 1 in ``tia_top`` as a survivor, and this part does not catch it. We built the bench on a copy of ``rtl/`` with that change, and ``scan_shift`` passed from a start of zeros and of ones. We found no sequence that the interface note allows in which the mutant changes a pin in zero-delay simulation. After any reset of the ``clk_meas`` side, the wake copies the synchronized request toggle into ``response_toggle`` and ``request_seen`` whatever its level, so the toggles agree again before ``ready`` rises. ``commit`` falls at the first edge, since ``hresetn`` clears the state that sets it. In the test modes a stale ``ready_sync`` or ``response_sync`` is replaced within two ``clk_shift0`` edges, and a transfer taken before the tenth edge ends with ERROR either way. The clearing guards against flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce.
 
-Table writes cut by ``rst_meas_n`` (known miss)
-""""""""""""""""""""""""""""""""""""""""""""""
+Table writes cut by ``rst_meas_n`` (TABLE)
+""""""""""""""""""""""""""""""""""""""""""
 
-A channel table write that ``rst_meas_n`` cuts in the window of the interface note (Resets) ends with ERROR after its SRAM word has changed. ``make reset-crossing-miss`` measures that window. It runs the Icarus bench of ``make reset-crossing`` once more (run ``MISS``, ``scripts/reset_crossing.sh --miss``) on ``rtl/`` alone. The run writes channel 1 ``HIST[0x123]``, ``PAT_SUM[0x45]`` and ``PAT_COUNT[0x67]``, each preset to a known word, and lowers ``rst_meas_n`` for 15 ns at 0.5 to 79.5 ns after the ``clk_meas`` edge at which the bridge raises ``host_request`` for the write, in 1 ns steps (240 writes). After release each word is read back. A write answered ERROR that changed its word is counted as the miss. An OKAY without the new word, or a word that is neither the old nor the new one, is a violation. The target fails while the miss shows, printing ``MISS`` with the count and the window. A bench error, a sweep without both answers, a build error, a crash, a time-out (300 s) or a missing verdict fails it as undecided, and a time-out of 1 s was seen to do so. It stays out of CI.
+A channel table write must reach its SRAM only if its answer is OKAY (interface note, Resets). The run ``TABLE`` of ``make reset-crossing`` writes channel 1 ``HIST[0x123]``, ``PAT_SUM[0x45]`` and ``PAT_COUNT[0x67]``, each preset to a known word, and lowers ``rst_meas_n`` for 15 ns at 0.5 to 79.5 ns after the ``clk_meas`` edge at which the bridge raises ``host_request`` for the write, in 1 ns steps (240 writes). After release each word is read back. Only OKAY with the new word and ERROR with the old one pass. A bench error or a sweep without both answers makes the run undecided. In release 1.2.1 the 204 falls up to 67.5 ns end with ERROR and the old word and the 36 later ones with OKAY and the new word. Release 1.2 wrote the word at the third edge, so 126 falls from 26.5 ns on ended with ERROR after the word had changed. A commit one edge early shows 24 such falls, and one edge late gives 27 writes answered OKAY with the old word.
 
-``make reset-crossing-miss`` on release 1.2 (23 s):
-
-.. code-block:: text
-
-   MISS main: 126 of 204 writes answered ERROR changed their word (HIST 42, PAT_SUM 42, PAT_COUNT 42), for falls 26.5 to 67.5 ns after the issue edge, a window of about 42 ns
-
-The window is the same for the three tables, 42 falls at 1 ns steps, or five ``clk_meas`` periods, as the interface note gives for ``HIST``. It opens at the third ``clk_meas`` edge after the one at which ``host_request`` rises (25.5 ns), the first edge at which a fall finds the word changed, and closes five periods later. The 36 falls after it ended OKAY with the new word, and the 78 before it ended with ERROR and the old word. The run looks inside the design for ``host_request`` and runs on RTL only.
+The run is in functional mode only and looks inside the design for ``host_request``. In zero-delay simulation the bridge's decision and the SRAM write fall at one edge exactly, so the run cannot show the capture window of that edge (design review, T1), nor, in the test modes, the gap between the ``clk_shift0`` edge that makes the answer final and partition N's write 10N ns later (T2).
 
 What these runs do not show
 """""""""""""""""""""""""""
