@@ -94,6 +94,11 @@ proc repair_round {round} {
   # short of its extracted slew.
   repair_design -slew_margin 10 -cap_margin 10
 
+  # Setup on the extraction, with 0.1 ns kept for the reroute. In release 1.2.1's first
+  # build a chain of sg13g2_buf_1 that placement repair had strung on the calibration select
+  # reached the route at -0.152 ns, and one resize here met it.
+  repair_timing -setup -setup_margin 0.1
+
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
   # The repair leaves an endpoint now and then (RSZ-0064). Each one left gets a delay cell
