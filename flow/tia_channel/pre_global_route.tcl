@@ -13,12 +13,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_max_transition 0.6 [current_design]
 set ::env(HOLD_SLACK_MARGIN) 0.12
 
-# SRAM ENABLE ANTENNAS
-# Each SRAM enable fans out inside the macro on wiring that its LEF does not declare, and the
-# check here credits the driver's diffusion however high the driver is joined. The kit's
-# stricter antenna deck, which gives no such credit, marked the gates behind BIST_WEN at
-# ratios of 217 to 222 in release 1.2. A diode joined beside each enable pin covers every
-# layer above it.
+# SRAM INPUT ANTENNAS
+# Each SRAM enable and address input fans out inside the macro on wiring that its LEF does
+# not declare, and the check here credits the driver's diffusion however high the driver is
+# joined. The kit's stricter antenna deck, which gives no such credit, marked the gates
+# behind BIST_WEN at ratios of 217.1 to 219.8 in release 1.2, and a gate behind the address
+# inputs, 52 um inside the sum SRAM, at 221.8. With diodes on the enables alone such a gate
+# still read 217.5. A diode joined beside each of these pins covers every layer above it.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set units [$block getDbUnitsPerMicron]
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {![regexp {^[AB]_(BIST_)?(MEN|WEN|REN|EN)$} $name] || $net eq "NULL"} {
+    if {![regexp {^[AB]_(BIST_)?(MEN|WEN|REN|EN|ADDR\[[0-9]+\])$} $name] || $net eq "NULL"} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
     incr diodes
   }
 }
-puts "antennas: $diodes diodes beside the SRAM enables"
+puts "antennas: $diodes diodes beside the SRAM enables and addresses"
 
 global_connect
 detailed_placement
