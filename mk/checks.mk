@@ -258,6 +258,16 @@ flat-timing: checks-netlists
 		grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/flat_timing/$${mode}_$${corner}.log || { echo "FAIL flat_timing: $$mode $$corner gave no result"; failed=1; }; \
 	done; done; exit $$failed
 
+# RESET AT THE TABLE WRITE COMMIT
+# A report for the design review's finding T1: how far apart, against their clocks, a
+# rst_meas_n fall reaches the bridge's ready flop and the partitions' table commit flops.
+.PHONY: reset-skew reset-skew-slow reset-skew-fast
+reset-skew: reset-skew-slow reset-skew-fast
+
+reset-skew-slow reset-skew-fast: reset-skew-%: checks-netlists
+	$(call checks_run,reset_skew_$*,env CORNER=$* SDC=constraints/tia_top/func.sdc NETLISTS="$(CHECKS_FLAT_NETLISTS)" \
+		SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/reset_skew.tcl,$(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_SPEFS))
+
 # SCAN ENABLE IN CAPTURE
 # scan_en's arrival at every scan enable, of the partition alone and flat across the chip, at
 # each corner. Flat, the window that the tester has for its change between the clk_shift3 and
