@@ -133,6 +133,31 @@ proc repair_round {round} {
   }
   puts "eco round $round: $buffered buffers ahead of SRAM inputs"
 
+  # An SRAM output may drive 64 fF. Design repair leaves these nets alone, and sign-off read
+  # 64.39 fF on the count SRAM's B_DOUT[0], 230 um from its one load, in release 1.2.1's
+  # second build. Each output above 90% of the limit at the slow corner gets a buffer
+  # outside the SRAM's halo, beside the pin.
+  set slow_scene [sta::find_scene slow]
+  set driven 0
+  foreach pin [get_pins -of_objects [get_cells u_*_ram.u_macro] -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    if {[$net capacitance $slow_scene max] <= 0.0576e-12} {
+      continue
+    }
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 22 * [$block getDbUnitsPerMicron] : [$box yMin] - 22 * [$block getDbUnitsPerMicron]}]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_output_${round}_$driven -net_name eco_output_net_${round}_$driven
+    puts "eco: buffer after [get_full_name $pin]"
+    incr driven
+  }
+  puts "eco round $round: $driven buffers after SRAM outputs"
+
   # Legalize new and resized cells
   foreach inst [$block getInsts] {
     set name [$inst getName]

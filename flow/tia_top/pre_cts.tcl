@@ -73,7 +73,6 @@ foreach entry $mux_pins {
   }
   set branch [string map {u_scan_ctrl.u_ "" _clock_mux.u_mux ""} $mux]
   set branch_net $centre_net
-
   for {set step 1} {$step <= $stages} {incr step} {
     set fraction [expr {double($step) / $stages}]
     set x [expr {$centre_x + ($mux_x - $centre_x) * $fraction}]
@@ -81,19 +80,6 @@ foreach entry $mux_pins {
     insert_buffer -net [get_nets $branch_net] -load_pins [list $mux_pin] -buffer_cell $buffer_cell \
       -location [list $x $y] -buffer_name clk_meas_${branch}_$step -net_name clk_meas_${branch}_net_$step
     set branch_net [get_full_name [get_nets -of_objects $mux_pin]]
-  }
-
-  # The west outer branch runs beside the trunk from the southwest clock pin and partition
-  # 0's shift clock branch. In the routed top of release 1.2 three of its stages carried
-  # 0.30 pF, most of it coupling, against 0.16 pF on the east one, which is also 87 um
-  # shorter, and partition 3's clock mux saw the edge 0.089 ns ahead of partition 0's (slow
-  # corner). One more stage just ahead of the east outer mux pads that branch. Placed beside
-  # the centre instead, it drove the first long wire, and the routed branch came 0.10 ns late.
-  if {$stages == $branch_stages && $mux_x > $centre_x} {
-    insert_buffer -net [get_nets $branch_net] -load_pins [list $mux_pin] -buffer_cell $buffer_cell \
-      -location [list [expr {$mux_x + 6.0}] [expr {$mux_y - 6.0}]] \
-      -buffer_name clk_meas_${branch}_pad -net_name clk_meas_${branch}_pad_net
-    puts "clock branch: one padding stage ahead of $mux"
   }
 }
 
