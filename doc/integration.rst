@@ -581,5 +581,5 @@ What was not checked, or rests on an estimate:
 - A channel table write (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) that ``rst_meas_n`` cuts within five ``clk_meas`` cycles after the bridge issues it ends with ERROR although its SRAM word has changed (interface note, Resets). ``make reset-crossing-miss`` on release 1.2's RTL found 126 of 204 table writes answered ERROR that had changed their word, for falls 26.5 to 67.5 ns after the issue edge. The window has not been measured in the test modes. Closing it needs the partition to answer before it writes, so after a ``rst_meas_n`` that may have cut a table write, the host should write that word again or clear the tables.
 - The fixes of F1 and F4 (design review) rest on argument and rules of use, not on simulation. That ``hresetn`` can leave only ``commit`` metastable, with a cycle to settle before the request toggle flips, is argued in the specification (Host bridge across the two resets). That a fall of ``rst_meas_n`` cuts no shift-clock edge rests on the test-mode rule (Resets in the test modes). Zero-delay simulation shows neither a metastable flop nor a runt edge, and no gate-level or timing simulation of the reset crossings was run.
 - The top's mutant that holds ``handshake_clear_n`` at 1, so that the handshake registers are never cleared, survives the bench. After any reset of the ``clk_meas`` side the wake realigns the toggles, so the clearing matters only for flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce (test plan, Scan load and both resets).
-- The stricter antenna deck (``make antenna-strict``, a report) marks 38 shapes inside the partition, ratios 217.1 to 221.8 against 200, where release 1.0.1 had none. Sign-off's antenna check and the kit's deck pass (release_12).
-- The four partitions' median ``clk_meas`` arrivals spread 0.094 ns at the slow corner, flat and extracted, against the 0.08 ns of the specification's band between the partitions; partition 3 is the early one (median 3.402 ns against 3.483 to 3.496 ns). Every sink of every partition and of the top lies inside its band, and the flat derated skew is 0.493 ns. The spread lies in the hand-built branches to the clock muxes and the top's tree below them; mending it needs a new layout of the top (release_12).
+- The stricter antenna deck (``make antenna-strict``, a report) marks 38 shapes inside the partition, ratios 217.1 to 221.8 against 200, where release 1.0.1 had none. Sign-off's antenna check and the kit's deck pass (release_12). Every marker lies at gates inside an SRAM, behind the BIST write enables and the address inputs, whose internal wiring the SRAM's LEF does not declare (release_12, Causes of the misses).
+- The four partitions' median ``clk_meas`` arrivals spread 0.094 ns at the slow corner, flat and extracted, against the 0.08 ns of the specification's band between the partitions; partition 3 is the early one (median 3.402 ns against 3.483 to 3.496 ns). Every sink of every partition and of the top lies inside its band, and the flat derated skew is 0.493 ns. Partition 3's clock mux sees the edge 0.089 ns early, because the west outer branch carries about twice the east one's capacitance, mostly coupling to the wires beside it; mending it needs the branches' coupling held down in a new layout of the top (release_12, Causes of the misses).

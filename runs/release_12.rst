@@ -366,6 +366,17 @@ Run times
 
 Release 1.2's times come from the dates of the logs. The top's release runs took about half again as long as release 1.0.1's; during them the bridge's reset runs ran in Icarus on another work tree, and the cause was not analysed further. Release 1.1 was an ECO stage on release 1.0.1's build and has no figures of its own here.
 
+Causes of the misses, traced after the release
+----------------------------------------------
+
+The causes below were traced on a second build of the release's flow inputs from an empty folder (``make -k -j 4 signoff`` at commit 2c9095a, whose flow and sign-off inputs are those of de71b23), stopped during the top's sign-off runs. Its partition gave the same 38 strict antenna markers as the release, and its routed top the same partition medians.
+
+**Partition medians.** The four clock muxes see the edge at 2.140, 2.127, 2.132 and 2.048 ns (slow corner, nominal, flat, extracted), and inside the partitions the arrivals add the same 1.355 ns, so the 0.094 ns spread of the medians is the 0.089 ns by which partition 3's mux is early. Its branch and partition 0's have five ``sg13g2_buf_16`` stages each over about 2.1 mm of Metal3. Partition 3's is 87 um shorter, since every partition's clock pin lies 44 um west of its centre, which placement estimates put at 7 ps. The rest is coupling: three stages of partition 0's branch carry 0.079, 0.115 and 0.103 pF, of which 0.050, 0.096 and 0.075 pF is coupling to neighbouring wires, and the same stages of partition 3's branch carry 0.038, 0.077 and 0.043 pF with 0, 0.050 and 0.001 pF of coupling. Partition 0's branch runs in the south strip beside the trunk from the southwest clock pin and partition 0's shift clock branch. A fixed padding stage on partition 3's branch was tried in two later builds with a changed partition. In both, the east branch's own stages picked up as much coupling as the west's, and the pad put partition 3's registers 0.085 to 0.10 ns late. The balance is set by the routed neighbours, which a change elsewhere in the layout moves, so mending it needs the branches' coupling held down, for example by wider spacing on their nets, which was not tried.
+
+**Strict antenna markers.** Each marker lies inside an SRAM. The pairs at 217.1 to 219.8 lie 14 um above the ``A_BIST_WEN`` and ``B_BIST_WEN`` pins of the sum SRAM and ``A_BIST_WEN`` of the count SRAM, and the pair at 221.8 lies 52 um inside the sum SRAM, behind its address inputs. The gates take the macro's internal wiring, which its LEF does not declare, and the partition's own wire to the pin, up to about 500 um of Metal3. The flow's antenna check credits the driver's diffusion however high the driver is joined, and so does the kit's deck, while the stricter deck gives no such credit. A diode beside each SRAM enable and address pin, tried in a later build, removed every SRAM marker, and the deck then marked one logic net at 200.6.
+
+**Table write window.** The partition writes the SRAM two ``clk_meas`` edges after the bridge issues the write, and the bridge's answer becomes final five cycles later (interface note, Resets). Moving the write to the edge at which the answer becomes final closes the window in zero-delay simulation (``TABLE``: none of 204 writes answered ERROR changed its word) and leaves one edge's capture window, widened by the reset's skew between the bridge and the partitions, which a later build measured at up to 1.6 ns at the slow corner. That change needs a new layout of the partition.
+
 What was not checked, or is open
 --------------------------------
 
@@ -374,7 +385,7 @@ What was not checked, or is open
 - The fixes of F1 and F4 (design review) rest on argument, not on simulation, and the mutant that holds ``handshake_clear_n`` at 1 survives the bench (test plan, Scan load and both resets).
 - The bench's RTL run takes 44 to 46 s in the sign-off runs (``design.json`` gives 44 s), above the 40 s that a short bench run aims at.
 - The functional port budgets take different reference registers in the top's sign-off and in flat timing (above); both pass.
-- ``make antenna-strict`` (a report, 17 minutes on the top's GDS) marks 38 shapes inside the partition, at 8 positions in four pairs 1.8 um apart, on Metal3 to TopMetal1, with ratios 217.1 to 221.8 against 200; the pair at 221.8 lies above the 220 that such a deck lets stand. Release 1.0.1's partition had no marker. Sign-off's antenna check and the kit's deck pass. The nets were not traced (``signoff/pending``, ``antenna_strict``).
+- ``make antenna-strict`` (a report, 17 minutes on the top's GDS) marks 38 shapes inside the partition, at 8 positions in four pairs 1.8 um apart, on Metal3 to TopMetal1, with ratios 217.1 to 221.8 against 200; the pair at 221.8 lies above the 220 that such a deck lets stand. Release 1.0.1's partition had no marker. Sign-off's antenna check and the kit's deck pass. The nets were traced after the release (above; ``signoff/pending``, ``antenna_strict``).
 - ``make check-faults`` on this build with commit de71b23 gave 25 lines and failed: the flat timing pair stopped with ``couldn't read file constraints/tia_channel/top_arrival.sdc``. Commit 51c1389 had made ``scripts/flat_timing.tcl`` read the test-mode reference procedure from the level's own constraints, which the partition does not have; the flat timing of the chip was not affected, since it reads the top's. The fix reads the procedure from the top's constraints for both levels. ``make check-faults`` with the fix, on this build's databases, gave 27 lines, each good on the layout or caught on its planted fault, and status 0:
 
   .. code-block:: text

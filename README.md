@@ -4,7 +4,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top of release 1.2, drawn from its GDS with the partitions' own layout](runs/img/release_12_top.png)
 
-**Status.** The current release is 1.2, the build of commit de71b23 from an empty build folder (run record `runs/release_12.rst`). It is a new layout of both levels: the clock tree is built to a skew budget with margin, the test-mode port budgets have one clock reference, and the host bridge no longer has the reset faults E2 and E3 (design review). `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded by `make signoff` with `--record` and again with `--release`. `make handoff` built its views and passed both of its checks. Every own check passes but one, and `make antenna-strict` reports markers (below): the four partitions' median `clk_meas` arrivals spread 0.094 ns against the specification's band of 0.08 ns (`make tree-band`), while the flat derated skew is 0.493 ns against 0.7 ns. `make reset-crossing` passes, and `make reset-crossing-miss` shows one open window of the bridge's resets. Both misses stand in `signoff/pending` with their figures and causes. The figures in this README come from that build. Later commits add the LEF comparison (`make lef-compare`, commit 25e9fc7) and a fix to the partition's flat timing pair of `make check-faults` (commit ef33ca3), and change documents and run records; none changes an input of the flows or of sign-off.
+**Status.** The current release is 1.2, the build of commit de71b23 from an empty build folder (run record `runs/release_12.rst`). It is a new layout of both levels: the clock tree is built to a skew budget with margin, the test-mode port budgets have one clock reference, and the host bridge no longer has the reset faults E2 and E3 (design review). `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded by `make signoff` with `--record` and again with `--release`. `make handoff` built its views and passed both of its checks. Every own check passes but one, and `make antenna-strict` reports markers (below): the four partitions' median `clk_meas` arrivals spread 0.094 ns against the specification's band of 0.08 ns (`make tree-band`), while the flat derated skew is 0.493 ns against 0.7 ns. `make reset-crossing` passes, and `make reset-crossing-miss` shows one open window of the bridge's resets. The misses stand in `signoff/pending` with their figures and causes. The figures in this README come from that build. Later commits add the LEF comparison (`make lef-compare`, commit 25e9fc7) and a fix to the partition's flat timing pair of `make check-faults` (commit ef33ca3), and change documents and run records, among them the causes of the three misses, traced on a second build of the same flow inputs (`runs/release_12.rst`); none changes an input of the flows or of sign-off.
 
 ## Targets
 
@@ -88,9 +88,9 @@ make check-faults                         # each own check on a planted fault, w
 
 ## Open
 
-- The four partitions' median `clk_meas` arrivals spread 0.094 ns at the slow corner against the 0.08 ns band between the partitions (specification, Clock tree, Skew). Partition 3 is early (3.402 ns against 3.483 to 3.496 ns). Every sink lies in its own band, and the flat skew is 0.493 ns. The spread lies in the hand-built branches to the clock muxes, and mending it needs a new layout of the top (`runs/release_12.rst`).
-- A channel table write (`HIST`, `PAT_SUM`, `PAT_COUNT`) cut by `rst_meas_n` within about five `clk_meas` cycles after the bridge issues it can end with ERROR after its SRAM word has changed: 126 of 204 such writes in `make reset-crossing-miss`, for falls 26.5 to 67.5 ns after the issue edge. The partition writes the SRAM before it answers; closing the window needs the partition to answer first. The interface note states the window (Resets).
-- The stricter antenna deck (`make antenna-strict`, a report) marks 38 shapes inside the partition, ratios 217.1 to 221.8 against 200, where release 1.0.1 had none; two lie above the 220 that such a deck lets stand. Sign-off's antenna check and the kit's deck pass. The nets were not traced (`signoff/pending`).
+- The four partitions' median `clk_meas` arrivals spread 0.094 ns at the slow corner against the 0.08 ns band between the partitions (specification, Clock tree, Skew). Partition 3 is early (3.402 ns against 3.483 to 3.496 ns). Every sink lies in its own band, and the flat skew is 0.493 ns. Partition 3's clock mux sees the edge 0.089 ns early, because the west outer branch carries about twice the east one's capacitance, mostly coupling to the trunk and shift clock wires beside it. Mending it needs the branches' coupling held down in a new layout of the top (`runs/release_12.rst`, Causes of the misses).
+- A channel table write (`HIST`, `PAT_SUM`, `PAT_COUNT`) cut by `rst_meas_n` within about five `clk_meas` cycles after the bridge issues it can end with ERROR after its SRAM word has changed: 126 of 204 such writes in `make reset-crossing-miss`, for falls 26.5 to 67.5 ns after the issue edge. The partition writes the SRAM five cycles before the bridge's answer becomes final. Writing it at that edge closes the window in zero-delay simulation, and needs a new layout of the partition. The interface note states the window (Resets).
+- The stricter antenna deck (`make antenna-strict`, a report) marks 38 shapes inside the partition, ratios 217.1 to 221.8 against 200, where release 1.0.1 had none; two lie above the 220 that such a deck lets stand. Sign-off's antenna check and the kit's deck pass. Every marker lies at gates inside an SRAM, behind the BIST write enables and the address inputs, whose internal wiring the SRAM's LEF does not declare. Diodes beside those pins need a new layout of the partition (`signoff/pending`).
 - The fixes of the design review's findings F1 and F4 rest on argument, not on simulation, and the top's mutant that holds `handshake_clear_n` at 1 survives the bench (test plan, Scan load and both resets).
 - The functional port budgets take their reference register from the sign-off installation's `at_mean_arrival`, which in flat timing takes the partitions' registers into the mean while the top's sign-off does not. Flat functional timing passes with it; the test-mode budgets have one reference (specification, Test-mode budgets).
 - The bench's RTL run takes 42 to 46 s, above the 40 s that a short run aims at.
