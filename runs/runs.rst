@@ -289,6 +289,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 22,505 and 6,543
      - 387,750 and 136,459
+   * - `release_121`_
+     - 1cc07b3
+     - both
+     - release 1.2.1: one clean build of a new layout of both levels (table writes commit at the answer's edge, diodes at the SRAM inputs), ``make signoff`` with ``--record``, ``signoff run --release`` on each level in both workloads, ``make handoff``; flat skew 0.546 ns, partitions' medians within 0.023 ns; 48 top sinks outside their band and the top's hold cells at 8.05% (misses)
+     - +0.161 partition, +0.160 top
+     - 0.000
+     - +0.191 / +0.048 partition, +0.227 / +0.038 top; flat test-mode hold +0.023 fast
+     - 0
+     - 0
+     - 22,635 and 6,722
+     - 392,464 and 139,712
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -314,3 +325,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _rebuild_1: rebuild_1.rst
 .. _tree_1: tree_1.rst
 .. _release_12: release_12.rst
+.. _release_121: release_121.rst
