@@ -251,7 +251,7 @@ The top's own hold cells rose from 501 to 669 and take 8.05% of its cell area, o
 Reset crossings
 ---------------
 
-``make reset-crossing`` on the RTL of commit 1cc07b3 (57 s). ``TABLE`` passes on this RTL and fails with release 1.2's table write strobes and with a commit one edge early or late:
+``make reset-crossing`` on the RTL of commit 1cc07b3. ``TABLE`` passes on this RTL and fails with release 1.2's table write strobes and with a commit one edge early or late:
 
 .. code-block:: text
 
