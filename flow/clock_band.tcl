@@ -251,7 +251,18 @@ proc clock_band::repair {clock centre half limit rounds} {
           continue
         }
         set stage [expr {[arrival [sta::find_pin [$inst getName]/X] $clock] - [arrival [sta::find_pin [$inst getName]/A] $clock]}]
-        set under [lmap pin [below $inst] {expr {[dict exists $times $pin] ? [dict get $times $pin] : $centre}}]
+        # Only the band's sinks decide. An SRAM's BIST clock pins hang on its macro tree beside
+        # its functional clock pins but are no sinks of the band; counted at the centre, they
+        # kept every balancing buffer ahead of the sum SRAM's port B clock in release 1.2.1.
+        set under {}
+        foreach pin [below $inst] {
+          if {[dict exists $times $pin]} {
+            lappend under [dict get $times $pin]
+          }
+        }
+        if {![llength $under]} {
+          continue
+        }
         set latest [tcl::mathfunc::max {*}$under]
         set earliest [tcl::mathfunc::min {*}$under]
         if {$latest - $stage <= $centre + $half && $earliest - $stage >= $centre - $half} {
@@ -301,8 +312,13 @@ proc clock_band::repair {clock centre half limit rounds} {
       }
       foreach group $groups {
         lassign $group input pins
-        set under [lmap pin $pins {expr {[dict exists $times $pin] ? [dict get $times $pin] : $centre}}]
-        if {[tcl::mathfunc::max {*}$under] + $stage_ns > $centre + $limit} {
+        set under {}
+        foreach pin $pins {
+          if {[dict exists $times $pin]} {
+            lappend under [dict get $times $pin]
+          }
+        }
+        if {![llength $under] || [tcl::mathfunc::max {*}$under] + $stage_ns > $centre + $limit} {
           continue
         }
         if {[lsearch -exact [lmap pin $pins {dict exists $touched $pin}] 1] >= 0} {
@@ -324,4 +340,194 @@ proc clock_band::repair {clock centre half limit rounds} {
   }
   estimate_parasitics -placement
   return 0
+}
+
+# LEAF PARENTS
+# The tree builder splits the sinks among its branches by count. On the top's long, narrow strip,
+# whose sinks crowd about its centre, that hung leaf buffers up to 1.1 mm from their branch buffer
+# (release 1.2.1: clkbuf_5_13__f_meas_clock at x = 1,520 um for leaves at 2,420 to 2,700 um),
+# and their sinks came up to 0.22 ns after the top's median once routed. Each leaf moves to the
+# nearest branch buffer of the level above it that has a free load, if that is nearer by more than
+# 50 um, farthest leaves first. Leaves still farther than max_distance get a new branch buffer at
+# their centre, driven by the nearest buffer two levels up that has a free load. A branch buffer
+# left with dummy loads only is taken out with them. max_loads stays under the fanout limit of 8,
+# since a branch buffer with eight spread leaves was itself the latest on the placement estimate.
+
+proc clock_band::location {inst} {
+  lassign [$inst getLocation] x y
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+proc clock_band::distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc clock_band::load_count {inst} {
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc clock_band::leaf_parents {clock max_loads max_distance} {
+  variable buffer_cell
+  variable added
+  variable removed
+  set leaves {}
+  set parents {}
+  foreach entry [arrivals $clock] {
+    set leaf [driver_of [sta::sta_to_db_pin [lindex $entry 0]]]
+    if {$leaf eq "NULL" || ![is_buffer $leaf] || [dict exists $leaves [$leaf getName]]} {
+      continue
+    }
+    set parent [driver_of [$leaf findITerm A]]
+    if {$parent eq "NULL" || ![is_buffer $parent]} {
+      continue
+    }
+    dict set leaves [$leaf getName] $leaf
+    dict set parents [$parent getName] $parent
+  }
+  set grandparents {}
+  dict for {name parent} $parents {
+    set grandparent [driver_of [$parent findITerm A]]
+    if {$grandparent ne "NULL" && [is_buffer $grandparent]} {
+      dict set grandparents [$grandparent getName] $grandparent
+    }
+  }
+  set loads {}
+  foreach inst [concat [dict values $parents] [dict values $grandparents]] {
+    dict set loads [$inst getName] [load_count $inst]
+  }
+
+  # Nearer branch buffers, farthest leaves first.
+  set order {}
+  dict for {name leaf} $leaves {
+    lappend order [list $leaf [distance [location $leaf] [location [driver_of [$leaf findITerm A]]]]]
+  }
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry leaf best_distance
+    set current [driver_of [$leaf findITerm A]]
+    set best $current
+    dict for {name parent} $parents {
+      set d [distance [location $leaf] [location $parent]]
+      if {[dict get $loads $name] < $max_loads && $d < $best_distance - 50.0} {
+        set best $parent
+        set best_distance $d
+      }
+    }
+    if {$best ne $current} {
+      set input [$leaf findITerm A]
+      $input disconnect
+      $input connect [[$best findITerm X] getNet]
+      dict incr loads [$current getName] -1
+      dict incr loads [$best getName]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+
+  # New branch buffers for the leaves still far away, each with the far leaves near the farthest.
+  set far {}
+  dict for {name leaf} $leaves {
+    set d [distance [location $leaf] [location [driver_of [$leaf findITerm A]]]]
+    if {$d > $max_distance} {
+      lappend far [list $leaf $d]
+    }
+  }
+  set far [lmap entry [lsort -real -decreasing -index 1 $far] {lindex $entry 0}]
+  set created 0
+  while {[llength $far]} {
+    set seed [lindex $far 0]
+    set group [list $seed]
+    set rest {}
+    foreach leaf [lrange $far 1 end] {
+      if {[llength $group] < $max_loads && [distance [location $seed] [location $leaf]] <= $max_distance / 2.0} {
+        lappend group $leaf
+      } else {
+        lappend rest $leaf
+      }
+    }
+    set far $rest
+    set x 0.0
+    set y 0.0
+    foreach leaf $group {
+      lassign [location $leaf] leaf_x leaf_y
+      set x [expr {$x + $leaf_x / [llength $group]}]
+      set y [expr {$y + $leaf_y / [llength $group]}]
+    }
+    set source "NULL"
+    set source_distance 1e9
+    dict for {name grandparent} $grandparents {
+      set d [distance [list $x $y] [location $grandparent]]
+      if {[dict get $loads $name] < $max_loads && $d < $source_distance} {
+        set source $grandparent
+        set source_distance $d
+      }
+    }
+    if {$source eq "NULL"} {
+      puts "clock band: no free branch above [llength $group] far leaves"
+      break
+    }
+    # The first leaf goes to the source's net, and insert_buffer puts the new branch buffer
+    # between them; the source's load count is then one more, and the others join the buffer.
+    set first [$seed findITerm A]
+    dict incr loads [[driver_of $first] getName] -1
+    $first disconnect
+    $first connect [[$source findITerm X] getNet]
+    dict incr loads [$source getName]
+    estimate_parasitics -placement
+    insert_buffer -load_pins [list [sta::find_pin [$first getName]]] -buffer_cell $buffer_cell \
+      -location [list $x $y] -buffer_name clkbranch -net_name clkbranch_net
+    set branch [driver_of $first]
+    dict set parents [$branch getName] $branch
+    dict set loads [$branch getName] 1
+    foreach leaf [lrange $group 1 end] {
+      set input [$leaf findITerm A]
+      dict incr loads [[driver_of $input] getName] -1
+      $input disconnect
+      $input connect [[$branch findITerm X] getNet]
+      dict incr loads [$branch getName]
+    }
+    estimate_parasitics -placement
+    incr created
+    incr added
+  }
+
+  # Branch buffers left with dummy loads only. The netlist is edited through the timer's
+  # commands, which keep the parasitic estimates consistent.
+  set emptied 0
+  dict for {name parent} $parents {
+    set real 0
+    set dummies {}
+    foreach iterm [[[$parent findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_buffer [$iterm getInst]] && ![drives_load [$iterm getInst]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        incr real
+      }
+    }
+    if {$real} {
+      continue
+    }
+    set net [[[$parent findITerm X] getNet] getName]
+    foreach dummy $dummies {
+      delete_instance [get_cells [$dummy getName]]
+    }
+    delete_instance [get_cells [$parent getName]]
+    delete_net [get_nets $net]
+    incr emptied
+    incr removed
+  }
+  estimate_parasitics -placement
+  puts "clock band: $moved leaves moved to a nearer branch, $created branch buffers added, $emptied taken out"
 }

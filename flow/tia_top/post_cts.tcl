@@ -20,17 +20,20 @@ foreach net [get_nets -quiet clknet_*] {
   }
 }
 
-# LEAF BUFFERS
+# LEAF BUFFERS AND THEIR PARENTS
 # A sink that the tree builder hangs on a buffer above the leaf level arrives a stage or two
 # before the rest (release 1.0.1's earliest clk_meas sink, 0.11 ns early). Such sinks get a leaf
-# buffer of their own. The band is only reported here: placement estimates put the top's
-# sinks about 0.5 ns later than the routed, extracted top, so the top's band is judged on the
-# extraction.
+# buffer of their own. Leaf buffers far from their branch buffer then move to a nearer one, or
+# get a new one (flow/clock_band.tcl, leaf parents): on release 1.2.1's tree this took the
+# placement estimate's spread of the top's sinks from 0.64 to 0.22 ns, with the median unchanged.
+# The band is only reported here: placement estimates put the top's sinks about 0.5 ns later than
+# the routed, extracted top, so the top's band is judged on the extraction.
 source $::env(PROJECT_ROOT)/flow/clock_band.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_band::leaf_buffers clk_meas
 estimate_parasitics -placement
+clock_band::leaf_parents clk_meas 6 300.0
 set sinks [clock_band::arrivals clk_meas]
 clock_band::summary top $sinks [clock_band::median $sinks] 0.075
 
