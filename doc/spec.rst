@@ -361,6 +361,11 @@ The tree builder leaves two kinds of sink outside such a band, and each level's 
 - The tree builder balances its macro tree (SRAM clock pins and clock gates) in whole buffer stages, and may put a stage too many ahead of a pin or a gate. In the partition, a sink above the band loses the balancing buffer nearest to it whose whole subtree may move one stage earlier, and a sink below it gets a buffer ahead of the largest group around it (its gate, its leaf, or itself) that may move one stage later. Only the band's sinks decide whether a subtree may move: an SRAM's BIST clock pins hang on its macro tree beside its functional clock pins, but the band does not judge them. The hook aims at 0.06 ns either side of the median, since routing widens the band.
 - The tree builder splits the sinks among its branches by count, not by place. On the top's strip, 5.7 mm long and 0.26 mm high, whose sinks crowd about the middle, that hung leaf buffers up to 1.1 mm from the branch buffer that drives them, and their sinks came up to 0.22 ns after the top's median once routed (release 1.2.1). In the top, each leaf buffer then moves to the nearest branch buffer of the level above that has a free load, if that is more than 50 um nearer, and a leaf still more than 300 um from its branch buffer gets a new one at the centre of such leaves, driven from the level above. A branch buffer keeps at most six loads, under the fanout limit of 8, because one with eight spread leaves was the latest on the placement estimate.
 
+Two more corrections need the extracted top, and the top's hold stage makes them on the routed database before it repairs hold:
+
+- The outer branches' stage delays rest on their routed neighbours, so that partition 3's clock mux came 0.089 ns early in release 1.2 and 0.080 ns early in the first build of release 1.2.2. A mux whose ``clk_meas`` input arrives more than 0.03 ns before the latest one gets a buffer ahead of that input, sized to bring it nearest to the latest.
+- The top's band follows the earliest partition median, and the top's boundary registers arrive up to 0.16 ns before the top's median. A leaf whose sinks include one more than 0.09 ns before the top's median gets a buffer ahead of it, sized to bring its sinks' mean nearest 0.03 ns before the median without taking any sink past 0.05 ns after it.
+
 The partition's band and both levels' leaf rule are checked on each level's tree database with placement estimates (``make tree-band``). The top's band is checked on the routed and extracted chip, flat, because placement estimates put the top's sinks about 0.5 ns later than the extraction and misjudge the long hand-built branches against the tree below each mux.
 
 Shift clocks

@@ -9,8 +9,9 @@ import odb
 LIMIT = 0.08                    # hold buffers over cell area, each level and the whole chip
 PARTITIONS = 4
 
-# The resizer names every buffer that repair_timing -hold inserts hold<N>.
-HOLD_NAME = re.compile(r"hold\d+$")
+# The resizer names every buffer that repair_timing -hold inserts hold<N>, and both levels' ECO
+# stages name their own delay cells eco_hold_<N>, eco_hold_<round>_<N> or eco_hold_second_<N>.
+HOLD_NAME = re.compile(r"(hold\d+|eco_hold(_second)?(_\d+)+)$")
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
 PHYSICAL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
 

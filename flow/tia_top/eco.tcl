@@ -92,6 +92,112 @@ proc driver_cell {pin} {
   error "eco: no driver on the net of [get_full_name $pin]"
 }
 
+# PARTITION CLOCK BALANCE
+# The outer branches' stage delays rest on their routed neighbours. Partition 3's clock mux
+# came 0.089 ns early in release 1.2 and 0.080 ns early in the first build of release 1.2.2,
+# whose partitions' medians then spread 0.081 ns against 0.08. A mux whose clk_meas input
+# arrives more than 0.03 ns before the latest one gets a buffer ahead of that input, of the
+# size that brings it nearest to the latest at the slow corner on this extraction, or none.
+source $::env(PROJECT_ROOT)/flow/clock_band.tcl
+set balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set mux_inputs [lmap index {0 1 2 3} {get_pins u_scan_ctrl.u_channel${index}_clock_mux.u_mux/A0}]
+sta::worst_slack_cmd max
+set mux_arrivals [lmap pin $mux_inputs {clock_band::arrival $pin clk_meas}]
+set latest [tcl::mathfunc::max {*}$mux_arrivals]
+puts "eco clock muxes before: [lmap time $mux_arrivals {format %.3f $time}] ns"
+foreach pin $mux_inputs arrival $mux_arrivals {
+  if {$arrival >= $latest - 0.03} {
+    continue
+  }
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell [lindex $balance_cells 0] \
+    -buffer_name clk_meas_balance -net_name clk_meas_balance_net
+  set cell [driver_cell $pin]
+  set best ""
+  set best_error [expr {$latest - $arrival}]
+  foreach balance_cell $balance_cells {
+    replace_cell $cell $balance_cell
+    sta::worst_slack_cmd max
+    set miss [expr {abs($latest - [clock_band::arrival $pin clk_meas])}]
+    if {$miss < $best_error} {
+      set best $balance_cell
+      set best_error $miss
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers [list $cell]
+    puts [format "eco: no buffer ahead of %s, %.3f ns early" [get_full_name $pin] [expr {$latest - $arrival}]]
+    continue
+  }
+  replace_cell $cell $best
+  sta::worst_slack_cmd max
+  puts [format "eco: %s %s ahead of %s, %.3f to %.3f ns" [get_full_name $cell] $best [get_full_name $pin] \
+    $arrival [clock_band::arrival $pin clk_meas]]
+}
+puts "eco clock muxes after: [lmap pin $mux_inputs {format %.3f [clock_band::arrival $pin clk_meas]}] ns"
+
+# EARLY TOP LEAVES
+# The top's band follows the earliest partition median, so once the muxes are balanced the
+# top's boundary registers, up to 0.16 ns before the top's median once routed, fell 6 ps
+# before it in the same build. A leaf buffer whose sinks include one more than 0.09 ns before
+# the top's median gets a buffer ahead of it, of the size that brings its sinks' mean nearest
+# 0.03 ns before the median without taking any sink past 0.05 ns after it, or none.
+proc leaf_sinks {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+  }
+  return $pins
+}
+proc sink_times {pins} {
+  sta::worst_slack_cmd max
+  return [lmap pin $pins {clock_band::arrival $pin clk_meas}]
+}
+set top_sinks [clock_band::arrivals clk_meas]
+set top_centre [clock_band::median $top_sinks]
+set early_leaves {}
+foreach entry $top_sinks {
+  if {[lindex $entry 2] >= $top_centre - 0.09} {
+    continue
+  }
+  set leaf [clock_band::driver_of [sta::sta_to_db_pin [lindex $entry 0]]]
+  if {$leaf ne "NULL" && [clock_band::is_buffer $leaf]} {
+    dict set early_leaves [$leaf getName] $leaf
+  }
+}
+set delayed 0
+dict for {name leaf} $early_leaves {
+  set pins [leaf_sinks $leaf]
+  set times [sink_times $pins]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set best ""
+  set best_miss [expr {abs($mean - ($top_centre - 0.03))}]
+  set input [sta::find_pin $name/A]
+  insert_buffer -net [get_nets -of_objects $input] -load_pins [list $input] -buffer_cell [lindex $balance_cells 0] \
+    -buffer_name clk_meas_leaf_delay -net_name clk_meas_leaf_delay_net
+  set cell [driver_cell $input]
+  foreach balance_cell $balance_cells {
+    replace_cell $cell $balance_cell
+    set times [sink_times $pins]
+    set miss [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - ($top_centre - 0.03))}]
+    if {$miss < $best_miss && [tcl::mathfunc::max {*}$times] <= $top_centre + 0.05} {
+      set best $balance_cell
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers [list $cell]
+    continue
+  }
+  replace_cell $cell $best
+  set times [sink_times $pins]
+  puts [format "eco: %s %s ahead of %s, sinks' mean %.3f to %.3f ns (top median %.3f)" [get_full_name $cell] $best \
+    $name $mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $top_centre]
+  incr delayed
+}
+puts "eco: $delayed of [dict size $early_leaves] early top leaves delayed"
+
 set patched 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set short {}
@@ -231,6 +337,8 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # Extracted only after the database is written, since extraction drops the router's patches.
 read_corner_parasitics $spef $capacitance_scale
 report_state after
+sta::worst_slack_cmd max
+puts "eco clock muxes after the route: [lmap pin $mux_inputs {format %.3f [clock_band::arrival $pin clk_meas]}] ns"
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   error "eco: slew or capacitance violations remain after the route"
 }
