@@ -148,8 +148,8 @@ The plan was reviewed against the requirements by reading only. Each finding bel
    * - T1
      - The table write and the bridge's final answer are decided at one edge by two flops far apart. A ``rst_meas_n`` fall inside that edge's capture window, widened by the reset's skew between the bridge's ``ready`` and the partition's commit flop, gives ERROR with the word changed or OKAY with the word unchanged, and the reset can clear the request address as the SRAM samples it. With one commit flop for all tables, a clearing address could also pass through another table's decode.
      - high
-     - One commit flop per table, so that no decode lies between the reset and a write enable. The window itself stays: closing it needs one flop to decide both the answer and the write.
-     - ``make reset-skew`` measures the reset's skew between the two flops against their clocks: 0.72 to 2.25 ns at the slow corner in release 1.2.1. Zero-delay simulation cannot show the window, and no gate-level sweep with the layout's delays was run
+     - One commit flop per table, so that no decode lies between the reset and a write enable. The window itself stays: closing it needs one flop to decide both the answer and the write. Without new partition pins that flop can only be the partition's commit flop: it would take no reset, the write's address and data would wait in flops that ``rst_meas_n`` does not clear, the acknowledgement would come from the commit flop and return through boundary flops without reset, and the bridge would refuse a request only once such an answer can no longer be on its way. This direction was worked out from the RTL and the reset skew of release 1.2.2; it has not been designed in detail or reviewed.
+     - ``make reset-skew`` measures the reset's skew between the two flops against their clocks: 0.105 to 1.200 ns at the slow corner in release 1.2.2 (0.72 to 2.25 ns in release 1.2.1). Zero-delay simulation cannot show the window, and no gate-level sweep with the layout's delays was run
      - open, listed in ``signoff/pending``
    * - T2
      - In the test modes partition N writes 10N ns after the bridge's answer is final on ``clk_shift0``. Only the tester's rule (the fall 32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap, and a fall inside it gives OKAY with the word unchanged.

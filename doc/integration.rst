@@ -3,9 +3,9 @@ Tabor-TIA integration notes
 
 ``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
 
-Every figure below names the run that made it. The current release is release 1.2.1, the clean build of commit 1cc07b3 (release_121). It is a new layout of both levels, in which a channel table write reaches its SRAM at the edge where its answer becomes final (design review, T1 to T4) and diodes guard the SRAM inputs. Release 1.2, the clean build of commit de71b23 (release_12), brought the host bridge that mends the reset crossings (design review, E2, E3 and F1 to F7) and the clock tree bands of the specification. Release 1.0.1, the clean build of commit ebf0b07 (release_101), and release 1.1, which builds from its own commit abe79d4 (rebuild_1), are earlier releases, and release 1.0 was the build of closure_3. Release 1.1's figures stay in its run records. A figure that names an earlier run was not measured again on release 1.2.1.
+Every figure below names the run that made it. The current release is release 1.2.2, the clean build of commit d3c3f93 (release_122). It is a new layout of both levels with release 1.2.1's RTL, whose clock tree hooks and top hold stage bring every ``clk_meas`` sink into the bands of the specification. Release 1.2.1, the clean build of commit 1cc07b3 (release_121), is a new layout of both levels in which a channel table write reaches its SRAM at the edge where its answer becomes final (design review, T1 to T4) and diodes guard the SRAM inputs. Release 1.2, the clean build of commit de71b23 (release_12), brought the host bridge that mends the reset crossings (design review, E2, E3 and F1 to F7) and the clock tree bands of the specification. Release 1.0.1, the clean build of commit ebf0b07 (release_101), and release 1.1, which builds from its own commit abe79d4 (rebuild_1), are earlier releases, and release 1.0 was the build of closure_3. Release 1.1's figures stay in its run records. A figure that names an earlier run was not measured again on release 1.2.2.
 
-Releases 1.2 and 1.2.1 keep the outline, the pins, their order and the routing layers of both levels as in release 1.1, and their run records compare the LEF views with the release before. The pin and supply tables come from top_route_5, whose outline and pins every later release keeps. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+Releases 1.2, 1.2.1 and 1.2.2 keep the outline, the pins, their order and the routing layers of both levels as in release 1.1, and their run records compare the LEF views with the release before. The pin and supply tables come from top_route_5, whose outline and pins every later release keeps. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
 
 Outline and views
 -----------------
@@ -40,22 +40,22 @@ The block leaves the chip little routing room. TopMetal1 carries the top's wires
      - state
    * - layout
      - ``build/handoff/gds/tia_top.gds``: the top's GDS with the partition's layout merged in
-     - release 1.2.1 (release_121)
+     - release 1.2.2 (release_122)
    * - abstracts
      - ``build/handoff/lef/tia_top.lef`` and ``tia_channel.lef``
-     - release 1.2.1 (release_121)
+     - release 1.2.2 (release_122)
    * - timing models
      - ``build/handoff/lib/tia_top_{slow,typ,fast}.lib`` and ``tia_channel_{slow,typ,fast}.lib``, each written in a session with one corner loaded, setup and hold values with sign-off's derates, delay arcs nominal (see Timing views); the top's views carry the functional clocks only
-     - release 1.2.1 (release_121)
+     - release 1.2.2 (release_122)
    * - netlists
      - ``build/handoff/netlist/``: each level with and without its physical cells (fill, taps, diodes)
-     - release 1.2.1 (release_121)
+     - release 1.2.2 (release_122)
    * - parasitics
      - ``build/handoff/spef/``: each level at the maximum and minimum RC corners
-     - release 1.2.1 (release_121)
+     - release 1.2.2 (release_122)
    * - constraints
-     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist (release_121)
-     - release 1.2.1 (release_121)
+     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist (release_122)
+     - release 1.2.2 (release_122)
 
 ``make handoff`` writes these views from the databases that ``make signoff`` made; none is committed. The project's own mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), and the top's test-mode constraints from ``at_top_mean_arrival`` (``constraints/tia_top/top_arrival.sdc``), which is built on the same installation. They can therefore be read only where that installation is present.
 
@@ -182,37 +182,37 @@ The specification's limit is 2% of 1.2 V, 24.0 mV, on each rail at 1.25 times a 
      - VSS, functional peak
      - VDD, shift
      - VSS, shift
-   * - partition, release_121
-     - 1.517
-     - 1.592
-     - 0.399
+   * - partition, release_122
+     - 1.383
+     - 1.616
+     - 0.401
      - 0.419
-   * - top, release_121
-     - 3.253
-     - 2.849
-     - 0.582
-     - 0.658
+   * - top, release_122
+     - 3.221
+     - 2.848
+     - 0.605
+     - 0.657
    * - block, sum
-     - 4.770
-     - 4.441
-     - 0.981
-     - 1.077
+     - 4.604
+     - 4.464
+     - 1.006
+     - 1.076
    * - block at 1.25 times the power
-     - 5.96
-     - 5.55
-     - 1.23
+     - 5.76
+     - 5.58
+     - 1.26
      - 1.35
    * - left for the ring, 24.0 less the line above
-     - 18.0 (1.50%)
+     - 18.2 (1.52%)
      - 18.4 (1.53%)
      - 22.7 (1.89%)
      - 22.6 (1.88%)
 
-The drops are estimates, because the power behind them comes from the typical views only (see Corners and open items). The binding case is VDD in the functional peak. With the chip at 1.25 times the block's peak power, the ring must keep the VDD taps within 18.0 mV of 1.2 V and the VSS taps within 18.4 mV of ground (release_121; release 1.2 left 18.2 and 18.9 mV, closure_3 17.9 and 18.8 mV). The sum takes each level's worst point, which lie in different places, so it errs on the safe side.
+The drops are estimates, because the power behind them comes from the typical views only (see Corners and open items). The binding case is VDD in the functional peak. With the chip at 1.25 times the block's peak power, the ring must keep the VDD taps within 18.2 mV of 1.2 V and the VSS taps within 18.4 mV of ground (release_122; release 1.2.1 left 18.0 and 18.4 mV, release 1.2 18.2 and 18.9 mV, closure_3 17.9 and 18.8 mV). The sum takes each level's worst point, which lie in different places, so it errs on the safe side.
 
 Note that the allowance comes from the measured drops, not from the budget. The specification shares the limit as 0.3% for the partition and 1.3% for the top at the workload's power, which is the whole 2% at 1.25 times. A level that grows up to its share leaves the ring nothing.
 
-The functional peak draws 210.8 mW and the shift workload 50.3 mW at the typical corner (release_121, each partition with the power of its own run; ``runs/release_121_ir.csv``). At 1.2 V that is 176 mA and 41.9 mA on each rail, or 220 mA and 52 mA at 1.25 times. The split between the six taps is not reported. An even split gives 37 mA a tap in the functional peak at 1.25 times.
+The functional peak draws 210.7 mW and the shift workload 50.2 mW at the typical corner (release_122, each partition with the power of its own run; ``runs/release_122_ir.csv``). At 1.2 V that is 176 mA and 41.9 mA on each rail, or 220 mA and 52 mA at 1.25 times. The split between the six taps is not reported. An even split gives 37 mA a tap in the functional peak at 1.25 times.
 
 Clocks
 ------
@@ -224,44 +224,44 @@ Measurement clock
 
 The front end's coarse counter is balanced to the insertion delay that ``clk_meas`` has in the block. Insertion and skew are measured flat by ``make clock-report``, across the top and all four partitions with their extracted parasitics scaled to each corner as sign-off scales them. The limits hold at the slow corner.
 
-Releases 1.2 and 1.2.1 build to 0.65 ns of derated flat skew, with the bands of the specification (Clock tree, Skew) inside each partition, between the partitions and for the top's leaves, and ``make tree-band`` checks them. The front end's coarse counter must be balanced to release 1.2.1's insertion below. It is 0.21 ns longer than release 1.2's (3.755 ns at the slow corner, release_12), because the top's latest leaves come later and every partition's registers about 0.07 ns later.
+Releases 1.2 to 1.2.2 build to 0.65 ns of derated flat skew, with the bands of the specification (Clock tree, Skew) inside each partition, between the partitions and for the top's leaves, and ``make tree-band`` checks them. Release 1.2.2 is the first to keep every sink inside its band. The front end's coarse counter must be balanced to release 1.2.2's insertion below. It is 0.128 ns shorter than release 1.2.1's (3.969 ns at the slow corner, release_121), because the top's late leaves now hang near their branch buffers.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, release_121
+   * - figure, release_122
      - slow, 1.08 V, 125 C (ns)
      - typical, 1.20 V, 25 C (ns)
      - fast, 1.32 V, -40 C (ns)
    * - insertion, latest arrival with the 5% late derate (limit 5.1 ns)
-     - 3.969
-     - 2.578
-     - 1.807
+     - 3.841
+     - 2.452
+     - 1.698
    * - skew, derated, common path pessimism removed (limit 0.7 ns, built to 0.65 ns)
-     - 0.546
-     - 0.396
-     - 0.318
+     - 0.450
+     - 0.289
+     - 0.208
    * - nominal arrivals at the registers and SRAM clock pins
-     - 3.475 to 3.780
-     - 2.216 to 2.455
-     - 1.522 to 1.721
+     - 3.478 to 3.658
+     - 2.222 to 2.336
+     - 1.523 to 1.617
    * - mean arrival, top's 388 own registers
-     - 3.599
-     - 2.312
-     - 1.603
+     - 3.597
+     - 2.303
+     - 1.591
    * - mean arrival, ``u_channel0`` to ``u_channel3``
-     - 3.563, 3.572, 3.577, 3.553
-     - 2.277, 2.267, 2.271, 2.269
-     - 1.562, 1.551, 1.555, 1.556
+     - 3.561, 3.567, 3.581, 3.594
+     - 2.275, 2.267, 2.276, 2.294
+     - 1.563, 1.554, 1.560, 1.575
 
 Release 1.0.1 misses the skew limit on two single sinks that the tree builder left apart from their branches, one early in the top and one late in each partition (run skew_1). Release 1.1 kept that tree and reads 0.738 ns (release_11). The body of the tree is as tight as in release 1.0, whose figures were 3.913 ns of insertion and 0.676 ns of skew at the slow corner. In release 1.2 a hook after the tree at each level puts such sinks on leaves of their own and brings the partition's sinks into its band (run tree_1).
 
-The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.024 ns apart at the slow corner in release 1.2.1 (0.09 ns in release 1.2, 0.07 ns in release 1.0.1, 0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
+The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.033 ns apart at the slow corner in release 1.2.2 (0.024 ns in release 1.2.1, 0.09 ns in release 1.2, 0.07 ns in release 1.0.1, 0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
 
 Fabric and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ``hclk`` reference of the functional budgets, the register nearest the mean ``clk_fab`` arrival, lies 0.677 and 0.289 ns after the pin at the slow and fast corners in flat timing of release 1.2.1 (release_121; top_route_5 gave means of 0.670, 0.424 and 0.283 ns at the slow, typical and fast corners). ``clk_test`` feeds the two-flop divider that makes the four shift clocks (see Test). The top's sign-off, its flow and flat timing count the ``clk_shift0`` budgets from the top's register nearest the mean arrival over the top's own registers (Test-mode budgets), which the clock reached 3.178 and 1.288 ns after the ``clk_test`` pin at the slow and fast corners in release 1.2.1 (``u_boundary1/bist_addr_pin[4]`` and ``u_boundary0/rdata[14]``, flat timing, release_121; release 1.2 gave 3.064 and 1.234 ns; 2.850, 1.765 and 1.159 ns at the three corners in top_route_5). The typical corner was not run flat. The insertion of ``clk_shift1`` to ``clk_shift3``, whose registers lie inside the partitions, is not reported.
+The ``hclk`` reference of the functional budgets, the register nearest the mean ``clk_fab`` arrival, lies 0.680 and 0.288 ns after the pin at the slow and fast corners in flat timing of release 1.2.2 (release_122; top_route_5 gave means of 0.670, 0.424 and 0.283 ns at the slow, typical and fast corners). ``clk_test`` feeds the two-flop divider that makes the four shift clocks (see Test). The top's sign-off, its flow and flat timing count the ``clk_shift0`` budgets from the top's register nearest the mean arrival over the top's own registers (Test-mode budgets), which the clock reached 3.143 and 1.278 ns after the ``clk_test`` pin at the slow and fast corners in release 1.2.2 (``u_boundary1/tb_time[20]`` and ``u_boundary1/rdata[20]``, flat timing, release_122; release 1.2.1 gave 3.178 and 1.288 ns, release 1.2 3.064 and 1.234 ns; 2.850, 1.765 and 1.159 ns at the three corners in top_route_5). The typical corner was not run flat. The insertion of ``clk_shift1`` to ``clk_shift3``, whose registers lie inside the partitions, is not reported.
 
 Port budgets
 ------------
@@ -346,7 +346,7 @@ One domain alone
 - ``hresetn`` alone clears the AHB slave, the bridge's ``hclk`` state and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low. It leaves the bridge's handshake registers and every ``clk_meas`` register, and an acquisition or BIST in progress goes on. A request that the bridge had sent before the fall is carried out whole and its response is dropped, and one not yet sent has no effect. The first transfer in the first cycle after ``hresetn`` rises is taken, and the bridge holds it in wait states until the dropped response has returned.
 - Both resets low together also clear the handshake registers and return the bridge to its start state. The first transfer after them follows the rule for ``rst_meas_n``.
 
-The bench's ``reset_meas`` and ``reset_fab`` tests apply each reset alone in mid-traffic and access the block in the first cycle after it ends, and ``reset_fab`` applies ``hresetn`` alone in capture mode as well (test plan). Both pass on release 1.2.1's RTL, and in sign-off's gate simulation of release 1.2.1's synthesised and final netlists (release_121). ``make reset-crossing`` runs the cases of the design review's findings E2 and E3 on the RTL, with a model of the ``clk_meas`` capture window for E2, and the table write run ``TABLE`` (test plan).
+The bench's ``reset_meas`` and ``reset_fab`` tests apply each reset alone in mid-traffic and access the block in the first cycle after it ends, and ``reset_fab`` applies ``hresetn`` alone in capture mode as well (test plan). Both pass on release 1.2.2's RTL, which is release 1.2.1's, and in sign-off's gate simulation of release 1.2.2's synthesised and final netlists (release_122). ``make reset-crossing`` runs the cases of the design review's findings E2 and E3 on the RTL, with a model of the ``clk_meas`` capture window for E2, and the table write run ``TABLE`` (test plan).
 
 Test
 ----
@@ -378,17 +378,17 @@ Entry and shift
 
 1. With ``rst_meas_n`` and ``hresetn`` low, set ``test_mode`` to 1. The clock muxes switch without glitch protection, so ``test_mode`` must change only while both resets are low. Set ``scan_en`` to 1.
 2. Run ``clk_test``, and release ``hresetn`` and ``rst_meas_n``. Once the shift clocks run, ``hresetn`` may change only 0 to 16 ns after a rising edge of ``clk_shift0``, so it is simplest to release it first, while ``rst_meas_n`` still holds the divider. ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high, and ``scan_phase`` toggles with it. Hold ``hresetn`` high for as long as the chains shift.
-3. Shift as many cycles of 40 ns as the longest chain holds (Chains; 359 in release 1.2.1) to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3.2 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27.2 and 40 ns after that edge.
+3. Shift as many cycles of 40 ns as the longest chain holds (Chains; 359 in release 1.2.2) to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3.2 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27.2 and 40 ns after that edge.
 4. After the load, and before the AHB port is used, lower ``hresetn`` and ``rst_meas_n`` together at least once, timed as given under Resets in the test modes, because the load leaves the slave and the bridge's handshake registers in any state.
 
-The scan budgets count from references that lay at most 3.18 ns after the ``clk_test`` edge that raises their clock, at the slow corner in release 1.2.1 (the ``clk_shift0`` reference, flat timing, release_121), and the 3.2 ns and 27.2 ns of step 3 allow for that. Release 1.2 gave 3.1 and 27.1 ns from a reference 3.06 ns after the edge. Release 1.0.1's notes gave 3 and 27 ns from a reference 2.85 ns after the edge (top_route_5). The references of ``clk_shift1`` to ``clk_shift3``, their edges at the divider, were taken as earlier than the ``clk_shift0`` reference, as in top_route_5, and were not reported in releases 1.2 and 1.2.1. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
+The scan budgets count from references that lay at most 3.15 ns after the ``clk_test`` edge that raises their clock, at the slow corner in release 1.2.2 (the ``clk_shift0`` reference, flat timing, release_122), and the 3.2 ns and 27.2 ns of step 3 allow for that, as they did for release 1.2.1's 3.18 ns. Release 1.2 gave 3.1 and 27.1 ns from a reference 3.06 ns after the edge. Release 1.0.1's notes gave 3 and 27 ns from a reference 2.85 ns after the edge (top_route_5). The references of ``clk_shift1`` to ``clk_shift3``, their edges at the divider, were taken as earlier than the ``clk_shift0`` reference, as in top_route_5, and were not reported in releases 1.2 to 1.2.2. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
 
 Capture
 ~~~~~~~
 
-Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge, from the ``clk_test`` edge that raises ``clk_shift3`` to 5.93 ns after it (the window below, release_121). Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
+Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge, from the ``clk_test`` edge that raises ``clk_shift3`` to 6.70 ns after it (the window below, release_122). Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
 
-The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (release_121):
+The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (release_122):
 
 .. list-table::
    :header-rows: 1
@@ -398,31 +398,31 @@ The change has to reach group 0 before its edge 10 ns later, and must not reach 
      - typical
      - fast
    * - group 0, the top's flops and partition 0
-     - 1.54 to 5.62
-     - 0.93 to 3.43
-     - 0.61 to 2.18
+     - 1.12 to 4.72
+     - 0.71 to 2.98
+     - 0.48 to 1.93
    * - group 1
-     - 4.03 to 6.08
-     - 2.44 to 3.76
-     - 1.57 to 2.40
+     - 3.51 to 5.45
+     - 2.19 to 3.43
+     - 1.45 to 2.24
    * - group 2
-     - 3.64 to 5.51
-     - 2.18 to 3.38
-     - 1.39 to 2.15
+     - 2.75 to 4.56
+     - 1.69 to 2.84
+     - 1.10 to 1.83
    * - group 3
-     - 5.29 to 7.51
-     - 3.16 to 4.60
-     - 2.01 to 2.90
+     - 4.35 to 6.54
+     - 2.62 to 4.02
+     - 1.69 to 2.55
    * - partition alone, from its ``scan_en`` port
-     - 0.67 to 2.12
-     - 0.41 to 1.31
-     - 0.26 to 0.83
+     - 0.71 to 2.21
+     - 0.43 to 1.36
+     - 0.27 to 0.86
    * - window for the change after the ``clk_test`` edge
-     - 0.00 to 5.93
-     - 0.00 to 7.07
-     - 0.00 to 7.74
+     - 0.00 to 6.70
+     - 0.00 to 7.47
+     - 0.00 to 7.97
 
-The window is open at every corner with the nominal 10 ns ``clk_test`` cycle. Its end at the slow corner is group 0's setup at ``u_boundary3/rdata[20]``, whose scan enable the change reaches 5.62 ns after the pin. Group 3's hold closes 1.87 ns before the ``clk_test`` edge at the slow corner, so the window begins at the edge. In release 1.2 it ran from 0.25 to 7.99 ns (release_12): the new layout's ``scan_en`` buffering reaches the top's boundary registers about 2 ns later and group 3's scan enables 2.2 ns later. Release 1.0 had no window at the slow and typical corners, where ``scan_en`` reached partition 0's clock gates 22.27 ns after the pin through a chain of 51 placement buffers (run scan_en_1). The flows give ``scan_en`` a budget of its own (specification, Port budgets), and the distribution takes at most 7.51 ns.
+The window is open at every corner with the nominal 10 ns ``clk_test`` cycle. Its end at the slow corner is group 0's setup at ``u_regbus.gate_length[20]``. Group 3's hold closes 1.06 ns before the ``clk_test`` edge at the slow corner, so the window begins at the edge. Release 1.2.1 gave 0 to 5.93 ns (release_121) and release 1.2 0.25 to 7.99 ns (release_12), each with its own ``scan_en`` buffering. Release 1.0 had no window at the slow and typical corners, where ``scan_en`` reached partition 0's clock gates 22.27 ns after the pin through a chain of 51 placement buffers (run scan_en_1). The flows give ``scan_en`` a budget of its own (specification, Port budgets), and the distribution takes at most 6.54 ns (release_122).
 
 In capture the SRAMs are held off, and the flops behind each SRAM's ``DOUT`` take an unknown value, so patterns must mask those bits. The ``tdcK_*`` pins of partition K are taken at ``clk_shiftK``.
 
@@ -440,7 +440,7 @@ After ``rst_meas_n`` rises, a transfer whose address phase ends at one of the fi
 Chains
 ~~~~~~
 
-The table below is generated by ``scripts/chain_table.py`` from the final database of release 1.2.1 (release_121) and from the log of ``make check-chains``. It fails unless that log holds a passing chip verdict and one length for every chain of the database. Each chain's shift clock is traced in the database from its first flop, or from its partition's clock pin, back to the divider.
+The table below is generated by ``scripts/chain_table.py`` from the final database of release 1.2.2 (release_122) and from the log of ``make check-chains``. It fails unless that log holds a passing chip verdict and one length for every chain of the database. Each chain's shift clock is traced in the database from its first flop, or from its partition's clock pin, back to the divider.
 
 .. include:: generated/scan_chains.rst
 
@@ -451,9 +451,9 @@ Regenerate it with:
    make check-chains
    openroad -python -exit -threads 1 scripts/chain_table.py \
        build/flow/tia_top/results/ihp-sg13g2/tia_top/base/6_final.odb \
-       --check-log build/checks/check_chains.log --run release_121 --output doc/generated/scan_chains.rst
+       --check-log build/checks/check_chains.log --run release_122 --output doc/generated/scan_chains.rst
 
-The scan shift simulation passes 487 random bits through all 35 chains of the final netlists on the staggered clocks (release_121). It drives and samples every chain at one instant in each cycle, without cell delays, so it shows the order of the stitching, not the tester's timing.
+The scan shift simulation passes 487 random bits through all 35 chains of the final netlists on the staggered clocks (release_122). It drives and samples every chain at one instant in each cycle, without cell delays, so it shows the order of the stitching, not the tester's timing.
 
 Test-mode budgets
 ~~~~~~~~~~~~~~~~~
@@ -531,40 +531,40 @@ Corners and open items
      - fast, 1.32 V, -40 C
      - run
    * - setup and hold of the top, worst of the modes (ns)
-     - +0.160 / +0.227
-     - +1.750 / +0.091
-     - +2.595 / +0.038
-     - release_121
+     - +0.154 / +0.243
+     - +1.755 / +0.119
+     - +2.602 / +0.044
+     - release_122
    * - setup and hold of the partition, worst of the modes (ns)
-     - +0.161 / +0.191
-     - +1.907 / +0.108
-     - +2.345 / +0.048
-     - release_121
+     - +0.209 / +0.137
+     - +1.921 / +0.081
+     - +2.341 / +0.015
+     - release_122
    * - flat setup and hold, func (ns)
-     - +0.160 / +0.196
+     - +0.174 / +0.141
      - not run
-     - +2.618 / +0.048
-     - release_121
+     - +2.611 / +0.017
+     - release_122
    * - flat setup and hold, shift (ns)
-     - +5.771 / +0.190
+     - +5.879 / +0.240
      - not run
-     - +7.641 / +0.023
-     - release_121
+     - +7.672 / +0.015
+     - release_122
    * - flat setup and hold, capture with ``scan_en`` timed (ns)
-     - +5.771 / +0.190
+     - +5.879 / +0.240
      - not run
-     - +7.641 / +0.023
-     - release_121
+     - +7.672 / +0.015
+     - release_122
    * - flat ``clk_meas`` insertion and skew (ns)
-     - 3.969 / 0.546
-     - 2.578 / 0.396
-     - 1.807 / 0.318
-     - release_121
+     - 3.841 / 0.450
+     - 2.452 / 0.289
+     - 1.698 / 0.208
+     - release_122
    * - power and static IR drop
      - not run
-     - 210.8 mW, 0.271% VDD, 0.237% VSS
+     - 210.7 mW, 0.268% VDD, 0.237% VSS
      - not run
-     - release_121
+     - release_122
 
 The SRAMs are timed by the kit's Liberty view of each corner, in the partition's sign-off, in the partition's Liberty views for the top and in the flat runs. Their fast view is characterised at -55 C, the cells' at -40 C. Power and IR use the typical views only, and the SRAMs' share of the power comes from the kit's typical Liberty, so both are estimates. No power run has been made at 125 C, where leakage is higher.
 
@@ -578,9 +578,8 @@ What was not checked, or rests on an estimate:
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
 - No Liberty view is written for the test modes, because their clocks are generated inside the block and ``write_timing_model`` relates arcs only to clocks on ports (Timing views). The chip times shift and capture from the stand-alone constraints with the netlists and parasitics.
-- A channel table write and its answer are decided at one ``clk_meas`` edge by flops in the partition and in the bridge. A ``rst_meas_n`` fall inside that edge's capture window, widened by the reset's skew between the two, can end with ERROR after the word changed or with OKAY and the old word (design review, T1). The reset reaches the partitions' commit flops 0.72 to 2.25 ns after the bridge's, against their clocks, at the slow corner (release_121, ``make reset-skew``), so in that span a fall ends with ERROR after the word changed. In the test modes partition N writes 10N ns after the answer is final, and only the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap (T2). ``make reset-crossing`` shows the functional case in zero-delay simulation only, and no gate-level or timing simulation of it was run. A host that must be sure of a table word after a ``rst_meas_n`` that may have cut its write can read it back.
+- A channel table write and its answer are decided at one ``clk_meas`` edge by flops in the partition and in the bridge. A ``rst_meas_n`` fall inside that edge's capture window, widened by the reset's skew between the two, can end with ERROR after the word changed or with OKAY and the old word (design review, T1). The reset reaches the partitions' commit flops 0.105 to 1.200 ns after the bridge's, against their clocks, at the slow corner (release_122, ``make reset-skew``; 0.72 to 2.25 ns in release_121), so in that span a fall ends with ERROR after the word changed. In the test modes partition N writes 10N ns after the answer is final, and only the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap (T2). ``make reset-crossing`` shows the functional case in zero-delay simulation only, and no gate-level or timing simulation of it was run. A host that must be sure of a table word after a ``rst_meas_n`` that may have cut its write can read it back.
 - The fixes of F1 and F4 (design review) rest on argument and rules of use, not on simulation. That ``hresetn`` can leave only ``commit`` metastable, with a cycle to settle before the request toggle flips, is argued in the specification (Host bridge across the two resets). That a fall of ``rst_meas_n`` cuts no shift-clock edge rests on the test-mode rule (Resets in the test modes). Zero-delay simulation shows neither a metastable flop nor a runt edge, and no gate-level or timing simulation of the reset crossings was run.
 - The top's mutant that holds ``handshake_clear_n`` at 1, so that the handshake registers are never cleared, survives the bench. After any reset of the ``clk_meas`` side the wake realigns the toggles, so the clearing matters only for flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce (test plan, Scan load and both resets).
-- The stricter antenna deck (``make antenna-strict``, a report) marks no shape in the partition alone, and 16 at the top with a ratio of 208.2 against 200, at one delay cell on the ``test_mode`` input of partitions 0 and 2 (release_121). Release 1.2 had 38 inside the SRAMs, up to 221.8, which the diodes beside the SRAMs' enable and address inputs removed. Sign-off's antenna check and the kit's deck pass.
-- Clock tree bands (release_121): 48 of the top's 960 sinks lie up to 0.075 ns after the top's band, behind two level-5 buffers of the tree builder that each drive 0.35 pF of leaf buffers, and each partition's sum SRAM port B clock lies 3 to 13 ps after its partition's band. The partitions' medians lie within 0.023 ns, and the flat derated skew is 0.546 ns. The balance of the outer branches to the partitions' clock muxes rests on the routed coupling, which moved by about 0.09 ns between builds (release_12 and release_121).
-- The top's own hold cells take 8.05% of its cell area (669 delay cells, release_121), over the 8% that ``make hold-buffers`` holds each level to; the chip's share is 2.79%.
+- The stricter antenna deck (``make antenna-strict``, a report) marks no shape in the partition alone, and 8 at the top with a ratio of 201.5 against 200, at one point inside partition 0 (release_122; release_121 had 16 at 208.2). Release 1.2 had 38 inside the SRAMs, up to 221.8, which the diodes beside the SRAMs' enable and address inputs removed. Sign-off's antenna check and the kit's deck pass.
+- The balance of the partitions' clock muxes is mended by the top's hold stage on the extraction before its own route (release_122: partition 3's mux 0.084 ns early, one buffer). The route then moved the four mux inputs by up to 0.021 ns, so a later build can still land a few picoseconds off; the flat band check judges the result.

@@ -175,7 +175,7 @@ While ``rst_meas_n`` alone is low, the ``hclk`` side sees ``ready`` low through 
 
 A channel table write (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) writes its SRAM at that same edge e2, so that the word changes exactly when the answer becomes final. The partition answers at edge P, the top's boundary register takes the answer at P+1 and the bridge's ``answer`` at P+2 (e1), and ``refusing`` decides at P+3 (e2). ``table_answered`` is set at P+1 and the table's commit flop at P+2, and the commit flop drives the SRAM's write enable into edge P+3. Both are cleared at once by ``rst_meas_n``. A fall before P+3 therefore leaves the word and gives ERROR, and a later fall gives OKAY with the new word. The request address and data registers hold until the next request, which the bridge sends only after the answer. In the test modes the partition's edges come 0 to 30 ns after the matching ``clk_shift0`` edge, and the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps the fall outside every clock's edge of that cycle, so the count of edges decides as it does in functional mode.
 
-One case is left. A fall inside the capture window of edge P+3, widened by the difference between the reset's arrival at the bridge's ``ready`` and at the partition's commit flop, can still give ERROR with the word changed or OKAY with the word unchanged, and the reset can clear the request address while the SRAM samples it. Zero-delay simulation cannot show this window. In release 1.2.1 the fall reaches the partitions' commit flops 0.72 to 2.25 ns after the bridge's ``ready`` flop, each against its own clock, at the slow corner and 0.33 to 0.87 ns at the fast corner (``make reset-skew``), so a fall in that span before the commit edge ends with ERROR after the word changed.
+One case is left. A fall inside the capture window of edge P+3, widened by the difference between the reset's arrival at the bridge's ``ready`` and at the partition's commit flop, can still give ERROR with the word changed or OKAY with the word unchanged, and the reset can clear the request address while the SRAM samples it. Zero-delay simulation cannot show this window. In release 1.2.2 the fall reaches the partitions' commit flops 0.105 to 1.200 ns after the bridge's ``ready`` flop, each against its own clock, at the slow corner and 0.113 to 0.523 ns at the fast corner (``make reset-skew``; release 1.2.1 gave 0.72 to 2.25 ns and 0.33 to 0.87 ns), so a fall in that span before the commit edge ends with ERROR after the word changed.
 
 After release the wake copies the synchronized request toggle into ``request_seen`` at every edge until ``ready`` rises, so a request sent just before or during the reset is refused and never carried out. ``ready`` rises at the eleventh ``clk_meas`` edge after release in functional mode (two in the reset synchronizer, then ``wake_count`` from 0 to 8) and at the ninth ``clk_shift0`` edge in the test modes, where the synchronizer is bypassed. Until the ready synchronizer shows the fall, the ``hclk`` side can still decide a send, and the toggle then flips one edge later. In functional mode that last flip comes within 3 ``hclk`` periods and 3 ns of the fall (63 ns). The copy at the eleventh edge reads what the request synchronizer's first stage took at the ninth edge, at least 8 ``clk_meas`` periods less the synchronizer's capture window and the domain's skew (67 ns) after the fall, even for a pulse shorter than one cycle. In the test modes ``clk_shift0`` stops during the reset (see the interface note for the phase of the fall), the stale sends are decided at the first two edges after release, and their flips are copied by the sixth edge. A flip that missed the wake would be accepted after it and answered normally, so the bound decides only between ERROR and a late but whole access.
 

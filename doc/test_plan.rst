@@ -159,7 +159,7 @@ A channel table write must reach its SRAM only if its answer is OKAY (interface 
 
 The run is in functional mode only and looks inside the design for ``host_request``. In zero-delay simulation the bridge's decision and the SRAM write fall at one edge exactly, so the run cannot show the capture window of that edge (design review, T1), nor, in the test modes, the gap between the ``clk_shift0`` edge that makes the answer final and partition N's write 10N ns later (T2).
 
-``make reset-skew`` reports what the run cannot: in flat timing of the final layout at the slow and fast corners, how much later, each against its own clock, a ``rst_meas_n`` fall reaches each partition's three commit flops than the bridge's ``ready`` flop. It is a report without a limit, and it fails where a flop or an arrival is missing, as it did on release 1.2's netlists, which have no commit flops. Release 1.2.1 gives 0.72 to 2.25 ns at the slow corner (release_121).
+``make reset-skew`` reports what the run cannot: in flat timing of the final layout at the slow and fast corners, how much later, each against its own clock, a ``rst_meas_n`` fall reaches each partition's three commit flops than the bridge's ``ready`` flop. It is a report without a limit, and it fails where a flop or an arrival is missing, as it did on release 1.2's netlists, which have no commit flops. Release 1.2.2 gives 0.105 to 1.200 ns at the slow corner (release_122), and release 1.2.1 gave 0.72 to 2.25 ns (release_121).
 
 What these runs do not show
 """""""""""""""""""""""""""

@@ -300,6 +300,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 22,635 and 6,722
      - 392,464 and 139,712
+   * - `release_122`_
+     - d3c3f93
+     - both
+     - release 1.2.2: one clean build of a new layout of both levels (leaf buffers near their branch buffers, band repair by the band's sinks only, mux and early-leaf balance in the top's hold stage), ``make signoff`` with ``--record``, ``signoff run --release`` on each level in both workloads, ``make handoff``; flat skew 0.450 ns, every sink in its band, partitions' medians within 0.033 ns, the top's hold cells at 7.01%; the first build, of 1cd5339, missed the medians' spread by 1 ps
+     - +0.209 partition, +0.154 top
+     - 0.000
+     - +0.137 / +0.015 partition, +0.243 / +0.044 top; flat test-mode hold +0.015 fast
+     - 0
+     - 0
+     - 22,625 and 6,656
+     - 392,253 and 138,843
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -326,3 +337,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _tree_1: tree_1.rst
 .. _release_12: release_12.rst
 .. _release_121: release_121.rst
+.. _release_122: release_122.rst
