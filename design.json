@@ -19,6 +19,7 @@
     "rtl/tia_channel.sv",
     "rtl/tia_sync.sv",
     "rtl/tia_reset_sync.sv",
+    "rtl/tia_reset_edge_sync.sv",
     "rtl/tia_clock_buffer.sv",
     "rtl/tia_clock_inverter.sv",
     "rtl/tia_clock_mux.sv",

@@ -1,7 +1,7 @@
 Tabor-TIA design review
 =======================
 
-The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. E1 to E5 come from the review of release 1.1's change to the bridge, which saw only the requirements, the interface note and the proposed fix with the two halves of the bridge. F1 to F7 come from the review of release 1.2's change to the bridge, which saw only the requirements, release 1.1's interface note and the written proposal for release 1.2, before its RTL. T1 to T4 come from the review of release 1.2.1's change to the channel's table writes, which saw only the requirements, release 1.2's interface note, the written proposal and its RTL with the surrounding units. The status column gives the state at the commit named in the README.
+The plan was reviewed against the requirements by reading only. Each finding below was shown with a concrete failing case, and the plan was then fixed. R1 to R7 come from the review of the first plan, and S1 to S3 from a second review of the revised plan. E1 to E5 come from the review of release 1.1's change to the bridge, which saw only the requirements, the interface note and the proposed fix with the two halves of the bridge. F1 to F7 come from the review of release 1.2's change to the bridge, which saw only the requirements, release 1.1's interface note and the written proposal for release 1.2, before its RTL. T1 to T4 come from the review of release 1.2.1's change to the channel's table writes, which saw only the requirements, release 1.2's interface note, the written proposal and its RTL with the surrounding units. G1 to G5 come from the review of release 1.2.3's change to the ``clk_meas`` reset, which saw only the requirements, release 1.2.2's interface note, the written proposal and the RTL around it, and worked its cases in small Icarus benches of its own. The status column gives the state at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +148,9 @@ The plan was reviewed against the requirements by reading only. Each finding bel
    * - T1
      - The table write and the bridge's final answer are decided at one edge by two flops far apart. A ``rst_meas_n`` fall inside that edge's capture window, widened by the reset's skew between the bridge's ``ready`` and the partition's commit flop, gives ERROR with the word changed or OKAY with the word unchanged, and the reset can clear the request address as the SRAM samples it. With one commit flop for all tables, a clearing address could also pass through another table's decode.
      - high
-     - One commit flop per table, so that no decode lies between the reset and a write enable. The window itself stays: closing it needs one flop to decide both the answer and the write. Without new partition pins that flop can only be the partition's commit flop: it would take no reset, the write's address and data would wait in flops that ``rst_meas_n`` does not clear, the acknowledgement would come from the commit flop and return through boundary flops without reset, and the bridge would refuse a request only once such an answer can no longer be on its way. This direction was worked out from the RTL and the reset skew of release 1.2.2; it has not been designed in detail or reviewed.
-     - ``make reset-skew`` measures the reset's skew between the two flops against their clocks: 0.105 to 1.200 ns at the slow corner in release 1.2.2 (0.72 to 2.25 ns in release 1.2.1). Zero-delay simulation cannot show the window, and no gate-level sweep with the layout's delays was run
-     - open, listed in ``signoff/pending``
+     - One commit flop per table, so that no decode lies between the reset and a write enable. The window itself stays: closing it needs one flop to decide both the answer and the write. Without new partition pins that flop can only be the partition's commit flop: it would take no reset, the write's address and data would wait in flops that ``rst_meas_n`` does not clear, the acknowledgement would come from the commit flop and return through boundary flops without reset, and the bridge would refuse a request only once such an answer can no longer be on its way. This direction was worked out from the RTL and the reset skew of release 1.2.2, and it was not taken. Release 1.2.3: the domain's reset is asserted at a clock edge as well as released (``u_scan_ctrl.u_meas_reset_sync``, three stages), so the bridge's ``ready``, the commit flops and every other register of the domain are cleared between the same two edges, and the decision needs no single flop. The review of that change gives G1 to G5.
+     - ``make reset-assert`` times the fall from the synchronizer through every clear of the domain to the SRAM enables and the top's registers without reset, at both corners (release_123), and ``make reset-crossing`` runs ``TABLE``. Release 1.2.2 measured 0.105 to 1.200 ns of skew between the two flops at the slow corner (``make reset-skew``)
+     - closed in release 1.2.3
    * - T2
      - In the test modes partition N writes 10N ns after the bridge's answer is final on ``clk_shift0``. Only the tester's rule (the fall 32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap, and a fall inside it gives OKAY with the word unchanged.
      - medium
@@ -162,13 +162,43 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - medium
      - None besides T1's.
      - as T1
-     - open, with T1
+     - closed with T1
    * - T4
      - The bench must kill mutants of the new logic: a commit one edge early or late changes only the outcome of reset falls, and a table read that commits writes stale data.
      - low
      - The ``TABLE`` run sweeps the fall in 1 ns steps across the commit edge and reads each word back.
      - ``make reset-crossing`` with release 1.2's strobes and a commit one edge early or late planted (all three fail); the read mutant is left to sign-off's mutants
      - early and late commits caught
+   * - G1
+     - The proposed rule for a transfer under way is off by one edge. A table write whose ``rst_meas_n`` falls just after edge P+1 enters reset at P+3, after the bridge took the answer at P+2, and ends with OKAY and the new word, where the proposed text predicts ERROR.
+     - medium
+     - The interface note states the rule in edges: OKAY if the bridge took the answer at edge E-1 or earlier, where E is the edge at which the domain enters reset. For a table write a fall after P+1 gives OKAY and one before gives ERROR, and a fall inside the capture window of P+1 ends either way with the word and the answer in agreement.
+     - ``make reset-crossing`` run ``TABLE`` (153 falls up to 50.5 ns end with ERROR and the old word, the later ones with OKAY and the new word)
+     - fixed
+   * - G2
+     - The stale-send margin shrinks by one period. After a one-cycle pulse, ``ready`` is low from E to E+1 only, so the wake's last copy of the request toggle reads what was sampled 8 periods less the reset's delay d after ``ready`` fell. With d above about 8 ns in the reviewer's bench, a request sent after ``ready`` fell was carried out after the wake and answered OKAY.
+     - medium
+     - ``WAKE_CYCLES`` goes from 8 to 9, which restores the 9 periods less d of release 1.2.2. ``ready`` rises at the thirteenth ``clk_meas`` edge after release (111 ns) and at the tenth ``clk_shift0`` edge in the test modes, and the interface note gives both. ``make reset-assert`` holds d within one period through the setup of ``refusing``.
+     - bench ``reset_meas`` with the new bounds, ``make reset-assert``
+     - fixed
+   * - G3
+     - The interface note's time base section still gives release at the second edge after ``rst_meas_n`` rises, so a bench that places TDC edges by it is one cycle off.
+     - medium
+     - The note gives the third edge, and the bench's time base model starts one cycle later.
+     - every case run of the bench (``workload``, ``forward``, ``gate``, ``tracking``, ``saturation``)
+     - fixed
+   * - G4
+     - The proposed check would time paths into registers that the same reset clears, which adds the reset tree to the filter and histogram paths, and its rule that only ``stage3`` drives a clear fails on the synchronizer's own stages.
+     - medium
+     - The check times the clear-arc paths only into endpoints that the reset does not clear: the SRAM enables and the top's registers without reset, with ``answer``, ``response_rdata`` and ``response_error`` left out because ``refusing`` masks what they take at E+1. It exempts the synchronizer's stages and instead requires that no timed path reach ``stage3``'s own clear.
+     - ``make reset-assert``, seen to fail on release 1.2.2's layout and on a delayed ``rst_n`` pin (``make reset-assert-fault``)
+     - fixed
+   * - G5
+     - The proposal took the handshake clear from the domain's delayed reset. Both pins low for one ``hclk`` cycle at power-up, which the note allows, then cleared nothing, and in four-state simulation the first read of ``ID`` never ended.
+     - medium
+     - The handshake clear stays on the pins (``hresetn | rst_meas_n``) as in release 1.2.2. The clear can then move the request toggle up to three edges before the domain enters reset. The toggle reaches ``request_sync`` two edges after the clear, at the earliest at the edge at which the domain enters reset, so a request taken there is cut by the reset before the next edge, and ``refusing`` aligns the toggles (specification, Host bridge across the two resets).
+     - ``make four-state-sim``, bench ``scan_shift``; the early toggle rests on argument
+     - fixed
 
 R1 IR split
 -----------

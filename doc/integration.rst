@@ -293,7 +293,7 @@ The constraints give the chip's share of each path crossing the block's edge. A 
      - mean ``clk_meas`` arrival
    * - ``rst_meas_n``
      - none
-     - at most 8.503 to the registers that it reaches directly, which in functional mode are the first stages of ``u_scan_ctrl.u_meas_reset_sync`` and ``u_handshake_reset_sync``
+     - at most 8.503 to the register that it reaches directly, which in functional mode is the first stage of ``u_scan_ctrl.u_meas_reset_sync``
      - the pin
 
 The TDC input window follows from the first row. The front end may change a TDC pin only between 0.0 and 3.4 ns after the mean ``clk_meas`` arrival, so every code must be stable from 3.4 ns after one edge until the next edge, 5.1 ns later. Because the front end's counter is balanced to the same mean, its own clock edge is the reference. The mean's delay from the ``clk_meas`` pin at each corner is given under Measurement clock.
@@ -318,8 +318,8 @@ The block has two reset pins, one for each functional clock domain. Each may be 
      - release
    * - ``clk_meas``: time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` side, interrupt status and all four partitions
      - ``rst_meas_n``
-     - asynchronous, at any time in functional mode, and in the test modes as given under Test
-     - through the two-flop synchronizer ``u_scan_ctrl.u_meas_reset_sync``, so the domain leaves reset at the second ``clk_meas`` rising edge after the pin rises, and the bridge takes requests from the eleventh edge on
+     - the pin may fall at any time in functional mode, and the three-stage synchronizer ``u_scan_ctrl.u_meas_reset_sync`` puts the domain into reset at the second ``clk_meas`` rising edge after the fall, or the third inside the first edge's capture window; in the test modes the pin acts at once, as given under Test
+     - through the same synchronizer, so the domain leaves reset at the third ``clk_meas`` rising edge after the pin rises (release 1.2.2: the second), and the bridge takes requests from the thirteenth edge on
    * - ``clk_fab``: AHB slave, the bridge's ``hclk`` state and ``held_error``, and the ``irq`` register
      - ``hresetn``
      - asynchronous, at least one ``hclk`` cycle low
@@ -336,13 +336,13 @@ Start-up
 
 1. Hold ``rst_meas_n`` and ``hresetn`` low, ``test_mode`` and ``scan_en`` low, and start ``clk_meas`` and ``hclk``. ``clk_test`` may run or stand still, because ``test_mode`` holds the divider.
 2. Release ``hresetn`` synchronously to ``hclk``, and ``rst_meas_n`` at any time. Their order is free.
-3. Transfers end with ERROR while the ``clk_meas`` domain is in reset, and a transfer whose address phase ends within 11 ``clk_meas`` periods (94 ns) after ``rst_meas_n`` rises may still do so. Reading ``ID`` (word 0x000, 0x5449_4101) until it answers OKAY shows that the domain is ready.
+3. Transfers end with ERROR while the ``clk_meas`` domain is in reset, and a transfer whose address phase ends within 13 ``clk_meas`` periods (111 ns) after ``rst_meas_n`` rises may still do so. Reading ``ID`` (word 0x000, 0x5449_4101) until it answers OKAY shows that the domain is ready.
 4. The SRAMs are not reset. Write ``CTRL.CLEAR`` and wait for ``IRQ_STATUS`` bit 2 (at most 520 ``clk_meas`` cycles) before the first acquisition.
 
 One domain alone
 ~~~~~~~~~~~~~~~~
 
-- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer that it has not sent with ERROR until the domain is back. A transfer under way when the reset falls ends with OKAY and its own data if the register bus had answered it and one more ``clk_meas`` edge had passed, and otherwise with ERROR and no effect. A request sent just before or during the reset is refused and never carried out after the domain wakes. From release 1.2.1 on, a channel table write changes its SRAM word at the edge at which its answer becomes final, so it too ends with OKAY and the new word or with ERROR and the old one, apart from a fall inside that edge's capture window (Corners and open items).
+- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer that it has not sent with ERROR until the domain is back. The domain enters reset two or three ``clk_meas`` edges after the pin falls and runs on until then. A transfer under way when the domain enters reset ends with OKAY and its own data if the register bus had answered it and one more ``clk_meas`` edge had passed, and otherwise with ERROR and no effect. A request sent just before or during the reset is refused and never carried out after the domain wakes. A channel table write changes its SRAM word at the edge at which its answer becomes final, so it too ends with OKAY and the new word or with ERROR and the old one. From release 1.2.3 on this holds at any phase of the fall, because the domain's reset leaves its synchronizer at a clock edge.
 - ``hresetn`` alone clears the AHB slave, the bridge's ``hclk`` state and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low. It leaves the bridge's handshake registers and every ``clk_meas`` register, and an acquisition or BIST in progress goes on. A request that the bridge had sent before the fall is carried out whole and its response is dropped, and one not yet sent has no effect. The first transfer in the first cycle after ``hresetn`` rises is taken, and the bridge holds it in wait states until the dropped response has returned.
 - Both resets low together also clear the handshake registers and return the bridge to its start state. The first transfer after them follows the rule for ``rst_meas_n``.
 
@@ -435,7 +435,7 @@ In the test modes both halves of the bridge run on ``clk_shift0``, and the teste
 - ``rst_meas_n`` falls 32 to 38 ns after a rising edge of ``clk_shift0``, between the ``clk_shift3`` edge and the next ``clk_shift0`` edge, while both flops of the divider are low. The fall clears the divider at once, and at another phase it could cut a shift clock's edge short and clock only some of the ``hclk`` side's flops. Its rise needs no phase, because the shift clocks stand still while it is low, and the release must reach every register within 20 ns (Test-mode budgets).
 - Both resets are low together for at least one ``clk_shift0`` cycle.
 
-After ``rst_meas_n`` rises, a transfer whose address phase ends at one of the first nine ``clk_shift0`` edges ends with ERROR, and from the tenth edge on transfers complete, in 13 ``clk_shift0`` cycles at a top register and 18 at a channel register. The test modes are left by lowering both resets as above and setting ``test_mode`` to 0 while both are low, which also meets step 4 of Entry and shift.
+After ``rst_meas_n`` rises, a transfer whose address phase ends at one of the first ten ``clk_shift0`` edges ends with ERROR, and from the eleventh edge on transfers complete (release 1.2.2: the tenth), in 13 ``clk_shift0`` cycles at a top register and 18 at a channel register. The test modes are left by lowering both resets as above and setting ``test_mode`` to 0 while both are low, which also meets step 4 of Entry and shift.
 
 Chains
 ~~~~~~
@@ -578,7 +578,7 @@ What was not checked, or rests on an estimate:
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
 - No Liberty view is written for the test modes, because their clocks are generated inside the block and ``write_timing_model`` relates arcs only to clocks on ports (Timing views). The chip times shift and capture from the stand-alone constraints with the netlists and parasitics.
-- A channel table write and its answer are decided at one ``clk_meas`` edge by flops in the partition and in the bridge. A ``rst_meas_n`` fall inside that edge's capture window, widened by the reset's skew between the two, can end with ERROR after the word changed or with OKAY and the old word (design review, T1). The reset reaches the partitions' commit flops 0.105 to 1.200 ns after the bridge's, against their clocks, at the slow corner (release_122, ``make reset-skew``; 0.72 to 2.25 ns in release_121), so in that span a fall ends with ERROR after the word changed. In the test modes partition N writes 10N ns after the answer is final, and only the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap (T2). ``make reset-crossing`` shows the functional case in zero-delay simulation only, and no gate-level or timing simulation of it was run. A host that must be sure of a table word after a ``rst_meas_n`` that may have cut its write can read it back.
+- From release 1.2.3 on the ``clk_meas`` domain's reset leaves its synchronizer at a clock edge, so a table write, a command and its answer are decided at one edge. That every SRAM enable and every top register without reset sees the reset at one edge is timed by ``make reset-assert`` on the flat final layout (run record release_123). The check leaves out the SRAMs' address and data pins, the partitions' pipeline registers without reset and the data of ``response_rdata`` and ``response_error``, on the arguments given in the specification (Host bridge across the two resets), and no gate-level simulation with the layout's delays was run. In the test modes partition N writes 10N ns after the answer is final, and only the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap (design review, T2).
 - The fixes of F1 and F4 (design review) rest on argument and rules of use, not on simulation. That ``hresetn`` can leave only ``commit`` metastable, with a cycle to settle before the request toggle flips, is argued in the specification (Host bridge across the two resets). That a fall of ``rst_meas_n`` cuts no shift-clock edge rests on the test-mode rule (Resets in the test modes). Zero-delay simulation shows neither a metastable flop nor a runt edge, and no gate-level or timing simulation of the reset crossings was run.
 - The top's mutant that holds ``handshake_clear_n`` at 1, so that the handshake registers are never cleared, survives the bench. After any reset of the ``clk_meas`` side the wake realigns the toggles, so the clearing matters only for flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce (test plan, Scan load and both resets).
 - The stricter antenna deck (``make antenna-strict``, a report) marks no shape in the partition alone, and 8 at the top with a ratio of 201.5 against 200, at one point inside partition 0 (release_122; release_121 had 16 at 208.2). Release 1.2 had 38 inside the SRAMs, up to 221.8, which the diodes beside the SRAMs' enable and address inputs removed. Sign-off's antenna check and the kit's deck pass.

@@ -109,7 +109,7 @@ Each ``tia_channel`` has the ports below. The functional buses are registered on
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - ``clk_meas`` in func, ``clk_shiftK`` in test modes; reset already synchronized
+     - ``clk_meas`` in func, ``clk_shiftK`` in test modes; reset already synchronized, in func asserted and released at ``clk_meas`` edges
    * - ``tdc_valid``, ``tdc_edge``, ``tdc_code``
      - in
      - 1, 1, 8
@@ -169,7 +169,7 @@ In test mode each partition's clock port gets its own shift clock through a cloc
 Time base and slots
 -------------------
 
-The time base counts ``clk_meas`` cycles. After ``rst_meas_n`` rises, its synchronizer releases the domain at the second rising edge of ``clk_meas``, and the time base reads 0 in the cycle that follows that edge, 1 after the third edge, and so on. An edge belongs to the cycle at whose end the ``tdcK_*`` pins are sampled, and its coarse time is the time base value of that cycle. A simulation that releases ``rst_meas_n`` away from a clock edge can therefore place every edge at a known coarse time.
+The time base counts ``clk_meas`` cycles. After ``rst_meas_n`` rises, its synchronizer releases the domain at the third rising edge of ``clk_meas`` (release 1.2.2: the second), and the time base reads 0 in the cycle that follows that edge, 1 after the fourth edge, and so on. An edge belongs to the cycle at whose end the ``tdcK_*`` pins are sampled, and its coarse time is the time base value of that cycle. A simulation that releases ``rst_meas_n`` away from a clock edge can therefore place every edge at a known coarse time.
 
 Resets
 ------
@@ -190,9 +190,9 @@ Resets
      - all of the above, and the bridge's request registers
      - SRAM contents
 
-``rst_meas_n`` is asserted asynchronously at any time and released through a two-flop synchronizer on ``clk_meas``. While the ``clk_meas`` domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. After release the bridge's ``clk_meas`` side takes no request until its ready flag rises at the eleventh ``clk_meas`` edge, and the ``hclk`` side learns of it through a two-flop synchronizer, so a transfer whose address phase ends within 11 ``clk_meas`` periods (94 ns) after ``rst_meas_n`` rises may still end with ERROR. Every later transfer completes normally. In the test modes a transfer whose address phase ends at one of the first nine ``clk_shift0`` edges after ``rst_meas_n`` rises ends with ERROR, and from the tenth edge on transfers complete (release 1.1: the first three edges).
+``rst_meas_n`` may fall at any time. In functional mode it is taken by a three-stage synchronizer on ``clk_meas``, whose output both asserts and releases the ``clk_meas`` domain's reset at clock edges. The domain enters reset at the second ``clk_meas`` edge after the fall, or at the third if the fall lies inside the first edge's capture window, and runs on until then. It leaves reset at the third edge after ``rst_meas_n`` rises (release 1.2.2: the second). A pulse of at least one ``clk_meas`` cycle always resets the domain, and ``clk_meas`` must run while ``rst_meas_n`` is low. While the domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. After release the bridge's ``clk_meas`` side takes no request until its ready flag rises at the thirteenth ``clk_meas`` edge, and the ``hclk`` side learns of it through a two-flop synchronizer, so a transfer whose address phase ends within 13 ``clk_meas`` periods (111 ns) after ``rst_meas_n`` rises may still end with ERROR (release 1.2.2: 11 periods, 94 ns). Every later transfer completes normally. In the test modes the synchronizer is bypassed and ``rst_meas_n`` acts at once. There a transfer whose address phase ends at one of the first ten ``clk_shift0`` edges after ``rst_meas_n`` rises ends with ERROR, and from the eleventh edge on transfers complete (release 1.2.2: the first nine edges).
 
-A transfer under way when ``rst_meas_n`` falls ends normally, with its own data, if the register bus had answered it and one more ``clk_meas`` edge had passed before the fall. Otherwise it ends with ERROR. This includes a transfer that the ``hclk`` side sends just after the fall, before it sees the domain in reset, or in the test modes at the first two ``clk_shift0`` edges after release. A transfer that ends with ERROR has had no effect. A write to a channel table (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) changes its SRAM word at the ``clk_meas`` edge at which its answer becomes final (release 1.2: two edges after the bridge issued it, up to five cycles before the answer), so a fall before that edge leaves the word and gives ERROR, and a later fall gives OKAY with the new word. A fall inside the capture window of that one edge, widened by the reset's skew between the bridge and the partition, can still end either way. A register that a write answered with ERROR had reached is cleared by the reset, and a ``CTRL`` or ``BIST_CTRL`` command answered with ERROR has not started, apart from a fall inside the capture window of the one edge that both starts it and decides its answer.
+Let E be the ``clk_meas`` edge at which the domain enters reset. A transfer under way then ends normally, with its own data, if the bridge took the register bus's answer at edge E-1 or earlier. Otherwise it ends with ERROR. For a table write, whose answer the bridge takes two edges after the partition gives it at edge P, a fall of ``rst_meas_n`` after P+1 therefore gives OKAY and one before P+1 gives ERROR. A fall inside the capture window of P+1 can end either way, with the word and the answer in agreement. This includes a transfer that the ``hclk`` side sends just after the domain enters reset, before it sees the domain in reset, or in the test modes at the first two ``clk_shift0`` edges after release. A transfer that ends with ERROR has had no effect. A write to a channel table (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) changes its SRAM word at the ``clk_meas`` edge at which its answer becomes final (release 1.2: two edges after the bridge issued it, up to five cycles before the answer), so it ends with OKAY and the new word or with ERROR and the old one. A register that a write answered with ERROR had reached is cleared by the reset, and a ``CTRL`` or ``BIST_CTRL`` command answered with ERROR has not started. Up to release 1.2.2 the domain's reset followed ``rst_meas_n`` at any phase, and a fall inside the capture window of the edge that decides a table write or a command could end either way.
 
 ``hresetn`` is asserted at any phase of ``hclk`` and must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. ``hresetn`` alone does not clear the bridge's request registers, which the ``clk_meas`` side reads, so it has no effect on a request that has been sent. If the bridge had sent a request before ``hresetn`` fell, the ``clk_meas`` side carries it out whole and its response is discarded. The next transfer waits for that response before the bridge sends it. An interrupted write therefore either completes whole or, if it had not been sent, has no effect. Both resets low together clear the request registers and return the bridge to its start state, and the first transfer after them follows the rule for ``rst_meas_n`` above.
 
@@ -448,7 +448,7 @@ Where requests meet
    * - ``hresetn`` with a request sent to the ``clk_meas`` side
      - that access completes whole, its response is dropped, the next access follows it
    * - ``rst_meas_n`` during a transfer
-     - OKAY with the transfer's own data if the register bus had answered and one more ``clk_meas`` edge had passed, otherwise ERROR with no effect
+     - OKAY with the transfer's own data if the bridge took the answer at least one ``clk_meas`` edge before the edge at which the domain enters reset, otherwise ERROR with no effect
    * - a bin count or pattern count at its maximum
      - it stays there; the pattern sum stops with its count; the sticky flag in ``STATUS`` is set
 

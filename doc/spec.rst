@@ -157,31 +157,41 @@ The host bridge crosses between the clock domains and between their resets. Its 
    * - ``commit``, ``request_toggle``, the request fields, the response and ready synchronizers
      - ``hclk``
      - both resets low together, released on ``hclk`` by ``u_handshake_reset_sync``
+   * - ``u_scan_ctrl.u_meas_reset_sync``: ``stage1``
+     - ``clk_meas``
+     - ``rst_meas_n``, at once
+   * - ``u_scan_ctrl.u_meas_reset_sync``: ``stage2``, ``stage3``
+     - ``clk_meas``
+     - in the test modes only, while ``rst_meas_n`` is low
    * - ``ready``, ``wake_count``, ``request_seen``, ``host_*``
      - ``clk_meas``
-     - ``rst_meas_n``, released by the domain's reset synchronizer
+     - the domain's reset from ``stage3``
    * - request synchronizer, ``refusing``, ``answer``, ``answer_held``, ``response_toggle``, ``response_error``, ``response_rdata``
      - ``clk_meas``
      - none
    * - each channel's ``table_answered``, ``hist_commit``, ``sum_commit``, ``count_commit``
      - ``clk_meas`` (the partition's clock)
-     - ``rst_meas_n``, at once
+     - the domain's reset from ``stage3``
+
+The ``clk_meas`` domain's reset leaves ``u_scan_ctrl.u_meas_reset_sync`` at a clock edge in both directions. ``stage1`` is cleared by ``rst_meas_n`` at once and set at each edge, so it holds a pulse of any length until the next edge. ``stage2`` and ``stage3`` take it without reset, and ``stage3`` drives the clear of every ``clk_meas`` register of the top and of the four partitions. In functional mode the domain therefore enters reset just after the second ``clk_meas`` edge after the fall of ``rst_meas_n`` (the third, if the fall lies inside the first edge's capture window, where ``stage2`` may go metastable and has a whole cycle to settle), and leaves it just after the third edge after the rise. A pulse of at least one cycle always reaches the domain. A shorter one can be missed when it ends before the edge that follows its fall and the fall lies inside that edge's capture window. The clock runs on in functional mode, so the domain always gets those edges. In the test modes the synchronizer is bypassed and ``rst_meas_n`` clears the domain directly. There ``stage2`` and ``stage3`` are also held at 0 while ``rst_meas_n`` is low, so that when ``test_mode`` falls inside a reset after a scan load, the domain's reset stays low.
+
+Because the reset leaves one flop at edge E and its tree is shorter than a cycle, every ``clk_meas`` register is cleared between E and E+1. Every register and SRAM samples the values from before the reset at E and the reset values at E+1, as with a synchronous reset. This rests on timing that sign-off does not check, since its timer leaves out the registers' clear-to-Q arcs. ``make reset-assert`` times it flat on the final layout at both corners: from ``stage3`` through every clear pin of the domain to every SRAM enable (``MEN``, ``WEN``, ``REN``, ``BIST_EN`` and the BIST enables) and to the data pins of the top's registers without reset, setup at E+1 and hold at E. It also fails when any clear pin of the domain is reached from anything but ``stage3``. The SRAMs' address and data pins are left out, because every SRAM enable comes from registers that the reset clears to 0, so no access starts at E+1 once the enables meet the check. The partitions' registers without reset are pipeline stages whose values are used only under valid flags that the reset clears. ``answer``, ``response_rdata`` and ``response_error`` are left out as well. ``refusing``, which the fall of ``ready`` sets at E+1 and which the check times, holds the response toggle from E+2 until the wake has ended, so nothing that they take at E+1 ever reaches the ``hclk`` side.
 
 ``hresetn`` alone touches no register that the ``clk_meas`` side reads, and ``rst_meas_n`` alone touches none that the ``hclk`` side reads but ``ready``. Every register that decides a change of ``request_toggle`` or ``response_toggle`` is a flop that the other side's reset never reaches, or one that a reset can only leave metastable for a whole cycle before the toggle moves, so neither toggle can be seen as two flips.
 
 While ``hresetn`` alone is low, the ``clk_meas`` side runs on. It finishes an access that it has taken and answers it, and the ``hclk`` side drops that answer. The request toggle and fields keep their values, so the ``clk_meas`` side never takes a field as it changes. After release the ``hclk`` side holds a new transfer in wait states until the response toggle equals the request toggle, and only then loads and sends it. A reset at the load edge stops the send that would follow. At the decision edge it can only leave ``commit`` metastable, which settles before the toggle flips, so the whole request is sent or none of it. At the flip edge it reaches nothing that the flip reads.
 
-While ``rst_meas_n`` alone is low, the ``hclk`` side sees ``ready`` low through its synchronizer and ends every transfer that it has not sent with ERROR. A request that it has sent ends only when the response toggle moves, so an answer given before the reset is still delivered with its own data. The ``clk_meas`` side gives every request without an answer an ERROR answer of its own. ``refusing`` is a flop that samples whether ``ready`` will be low after each edge, so it is high at every edge in reset (the clock runs on in functional mode) and at every edge of the wake. At each such edge the side copies the synchronized request toggle into ``response_toggle`` and sets ``response_error`` if the copy moves it. An answer taken from the register bus at edge e1 flips the toggle at e3 only if ``refusing`` is low there, that is if ``ready`` was still high after e2. A reset at or before e2 may have cut the capture, so the answer is dropped and refused instead.
+While the domain is in reset, the ``hclk`` side sees ``ready`` low through its synchronizer and ends every transfer that it has not sent with ERROR. A request that it has sent ends only when the response toggle moves, so an answer given before the reset is still delivered with its own data. The ``clk_meas`` side gives every request without an answer an ERROR answer of its own. ``refusing`` is a flop that samples whether ``ready`` will be low after each edge, so it is high at every edge in reset (the clock runs on in functional mode) and at every edge of the wake. At each such edge the side copies the synchronized request toggle into ``response_toggle`` and sets ``response_error`` if the copy moves it. An answer taken from the register bus at edge e1 flips the toggle at e3 only if ``refusing`` is low there, that is if ``ready`` was still high after e2. A reset at or before e2 may have cut the capture, so the answer is dropped and refused instead.
 
-A channel table write (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) writes its SRAM at that same edge e2, so that the word changes exactly when the answer becomes final. The partition answers at edge P, the top's boundary register takes the answer at P+1 and the bridge's ``answer`` at P+2 (e1), and ``refusing`` decides at P+3 (e2). ``table_answered`` is set at P+1 and the table's commit flop at P+2, and the commit flop drives the SRAM's write enable into edge P+3. Both are cleared at once by ``rst_meas_n``. A fall before P+3 therefore leaves the word and gives ERROR, and a later fall gives OKAY with the new word. The request address and data registers hold until the next request, which the bridge sends only after the answer. In the test modes the partition's edges come 0 to 30 ns after the matching ``clk_shift0`` edge, and the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps the fall outside every clock's edge of that cycle, so the count of edges decides as it does in functional mode.
+A channel table write (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) writes its SRAM at that same edge e2, so that the word changes exactly when the answer becomes final. The partition answers at edge P, the top's boundary register takes the answer at P+1 and the bridge's ``answer`` at P+2 (e1), and ``refusing`` decides at P+3 (e2). ``table_answered`` is set at P+1 and the table's commit flop at P+2, and the commit flop drives the SRAM's write enable into edge P+3. Both are cleared by the domain's reset between the same two edges. If the domain enters reset at P+2 or earlier, the word is left and the write ends with ERROR, and if it enters reset at P+3 or later, the write ends with OKAY and the new word. The commands of ``CTRL`` and ``BIST_CTRL`` are decided the same way, since their command flops and ``ready`` are cleared together. The request address and data registers hold until the next request, which the bridge sends only after the answer. In the test modes the partition's edges come 0 to 30 ns after the matching ``clk_shift0`` edge, and the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps the fall outside every clock's edge of that cycle, so the count of edges decides as it does in functional mode.
 
-One case is left. A fall inside the capture window of edge P+3, widened by the difference between the reset's arrival at the bridge's ``ready`` and at the partition's commit flop, can still give ERROR with the word changed or OKAY with the word unchanged, and the reset can clear the request address while the SRAM samples it. Zero-delay simulation cannot show this window. In release 1.2.2 the fall reaches the partitions' commit flops 0.105 to 1.200 ns after the bridge's ``ready`` flop, each against its own clock, at the slow corner and 0.113 to 0.523 ns at the fast corner (``make reset-skew``; release 1.2.1 gave 0.72 to 2.25 ns and 0.33 to 0.87 ns), so a fall in that span before the commit edge ends with ERROR after the word changed.
+Up to release 1.2.2 the domain's reset followed ``rst_meas_n`` at any phase, and a fall inside the capture window of P+3, widened by the reset's skew between ``ready`` and the partitions' commit flops (0.105 to 1.200 ns at the slow corner in release 1.2.2), could end with ERROR after the word changed. From release 1.2.3 on the reset leaves ``stage3`` at an edge, and ``make reset-assert`` shows that every SRAM enable and every top register without reset sees it at one edge.
 
-After release the wake copies the synchronized request toggle into ``request_seen`` at every edge until ``ready`` rises, so a request sent just before or during the reset is refused and never carried out. ``ready`` rises at the eleventh ``clk_meas`` edge after release in functional mode (two in the reset synchronizer, then ``wake_count`` from 0 to 8) and at the ninth ``clk_shift0`` edge in the test modes, where the synchronizer is bypassed. Until the ready synchronizer shows the fall, the ``hclk`` side can still decide a send, and the toggle then flips one edge later. In functional mode that last flip comes within 3 ``hclk`` periods and 3 ns of the fall (63 ns). The copy at the eleventh edge reads what the request synchronizer's first stage took at the ninth edge, at least 8 ``clk_meas`` periods less the synchronizer's capture window and the domain's skew (67 ns) after the fall, even for a pulse shorter than one cycle. In the test modes ``clk_shift0`` stops during the reset (see the interface note for the phase of the fall), the stale sends are decided at the first two edges after release, and their flips are copied by the sixth edge. A flip that missed the wake would be accepted after it and answered normally, so the bound decides only between ERROR and a late but whole access.
+After release the wake copies the synchronized request toggle into ``request_seen`` at every edge until ``ready`` rises, so a request sent just before or during the reset is refused and never carried out. ``ready`` rises at the thirteenth ``clk_meas`` edge after release in functional mode (three in the reset synchronizer, then ``wake_count`` from 0 to 9) and at the tenth ``clk_shift0`` edge in the test modes, where the synchronizer is bypassed. Until the ready synchronizer shows the fall, the ``hclk`` side can still decide a send, and the toggle then flips one edge later. In functional mode that last flip comes within 3 ``hclk`` periods and 3 ns of the fall of ``ready`` (63 ns). ``ready`` falls at a delay d after the edge E at which the domain enters reset, and the shortest reset releases the domain at E+1. The copy at the edge at which ``ready`` rises then reads what the request synchronizer's first stage took at E+9, 9 ``clk_meas`` periods less d, the synchronizer's capture window and the domain's skew after ``ready`` fell. ``make reset-assert`` holds d within one period through the setup of ``refusing``, which leaves at least 6 ns over the 63 ns. Release 1.2.2 had eight cycles of wake and a reset that fell with the pin, so one more cycle of wake keeps its margin. In the test modes ``clk_shift0`` stops during the reset (see the interface note for the phase of the fall), the stale sends are decided at the first two edges after release, and their flips are copied by the sixth edge. A flip that missed the wake would be accepted after it and answered normally, so the bound decides only between ERROR and a late but whole access.
 
 The slave reads ``held_error``, which takes ``response_error`` at every ``hclk`` edge but the one that forwards a response. ``response_error`` settles no later than ``response_toggle`` moves, so ``held_error`` has had a full cycle when the slave samples it, and ``response_rdata`` is still from the answer.
 
-Both resets low together clear both sides' handshake registers. The wake then aligns ``response_toggle`` with the request toggle at 0. A test mode is entered and left only while both resets are low, so the clock muxes switch while every bridge register on ``hclk`` and the ``clk_meas`` registers that drive the register bus are held in reset. The unreset ``clk_meas`` registers may take a stray value then, and the wake aligns them before ``ready`` rises. Every bridge register is on a scan chain, so after the chains have been loaded both resets must be low together once before the AHB port is used.
+Both resets low together clear both sides' handshake registers. The ``hclk`` side's are cleared as soon as both pins are low, while the ``clk_meas`` side enters reset two or three edges after the fall of ``rst_meas_n``. A request toggle that the clear moves reaches ``request_sync`` two edges after the clear, at the earliest at the edge at which the domain enters reset. A request taken there is cut by the reset before the next edge, and ``refusing`` then aligns ``response_toggle`` with the toggle, so the clear carries out nothing. The wake then aligns ``response_toggle`` with the request toggle at 0. A test mode is entered and left only while both resets are low, so the clock muxes switch while every bridge register on ``hclk`` and the ``clk_meas`` registers that drive the register bus are held in reset. The unreset ``clk_meas`` registers may take a stray value then, and the wake aligns them before ``ready`` rises. Every bridge register is on a scan chain, so after the chains have been loaded both resets must be low together once before the AHB port is used.
 
 Timing budgets
 --------------

@@ -35,7 +35,7 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
    * - ``bist``
      - March C- on all twelve SRAMs with no fail flag, the cycle count within 5% of 10,300, the tables overwritten, and a BIST cut by ``rst_meas_n``, which must leave ones below one address in every SRAM.
    * - ``scan_shift``
-     - 400 shift cycles of random scan data with ``scan_phase`` checked at every ``clk_test`` edge, and random AHB inputs on ``clk_shift0`` meanwhile. Both resets are then applied together as the interface note requires after a load, and the first transfers, from the tenth ``clk_shift0`` edge after release, must end OKAY with the right data. In capture mode the host port runs on ``clk_shift0``, each partition takes its TDC pins only at its own phase, host reads never return the word stored in the SRAM, and a BIST sets all twelve fail flags. After test mode the SRAM words written before it are still there.
+     - 400 shift cycles of random scan data with ``scan_phase`` checked at every ``clk_test`` edge, and random AHB inputs on ``clk_shift0`` meanwhile. Both resets are then applied together as the interface note requires after a load, and the first transfers, from the eleventh ``clk_shift0`` edge after release, must end OKAY with the right data. In capture mode the host port runs on ``clk_shift0``, each partition takes its TDC pins only at its own phase, host reads never return the word stored in the SRAM, and a BIST sets all twelve fail flags. After test mode the SRAM words written before it are still there.
    * - ``regs``
      - ID and reset values, read-back of every RW register, ERROR for read-only writes, unmapped words, sizes and alignment, IDLE and BUSY, the calibration table, and the interrupt.
    * - ``window``
@@ -94,9 +94,9 @@ The second part of ``reset_meas`` writes ``GATE_LENGTH``, ``GATE_START_LO``, cha
 
 - In functional mode the fall is swept from 28.75 ns before to 21.25 ns after the ``hclk`` edge of the address phase in 2.5 ns steps, with pulses of 1, 4, 8.5 and 15 ns (84 writes). The falls lie 1.25 ns off the ``hclk`` grid, so none meets an edge.
 - In capture mode the fall comes 2.5 to 37.5 ns after a ``clk_shift0`` edge, for 2 or 6 ``clk_test`` edges, with the address phase at the edge before the pulse or at the first edge after release (24 writes).
-- In capture mode a read of ``ID`` has its address phase at the ninth ``clk_shift0`` edge after release, and another at the tenth.
+- In capture mode a read of ``ID`` has its address phase at the tenth ``clk_shift0`` edge after release, and another at the eleventh.
 
-``rst_meas_n`` clears every register written here, so a write that it answers with ERROR must read the reset value after release, since it was either refused or cleared. A write answered OKAY must read its word or the reset value. A write that a pulse cuts in capture mode must end with ERROR. Every read-back comes after the interface's bound and must end OKAY, the read at the ninth edge must end with ERROR, and the one at the tenth OKAY with the ID word (interface note, Resets). Each sweep must contain writes answered with ERROR, so that the rule is tried. The part needs nothing inside the design, so it runs in sign-off on RTL and on both netlists, and mutants see it. Sign-off's faults check requires ``reset_meas`` to fail on release 1.1's bridge.
+``rst_meas_n`` clears every register written here, so a write that it answers with ERROR must read the reset value after release, since it was either refused or cleared. A write answered OKAY must read its word or the reset value. A write that a pulse cuts in capture mode must end with ERROR. Every read-back comes after the interface's bound and must end OKAY, the read at the tenth edge must end with ERROR, and the one at the eleventh OKAY with the ID word (interface note, Resets). Each sweep must contain writes answered with ERROR, so that the rule is tried. The part needs nothing inside the design, so it runs in sign-off on RTL and on both netlists, and mutants see it. Sign-off's faults check requires ``reset_meas`` to fail on release 1.1's bridge.
 
 .. list-table:: ``reset_meas`` (``signoff run signoff/tia_top.toml -j 4 --only lock,design,bench``, and ``--only faults`` for the planted bridge)
    :header-rows: 1
@@ -104,7 +104,7 @@ The second part of ``reset_meas`` writes ``GATE_LENGTH``, ``GATE_START_LO``, cha
    * - RTL
      - functional mode, writes answered ERROR and carried out
      - capture mode, the same
-     - read at the ninth edge
+     - read at the last ERROR edge (ninth, from release 1.2.3 on tenth)
      - verdict
    * - release 1.2
      - 84 of 84, none carried out
@@ -122,7 +122,7 @@ Interrupted writes (E2)
 
 ``make reset-crossing`` runs a bench of its own, ``tb/tia_reset_cross_tb.sv``, with Icarus Verilog and the kit's cell and SRAM models (``scripts/reset_crossing.sh``). It builds copies of ``rtl/``: one as it stands, which must pass E3, E2 and ``TABLE``, one with release 1.1's bridge planted, which must fail E3 and E2, and three with a table write fault planted (release 1.2's strobes, a commit one edge early, a commit one edge late), each of which must fail ``TABLE``. A run that cannot decide fails the target, which covers a patch that does not apply, a build error, a crash, a time-out (300 s) and a missing verdict line. The target is not part of CI.
 
-Its E3 is the sweep of ``reset_meas`` without the reads at the ninth and tenth edge. E2 writes channel 1 and channel 2 ``UI_INIT`` and ``GATE_LENGTH`` (8 writes) with ``hresetn`` falling 50 ps after the ``clk_meas`` edge at which the bridge takes the write. An interrupted write must complete whole or have no effect, which is read back over every word that a partial address can reach.
+Its E3 is the sweep of ``reset_meas`` without the reads at the tenth and eleventh edge. E2 writes channel 1 and channel 2 ``UI_INIT`` and ``GATE_LENGTH`` (8 writes) with ``hresetn`` falling 50 ps after the ``clk_meas`` edge at which the bridge takes the write. An interrupted write must complete whole or have no effect, which is read back over every word that a partial address can reach.
 
 Zero-delay simulation alone cannot show E2, because a flop there takes the value that its input had before the edge, however soon after the edge the input changes. The run rests on a bench model of the capture window of the ``clk_meas`` flops that take the request fields (``host_write``, ``host_address`` and ``host_wdata``, taken at the edge after which ``host_request`` is high):
 
@@ -132,34 +132,36 @@ Zero-delay simulation alone cannot show E2, because a flop there takes the value
 
 In release 1.1 ``hresetn`` clears the request fields, so the model acts at the 8 edges of the trials and a partial write can land. In release 1.2 ``hresetn`` alone leaves the fields, so nothing changes within any window. The model then has nothing to act on, and E2 passes for that reason, not because of how a flop would resolve. The run shows that the RTL no longer changes the fields around the capture. It does not show how a real flop behaves, and no timing simulation was run.
 
-``make reset-crossing`` on commit 87393bd, release 1.2.1 (57 s):
+``make reset-crossing`` on the RTL of release 1.2.3 (33 s):
 
 .. code-block:: text
 
    pass E3 main: none of 108 writes answered ERROR was carried out (24 in capture mode, 84 in functional mode, 108 trials)
    pass E2 main: 8 interrupted writes completed whole or had no effect (capture model random, seed 1, acted at 0 of 506 loading edges)
-   pass TABLE main: none of 204 writes answered ERROR changed its word (240 trials)
-   caught E3 release 1.1 bridge: 43 violations, 43 writes answered ERROR were carried out (24 of 24 in capture mode, 19 of 84 in functional mode)
+   pass TABLE main: none of 153 writes answered ERROR changed its word (240 trials)
+   caught E3 release 1.1 bridge: 46 violations, 46 writes answered ERROR were carried out (24 of 24 in capture mode, 22 of 84 in functional mode)
    caught E2 release 1.1 bridge: 2 of 8 interrupted writes took effect in part (2 violations; capture model random, seed 1, acted at 8 of 506 loading edges)
-   caught TABLE release 1.2 table writes: 126 violations, 126 of 204 writes answered ERROR changed their word (HIST 42, PAT_SUM 42, PAT_COUNT 42), for falls 26.5 to 67.5 ns after the issue edge
-   caught TABLE table commit early: 24 violations, 24 of 204 writes answered ERROR changed their word (HIST 8, PAT_SUM 8, PAT_COUNT 8), for falls 60.5 to 67.5 ns after the issue edge
-   caught TABLE table commit late: 27 violations, none of 204 writes answered ERROR changed its word
+   caught TABLE release 1.2 table writes: 126 violations, 126 of 153 writes answered ERROR changed their word (HIST 42, PAT_SUM 42, PAT_COUNT 42), for falls 9.5 to 50.5 ns after the issue edge
+   caught TABLE table commit early: 24 violations, 24 of 153 writes answered ERROR changed their word (HIST 8, PAT_SUM 8, PAT_COUNT 8), for falls 43.5 to 50.5 ns after the issue edge
+   caught TABLE table commit late: 27 violations, none of 153 writes answered ERROR changed its word
+
+The planted release 1.1 bridge keeps release 1.2.3's reset synchronizer, since the patch covers the bridge and its wiring only.
 
 Scan load and both resets (F3)
 """"""""""""""""""""""""""""""
 
-After the chains have been loaded, ``hresetn`` and ``rst_meas_n`` must be low together once before the AHB port is used (interface note, Resets). In RTL the chains are not stitched, so ``scan_in`` reaches no flop and a load cannot disturb the bridge. Instead, ``scan_shift`` drives the AHB inputs with random values at every falling edge of ``clk_shift0`` through its 400 shift cycles: select, transfer type, direction, size, an address in the top or a channel window, and data. The slave and both halves of the bridge are left wherever that traffic takes them, with transfers cut at any point. In the netlist the flops shift and ignore these inputs. The run then applies both resets as the note times them (``hresetn`` 8 ns and ``rst_meas_n`` 35 ns after a ``clk_shift0`` edge, both low for 50 ns, ``hresetn`` released first) and stays in capture mode. Five transfers follow back to back from the tenth ``clk_shift0`` edge after release: reads of ``ID`` and channel 1 ``UI_INIT``, a write and read of ``GATE_LENGTH``, and a read of channel 3 ``HIST[300]``. Each must end OKAY, the register reads with their right words and the SRAM read with anything but the stored word, since the SRAMs are held off. The marker words read after test mode also show that none of the random writes reached an SRAM.
+After the chains have been loaded, ``hresetn`` and ``rst_meas_n`` must be low together once before the AHB port is used (interface note, Resets). In RTL the chains are not stitched, so ``scan_in`` reaches no flop and a load cannot disturb the bridge. Instead, ``scan_shift`` drives the AHB inputs with random values at every falling edge of ``clk_shift0`` through its 400 shift cycles: select, transfer type, direction, size, an address in the top or a channel window, and data. The slave and both halves of the bridge are left wherever that traffic takes them, with transfers cut at any point. In the netlist the flops shift and ignore these inputs. The run then applies both resets as the note times them (``hresetn`` 8 ns and ``rst_meas_n`` 35 ns after a ``clk_shift0`` edge, both low for 50 ns, ``hresetn`` released first) and stays in capture mode. Five transfers follow back to back from the eleventh ``clk_shift0`` edge after release: reads of ``ID`` and channel 1 ``UI_INIT``, a write and read of ``GATE_LENGTH``, and a read of channel 3 ``HIST[300]``. Each must end OKAY, the register reads with their right words and the SRAM read with anything but the stored word, since the SRAMs are held off. The marker words read after test mode also show that none of the random writes reached an SRAM.
 
-The top's mutants run leaves ``handshake_clear_n`` stuck at 1 in ``tia_top`` as a survivor, and this part does not catch it. We built the bench on a copy of ``rtl/`` with that change, and ``scan_shift`` passed from a start of zeros and of ones. We found no sequence that the interface note allows in which the mutant changes a pin in zero-delay simulation. After any reset of the ``clk_meas`` side, the wake copies the synchronized request toggle into ``response_toggle`` and ``request_seen`` whatever its level, so the toggles agree again before ``ready`` rises. ``commit`` falls at the first edge, since ``hresetn`` clears the state that sets it. In the test modes a stale ``ready_sync`` or ``response_sync`` is replaced within two ``clk_shift0`` edges, and a transfer taken before the tenth edge ends with ERROR either way. The clearing guards against flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce.
+The top's mutants run leaves ``handshake_clear_n`` stuck at 1 in ``tia_top`` as a survivor, and this part does not catch it. We built the bench on a copy of ``rtl/`` with that change, and ``scan_shift`` passed from a start of zeros and of ones. We found no sequence that the interface note allows in which the mutant changes a pin in zero-delay simulation. After any reset of the ``clk_meas`` side, the wake copies the synchronized request toggle into ``response_toggle`` and ``request_seen`` whatever its level, so the toggles agree again before ``ready`` rises. ``commit`` falls at the first edge, since ``hresetn`` clears the state that sets it. In the test modes a stale ``ready_sync`` or ``response_sync`` is replaced within two ``clk_shift0`` edges, and a transfer taken before the eleventh edge ends with ERROR either way. The clearing guards against flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce.
 
 Table writes cut by ``rst_meas_n`` (TABLE)
 """"""""""""""""""""""""""""""""""""""""""
 
-A channel table write must reach its SRAM only if its answer is OKAY (interface note, Resets). The run ``TABLE`` of ``make reset-crossing`` writes channel 1 ``HIST[0x123]``, ``PAT_SUM[0x45]`` and ``PAT_COUNT[0x67]``, each preset to a known word, and lowers ``rst_meas_n`` for 15 ns at 0.5 to 79.5 ns after the ``clk_meas`` edge at which the bridge raises ``host_request`` for the write, in 1 ns steps (240 writes). After release each word is read back. Only OKAY with the new word and ERROR with the old one pass. A bench error or a sweep without both answers makes the run undecided. In release 1.2.1 the 204 falls up to 67.5 ns end with ERROR and the old word and the 36 later ones with OKAY and the new word. Release 1.2 wrote the word at the third edge, so 126 falls from 26.5 ns on ended with ERROR after the word had changed. A commit one edge early shows 24 such falls, and one edge late gives 27 writes answered OKAY with the old word.
+A channel table write must reach its SRAM only if its answer is OKAY (interface note, Resets). The run ``TABLE`` of ``make reset-crossing`` writes channel 1 ``HIST[0x123]``, ``PAT_SUM[0x45]`` and ``PAT_COUNT[0x67]``, each preset to a known word, and lowers ``rst_meas_n`` for 15 ns at 0.5 to 79.5 ns after the ``clk_meas`` edge at which the bridge raises ``host_request`` for the write, in 1 ns steps (240 writes). After release each word is read back. Only OKAY with the new word and ERROR with the old one pass. A bench error or a sweep without both answers makes the run undecided. In release 1.2.3 the 153 falls up to 50.5 ns end with ERROR and the old word and the 87 later ones with OKAY and the new word. The boundary lies 17 ns earlier than in release 1.2.1 (67.5 ns), because the domain enters reset two edges after the fall. Release 1.2 wrote the word at the third edge, so 126 falls from 9.5 ns on end with ERROR after the word has changed. A commit one edge early shows 24 such falls, and one edge late gives 27 writes answered OKAY with the old word.
 
-The run is in functional mode only and looks inside the design for ``host_request``. In zero-delay simulation the bridge's decision and the SRAM write fall at one edge exactly, so the run cannot show the capture window of that edge (design review, T1), nor, in the test modes, the gap between the ``clk_shift0`` edge that makes the answer final and partition N's write 10N ns later (T2).
+The run is in functional mode only and looks inside the design for ``host_request``. In zero-delay simulation every flop of the domain sees the reset at one edge, so the run shows the order of the decisions but not that the layout clears them between the same two edges, which ``make reset-assert`` times (below). Nor does it show, in the test modes, the gap between the ``clk_shift0`` edge that makes the answer final and partition N's write 10N ns later (design review, T2).
 
-``make reset-skew`` reports what the run cannot: in flat timing of the final layout at the slow and fast corners, how much later, each against its own clock, a ``rst_meas_n`` fall reaches each partition's three commit flops than the bridge's ``ready`` flop. It is a report without a limit, and it fails where a flop or an arrival is missing, as it did on release 1.2's netlists, which have no commit flops. Release 1.2.2 gives 0.105 to 1.200 ns at the slow corner (release_122), and release 1.2.1 gave 0.72 to 2.25 ns (release_121).
+``make reset-assert`` times what the run cannot, on the flat final layout at the slow and fast corners, with the kit's clear-to-Q arcs enabled: from ``u_scan_ctrl.u_meas_reset_sync.stage3`` through every clear pin of the domain to every SRAM enable and to the data pins of the top's registers without reset, setup at the next edge and hold at the same edge (specification, Host bridge across the two resets). It fails when any clear pin of the domain is reached from another source, when a path, an SRAM or a slack is missing, or when a slack is negative. It also prints the setup and hold of each deciding pair, the bridge's ``ready`` into ``refusing`` and each partition's commit flops into their SRAM's port B enable. Run with ``SOURCE=u_scan_ctrl.u_meas_reset_sync.stage2`` on release 1.2.2's layout, it fails, because there the stage that drives the domain's clears is itself cleared by ``rst_meas_n`` (run record release_123). ``make reset-assert-fault``, part of ``make check-faults``, must see it pass on the final layout and fail at the slow corner on a copy with 20 delay cells ahead of partition 3's ``rst_n`` pin. Release 1.2.2 measured instead, with ``make reset-skew``, how far apart the fall reached the bridge's ``ready`` and the commit flops against their clocks (0.105 to 1.200 ns at the slow corner, release_122).
 
 What these runs do not show
 """""""""""""""""""""""""""

@@ -36,17 +36,17 @@ define checks_run
 		if [ -f $$file ]; then echo "input: $$file"; else echo "FAIL $(1): $$file not found"; fi; \
 	done > $(CHECKS_WORK)/$(1).log; \
 	if grep -q '^FAIL' $(CHECKS_WORK)/$(1).log; then status=1; else $(2) >> $(CHECKS_WORK)/$(1).log 2>&1; status=$$?; fi; \
-	grep -E '^(PASS|FAIL|error|input|clock_report|insertion|skew|nominal|arrival)' $(CHECKS_WORK)/$(1).log; \
+	grep -E '^(PASS|FAIL|error|input|clock_report|insertion|skew|nominal|arrival|clear pins|endpoints|slack|pair)' $(CHECKS_WORK)/$(1).log; \
 	grep -qE '^(PASS|FAIL)' $(CHECKS_WORK)/$(1).log || { echo "FAIL $(1): no verdict, see $(CHECKS_WORK)/$(1).log"; status=1; }; \
 	exit $$status
 endef
 
 .PHONY: checks check-chains scan-shift-sim scan-shift-sim-channel scan-shift-sim-top four-state-sim \
 	clock-report clock-report-channel clock-report-top clock-report-top-slow clock-report-top-typ clock-report-top-fast \
-	hold-buffers check-channels flat-timing check-faults
+	hold-buffers check-channels flat-timing check-faults reset-assert
 
 checks: check-chains scan-shift-sim four-state-sim clock-report tree-band hold-buffers check-channels flat-timing \
-	scan-en-window scan-capture-sim
+	scan-en-window scan-capture-sim reset-assert
 
 # SCAN CHAINS
 check-chains:
@@ -258,15 +258,38 @@ flat-timing: checks-netlists
 		grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/flat_timing/$${mode}_$${corner}.log || { echo "FAIL flat_timing: $$mode $$corner gave no result"; failed=1; }; \
 	done; done; exit $$failed
 
-# RESET AT THE TABLE WRITE COMMIT
-# A report for the design review's finding T1: how far apart, against their clocks, a
-# rst_meas_n fall reaches the bridge's ready flop and the partitions' table commit flops.
-.PHONY: reset-skew reset-skew-slow reset-skew-fast
-reset-skew: reset-skew-slow reset-skew-fast
+# RESET ASSERTION
+# The clk_meas domain's reset leaves u_scan_ctrl.u_meas_reset_sync at a clock edge, and every
+# clear that it reaches must pass through to the SRAM enables and to the top's registers
+# without reset within one cycle, flat, at each corner.
+.PHONY: reset-assert reset-assert-slow reset-assert-fast reset-assert-fault
+reset-assert: reset-assert-slow reset-assert-fast
 
-reset-skew-slow reset-skew-fast: reset-skew-%: checks-netlists
-	$(call checks_run,reset_skew_$*,env CORNER=$* SDC=constraints/tia_top/func.sdc NETLISTS="$(CHECKS_FLAT_NETLISTS)" \
-		SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/reset_skew.tcl,$(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_SPEFS))
+reset-assert-slow reset-assert-fast: reset-assert-%: checks-netlists
+	$(call checks_run,reset_assert_$*,env CORNER=$* SDC=constraints/tia_top/func.sdc NETLISTS="$(CHECKS_FLAT_NETLISTS)" \
+		SPEFS="$(CHECKS_FLAT_SPEFS)" REPORT=$(CHECKS_WORK)/reset_assert_$*.rpt $(CHECKS_STA) scripts/reset_assert.tcl,\
+		$(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_SPEFS))
+
+# The check must pass on the top's final netlist and fail at the slow corner on a copy with 20
+# delay cells ahead of partition 3's rst_n pin.
+reset-assert-fault: checks-netlists
+	@$(call checks_inputs,reset_assert_fault,$(CHECKS_TOP_DATABASE) $(CHECKS_FLAT_SPEFS))
+	@mkdir -p $(CHECKS_WORK)/faults
+	@$(CHECKS_OPENROAD_PYTHON) tests/cases/reset_fault.py $(CHECKS_TOP_DATABASE) $(CHECKS_WORK)/faults/reset.odb \
+		> $(CHECKS_WORK)/faults/reset_make.log 2>&1 || { tail -3 $(CHECKS_WORK)/faults/reset_make.log; exit 1; }
+	@env DATABASE=$(CHECKS_WORK)/faults/reset.odb NETLIST=$(CHECKS_WORK)/faults/reset.v openroad -no_init -no_splash -threads 1 \
+		-exit scripts/write_netlist.tcl >> $(CHECKS_WORK)/faults/reset_make.log 2>&1 || { tail -3 $(CHECKS_WORK)/faults/reset_make.log; exit 1; }
+	@failed=0; \
+	expect() { wanted=$$1; name=$$2; log=$(CHECKS_WORK)/faults/$$name.log; \
+		env CORNER=slow SDC=constraints/tia_top/func.sdc NETLISTS="$$3 $(CHECKS_CHANNEL_NETLIST)" \
+		SPEFS="$(CHECKS_FLAT_SPEFS)" $(CHECKS_STA) scripts/reset_assert.tcl > $$log 2>&1; status=$$?; \
+		verdict=$$(grep -E '^(PASS|FAIL)' $$log | tail -1); \
+		if [ $$wanted = pass ] && [ $$status -eq 0 ] && [ -n "$$verdict" ]; then echo "good $$name: $$verdict"; \
+		elif [ $$wanted = fail ] && [ $$status -ne 0 ] && [ -n "$$verdict" ]; then echo "caught $$name: $$verdict"; \
+		else echo "FAIL reset-assert-fault: $$name should $$wanted, gave status $$status: $$verdict"; failed=1; fi; }; \
+	expect pass reset_assert $(CHECKS_TOP_NETLIST); \
+	expect fail reset_assert_late $(CHECKS_WORK)/faults/reset.v; \
+	exit $$failed
 
 # SCAN ENABLE IN CAPTURE
 # scan_en's arrival at every scan enable, of the partition alone and flat across the chip, at
@@ -328,7 +351,7 @@ CHECKS_FAULT_TOP ?= $(CHECKS_TOP_DATABASE)
 CHECKS_FAULT_TOP_PLACED ?= $(CHECKS_TOP_DATABASE)
 CHECKS_FAULT_REPORT = $(CHECKS_CHANNEL_REPORTS)/scan_chains.rpt
 
-check-faults: checks-netlists scan-capture-sim-fault scan-en-window-fault
+check-faults: checks-netlists scan-capture-sim-fault scan-en-window-fault reset-assert-fault
 	@$(call checks_inputs,check_faults,$(CHECKS_FAULT_CHANNEL) $(CHECKS_FAULT_CHANNEL_TREE) $(CHECKS_FAULT_TOP) \
 		$(CHECKS_FAULT_TOP_PLACED) $(CHECKS_CHANNEL_DATABASE) $(CHECKS_CHANNEL_PLACED) $(CHECKS_FAULT_REPORT) $(CHECKS_TOP_REPORTS)/scan_chains.rpt)
 	@mkdir -p $(CHECKS_FAULTS)

@@ -26,9 +26,10 @@ module tia_ahb_bridge_meas
 );
 
   // The clk_fab side may still send a request on a stale ready_sync up to
-  // three hclk periods after this domain's reset falls. Eight cycles of wake
-  // let the last such toggle pass u_request_sync before ready rises.
-  localparam logic [3:0] WAKE_CYCLES = 4'd8;
+  // three hclk periods after ready falls. Nine cycles of wake let the last
+  // such toggle pass u_request_sync before ready rises, also after a reset
+  // of one cycle, which holds ready low from one edge to the next.
+  localparam logic [3:0] WAKE_CYCLES = 4'd9;
 
   logic       request_sync;
   logic       request_seen;

@@ -126,8 +126,8 @@ module tia_scan_ctrl (
     .clk_out     (channel_clock[3])
   );
 
-  // RESET RELEASE
-  tia_reset_sync u_meas_reset_sync (
+  // MEASUREMENT DOMAIN RESET
+  tia_reset_edge_sync u_meas_reset_sync (
     .clk       (meas_clock),
     .rst_n     (rst_meas_n),
     .test_mode (test_mode),

@@ -84,7 +84,7 @@ model = ["tb/sram_models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv", "tb/sram_models/ti
 # exactly the fail flags of those SRAMs.
 [[extra_bench]]
 top = "tia_bist_fault_tb"
-files = ["rtl/tia_sync.sv", "rtl/tia_reset_sync.sv", "rtl/tia_clock_buffer.sv", "rtl/tia_clock_inverter.sv",
+files = ["rtl/tia_sync.sv", "rtl/tia_reset_sync.sv", "rtl/tia_reset_edge_sync.sv", "rtl/tia_clock_buffer.sv", "rtl/tia_clock_inverter.sv",
     "rtl/tia_clock_mux.sv", "rtl/tia_scan_ctrl.sv", "rtl/tia_time_base.sv", "rtl/tia_sequencer.sv", "rtl/tia_mbist.sv",
     "rtl/tia_regbus.sv", "rtl/tia_ahb_slave.sv", "rtl/tia_ahb_bridge_fab.sv", "rtl/tia_ahb_bridge_meas.sv", "rtl/tia_irq.sv",
     "rtl/tia_boundary.sv", "rtl/tia_top.sv", "tb/tia_ahb_master.sv", "tb/tia_bist_fault_tb.sv"]

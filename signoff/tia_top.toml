@@ -139,7 +139,7 @@ reason = "not reset; loaded with the answer two clk_meas cycles before the respo
 scheme = "reset"
 from = ["rst_meas_n"]
 modes = ["func"]
-reason = "asserted at any time and released through the two-flop reset synchronizers u_scan_ctrl.u_meas_reset_sync and, while hresetn is low as well, u_handshake_reset_sync on clk_fab"
+reason = "asserted at any time and taken by the first stage of u_scan_ctrl.u_meas_reset_sync, whose two later stages assert and release the clk_meas domain's reset at clock edges, and, while hresetn is low as well, by the two-flop reset synchronizer u_handshake_reset_sync on clk_fab"
 
 [[crossing]]
 scheme = "other"

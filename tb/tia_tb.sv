@@ -54,8 +54,8 @@ module tia_tb;
   // After rst_meas_n rises, a transfer completes once its address phase ends more than
   // WAKE_MEAS_CYCLES clk_meas periods later, or in the test modes at clk_shift0 edge
   // WAKE_SHIFT_EDGE or later. Earlier ones may end with ERROR, and in the test modes must.
-  localparam real WAKE_MEAS_CYCLES = 11.0;
-  localparam int  WAKE_SHIFT_EDGE = 10;
+  localparam real WAKE_MEAS_CYCLES = 13.0;
+  localparam int  WAKE_SHIFT_EDGE = 11;
 
   // CLOCKS
   real period_ns = 8.503;
@@ -204,9 +204,9 @@ module tia_tb;
   );
 
   // TIME BASE OF THE BENCH
-  // The domain leaves reset at the second rising edge after rst_meas_n rises, and the time base
-  // reads 0 in the cycle after it, so the count starts at -2.
-  longint meas_time = -2;                               // time base value of the present cycle
+  // The domain leaves reset at the third rising edge after rst_meas_n rises, and the time base
+  // reads 0 in the cycle after it, so the count starts at -3.
+  longint meas_time = -3;                               // time base value of the present cycle
   longint window_first = -1;
   longint window_after = -1;
   real    window_start_ns = 0.0;
@@ -214,7 +214,7 @@ module tia_tb;
 
   always @(posedge clk_meas or negedge rst_meas_n) begin
     if (!rst_meas_n) begin
-      meas_time <= -2;
+      meas_time <= -3;
     end else begin
       meas_time <= meas_time + 1;
       if (meas_time + 1 == window_first)
@@ -1241,9 +1241,9 @@ module tia_tb;
     clear_tables();
     reg_check(channel_addr(3, HIST + 5), 32'h0, "channel 3 HIST[5] after a clear");
 
-    // An edge of slot k is written to its bin in cycle k + 8, so when rst_meas_n falls in cycle c
-    // the SRAM keeps the counts of slots up to c - 9. HIST_SHIFT 15 puts every edge into bin 255
-    // or 256.
+    // An edge of slot k is written to its bin in cycle k + 8. When rst_meas_n falls in cycle c,
+    // away from an edge, the domain enters reset at the second edge after the fall, so the SRAM
+    // keeps the counts of slots up to c + 2 - 9. HIST_SHIFT 15 puts every edge into bin 255 or 256.
     reg_write(channel_addr(0, CONFIG), 32'hF);
     arm_window(200, 2000, 4'h1, start);
     random_dense = 1'b1;
@@ -1265,7 +1265,7 @@ module tia_tb;
       reg_read(channel_addr(0, HIST + 255), below);
       reg_read(channel_addr(0, HIST + 256), above);
       expect_equal($sformatf("HIST[255] + HIST[256] kept after rst_meas_n in cycle %0d of a window from %0d", fall_time, start),
-                   below + above, 32'(fall_time - 9 - start + 1));
+                   below + above, 32'(fall_time + 2 - 9 - start + 1));
       reg_check(channel_addr(0, HIST + 254), 32'h0, "HIST[254] after rst_meas_n during acquisition");
       reg_check(channel_addr(0, HIST + 257), 32'h0, "HIST[257] after rst_meas_n during acquisition");
     end

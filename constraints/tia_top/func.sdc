@@ -56,8 +56,9 @@ set_output_delay {*}$fab -max 10.0 $host_outputs
 set_output_delay {*}$fab -min 0.0 $host_outputs
 
 # RESET
-# rst_meas_n is asserted at any time and released through the reset synchronizers, on clk_meas
-# and, with hresetn low as well, on clk_fab for the bridge's handshake registers.
+# rst_meas_n is asserted at any time. It reaches the first stage of the clk_meas reset
+# synchronizer, whose last stage asserts and releases the domain's reset at clk_meas edges, and,
+# with hresetn low as well, the synchronizer of the bridge's handshake registers on clk_fab.
 set_max_delay 8.503 -ignore_clock_latency -from [get_ports rst_meas_n]
 set_false_path -hold -from [get_ports rst_meas_n]
 
