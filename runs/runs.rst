@@ -311,6 +311,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 22,625 and 6,656
      - 392,253 and 138,843
+   * - `release_123`_
+     - 85411d9
+     - both
+     - release 1.2.3: one clean build of a new layout of both levels with the clk_meas reset asserted at a clock edge (three-stage synchronizer, nine cycles of wake), ``make signoff`` with ``--record``, ``signoff run --release`` on each level in both workloads, ``make handoff``; the reset's fall reaches every SRAM enable and top register without reset at one edge (+0.412 slow, +0.970 fast); flat skew 0.498 ns; 32 top sinks up to 10 ps after the top's band (miss)
+     - +0.209 partition, +0.126 top
+     - 0.000
+     - +0.137 / +0.015 partition, +0.235 / +0.031 top; flat test-mode hold +0.010 fast
+     - 0
+     - 0
+     - 22,625 and 6,627
+     - 392,253 and 138,152
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -338,3 +349,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _release_12: release_12.rst
 .. _release_121: release_121.rst
 .. _release_122: release_122.rst
+.. _release_123: release_123.rst

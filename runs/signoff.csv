@@ -2,9 +2,9 @@ name,figure,value
 tia_channel,bench_bist_cycles,10260
 tia_channel,bench_edge_rate_meps,470.42
 tia_channel,bench_shift_end_ns,27493.3
-tia_channel,bench_shift_start_ns,11467.6
-tia_channel,bench_workload_end_ns,192781
-tia_channel,bench_workload_start_ns,22701.4
+tia_channel,bench_shift_start_ns,11476.1
+tia_channel,bench_workload_end_ns,192790
+tia_channel,bench_workload_start_ns,22709.9
 tia_channel,cell_area_um2,392253
 tia_channel,core_area_um2,1.17836e+06
 tia_channel,die_area_um2,1.19705e+06
@@ -20,9 +20,9 @@ tia_channel,wire_length_um,1.13912e+06
 tia_channel-shift,bench_bist_cycles,10260
 tia_channel-shift,bench_edge_rate_meps,470.42
 tia_channel-shift,bench_shift_end_ns,27493.3
-tia_channel-shift,bench_shift_start_ns,11467.6
-tia_channel-shift,bench_workload_end_ns,192781
-tia_channel-shift,bench_workload_start_ns,22701.4
+tia_channel-shift,bench_shift_start_ns,11476.1
+tia_channel-shift,bench_workload_end_ns,192790
+tia_channel-shift,bench_workload_start_ns,22709.9
 tia_channel-shift,cell_area_um2,392253
 tia_channel-shift,core_area_um2,1.17836e+06
 tia_channel-shift,die_area_um2,1.19705e+06
@@ -30,7 +30,7 @@ tia_channel-shift,excepted_endpoints,0
 tia_channel-shift,exceptions,5
 tia_channel-shift,hold_slack_ns,0.014586
 tia_channel-shift,period_ns,8.503
-tia_channel-shift,power_mw,11.3314
+tia_channel-shift,power_mw,11.3407
 tia_channel-shift,setup_slack_ns,0.208637
 tia_channel-shift,synth_cells,18087
 tia_channel-shift,timed_endpoints,24670
@@ -38,41 +38,41 @@ tia_channel-shift,wire_length_um,1.13912e+06
 tia_top,bench_bist_cycles,10260
 tia_top,bench_edge_rate_meps,470.42
 tia_top,bench_shift_end_ns,27493.3
-tia_top,bench_shift_start_ns,11467.6
-tia_top,bench_workload_end_ns,192781
-tia_top,bench_workload_start_ns,22701.4
-tia_top,cell_area_um2,138843
+tia_top,bench_shift_start_ns,11476.1
+tia_top,bench_workload_end_ns,192790
+tia_top,bench_workload_start_ns,22709.9
+tia_top,cell_area_um2,138152
 tia_top,core_area_um2,6.531e+06
 tia_top,die_area_um2,6.58528e+06
-tia_top,excepted_endpoints,7399
+tia_top,excepted_endpoints,7406
 tia_top,exceptions,16
-tia_top,hold_slack_ns,0.04345
+tia_top,hold_slack_ns,0.031304
 tia_top,max_delays_ns,28.503
 tia_top,period_ns,8.503
-tia_top,power_mw,210.725
-tia_top,setup_slack_ns,0.154134
-tia_top,synth_cells,3858
-tia_top,timed_endpoints,12263
-tia_top,wire_length_um,969332
+tia_top,power_mw,210.597
+tia_top,setup_slack_ns,0.125518
+tia_top,synth_cells,3847
+tia_top,timed_endpoints,12272
+tia_top,wire_length_um,975733
 tia_top-shift,bench_bist_cycles,10260
 tia_top-shift,bench_edge_rate_meps,470.42
 tia_top-shift,bench_shift_end_ns,27493.3
-tia_top-shift,bench_shift_start_ns,11467.6
-tia_top-shift,bench_workload_end_ns,192781
-tia_top-shift,bench_workload_start_ns,22701.4
-tia_top-shift,cell_area_um2,138843
+tia_top-shift,bench_shift_start_ns,11476.1
+tia_top-shift,bench_workload_end_ns,192790
+tia_top-shift,bench_workload_start_ns,22709.9
+tia_top-shift,cell_area_um2,138152
 tia_top-shift,core_area_um2,6.531e+06
 tia_top-shift,die_area_um2,6.58528e+06
-tia_top-shift,excepted_endpoints,7399
+tia_top-shift,excepted_endpoints,7406
 tia_top-shift,exceptions,16
-tia_top-shift,hold_slack_ns,0.04345
+tia_top-shift,hold_slack_ns,0.031304
 tia_top-shift,max_delays_ns,28.503
 tia_top-shift,period_ns,8.503
-tia_top-shift,power_mw,50.2226
-tia_top-shift,setup_slack_ns,0.154134
-tia_top-shift,synth_cells,3858
-tia_top-shift,timed_endpoints,12263
-tia_top-shift,wire_length_um,969332
+tia_top-shift,power_mw,50.2083
+tia_top-shift,setup_slack_ns,0.125518
+tia_top-shift,synth_cells,3847
+tia_top-shift,timed_endpoints,12272
+tia_top-shift,wire_length_um,975733
 tia_top_eco,bench_bist_cycles,10262
 tia_top_eco,bench_edge_rate_meps,470.42
 tia_top_eco,bench_shift_end_ns,25813.3

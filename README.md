@@ -1,43 +1,43 @@
 # Tabor-TIA
 
-Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-channel time-interval jitter analyzer on IHP SG13G2 at 117.6 MHz. Each channel partition (`tia_channel`, placed four times) timestamps TDC edges against a 40-bit time base, tracks the data rate with a digital PLL, and builds a 512-bin TIE histogram and data-dependent averages over the last eight bits in three two-port SRAMs. The top (`tia_top`) holds the AHB-Lite host port and its bridge into the measurement clock, the time base, the acquisition sequencer, memory BIST and scan control with four staggered 25 MHz shift clocks. In release 1.2.2 the chip places 97,156 cells, four partitions of 22,625 and the top's own 6,656, with scan, clock tree, repair cells and antenna diodes, against the 84,000 that the requirements estimate, and 12 SRAMs.
+Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-channel time-interval jitter analyzer on IHP SG13G2 at 117.6 MHz. Each channel partition (`tia_channel`, placed four times) timestamps TDC edges against a 40-bit time base, tracks the data rate with a digital PLL, and builds a 512-bin TIE histogram and data-dependent averages over the last eight bits in three two-port SRAMs. The top (`tia_top`) holds the AHB-Lite host port and its bridge into the measurement clock, the time base, the acquisition sequencer, memory BIST and scan control with four staggered 25 MHz shift clocks. In release 1.2.3 the chip places 97,127 cells, four partitions of 22,625 and the top's own 6,627, with scan, clock tree, repair cells and antenna diodes, against the 84,000 that the requirements estimate, and 12 SRAMs.
 
-![Routed tia_top of release 1.2.2, drawn from its GDS with the partitions' own layout](runs/img/release_122_top.png)
+![Routed tia_top of release 1.2.3, drawn from its GDS with the partitions' own layout](runs/img/release_123_top.png)
 
-**Status.** The current release is 1.2.2, the build of commit d3c3f93 from an empty build folder (run record `runs/release_122.rst`). It is a new layout of both levels with release 1.2.1's RTL, outline and pins. Its clock tree hooks move the top's leaf buffers next to their branch buffers and let the partition's band repair take the extra stage ahead of the sum SRAM's port B clock, and the top's hold stage balances the partitions' clock muxes and the top's earliest leaves on the extracted layout. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded by `make signoff` with `--record` and again with `--release`, and every own check of `make signoff` passes, the clock tree bands and the hold buffer share among them. `make handoff` built its views and passed both of its checks. One item stays open in `signoff/pending`: a table write cut by `rst_meas_n` within the reset's skew between the bridge and the partitions, up to 1.2 ns before the commit edge, still ends with ERROR after its word changed (`make reset-skew`). The figures in this README come from that build; later commits add only its run record and documents.
+**Status.** The current release is 1.2.3, the build of commit 85411d9 from an empty build folder (run record `runs/release_123.rst`). It is a new layout of both levels with the outline and pins of release 1.2.2, in which the measurement domain's reset is asserted as well as released at a `clk_meas` edge, so a channel table write or a command cut by `rst_meas_n` always ends with OKAY and its effect or with ERROR and none. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded by `make signoff` with `--record` and again with `--release`, and `make handoff` built its views and passed both of its checks. Every own check passes but one, which stands in `signoff/pending`: 32 of the top's clock sinks arrive up to 10 ps after the top's band (`make tree-band-flat`), behind a long-wire repeater of the tree builder; the derated flat skew is 0.498 ns and every timing check passes. The figures in this README come from that build; later commits add only its run record and documents.
 
 ## Targets
 
-Measured on release 1.2.2 (run record `runs/release_122.rst`, commit d3c3f93).
+Measured on release 1.2.3 (run record `runs/release_123.rst`, commit 85411d9).
 
 | target | limit | measured | run or check |
 |---|---|---|---|
 | edge rate, four channels | at least 470.0 Medges/s | 470.42 | bench `+test=workload` |
 | setup, `tia_channel`, slow corner, every mode | slack >= 0 | +0.209 ns | sign-off |
 | hold, `tia_channel`, fast and slow corners, every mode | slack >= 0 | +0.015 ns fast, +0.137 ns slow | sign-off |
-| setup, `tia_top`, slow corner, every mode | slack >= 0 | +0.154 ns (functional, `tdc3_code[6]` into partition 3; shift and capture +5.950) | sign-off |
-| hold, `tia_top`, every mode | slack >= 0 | functional +0.062 ns fast, +0.243 ns slow; shift and capture +0.044 ns fast | sign-off |
+| setup, `tia_top`, slow corner, every mode | slack >= 0 | +0.126 ns (functional, the top's time base; shift and capture +5.413) | sign-off |
+| hold, `tia_top`, every mode | slack >= 0 | functional +0.071 ns fast, +0.235 ns slow; shift and capture +0.031 ns fast | sign-off |
 | slew, capacitance and fanout, both levels | Liberty and SDC limits | within limits | sign-off |
-| flat timing, every mode, slow and fast corners | slack >= 0 | worst setup +0.174 ns (functional, slow), worst hold +0.017 ns (functional, fast); shift and capture hold +0.015 ns (fast) | `make flat-timing` |
-| `clk_meas` insertion, flat, slow corner | at most 5.1 ns | 3.841 ns (typical 2.452, fast 1.698) | `make clock-report` |
-| `clk_meas` skew, flat, slow corner, derated | at most 0.7 ns, built to 0.65 | 0.450 ns (nominal spread 0.180 ns); typical 0.289, fast 0.208 | `make clock-report` |
-| clock tree bands (specification, Clock tree, Skew) | every sink in its band; partitions' medians within 0.08 ns | every sink in its band; partitions' medians within 0.033 ns | `make tree-band` |
-| `scan_en` capture window, flat | a window inside the 10 ns after the `clk_shift3` edge | 0 to 6.70 ns slow, 0 to 7.47 typical, 0 to 7.96 fast | `make scan-en-window` |
-| hold buffers | under 8% of cell area | 2.66% of the chip (partition 2.28%, top's own cells 7.01%), the ECO stages' delay cells counted | `make hold-buffers` |
+| flat timing, every mode, slow and fast corners | slack >= 0 | worst setup +0.126 ns (functional, slow), worst hold +0.017 ns (functional, fast); shift and capture hold +0.010 ns (fast) | `make flat-timing` |
+| `clk_meas` insertion, flat, slow corner | at most 5.1 ns | 3.936 ns (typical 2.531, fast 1.755) | `make clock-report` |
+| `clk_meas` skew, flat, slow corner, derated | at most 0.7 ns, built to 0.65 | 0.498 ns (nominal spread 0.291 ns); typical 0.346, fast 0.272 | `make clock-report` |
+| clock tree bands (specification, Clock tree, Skew) | every sink in its band; partitions' medians within 0.08 ns | **miss**: 32 of the top's 961 sinks up to 10 ps after the top's band; partitions' sinks in their bands, medians within 0.047 ns | `make tree-band` |
+| `scan_en` capture window, flat | a window inside the 10 ns after the `clk_shift3` edge | 0 to 7.43 ns slow, 0 to 8.00 typical, 0 to 8.34 fast | `make scan-en-window` |
+| hold buffers | under 8% of cell area | 2.63% of the chip (partition 2.28%, top's own cells 6.65%), the ECO stages' delay cells counted | `make hold-buffers` |
 | IR drop, partition, functional peak and shift | 0.3% (its share of 2%) | 0.115% VDD and 0.135% VSS functional peak, 0.033% and 0.035% shift | sign-off |
-| IR drop, top, functional peak and shift | 1.3% (its share) | 0.268% VDD and 0.237% VSS functional peak, 0.050% and 0.055% shift | sign-off |
-| scan chains | at most 400, within 10% | 35 chains of 329 to 359, ratio 1.091, one shift clock each | `make check-chains` |
+| IR drop, top, functional peak and shift | 1.3% (its share) | 0.269% VDD and 0.237% VSS functional peak, 0.049% and 0.055% shift | sign-off |
+| scan chains | at most 400, within 10% | 35 chains of 329 to 360, ratio 1.094, one shift clock each | `make check-chains` |
 | scan shift simulation, final netlists | every chain | 35 of 35 chains | `make scan-shift-sim` |
-| scan capture simulation, final netlists | every scanned flop against the netlist before scan insertion | chip: 10,985 flops compared, 640 masked behind the SRAMs, no mismatch; partition alone: 2,477 and 160 | `make scan-capture-sim` |
+| scan capture simulation, final netlists | every scanned flop against the netlist before scan insertion | chip: 10,986 flops compared, 640 masked behind the SRAMs, no mismatch; partition alone: 2,477 and 160 | `make scan-capture-sim` |
 | memory BIST, final netlists | all twelve SRAMs | bench `bist` passes in gate simulation of both levels | sign-off gatesim |
-| bridge and table write resets (design review, E2, E3, T1) | no stale OKAY, no effect after ERROR, writes whole or not at all | E2, E3 and `TABLE` pass on this RTL and fail on release 1.1's bridge and release 1.2's table writes; **open**: a fall 0.105 to 1.200 ns before a table write's commit edge (slow corner) ends with ERROR after the word changed | `make reset-crossing`, `make reset-skew` |
-| stricter antenna deck (a report) | none above the 220 that such a deck lets stand | partition alone: no marker; top: 8 at 201.5, at one point inside partition 0 (release 1.2.1: 16 at 208.2) | `make antenna-strict` |
-| hand-off timing views against flat timing | at most 10 ps lenient | 422 port and clock pairs within 6.1 ps | `make handoff-views-check` |
-| outline, pins and layers against release 1.2.1 | unchanged | both levels' LEF views equal in outline, pins, order and layers | `make lef-compare` |
+| bridge and table write resets (design review, E2, E3, T1, G1 to G5) | no stale OKAY, no effect after ERROR, writes whole or not at all | E2, E3 and `TABLE` pass on this RTL and fail on release 1.1's bridge and release 1.2's table writes; the reset's fall reaches every SRAM enable and unreset top register at one edge, setup +0.412 ns slow, hold +0.970 ns fast | `make reset-crossing`, `make reset-assert` |
+| stricter antenna deck (a report) | none above the 220 that such a deck lets stand | not run on release 1.2.3; release 1.2.2: partition alone no marker, top 8 at 201.5 at one point inside partition 0 | `make antenna-strict` |
+| hand-off timing views against flat timing | at most 10 ps lenient | 422 port and clock pairs within 5.8 ps | `make handoff-views-check` |
+| outline, pins and layers against release 1.2.2 | unchanged | both levels' LEF views equal in outline, pins, order and layers | `make lef-compare` |
 | partition utilization | 52% | 54.5% placed | `make check-channels` |
 | channels between partitions | at most 40 um | 39.84 um | `make check-channels` |
 | DRC and LVS | clean | clean at both levels, the kit's whole deck on each | sign-off |
-| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | sign-off |
+| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | sign-off |
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off |
 
 ## Releases
@@ -46,6 +46,7 @@ Each release builds from its own commit in an empty build folder, with the comma
 
 | release | commit | commands | run record |
 |---|---|---|---|
+| 1.2.3 | 85411d9 | `make -k -j 4 signoff SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`, then `make release SIGNOFF_THREADS=4` | `runs/release_123.rst` |
 | 1.2.2 | d3c3f93 | `make -k -j 4 signoff SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`, then `make release SIGNOFF_THREADS=4` | `runs/release_122.rst` |
 | 1.2.1 | 1cc07b3 | `make -k -j 4 signoff SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`, then `make release SIGNOFF_THREADS=4` (release runs on both levels in both workloads, then `make handoff`) | `runs/release_121.rst` |
 | 1.2 | de71b23 | `make -k -j 4 signoff SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`, then `make release SIGNOFF_THREADS=4` | `runs/release_12.rst` |
@@ -53,7 +54,7 @@ Each release builds from its own commit in an empty build folder, with the comma
 | 1.0.1 | ebf0b07 | `make -k -j 4 signoff SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`, then `make release SIGNOFF_THREADS=4` | `runs/release_101.rst` |
 | 1.0 | ae6bbef | `make -k -j 4 signoff SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`, then `make release SIGNOFF_THREADS=4` | `runs/release_1.rst` |
 
-Releases 1.0.1 and 1.1 have the same partition and differ in the top's bridge. Releases 1.2, 1.2.1 and 1.2.2 are new layouts of both levels with the outline, pins, pin order and layers of release 1.1 (integration notes, Outline and views); release 1.2.1 changes the partition's table write strobes and its flow, and release 1.2.2 the clock tree hooks and the top's hold stage. The story of each earlier release stays in its run record.
+Releases 1.0.1 and 1.1 have the same partition and differ in the top's bridge. Releases 1.2 to 1.2.3 are new layouts of both levels with the outline, pins, pin order and layers of release 1.1 (integration notes, Outline and views); release 1.2.1 changes the partition's table write strobes and its flow, release 1.2.2 the clock tree hooks and the top's hold stage, and release 1.2.3 the measurement domain's reset synchronizer and the bridge's wake. The story of each earlier release stays in its run record.
 
 ## Tools
 
@@ -68,13 +69,13 @@ make release SIGNOFF_THREADS=4            # after make signoff with SIGNOFF_ARGS
 make handoff                              # hand-off views of the last build into build/handoff, with their checks
 make tree-band                            # each level's clock sinks against the bands of the specification (Clock tree, Skew)
 make reset-crossing                       # the reset runs E2, E3 and TABLE: pass on this RTL, fail on release 1.1's bridge and release 1.2's table writes
-make reset-skew                           # how far apart rst_meas_n reaches the bridge and the table commit flops (a report)
+make reset-assert                         # the clk_meas reset's fall through every clear to the SRAM enables and unreset top registers, one edge, both corners
 make lef-compare LEF_BASELINE=DIR         # both levels' hand-off LEF views against an earlier release's (outline, pins, order, layers)
 make antenna-strict                       # the kit's antenna deck without credit for drivers joined above, on the top's GDS (a report)
 make check-faults                         # each own check on a planted fault, which must fail
 ```
 
-`make signoff` builds the partition, its ECO stage and its views, then the top with its own hold stage in a make of its own, so that the top is laid out on the routed partition. Each stage runs again only when the content of its inputs changes. The partition's two sign-off runs go beside the top's flow, and the top's runs follow once the partition's have passed. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The own checks read each level's final database by name (`6_final.odb`), and fail where it is missing. `make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels; the bench's runs `reset_meas` and `reset_fab` test the bridge's resets there. `make reset-crossing` stays out of CI. `.ci/run` passed on a new work tree of commit d3c3f93, this release's commit, with an empty HOME in 16 min 3 s. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault, and `make lef-compare-fault` does the same for the LEF comparison.
+`make signoff` builds the partition, its ECO stage and its views, then the top with its own hold stage in a make of its own, so that the top is laid out on the routed partition. Each stage runs again only when the content of its inputs changes. The partition's two sign-off runs go beside the top's flow, and the top's runs follow once the partition's have passed. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The own checks read each level's final database by name (`6_final.odb`), and fail where it is missing. `make ci` runs the model's tests, the check of the generated cases, the four-state reset simulation, `signoff run --only lock,design,bench` and the coverage and mutants checks on both levels, the channel flow through global placement with its floorplan and scan check, and `signoff run --early` on both levels; the bench's runs `reset_meas` and `reset_fab` test the bridge's resets there. `make reset-crossing` stays out of CI. `.ci/run` passed on a new work tree of commit 85411d9, this release's commit, with an empty HOME in 10 min 40 s. `make check-faults` shows each own check passing on the built layouts and failing on its planted fault, and `make lef-compare-fault` does the same for the LEF comparison.
 
 ## Layout of the repository
 
@@ -91,7 +92,8 @@ make check-faults                         # each own check on a planted fault, w
 
 ## Open
 
-- A channel table write and its answer are decided at one edge by the partition's commit flop and the bridge, and `rst_meas_n` reaches the partitions' commit flops 0.105 to 1.200 ns after the bridge's, against their clocks, at the slow corner. A fall in that span before the commit edge ends with ERROR after the word changed (design review, T1; `make reset-skew`). Closing it needs one flop to decide both, which the design review sketches but which was not designed. In the test modes only the tester's timing of the fall keeps it out of the 10 to 30 ns between the answer and partitions 1 to 3's writes (T2).
+- 32 of the top's `clk_meas` sinks, boundary registers of partitions 0 and 1, arrive up to 10 ps after the top's band (`signoff/pending`, `tree_band_flat`). The tree builder's repair of long clock wires left a repeater 773 um from its driver, and the top's hold stage mends only early leaves. A hook that moves such a branch buffer nearer its driver was tried and not taken, because the top's setup then missed (run record release_123).
+- `make reset-assert` leaves out the SRAMs' address and data pins, the partitions' pipeline registers without reset and three bridge registers on written arguments; no gate-level simulation with the layout's delays was run, and in the test modes only the tester's timing of the fall keeps it away from partitions 1 to 3's edges (design review, T2).
 - The balance of the partitions' clock muxes is mended on the extraction before the top's hold stage routes again; the route moved the mux inputs by up to 0.021 ns in this release, and a larger move would show only in the flat band check.
 - The fixes of the design review's findings F1 and F4 rest on argument, not on simulation, and the top's mutant that holds `handshake_clear_n` at 1 survives the bench (test plan, Scan load and both resets).
 - The functional port budgets take their reference register from the sign-off installation's `at_mean_arrival`, which in flat timing takes the partitions' registers into the mean while the top's sign-off does not. Flat functional timing passes with it; the test-mode budgets have one reference (specification, Test-mode budgets).
