@@ -20,7 +20,7 @@ The partition's RTL and flow are those of release 1.2.2, and its routed database
 Review of the change
 --------------------
 
-The proposal was reviewed before the RTL by a reviewer who saw only the requirements, release 1.2.2's interface note, the written proposal and the RTL of the units around it, and who worked the cases in small Icarus benches of their own. The five findings G1 to G5 and their fixes stand in the design review. Two changed the design: the wake's ninth cycle (G2), and the handshake clear, which the proposal had taken from the domain's delayed reset and which stays on the pins (G5). G4 shaped the check: it times only endpoints that the reset does not clear, and it exempts the synchronizer's own stages.
+The proposal was reviewed before its RTL. The review saw only the requirements, release 1.2.2's interface note, the written proposal and the RTL of the units around it, and worked the cases in small Icarus benches of its own. The five findings G1 to G5 and their fixes stand in the design review. Two changed the design: the wake's ninth cycle (G2), and the handshake clear, which the proposal had taken from the domain's delayed reset and which stays on the pins (G5). G4 shaped the check: it times only endpoints that the reset does not clear, and it exempts the synchronizer's own stages.
 
 Trials
 ------
