@@ -176,7 +176,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
      - ``make reset-crossing`` run ``TABLE`` (153 falls up to 50.5 ns end with ERROR and the old word, the later ones with OKAY and the new word)
      - fixed
    * - G2
-     - The stale-send margin shrinks by one period. After a one-cycle pulse, ``ready`` is low from E to E+1 only, so the wake's last copy of the request toggle reads what was sampled 8 periods less the reset's delay d after ``ready`` fell. With d above about 8 ns in the reviewer's bench, a request sent after ``ready`` fell was carried out after the wake and answered OKAY.
+     - The stale-send margin shrinks by one period. After a one-cycle pulse, ``ready`` is low from E to E+1 only, so the wake's last copy of the request toggle reads what was sampled 8 periods less the reset's delay d after ``ready`` fell. With d above about 8 ns in the review's bench, a request sent after ``ready`` fell was carried out after the wake and answered OKAY.
      - medium
      - ``WAKE_CYCLES`` goes from 8 to 9, which restores the 9 periods less d of release 1.2.2. ``ready`` rises at the thirteenth ``clk_meas`` edge after release (111 ns) and at the tenth ``clk_shift0`` edge in the test modes, and the interface note gives both. ``make reset-assert`` holds d within one period through the setup of ``refusing``.
      - bench ``reset_meas`` with the new bounds, ``make reset-assert``
