@@ -6,7 +6,7 @@ SIGNOFF_THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test cases-check cases bench mutants reset-crossing signoff
+.PHONY: all ci model-test cases-check cases bench mutants reset-crossing time-base-proof time-base-proof-fault signoff
 
 all: ci
 
@@ -44,8 +44,27 @@ RESET_CROSSING_WORK ?= $(CURDIR)/build/reset_crossing
 reset-crossing:
 	scripts/reset_crossing.sh $(RESET_CROSSING_WORK)
 
+# TIME BASE PROOF
+# The segmented time base equals a plain 40-bit binary count in every cycle after reset, proved
+# by k-induction in SymbiYosys (scripts/time_base_proof.sh). The fault target must fail: it
+# proves a copy of the time base whose carries are set one cycle early (tests/cases).
+TIME_BASE_WORK ?= $(CURDIR)/build/time_base_proof
+
+time-base-proof:
+	scripts/time_base_proof.sh $(TIME_BASE_WORK)/rtl
+
+time-base-proof-fault:
+	@mkdir -p $(TIME_BASE_WORK)
+	sed -f tests/cases/time_base_fault.sed rtl/tia_time_base.sv > $(TIME_BASE_WORK)/time_base_fault.sv
+	@cmp -s rtl/tia_time_base.sv $(TIME_BASE_WORK)/time_base_fault.sv \
+		&& { echo "FAIL time-base-proof-fault: tests/cases/time_base_fault.sed changed nothing"; exit 1; } || true
+	@if scripts/time_base_proof.sh $(TIME_BASE_WORK)/fault $(TIME_BASE_WORK)/time_base_fault.sv; then \
+		echo "FAIL time-base-proof-fault: the proof passed on a time base whose carries come early"; exit 1; \
+	else echo "PASS time-base-proof-fault: the proof fails on a time base whose carries come early"; fi
+
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check four-state-sim bench mutants channel-place channel-check channel-early top-early
+ci: model-test cases-check time-base-proof time-base-proof-fault four-state-sim bench mutants channel-place channel-check \
+	channel-early top-early
 
 # WHOLE BUILD AND SIGN-OFF
 # Every level from its sources to GDS, the signoff command on each level for both workloads,

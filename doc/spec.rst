@@ -253,6 +253,11 @@ PLL loop
 
 The loop from the port register to the NCO is fixed by the pipeline (Channel pipeline) and by the arithmetic, which applies the corrections of slot k-3. It stays three cycles inside the requirement's limit. A further stage in the loop would change that arithmetic and the reference model with it, so the filter's two-stage multiply must close as it stands.
 
+Time base
+~~~~~~~~~
+
+The time base counts ``clk_meas`` cycles in 40 bits. Up to release 1.2.3 it was one 40-bit incrementer, whose carry took 7.65 ns of the 8.5 ns period from ``time_count[1]`` to ``time_count[39]`` at the slow corner, clock-to-output included; it was the top's worst setup path, +0.126 ns in release 1.2.3, and a trial that moved its leaves by 0.03 ns against each other and routed its first bit's net longer took it to -0.137 ns (run record release_123). From release 1.2.4 on it is five segments of eight bits. Segment 0 steps in every cycle, and segment k steps when a register ``carry[k]`` is 1. ``carry[k]`` is set at the edge where segment 0 is one short of all ones and segments 1 to k-1 are all ones; no higher segment steps at that edge, so in the next cycle ``carry[k]`` is 1 exactly when segments 0 to k-1 are all ones, which is the carry of a 40-bit count. The count is therefore the same in every cycle, and the longest path is one segment's increment or one carry's compare. ``make time-base-proof`` proves the equality with a plain 40-bit count by k-induction, from the reset on, with the reset free to fall and rise at any later edge, and ``make time-base-proof-fault`` sees the proof fail on a copy whose carries are set one cycle early. The four carry registers have the reset of the count and join the scan chains like it.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -191,6 +191,11 @@ Planted faults
 
 The two bridge patches are written by ``tests/faults/bridge_releases.sh`` from git, as the reverse difference between the working tree's ``tia_ahb_bridge_fab``, ``tia_ahb_bridge_meas``, ``tia_ahb_slave`` and ``tia_top`` and those of commit 2e1032c (release 1.1's RTL) and of its parent 8cdb6c3 (release 1.0.1's). They must be written again after every change to those files. The faults check ran with ``signoff run signoff/tia_top.toml -j 4 --only faults``, which needs no layout, and all three were caught.
 
+Time base
+~~~~~~~~~
+
+The bench cannot reach the time base's upper segments: segment 2 first steps after 65,536 cycles and segment 4 after 2^32, and every run ends long before. ``make time-base-proof`` proves instead that ``tia_time_base`` equals a plain 40-bit count in every cycle after the first reset, by k-induction in SymbiYosys with yices (``scripts/time_base_proof.sh`` and ``scripts/time_base_proof.sv``), with the reset free to fall and rise at any later edge; the induction closes at depth 2. Anything but a proof fails the target: a failed or undecided induction, a missing tool or a time-out (600 s). ``make time-base-proof-fault`` plants ``tests/cases/time_base_fault.sed``, which sets the carries when segment 0 is two short of all ones, and must see the proof fail; on the release 1.2.4 RTL the proof passes in about a second and the fault's induction fails. Both targets are part of CI. A mutant inside the upper segments' carries survives the bench for the same reason; the proof stands for those cases, and the mutants check counts them as survivors.
+
 BIST against SRAM faults
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

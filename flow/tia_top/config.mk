@@ -56,6 +56,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 # the partitions' pin rows and stalls near 60% overflow. Placement is timing-driven only.
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
+# The last timing-driven pass (at 19% overflow) keeps its resizer changes, and the first (at 63%)
+# only estimates them. With both kept, OpenROAD aborted in that last pass, in OpenSTA's required
+# times during rebuffering (RequiredCmp::requiredsSave), on the netlist of the segmented time base
+# as on an earlier one; with the same netlist and input database this setting ran through, with
+# +0.086 ns of slow setup on placement estimates (run record release_124).
+export GPL_KEEP_OVERFLOW = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/post_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 

@@ -26,6 +26,8 @@ foreach net [get_nets -quiet clknet_*] {
 # buffer of their own. Leaf buffers far from their branch buffer then move to a nearer one, or
 # get a new one (flow/clock_band.tcl, leaf parents): on release 1.2.1's tree this took the
 # placement estimate's spread of the top's sinks from 0.64 to 0.22 ns, with the median unchanged.
+# Branch buffers far from their own driver then move to a nearer driver of the same level
+# (flow/tia_top/branch_lift.tcl), which release 1.2.3's tree left 773 um away behind a repeater.
 # The band is only reported here: placement estimates put the top's sinks about 0.5 ns later than
 # the routed, extracted top, so the top's band is judged on the extraction.
 source $::env(PROJECT_ROOT)/flow/clock_band.tcl
@@ -34,6 +36,8 @@ estimate_parasitics -placement
 clock_band::leaf_buffers clk_meas
 estimate_parasitics -placement
 clock_band::leaf_parents clk_meas 6 300.0
+source $::env(PROJECT_ROOT)/flow/tia_top/branch_lift.tcl
+clock_band::lift_branches clk_meas 6 300.0
 set sinks [clock_band::arrivals clk_meas]
 clock_band::summary top $sinks [clock_band::median $sinks] 0.075
 
