@@ -111,11 +111,14 @@ proc clock_band::lift_branches {clock max_loads max_distance} {
   # A branch buffer that leaf_parents had to hang far from its driver, because no buffer of
   # depth D-1 stands nearer, keeps its leaves late: on the placement of release 1.2.4's netlist,
   # clkbranch3980, 762 um from clkbuf_3_0_2_meas_clock, put its boundary registers 0.19 ns after
-  # the top's median. A branch buffer whose sinks' mean lies more than late_limit after the median
+  # the top's median. With a limit of 0.1 ns, the first clean build of commit df8d6cb left 14 of
+  # the top's sinks up to 1 ps after the top's band in flat timing (boundary registers of
+  # partitions 2 and 3); with 0.05 ns a trial of the same netlist moved one more branch buffer
+  # and ended 26 ps inside it. A branch buffer whose sinks' mean lies more than late_limit after the median
   # tries each buffer of depth D-1 or D-2 above the branch buffers that has a free load, on the
   # placement estimate, and keeps the one that brings its sinks' mean nearest the median, if that
   # gains more than 0.03 ns. A driver one stage higher gives up a stage for its longer wire.
-  set late_limit 0.1
+  set late_limit 0.05
   set ranks {}
   dict for {name parent} $parents {
     set inst [driver_of [$parent findITerm A]]
