@@ -3,9 +3,9 @@ Tabor-TIA integration notes
 
 ``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
 
-Every figure below names the run that made it. The current release is release 1.2.3, the clean build of commit 85411d9 (release_123). It is a new layout of both levels in which the ``clk_meas`` domain's reset is asserted as well as released at a clock edge (Resets); its partition's layout is release 1.2.2's, byte for byte. Release 1.2.2, the clean build of commit d3c3f93 (release_122), brought the clock tree hooks and the top's hold stage that bring the ``clk_meas`` sinks into the bands of the specification. Release 1.2.1, the clean build of commit 1cc07b3 (release_121), is a new layout of both levels in which a channel table write reaches its SRAM at the edge where its answer becomes final (design review, T1 to T4) and diodes guard the SRAM inputs. Release 1.2, the clean build of commit de71b23 (release_12), brought the host bridge that mends the reset crossings (design review, E2, E3 and F1 to F7) and the clock tree bands of the specification. Release 1.0.1, the clean build of commit ebf0b07 (release_101), and release 1.1, which builds from its own commit abe79d4 (rebuild_1), are earlier releases, and release 1.0 was the build of closure_3. A figure that names an earlier run was not measured again on release 1.2.3, apart from the partition's, whose layout did not change. Release 1.2.3's flat ``clk_meas`` insertion is 3.936 ns at the slow corner, 2.531 ns typical and 1.755 ns fast, its derated skew 0.498 ns, the ``clk_shift0`` reference 3.137 ns slow and 1.267 ns fast, and the ``scan_en`` window 0 to 7.43 ns slow (release_123); where the sections below give release_122's figures for these, release_123's stand in their place.
+Every figure below names the run that made it. The current release is release 1.2.4, the clean build of commit 5512742 (release_124). It is a new layout of the top on release 1.2.3's partition, whose layout it keeps byte for byte, with a tree hook that brings every ``clk_meas`` sink into its band and a time base in five segments with registered carries, whose count is that of release 1.2.3 in every cycle (specification, Time base). Its flat ``clk_meas`` insertion is 3.901 ns at the slow corner, 2.509 ns typical and 1.740 ns fast, its derated skew 0.444 ns, the ``clk_shift0`` reference 3.020 ns slow and 1.237 ns fast, and the ``scan_en`` window 0.065 to 8.107 ns slow (release_124); where the sections below give an earlier run's figures for these, release_124's stand in their place, and the front end's coarse counter is balanced to the new insertion. Release 1.2.3, the clean build of commit 85411d9 (release_123), is a new layout of both levels in which the ``clk_meas`` domain's reset is asserted as well as released at a clock edge (Resets); its partition's layout is release 1.2.2's, byte for byte. Release 1.2.2, the clean build of commit d3c3f93 (release_122), brought the clock tree hooks and the top's hold stage that bring the ``clk_meas`` sinks into the bands of the specification. Release 1.2.1, the clean build of commit 1cc07b3 (release_121), is a new layout of both levels in which a channel table write reaches its SRAM at the edge where its answer becomes final (design review, T1 to T4) and diodes guard the SRAM inputs. Release 1.2, the clean build of commit de71b23 (release_12), brought the host bridge that mends the reset crossings (design review, E2, E3 and F1 to F7) and the clock tree bands of the specification. Release 1.0.1, the clean build of commit ebf0b07 (release_101), and release 1.1, which builds from its own commit abe79d4 (rebuild_1), are earlier releases, and release 1.0 was the build of closure_3. A figure that names an earlier run was not measured again on release 1.2.4, apart from the partition's, whose layout did not change.
 
-Releases 1.2 to 1.2.3 keep the outline, the pins, their order and the routing layers of both levels as in release 1.1, and their run records compare the LEF views with the release before. The pin and supply tables come from top_route_5, whose outline and pins every later release keeps. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+Releases 1.2 to 1.2.4 keep the outline, the pins, their order and the routing layers of both levels as in release 1.1, and their run records compare the LEF views with the release before. The pin and supply tables come from top_route_5, whose outline and pins every later release keeps. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
 
 Outline and views
 -----------------

@@ -375,6 +375,7 @@ The tree builder leaves two kinds of sink outside such a band, and each level's 
 - A flop or SRAM clock pin that hangs on a buffer which also drives lower tree buffers arrives a stage early. The sinks of such a net move behind a leaf buffer of their own. Every flop and SRAM clock pin then hangs on a leaf, which is a buffer or clock gate that drives no further tree buffer (the tree builder's dummy loads, which drive nothing, do not count). Clock gates are the exception. A gate stands at the level where its registers, through the gate and its own subtree, land in the band, so it may hang above the leaf level, and its registers hang on the leaves of its subtree.
 - The tree builder balances its macro tree (SRAM clock pins and clock gates) in whole buffer stages, and may put a stage too many ahead of a pin or a gate. In the partition, a sink above the band loses the balancing buffer nearest to it whose whole subtree may move one stage earlier, and a sink below it gets a buffer ahead of the largest group around it (its gate, its leaf, or itself) that may move one stage later. Only the band's sinks decide whether a subtree may move: an SRAM's BIST clock pins hang on its macro tree beside its functional clock pins, but the band does not judge them. The hook aims at 0.06 ns either side of the median, since routing widens the band.
 - The tree builder splits the sinks among its branches by count, not by place. On the top's strip, 5.7 mm long and 0.26 mm high, whose sinks crowd about the middle, that hung leaf buffers up to 1.1 mm from the branch buffer that drives them, and their sinks came up to 0.22 ns after the top's median once routed (release 1.2.1). In the top, each leaf buffer then moves to the nearest branch buffer of the level above that has a free load, if that is more than 50 um nearer, and a leaf still more than 300 um from its branch buffer gets a new one at the centre of such leaves, driven from the level above. A branch buffer keeps at most six loads, under the fanout limit of 8, because one with eight spread leaves was the latest on the placement estimate.
+- The tree builder's repair of long clock wires can leave a repeater among the top's branch buffers, one stage deeper than the others and far from its driver (release 1.2.3: ``wire3242``, 773 um away, its sinks 0.27 ns after the top's median at the tree stage and up to 10 ps after the top's band once routed). With D the depth that most branch buffers have, counted in buffers below the clock mux, a branch buffer at depth D or deeper and over 300 um from its driver moves to the nearest buffer of depth D-1 with a free load that is more than 50 um nearer. A branch buffer whose sinks' mean then lies more than 0.05 ns after the median tries every buffer of depth D-1 or D-2 with a free load on the placement estimate, and keeps the one that brings the mean nearest the median if that gains more than 0.03 ns; a driver one stage higher trades a stage for a longer wire (release 1.2.4, ``flow/tia_top/branch_lift.tcl``).
 
 Two more corrections need the extracted top, and the top's hold stage makes them on the routed database before it repairs hold:
 

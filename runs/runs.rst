@@ -322,6 +322,17 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 22,625 and 6,627
      - 392,253 and 138,152
+   * - `release_124`_
+     - 5512742
+     - both
+     - release 1.2.4: one clean build of a new layout of the top on release 1.2.3's partition (tree hook that moves late branch buffers to earlier drivers, time base in five segments with registered carries), ``make signoff`` with ``--record`` (the top's two runs again after a full disk), ``signoff run --release`` on each level in both workloads, ``make handoff``; every sink in its band, flat skew 0.444 ns; the first build, of df8d6cb, left 14 top sinks up to 1 ps after the band
+     - +0.209 partition, +0.099 top
+     - 0.000
+     - +0.137 / +0.015 partition, +0.240 / +0.050 top; flat test-mode hold +0.018 fast
+     - 0
+     - 0
+     - 22,625 and 6,713
+     - 392,253 and 140,179
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -350,3 +361,4 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _release_121: release_121.rst
 .. _release_122: release_122.rst
 .. _release_123: release_123.rst
+.. _release_124: release_124.rst

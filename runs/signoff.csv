@@ -41,38 +41,38 @@ tia_top,bench_shift_end_ns,27493.3
 tia_top,bench_shift_start_ns,11476.1
 tia_top,bench_workload_end_ns,192790
 tia_top,bench_workload_start_ns,22709.9
-tia_top,cell_area_um2,138152
+tia_top,cell_area_um2,140179
 tia_top,core_area_um2,6.531e+06
 tia_top,die_area_um2,6.58528e+06
-tia_top,excepted_endpoints,7406
+tia_top,excepted_endpoints,7434
 tia_top,exceptions,16
-tia_top,hold_slack_ns,0.031304
+tia_top,hold_slack_ns,0.049724
 tia_top,max_delays_ns,28.503
 tia_top,period_ns,8.503
-tia_top,power_mw,210.597
-tia_top,setup_slack_ns,0.125518
-tia_top,synth_cells,3847
-tia_top,timed_endpoints,12272
-tia_top,wire_length_um,975733
+tia_top,power_mw,210.64
+tia_top,setup_slack_ns,0.098912
+tia_top,synth_cells,3845
+tia_top,timed_endpoints,12312
+tia_top,wire_length_um,979841
 tia_top-shift,bench_bist_cycles,10260
 tia_top-shift,bench_edge_rate_meps,470.42
 tia_top-shift,bench_shift_end_ns,27493.3
 tia_top-shift,bench_shift_start_ns,11476.1
 tia_top-shift,bench_workload_end_ns,192790
 tia_top-shift,bench_workload_start_ns,22709.9
-tia_top-shift,cell_area_um2,138152
+tia_top-shift,cell_area_um2,140179
 tia_top-shift,core_area_um2,6.531e+06
 tia_top-shift,die_area_um2,6.58528e+06
-tia_top-shift,excepted_endpoints,7406
+tia_top-shift,excepted_endpoints,7434
 tia_top-shift,exceptions,16
-tia_top-shift,hold_slack_ns,0.031304
+tia_top-shift,hold_slack_ns,0.049724
 tia_top-shift,max_delays_ns,28.503
 tia_top-shift,period_ns,8.503
-tia_top-shift,power_mw,50.2083
-tia_top-shift,setup_slack_ns,0.125518
-tia_top-shift,synth_cells,3847
-tia_top-shift,timed_endpoints,12272
-tia_top-shift,wire_length_um,975733
+tia_top-shift,power_mw,50.1875
+tia_top-shift,setup_slack_ns,0.098912
+tia_top-shift,synth_cells,3845
+tia_top-shift,timed_endpoints,12312
+tia_top-shift,wire_length_um,979841
 tia_top_eco,bench_bist_cycles,10262
 tia_top_eco,bench_edge_rate_meps,470.42
 tia_top_eco,bench_shift_end_ns,25813.3
