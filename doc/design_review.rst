@@ -136,7 +136,7 @@ The plan was reviewed against the requirements by reading only. Each finding bel
    * - F6
      - The proposal's latency text contradicts its state table, and the interface-note edits that its latencies need are not listed.
      - medium
-     - The specification and the interface note give the measured figures of the RTL: 9 ``hclk`` cycles for a top register and 11 to 12 for a channel register, 13 and 18 ``clk_shift0`` cycles in capture mode, 94 ns after ``rst_meas_n``, and the tenth ``clk_shift0`` edge in the test modes.
+     - The interface note gives the measured figures of the RTL: 9 ``hclk`` cycles for a top register and 11 to 12 for a channel register; in capture mode 13 ``clk_shift0`` cycles for a top register, 18 for a register of partitions 1 to 3 and 19 for partition 0; 111 ns after ``rst_meas_n``, and the eleventh ``clk_shift0`` edge in the test modes.
      - bench ``reset_meas`` (the bounds after release in both modes)
      - documents corrected
    * - F7

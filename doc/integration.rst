@@ -3,9 +3,9 @@ Tabor-TIA integration notes
 
 ``tia_top`` is a hard block of 5,730.72 x 1,149.12 um. The four channel partitions (``u_channel0`` to ``u_channel3``) stand in a row along its north edge, under the front end's TDCs, and the top's own logic fills a 257 um strip along the south edge. Signals route on Metal2 to TopMetal1, and the supply grid uses TopMetal1 and TopMetal2. The measurement clock enters at the southwest corner, beside the front end's clock driver.
 
-Every figure below names the run that made it. The current release is release 1.2.4, the clean build of commit 5512742 (release_124). It is a new layout of the top on release 1.2.3's partition, whose layout it keeps byte for byte, with a tree hook that brings every ``clk_meas`` sink into its band and a time base in five segments with registered carries, whose count is that of release 1.2.3 in every cycle (specification, Time base). Its flat ``clk_meas`` insertion is 3.901 ns at the slow corner, 2.509 ns typical and 1.740 ns fast, its derated skew 0.444 ns, the ``clk_shift0`` reference 3.020 ns slow and 1.237 ns fast, and the ``scan_en`` window 0.065 to 8.107 ns slow (release_124); where the sections below give an earlier run's figures for these, release_124's stand in their place, and the front end's coarse counter is balanced to the new insertion. Release 1.2.3, the clean build of commit 85411d9 (release_123), is a new layout of both levels in which the ``clk_meas`` domain's reset is asserted as well as released at a clock edge (Resets); its partition's layout is release 1.2.2's, byte for byte. Release 1.2.2, the clean build of commit d3c3f93 (release_122), brought the clock tree hooks and the top's hold stage that bring the ``clk_meas`` sinks into the bands of the specification. Release 1.2.1, the clean build of commit 1cc07b3 (release_121), is a new layout of both levels in which a channel table write reaches its SRAM at the edge where its answer becomes final (design review, T1 to T4) and diodes guard the SRAM inputs. Release 1.2, the clean build of commit de71b23 (release_12), brought the host bridge that mends the reset crossings (design review, E2, E3 and F1 to F7) and the clock tree bands of the specification. Release 1.0.1, the clean build of commit ebf0b07 (release_101), and release 1.1, which builds from its own commit abe79d4 (rebuild_1), are earlier releases, and release 1.0 was the build of closure_3. A figure that names an earlier run was not measured again on release 1.2.4, apart from the partition's, whose layout did not change.
+Every figure below names the run that made it. The current release is release 1.2.4, the clean build of commit 5512742 (release_124). Its partition's layout is release 1.2.2's, byte for byte, so the partition's figures of release_122 are release 1.2.4's as well. Figures that release_124's run record does not give were read from rebuild_124, a second build of the same commit from an empty build folder, whose layouts gave every figure that the two runs share, to the picosecond. A figure that names any other run was measured on an earlier layout and has not been measured again.
 
-Releases 1.2 to 1.2.4 keep the outline, the pins, their order and the routing layers of both levels as in release 1.1, and their run records compare the LEF views with the release before. The pin and supply tables come from top_route_5, whose outline and pins every later release keeps. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
+The outline, the pins, their order and the routing layers of both levels are those of release 1.1, and each release's run record compares its LEF views with those of the release before (release_124: equal to release 1.2.3's). The pin and supply tables come from top_route_5, whose outline and pins every later release keeps. Ports and registers are defined in the interface note, and the budgets behind these figures are derived in the specification.
 
 Outline and views
 -----------------
@@ -40,22 +40,22 @@ The block leaves the chip little routing room. TopMetal1 carries the top's wires
      - state
    * - layout
      - ``build/handoff/gds/tia_top.gds``: the top's GDS with the partition's layout merged in
-     - release 1.2.2 (release_122)
+     - release 1.2.4 (release_124)
    * - abstracts
      - ``build/handoff/lef/tia_top.lef`` and ``tia_channel.lef``
-     - release 1.2.2 (release_122)
+     - release 1.2.4 (release_124)
    * - timing models
      - ``build/handoff/lib/tia_top_{slow,typ,fast}.lib`` and ``tia_channel_{slow,typ,fast}.lib``, each written in a session with one corner loaded, setup and hold values with sign-off's derates, delay arcs nominal (see Timing views); the top's views carry the functional clocks only
-     - release 1.2.2 (release_122)
+     - release 1.2.4 (release_124)
    * - netlists
      - ``build/handoff/netlist/``: each level with and without its physical cells (fill, taps, diodes)
-     - release 1.2.2 (release_122)
+     - release 1.2.4 (release_124)
    * - parasitics
      - ``build/handoff/spef/``: each level at the maximum and minimum RC corners
-     - release 1.2.2 (release_122)
+     - release 1.2.4 (release_124)
    * - constraints
-     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist (release_122)
-     - release 1.2.2 (release_122)
+     - ``build/handoff/sdc/``: one stand-alone SDC for each mode of each level, port budgets as plain numbers; ``make handoff-check`` times each against the project's constraints on the same netlist (release_124)
+     - release 1.2.4 (release_124)
 
 ``make handoff`` writes these views from the databases that ``make signoff`` made; none is committed. The project's own mode constraints take their port references from the ``at_mean_arrival`` procedure of the sign-off installation (``/opt/signoff/sdc.tcl``), and the top's test-mode constraints from ``at_top_mean_arrival`` (``constraints/tia_top/top_arrival.sdc``), which is built on the same installation. They can therefore be read only where that installation is present.
 
@@ -70,72 +70,7 @@ Each Liberty view is written by ``write_timing_model`` in a session with one cor
 
 The chip's timing must therefore derate the block's instance by 5% early and late on cell delays, as our sign-off derates the partitions, and must not derate its check arcs (``-cell_check``), which already carry the block's derates. Without the instance derate, every output of the block reads up to 5% early.
 
-Compared with the views of release 1.0, the partition's views change as below (run views_1, on closure_3's final database). The largest move of a clock-to-output table is on ``scan_out[3]``, whose pin lies far from the chain's last flop.
-
-.. list-table::
-   :header-rows: 1
-
-   * - partition view, change from release 1.0 (ns)
-     - slow, smallest to largest (median)
-     - fast, smallest to largest (median)
-   * - setup values, 232 arcs
-     - +0.067 to +0.370 (+0.100)
-     - +0.030 to +0.141 (+0.045)
-   * - hold values, 232 arcs
-     - +0.067 to +0.117 (+0.100)
-     - +0.030 to +0.049 (+0.045)
-   * - clock-to-output at 1 fF, 92 tables
-     - +0.002 to +0.410 (+0.040)
-     - +0.001 to +0.133 (+0.013)
-
-The top's views hold the same arcs as release 1.0's, with the changes below (run views_1). The TDC inputs move most, so the front end's 3.4 ns budget meets a setup value up to 0.37 ns larger than the view of release 1.0 gave.
-
-.. list-table::
-   :header-rows: 1
-
-   * - top view, change from release 1.0 (ns)
-     - slow
-     - fast
-   * - setup and hold values of ``tdcK_*``, 80 arcs each
-     - +0.147 to +0.372, +0.283 to +0.430
-     - +0.088 to +0.170, +0.112 to +0.163
-   * - setup and hold values of the host inputs, 117 arcs each
-     - +0.043 to +0.179, +0.041 to +0.180
-     - +0.018 to +0.079, +0.018 to +0.079
-   * - setup and hold values of ``scan_in``, 70 arcs each
-     - +0.036 to +0.373, +0.037 to +0.418
-     - +0.016 to +0.165, +0.016 to +0.155
-   * - clock-to-output at 1 fF, 140 tables
-     - -0.001 to +0.251
-     - 0.000 to +0.078
-
-The top's sign-off timing of release 1.0's layout, run again with the corrected partition views in place of release 1.0's (run views_1, ``signoff run signoff/tia_top.toml --only timing -j 4`` on commit 7b3e6ec's constraints), is given below. Both worst paths end on partition 3's scan pins, at ``u_channel3/scan_in[6]`` (setup, from ``scan_in[30]``) and ``u_channel3/scan_in[3]`` (hold, from ``scan_in[27]``), and both still pass. Functional hold is unchanged, because the worst hold paths of that mode lie in the top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - worst slack of the top (ns)
-     - release 1.0 views
-     - corrected views
-   * - setup, func, slow
-     - +0.312
-     - +0.226
-   * - setup, func, typical and fast
-     - +1.849, +2.682
-     - +1.794, +2.643
-   * - setup, shift and capture, slow
-     - +5.698
-     - +5.611
-   * - hold, func, slow and fast
-     - +0.246, +0.074
-     - +0.246, +0.074
-   * - hold, shift and capture, slow, typical and fast
-     - +0.184, +0.084, +0.031
-     - +0.184, +0.081, +0.016
-
-The top's flow reads the same views from clock tree synthesis on, so the rebuilt top is repaired against them. In release 1.0.1 its hold stage patched eight pins short of 0.04 ns at the fast corner, among them ``u_channel3/scan_in[5]`` (-0.036 ns) and ``u_channel0/tb_time[0]`` (-0.018 ns), and the port ``scan_out[34]`` (+0.021 ns), and left fast hold at +0.024 ns and slow setup at +0.167 ns in its own timing (release_101).
-
-``make handoff-views-check`` compares the top's slow and fast views with flat timing of the final layout. It writes the flat figures with ``scripts/handoff/flat_ports.tcl``, from each level's final netlist and the partition's SPEF under every instance as ``make flat-timing`` reads them, with the derates of the project's environment constraints and 20 fF on every output. ``scripts/handoff/compare_views.py`` then prints a line for every port, clock and corner, with the view's delay arcs derated by 5% as the chip will derate them, and fails where the view is more lenient than the layout by over 10 ps, or where only one of them times a port. In run views_1, on closure_3's layout, it passed all 210 pairs of port and clock at both corners, and on release 1.0.1 (release_101) it passed them again, at most 5.7 ps lenient. The view was at most 6.0 ps lenient, on the earliest delay of ``scan_out[32]`` and ``scan_out[34]`` at the slow corner, and 2.3 ps at the fast corner. ``make handoff-views-check-fault`` writes the slow view again from the view constraints without their derates, and the comparison fails on it, in 140 of the 210 pairs and by up to 0.355 ns (setup of ``tdc3_valid``).
+``make handoff-views-check`` compares the top's slow and fast views with flat timing of the final layout. It writes the flat figures with ``scripts/handoff/flat_ports.tcl``, from each level's final netlist and the partition's SPEF under every instance as ``make flat-timing`` reads them, with the derates of the project's environment constraints and 20 fF on every output. ``scripts/handoff/compare_views.py`` then prints a line for every port, clock and corner, with the view's delay arcs derated by 5% as the chip will derate them, and fails where the view is more lenient than the layout by over 10 ps, or where only one of them times a port. On release 1.2.4 it passed with 422 ports and clocks within 0.010 ns, the view at most 5.7 ps lenient, on the earliest delay of ``scan_out[32]`` at the slow corner (release_124). ``make handoff-views-check-fault`` writes the slow view again from the view constraints without their derates, and the comparison must fail on it; in run views_1 it failed in 140 of 210 ports and clocks, by up to 0.355 ns (setup of ``tdc3_valid``).
 
 No Liberty view is written for the test modes. Their clocks are generated inside the block by the divider on ``clk_test``, and ``write_timing_model`` relates arcs only to clocks on ports: a trial model of the top in shift mode at the slow corner held two arcs, setup and hold of ``rst_meas_n`` on ``clk_test``, and none on the shift clocks. A view could only relate those paths to ``clk_test``, whose 10 ns period the chip's timer would then apply in place of the 40 ns shift phases. The test-mode views are therefore the stand-alone constraints with the netlists and parasitics. The chip's shift and capture timing must read ``tia_top_physical.v`` and ``tia_channel_physical.v``, the top's SPEF and the partition's SPEF under each of ``u_channel0`` to ``u_channel3`` at the corner's extreme, and time the block with ``tia_top_shift.sdc`` and ``tia_top_capture.sdc``.
 
@@ -182,37 +117,37 @@ The specification's limit is 2% of 1.2 V, 24.0 mV, on each rail at 1.25 times a 
      - VSS, functional peak
      - VDD, shift
      - VSS, shift
-   * - partition, release_122
+   * - partition, release_124
      - 1.383
      - 1.616
      - 0.401
      - 0.419
-   * - top, release_122
-     - 3.221
+   * - top, release_124
+     - 3.233
      - 2.848
-     - 0.605
-     - 0.657
+     - 0.587
+     - 0.658
    * - block, sum
-     - 4.604
+     - 4.616
      - 4.464
-     - 1.006
-     - 1.076
-   * - block at 1.25 times the power
-     - 5.76
+     - 0.988
+     - 1.077
+   * - block at 1.25 times the power, rounded up
+     - 5.77
      - 5.58
-     - 1.26
+     - 1.24
      - 1.35
-   * - left for the ring, 24.0 less the line above
+   * - left for the ring, 24.0 less the line above, rounded down
      - 18.2 (1.52%)
      - 18.4 (1.53%)
      - 22.7 (1.89%)
      - 22.6 (1.88%)
 
-The drops are estimates, because the power behind them comes from the typical views only (see Corners and open items). The binding case is VDD in the functional peak. With the chip at 1.25 times the block's peak power, the ring must keep the VDD taps within 18.2 mV of 1.2 V and the VSS taps within 18.4 mV of ground (release_122; release 1.2.1 left 18.0 and 18.4 mV, release 1.2 18.2 and 18.9 mV, closure_3 17.9 and 18.8 mV). The sum takes each level's worst point, which lie in different places, so it errs on the safe side.
+The drops are estimates, because the power behind them comes from the typical views only (see Corners and open items). The binding case is VDD in the functional peak. With the chip at 1.25 times the block's peak power, the ring must keep the VDD taps within 18.2 mV of 1.2 V and the VSS taps within 18.4 mV of ground (release_124). The sum takes each level's worst point, which lie in different places, so it errs on the safe side.
 
 Note that the allowance comes from the measured drops, not from the budget. The specification shares the limit as 0.3% for the partition and 1.3% for the top at the workload's power, which is the whole 2% at 1.25 times. A level that grows up to its share leaves the ring nothing.
 
-The functional peak draws 210.7 mW and the shift workload 50.2 mW at the typical corner (release_122, each partition with the power of its own run; ``runs/release_122_ir.csv``). At 1.2 V that is 176 mA and 41.9 mA on each rail, or 220 mA and 52 mA at 1.25 times. The split between the six taps is not reported. An even split gives 37 mA a tap in the functional peak at 1.25 times.
+The functional peak draws 210.6 mW and the shift workload 50.2 mW at the typical corner (release_124, each partition with the power of its own run; ``runs/release_124_ir.csv``). At 1.2 V that is 175.5 mA and 41.8 mA on each rail, or 219 mA and 52 mA at 1.25 times. The split between the six taps is not reported. An even split gives 37 mA a tap in the functional peak at 1.25 times.
 
 Clocks
 ------
@@ -224,44 +159,42 @@ Measurement clock
 
 The front end's coarse counter is balanced to the insertion delay that ``clk_meas`` has in the block. Insertion and skew are measured flat by ``make clock-report``, across the top and all four partitions with their extracted parasitics scaled to each corner as sign-off scales them. The limits hold at the slow corner.
 
-Releases 1.2 to 1.2.2 build to 0.65 ns of derated flat skew, with the bands of the specification (Clock tree, Skew) inside each partition, between the partitions and for the top's leaves, and ``make tree-band`` checks them. Release 1.2.2 is the first to keep every sink inside its band. The front end's coarse counter must be balanced to release 1.2.2's insertion below. It is 0.128 ns shorter than release 1.2.1's (3.969 ns at the slow corner, release_121), because the top's late leaves now hang near their branch buffers.
+The block is built to 0.65 ns of derated flat skew, with the bands of the specification (Clock tree, Skew) inside each partition, between the partitions and for the top's leaves, which ``make tree-band`` checks; every sink lies inside its band (release_124). The front end's coarse counter must be balanced to the insertion below.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, release_122
+   * - figure
      - slow, 1.08 V, 125 C (ns)
      - typical, 1.20 V, 25 C (ns)
      - fast, 1.32 V, -40 C (ns)
-   * - insertion, latest arrival with the 5% late derate (limit 5.1 ns)
-     - 3.841
-     - 2.452
-     - 1.698
-   * - skew, derated, common path pessimism removed (limit 0.7 ns, built to 0.65 ns)
-     - 0.450
-     - 0.289
-     - 0.208
-   * - nominal arrivals at the registers and SRAM clock pins
-     - 3.478 to 3.658
-     - 2.222 to 2.336
-     - 1.523 to 1.617
-   * - mean arrival, top's 388 own registers
-     - 3.597
-     - 2.303
-     - 1.591
-   * - mean arrival, ``u_channel0`` to ``u_channel3``
-     - 3.561, 3.567, 3.581, 3.594
-     - 2.275, 2.267, 2.276, 2.294
-     - 1.563, 1.554, 1.560, 1.575
+   * - insertion, latest arrival with the 5% late derate (limit 5.1 ns), release_124
+     - 3.901
+     - 2.509
+     - 1.740
+   * - skew, derated, common path pessimism removed (limit 0.7 ns, built to 0.65 ns), release_124
+     - 0.444
+     - 0.308
+     - 0.248
+   * - nominal arrivals at the registers and SRAM clock pins, rebuild_124
+     - 3.534 to 3.715
+     - 2.251 to 2.389
+     - 1.525 to 1.657
+   * - mean arrival, top's 393 own registers, rebuild_124
+     - 3.642
+     - 2.342
+     - 1.621
+   * - mean arrival, ``u_channel0`` to ``u_channel3``, rebuild_124
+     - 3.613, 3.589, 3.590, 3.581
+     - 2.307, 2.279, 2.277, 2.285
+     - 1.581, 1.559, 1.557, 1.565
 
-Release 1.0.1 misses the skew limit on two single sinks that the tree builder left apart from their branches, one early in the top and one late in each partition (run skew_1). Release 1.1 kept that tree and reads 0.738 ns (release_11). The body of the tree is as tight as in release 1.0, whose figures were 3.913 ns of insertion and 0.676 ns of skew at the slow corner. In release 1.2 a hook after the tree at each level puts such sinks on leaves of their own and brings the partition's sinks into its band (run tree_1).
-
-The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.033 ns apart at the slow corner in release 1.2.2 (0.024 ns in release 1.2.1, 0.09 ns in release 1.2, 0.07 ns in release 1.0.1, 0.11 ns in closure_1), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
+The counter should be balanced to the mean arrival, not to the latest one, because the TDC budgets below count from the mean. The four partitions' means lie 0.032 ns apart at the slow corner (rebuild_124), and each partition holds its TDC inputs to 0.15 ns before its own mean to cover that spread.
 
 Fabric and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ``hclk`` reference of the functional budgets, the register nearest the mean ``clk_fab`` arrival, lies 0.680 and 0.288 ns after the pin at the slow and fast corners in flat timing of release 1.2.2 (release_122; top_route_5 gave means of 0.670, 0.424 and 0.283 ns at the slow, typical and fast corners). ``clk_test`` feeds the two-flop divider that makes the four shift clocks (see Test). The top's sign-off, its flow and flat timing count the ``clk_shift0`` budgets from the top's register nearest the mean arrival over the top's own registers (Test-mode budgets), which the clock reached 3.143 and 1.278 ns after the ``clk_test`` pin at the slow and fast corners in release 1.2.2 (``u_boundary1/tb_time[20]`` and ``u_boundary1/rdata[20]``, flat timing, release_122; release 1.2.1 gave 3.178 and 1.288 ns, release 1.2 3.064 and 1.234 ns; 2.850, 1.765 and 1.159 ns at the three corners in top_route_5). The typical corner was not run flat. The insertion of ``clk_shift1`` to ``clk_shift3``, whose registers lie inside the partitions, is not reported.
+The ``hclk`` reference of the functional budgets, the register nearest the mean ``clk_fab`` arrival, lies 0.690 and 0.293 ns after the pin at the slow and fast corners in flat timing (rebuild_124). ``clk_test`` feeds the two-flop divider that makes the four shift clocks (see Test). The top's sign-off, its flow and flat timing count the ``clk_shift0`` budgets from the top's register nearest the mean arrival over the top's own registers (Test-mode budgets), which the clock reaches 3.020 and 1.237 ns after the ``clk_test`` pin at the slow and fast corners, at ``u_boundary1/fail[1]`` and ``u_boundary1/reg_wdata[29]`` (flat timing, release_124 and rebuild_124). The typical corner is not timed flat. The insertion of ``clk_shift1`` to ``clk_shift3``, whose registers lie inside the partitions, is not reported.
 
 Port budgets
 ------------
@@ -300,9 +233,9 @@ The TDC input window follows from the first row. The front end may change a TDC 
 
 The host port is timed against ``hclk`` as it arrives at the block's ``clk_fab`` registers (Fabric and test clocks), so the fabric's timing to the block must include that delay. ``irq`` comes from a register on ``clk_fab`` and has the same 10 ns budget as the other outputs. Test-mode budgets are given under Test.
 
-``hresetn`` is timed as a host input only. From release 1.2 on it reaches no ``clk_meas`` register, and the ``clk_meas`` side's synchronizer of it is gone, so the 18.503 ns bound of earlier releases no longer applies. It clears the bridge's handshake registers only together with ``rst_meas_n``, through ``u_handshake_reset_sync`` on ``hclk`` (Resets).
+``hresetn`` is timed as a host input only, since it reaches no ``clk_meas`` register. It clears the bridge's handshake registers only together with ``rst_meas_n``, through ``u_handshake_reset_sync`` on ``hclk`` (Resets).
 
-Every transfer to the block is carried to the ``clk_meas`` domain and back. From release 1.2 on the data phase takes 9 ``hclk`` cycles at a top register and 11 to 12 at a channel register in functional mode (release 1.1: 6 and 8 to 9), and the fabric must allow for these wait states.
+Every transfer to the block is carried to the ``clk_meas`` domain and back. The data phase takes 9 ``hclk`` cycles at a top register and 11 to 12 at a channel register in functional mode, and the fabric must allow for these wait states.
 
 Resets
 ------
@@ -319,7 +252,7 @@ The block has two reset pins, one for each functional clock domain. Each may be 
    * - ``clk_meas``: time base, sequencer, BIST controller, register bus, the bridge's ``clk_meas`` side, interrupt status and all four partitions
      - ``rst_meas_n``
      - the pin may fall at any time in functional mode, and the three-stage synchronizer ``u_scan_ctrl.u_meas_reset_sync`` puts the domain into reset at the second ``clk_meas`` rising edge after the fall, or the third inside the first edge's capture window; in the test modes the pin acts at once, as given under Test
-     - through the same synchronizer, so the domain leaves reset at the third ``clk_meas`` rising edge after the pin rises (release 1.2.2: the second), and the bridge takes requests from the thirteenth edge on
+     - through the same synchronizer, so the domain leaves reset at the third ``clk_meas`` rising edge after the pin rises, and the bridge takes requests from the thirteenth edge on
    * - ``clk_fab``: AHB slave, the bridge's ``hclk`` state and ``held_error``, and the ``irq`` register
      - ``hresetn``
      - asynchronous, at least one ``hclk`` cycle low
@@ -342,11 +275,11 @@ Start-up
 One domain alone
 ~~~~~~~~~~~~~~~~
 
-- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer that it has not sent with ERROR until the domain is back. The domain enters reset two or three ``clk_meas`` edges after the pin falls and runs on until then. A transfer under way when the domain enters reset ends with OKAY and its own data if the register bus had answered it and one more ``clk_meas`` edge had passed, and otherwise with ERROR and no effect. A request sent just before or during the reset is refused and never carried out after the domain wakes. A channel table write changes its SRAM word at the edge at which its answer becomes final, so it too ends with OKAY and the new word or with ERROR and the old one. From release 1.2.3 on this holds at any phase of the fall, because the domain's reset leaves its synchronizer at a clock edge.
+- ``rst_meas_n`` alone stops any acquisition or BIST, returns every ``clk_meas`` register and every partition register to its reset value, and keeps the SRAM contents. The host side keeps running and answers every transfer that it has not sent with ERROR until the domain is back. The domain enters reset two or three ``clk_meas`` edges after the pin falls and runs on until then. A transfer under way when the domain enters reset ends with OKAY and its own data if the register bus had answered it and one more ``clk_meas`` edge had passed, and otherwise with ERROR and no effect. A request sent just before or during the reset is refused and never carried out after the domain wakes. A channel table write changes its SRAM word at the edge at which its answer becomes final, so in functional mode it too ends with OKAY and the new word or with ERROR and the old one. This holds at any phase of the fall, because the domain's reset leaves its synchronizer at a clock edge.
 - ``hresetn`` alone clears the AHB slave, the bridge's ``hclk`` state and the ``irq`` register, so ``irq`` is low while ``hresetn`` is low. It leaves the bridge's handshake registers and every ``clk_meas`` register, and an acquisition or BIST in progress goes on. A request that the bridge had sent before the fall is carried out whole and its response is dropped, and one not yet sent has no effect. The first transfer in the first cycle after ``hresetn`` rises is taken, and the bridge holds it in wait states until the dropped response has returned.
 - Both resets low together also clear the handshake registers and return the bridge to its start state. The first transfer after them follows the rule for ``rst_meas_n``.
 
-The bench's ``reset_meas`` and ``reset_fab`` tests apply each reset alone in mid-traffic and access the block in the first cycle after it ends, and ``reset_fab`` applies ``hresetn`` alone in capture mode as well (test plan). Both pass on release 1.2.2's RTL, which is release 1.2.1's, and in sign-off's gate simulation of release 1.2.2's synthesised and final netlists (release_122). ``make reset-crossing`` runs the cases of the design review's findings E2 and E3 on the RTL, with a model of the ``clk_meas`` capture window for E2, and the table write run ``TABLE`` (test plan).
+The bench's ``reset_meas`` and ``reset_fab`` tests apply each reset alone in mid-traffic and access the block in the first cycle after it ends, and ``reset_fab`` applies ``hresetn`` alone in capture mode as well (test plan). Both pass on the RTL and in sign-off's gate simulation of the synthesised and final netlists (release_124). ``make reset-crossing`` runs the cases of the design review's findings E2 and E3 on the RTL, with a model of the ``clk_meas`` capture window for E2, and the table write run ``TABLE`` (test plan).
 
 Test
 ----
@@ -378,17 +311,17 @@ Entry and shift
 
 1. With ``rst_meas_n`` and ``hresetn`` low, set ``test_mode`` to 1. The clock muxes switch without glitch protection, so ``test_mode`` must change only while both resets are low. Set ``scan_en`` to 1.
 2. Run ``clk_test``, and release ``hresetn`` and ``rst_meas_n``. Once the shift clocks run, ``hresetn`` may change only 0 to 16 ns after a rising edge of ``clk_shift0``, so it is simplest to release it first, while ``rst_meas_n`` still holds the divider. ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high, and ``scan_phase`` toggles with it. Hold ``hresetn`` high for as long as the chains shift.
-3. Shift as many cycles of 40 ns as the longest chain holds (Chains; 359 in release 1.2.2) to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3.2 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27.2 and 40 ns after that edge.
+3. Shift as many cycles of 40 ns as the longest chain holds (Chains; 361 in release 1.2.4) to load every chain. In each cycle, change the ``scan_in`` pins of group K between 3.2 and 16 ns after the ``clk_test`` rising edge that raises ``clk_shiftK``, and strobe its ``scan_out`` pins between 27.2 and 40 ns after that edge.
 4. After the load, and before the AHB port is used, lower ``hresetn`` and ``rst_meas_n`` together at least once, timed as given under Resets in the test modes, because the load leaves the slave and the bridge's handshake registers in any state.
 
-The scan budgets count from references that lay at most 3.15 ns after the ``clk_test`` edge that raises their clock, at the slow corner in release 1.2.2 (the ``clk_shift0`` reference, flat timing, release_122), and the 3.2 ns and 27.2 ns of step 3 allow for that, as they did for release 1.2.1's 3.18 ns. Release 1.2 gave 3.1 and 27.1 ns from a reference 3.06 ns after the edge. Release 1.0.1's notes gave 3 and 27 ns from a reference 2.85 ns after the edge (top_route_5). The references of ``clk_shift1`` to ``clk_shift3``, their edges at the divider, were taken as earlier than the ``clk_shift0`` reference, as in top_route_5, and were not reported in releases 1.2 to 1.2.2. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
+The scan budgets count from references that lie at most 3.02 ns after the ``clk_test`` edge that raises their clock, at the slow corner (the ``clk_shift0`` reference, flat timing, release_124), and the 3.2 ns and 27.2 ns of step 3 allow for that. The references of ``clk_shift1`` to ``clk_shift3``, their edges at the divider, are taken as earlier than the ``clk_shift0`` reference and are not reported. Group K holds partition K's chains, and group 0 also holds the top's chains 32 to 34.
 
 Capture
 ~~~~~~~
 
-Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge, from the ``clk_test`` edge that raises ``clk_shift3`` to 6.70 ns after it (the window below, release_122). Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
+Lower ``scan_en`` for exactly one shift cycle, so that each group takes one capture edge with ``scan_en`` low, in the order ``clk_shift0`` to ``clk_shift3``. Change ``scan_en`` in the 10 ns between a ``clk_shift3`` edge and the next ``clk_shift0`` edge, from 0.17 to 8.1 ns after the ``clk_test`` edge that raises ``clk_shift3``, the window common to the three corners below, less the tester's own edge placement. Then raise ``scan_en`` again and shift the result out while the next pattern shifts in.
 
-The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals below count from the change at the ``scan_en`` pin (release_122):
+The change has to reach group 0 before its edge 10 ns later, and must not reach group 3 before its last shift edge, which the same ``clk_test`` edge raises. ``make scan-en-window`` times this on the flat chip at each corner, with the change counted from the ``clk_test`` edge that raises ``clk_shift3``. It counts the library setup and hold of every scan enable (the ``SCE`` pins of the scan flops and clock gates), each clock's latency from the ``clk_test`` pin, the 5% derates, and the capture constraints' uncertainty of 1.2 ns for setup and 0.05 ns for hold. The tester's own edge placement is not counted, so it must fit inside the window. The arrivals count from the change at the ``scan_en`` pin (rebuild_124), the windows are release_124's:
 
 .. list-table::
    :header-rows: 1
@@ -398,31 +331,31 @@ The change has to reach group 0 before its edge 10 ns later, and must not reach 
      - typical
      - fast
    * - group 0, the top's flops and partition 0
-     - 1.12 to 4.72
-     - 0.71 to 2.98
-     - 0.48 to 1.93
+     - 0.272 to 3.226
+     - 0.171 to 2.055
+     - 0.113 to 1.360
    * - group 1
-     - 3.51 to 5.45
-     - 2.19 to 3.43
-     - 1.45 to 2.24
+     - 2.839 to 4.739
+     - 1.756 to 2.962
+     - 1.143 to 1.901
    * - group 2
-     - 2.75 to 4.56
-     - 1.69 to 2.84
-     - 1.10 to 1.83
+     - 2.418 to 4.260
+     - 1.465 to 2.634
+     - 0.940 to 1.672
    * - group 3
-     - 4.35 to 6.54
-     - 2.62 to 4.02
-     - 1.69 to 2.55
+     - 3.427 to 5.507
+     - 2.060 to 3.393
+     - 1.321 to 2.145
    * - partition alone, from its ``scan_en`` port
-     - 0.71 to 2.21
-     - 0.43 to 1.36
-     - 0.27 to 0.86
+     - 0.706 to 2.212
+     - 0.427 to 1.361
+     - 0.271 to 0.861
    * - window for the change after the ``clk_test`` edge
-     - 0.00 to 6.70
-     - 0.00 to 7.47
-     - 0.00 to 7.97
+     - 0.065 to 8.107
+     - 0.135 to 8.349
+     - 0.170 to 8.504
 
-The window is open at every corner with the nominal 10 ns ``clk_test`` cycle. Its end at the slow corner is group 0's setup at ``u_regbus.gate_length[20]``. Group 3's hold closes 1.06 ns before the ``clk_test`` edge at the slow corner, so the window begins at the edge. Release 1.2.1 gave 0 to 5.93 ns (release_121) and release 1.2 0.25 to 7.99 ns (release_12), each with its own ``scan_en`` buffering. Release 1.0 had no window at the slow and typical corners, where ``scan_en`` reached partition 0's clock gates 22.27 ns after the pin through a chain of 51 placement buffers (run scan_en_1). The flows give ``scan_en`` a budget of its own (specification, Port budgets), and the distribution takes at most 6.54 ns (release_122).
+The window is open at every corner with the nominal 10 ns ``clk_test`` cycle. At every corner its end is group 0's setup at ``u_bridge_fab.request_wdata[11]``, and its start group 3's hold, at ``u_channel3/u_regs.request_addr[8]`` at the slow and typical corners and ``u_channel3/u_dpll.product_p_high[14]`` at the fast corner: a change at the ``clk_test`` edge itself reaches those scan enables up to 0.170 ns inside their hold after group 3's last shift edge. The flows give ``scan_en`` a budget of its own (specification, Port budgets), and the distribution takes at most 5.507 ns (rebuild_124).
 
 In capture the SRAMs are held off, and the flops behind each SRAM's ``DOUT`` take an unknown value, so patterns must mask those bits. The ``tdcK_*`` pins of partition K are taken at ``clk_shiftK``.
 
@@ -435,12 +368,12 @@ In the test modes both halves of the bridge run on ``clk_shift0``, and the teste
 - ``rst_meas_n`` falls 32 to 38 ns after a rising edge of ``clk_shift0``, between the ``clk_shift3`` edge and the next ``clk_shift0`` edge, while both flops of the divider are low. The fall clears the divider at once, and at another phase it could cut a shift clock's edge short and clock only some of the ``hclk`` side's flops. Its rise needs no phase, because the shift clocks stand still while it is low, and the release must reach every register within 20 ns (Test-mode budgets).
 - Both resets are low together for at least one ``clk_shift0`` cycle.
 
-After ``rst_meas_n`` rises, a transfer whose address phase ends at one of the first ten ``clk_shift0`` edges ends with ERROR, and from the eleventh edge on transfers complete (release 1.2.2: the tenth), in 13 ``clk_shift0`` cycles at a top register and 18 at a channel register. The test modes are left by lowering both resets as above and setting ``test_mode`` to 0 while both are low, which also meets step 4 of Entry and shift.
+After ``rst_meas_n`` rises, a transfer whose address phase ends at one of the first ten ``clk_shift0`` edges ends with ERROR, and from the eleventh edge on transfers complete, in 13 ``clk_shift0`` cycles at a top register, 18 at a register of partitions 1 to 3 and 19 at partition 0. The test modes are left by lowering both resets as above and setting ``test_mode`` to 0 while both are low, which also meets step 4 of Entry and shift.
 
 Chains
 ~~~~~~
 
-The table below is generated by ``scripts/chain_table.py`` from the final database of release 1.2.2 (release_122) and from the log of ``make check-chains``. It fails unless that log holds a passing chip verdict and one length for every chain of the database. Each chain's shift clock is traced in the database from its first flop, or from its partition's clock pin, back to the divider.
+The table below is generated by ``scripts/chain_table.py`` from the final database of release 1.2.4 (release_124) and from the log of ``make check-chains``. It fails unless that log holds a passing chip verdict and one length for every chain of the database. Each chain's shift clock is traced in the database from its first flop, or from its partition's clock pin, back to the divider.
 
 .. include:: generated/scan_chains.rst
 
@@ -451,9 +384,9 @@ Regenerate it with:
    make check-chains
    openroad -python -exit -threads 1 scripts/chain_table.py \
        build/flow/tia_top/results/ihp-sg13g2/tia_top/base/6_final.odb \
-       --check-log build/checks/check_chains.log --run release_122 --output doc/generated/scan_chains.rst
+       --check-log build/checks/check_chains.log --run release_124 --output doc/generated/scan_chains.rst
 
-The scan shift simulation passes 487 random bits through all 35 chains of the final netlists on the staggered clocks (release_122). It drives and samples every chain at one instant in each cycle, without cell delays, so it shows the order of the stitching, not the tester's timing.
+The scan shift simulation passes 489 random bits through all 35 chains of the final netlists on the staggered clocks (rebuild_124). It drives and samples every chain at one instant in each cycle, without cell delays, so it shows the order of the stitching, not the tester's timing.
 
 Test-mode budgets
 ~~~~~~~~~~~~~~~~~
@@ -482,9 +415,9 @@ Test-mode budgets
      - at most 20.0 to every register
      - the pin, which falls 32 to 38 ns after a rising ``clk_shift0`` edge and rises while the divider holds the shift clocks
 
-The top's sign-off sees the partitions as macros, so its reference is the mean over the top's own registers, and from release 1.2 on the top's flow and flat timing take the same one (specification, Port budgets). Each reference is the top's register nearest that mean, and flat timing fails where a test-mode budget counts from another. ``clk_shift1`` to ``clk_shift3`` reach no register of the top, so the pins of partitions 1 to 3 count from their clock's edge at its source. Release 1.0.1's flat timing still took partition 0's registers into the ``clk_shift0`` mean, and its flat hold miss of -0.004 ns at ``hreadyout`` in the test modes (release_101) came from that reference.
+The top's sign-off sees the partitions as macros, so its reference is the mean over the top's own registers, and the top's flow and flat timing take the same one (specification, Port budgets). Each reference is the top's register nearest that mean, and flat timing fails where a test-mode budget counts from another. ``clk_shift1`` to ``clk_shift3`` reach no register of the top, so the pins of partitions 1 to 3 count from their clock's edge at its source.
 
-The top adds about 1.3 ns of hold delay on the scan and TDC pins of partitions 1 to 3, because their minimum counts from the clock's source. ``scan_en`` has no such delay, and its thinnest hold is at partition 2, +0.098 ns at the fast corner in the top's sign-off (scan_en_1).
+The top adds about 1.3 ns of hold delay on the scan and TDC pins of partitions 1 to 3, because their minimum counts from the clock's source. ``scan_en`` has no such delay.
 
 Memory BIST
 -----------
@@ -517,7 +450,7 @@ The cycle count is 2 ports x 512 addresses x 10 operations, plus one clear cycle
      - 0x004 (0x010)
      - bit 1 enables the BIST interrupt
 
-The bench's ``bist`` test measures 10,262 cycles from the end of its write to ``irq``, one cycle more than the controller's own count. It passes on the RTL and in gate simulation of the final netlists of top_route_5 and channel_route_3, on all twelve SRAMs. The simulation uses the kit's behavioural SRAM model, which has no faults, so a pass shows that the controller, the collars and the compare path work, not that any silicon passes.
+The bench's ``bist`` test measures 10,262 cycles from the end of its write to ``irq``, one cycle more than the controller's own count. It passes on the RTL and in sign-off's gate simulation of both levels' final netlists, on all twelve SRAMs (release_124). The simulation uses the kit's behavioural SRAM model, which has no faults, so a pass shows that the controller, the collars and the compare path work, not that any silicon passes.
 
 Corners and open items
 ----------------------
@@ -531,46 +464,46 @@ Corners and open items
      - fast, 1.32 V, -40 C
      - run
    * - setup and hold of the top, worst of the modes (ns)
-     - +0.154 / +0.243
-     - +1.755 / +0.119
-     - +2.602 / +0.044
-     - release_122
+     - +0.099 / +0.240
+     - +1.702 / +0.134
+     - +2.566 / +0.050
+     - release_124; typical hold rebuild_124
    * - setup and hold of the partition, worst of the modes (ns)
      - +0.209 / +0.137
      - +1.921 / +0.081
      - +2.341 / +0.015
-     - release_122
+     - release_124; typical release_122, the same partition layout
    * - flat setup and hold, func (ns)
-     - +0.174 / +0.141
+     - +0.193 / +0.141
      - not run
-     - +2.611 / +0.017
-     - release_122
+     - +2.607 / +0.017
+     - release_124
    * - flat setup and hold, shift (ns)
-     - +5.879 / +0.240
+     - +5.151 / +0.240
      - not run
-     - +7.672 / +0.015
-     - release_122
+     - +7.421 / +0.018
+     - release_124; slow hold rebuild_124
    * - flat setup and hold, capture with ``scan_en`` timed (ns)
-     - +5.879 / +0.240
+     - +5.151 / +0.240
      - not run
-     - +7.672 / +0.015
-     - release_122
+     - +7.421 / +0.018
+     - rebuild_124
    * - flat ``clk_meas`` insertion and skew (ns)
-     - 3.841 / 0.450
-     - 2.452 / 0.289
-     - 1.698 / 0.208
-     - release_122
+     - 3.901 / 0.444
+     - 2.509 / 0.308
+     - 1.740 / 0.248
+     - release_124
    * - power and static IR drop
      - not run
-     - 210.7 mW, 0.268% VDD, 0.237% VSS
+     - 210.6 mW, 0.269% VDD, 0.237% VSS
      - not run
-     - release_122
+     - release_124
 
 The SRAMs are timed by the kit's Liberty view of each corner, in the partition's sign-off, in the partition's Liberty views for the top and in the flat runs. Their fast view is characterised at -55 C, the cells' at -40 C. Power and IR use the typical views only, and the SRAMs' share of the power comes from the kit's typical Liberty, so both are estimates. No power run has been made at 125 C, where leakage is higher.
 
 What was not checked, or rests on an estimate:
 
-- The top's sign-off times the partitions by their Liberty views, which carry the partition's derates from release 1.0.1 on (see Timing views). Their check values are single numbers for an ideal input transition, and a clock-to-output table errs by half the difference where an output's earliest and latest paths differ. Paths that cross a partition's edge are timed exactly only by ``make flat-timing``, at the slow and fast corners. The comparison of views with flat timing covers the top's views, not the partition's.
+- The top's sign-off times the partitions by their Liberty views, which carry the partition's derates (see Timing views). Their check values are single numbers for an ideal input transition, and a clock-to-output table errs by half the difference where an output's earliest and latest paths differ. Paths that cross a partition's edge are timed exactly only by ``make flat-timing``, at the slow and fast corners. The comparison of views with flat timing covers the top's views, not the partition's.
 - The RC corners rest on a nominal extraction deck, scaled by 1.12 and 0.88 for maximum and minimum.
 - The capture constraints time ``scan_en`` against each group's own phase with the 16 ns budget of the test pins, and the flows give it a budget of its own. The capture window is timed flat by ``make scan-en-window`` (Capture). The shift, capture and shift simulation of the final netlists (``make scan-capture-sim``) compares every scanned flop with the netlist before scan insertion (test plan, Scan capture on the final netlists), but it has no cell delays and applies one random state a run.
 - LVS of the top treats the partition as a black box, which its own run passed. Antenna checks at the top skip the partition's inputs, because its LEF gives no gate area.
@@ -578,8 +511,8 @@ What was not checked, or rests on an estimate:
 - The IR analysis takes the twelve taps as ideal sources at one voltage. Taps that the ring feeds at different voltages shift the current between them.
 - The power comes from activity without cell delays, so glitch power is left out.
 - No Liberty view is written for the test modes, because their clocks are generated inside the block and ``write_timing_model`` relates arcs only to clocks on ports (Timing views). The chip times shift and capture from the stand-alone constraints with the netlists and parasitics.
-- From release 1.2.3 on the ``clk_meas`` domain's reset leaves its synchronizer at a clock edge, so a table write, a command and its answer are decided at one edge. That every SRAM enable and every top register without reset sees the reset at one edge is timed by ``make reset-assert`` on the flat final layout (run record release_123). The check leaves out the SRAMs' address and data pins, the partitions' pipeline registers without reset and the data of ``response_rdata`` and ``response_error``, on the arguments given in the specification (Host bridge across the two resets), and no gate-level simulation with the layout's delays was run. In the test modes partition N writes 10N ns after the answer is final, and only the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap (design review, T2).
+- The ``clk_meas`` domain's reset leaves its synchronizer at a clock edge, so a table write, a command and its answer are decided at one edge. That every SRAM enable and every top register without reset sees the reset at one edge is timed by ``make reset-assert`` on the flat final layout (release_124). The check leaves out the SRAMs' address and data pins, the partitions' pipeline registers without reset and the data of ``response_rdata`` and ``response_error``, on the arguments given in the specification (Host bridge across the two resets), and no gate-level simulation with the layout's delays was run. In the test modes partition N writes 10N ns after the answer is final, and only the tester's rule for the fall (32 to 38 ns after a ``clk_shift0`` edge) keeps a fall out of that gap (design review, T2).
 - The fixes of F1 and F4 (design review) rest on argument and rules of use, not on simulation. That ``hresetn`` can leave only ``commit`` metastable, with a cycle to settle before the request toggle flips, is argued in the specification (Host bridge across the two resets). That a fall of ``rst_meas_n`` cuts no shift-clock edge rests on the test-mode rule (Resets in the test modes). Zero-delay simulation shows neither a metastable flop nor a runt edge, and no gate-level or timing simulation of the reset crossings was run.
 - The top's mutant that holds ``handshake_clear_n`` at 1, so that the handshake registers are never cleared, survives the bench. After any reset of the ``clk_meas`` side the wake realigns the toggles, so the clearing matters only for flops that a clock mux switch or a runt edge leaves metastable or partly clocked, which zero-delay simulation does not produce (test plan, Scan load and both resets).
-- The stricter antenna deck (``make antenna-strict``, a report) marks no shape in the partition alone, and 8 at the top with a ratio of 201.5 against 200, at one point inside partition 0 (release_122; release_121 had 16 at 208.2). Release 1.2 had 38 inside the SRAMs, up to 221.8, which the diodes beside the SRAMs' enable and address inputs removed. Sign-off's antenna check and the kit's deck pass.
-- The balance of the partitions' clock muxes is mended by the top's hold stage on the extraction before its own route (release_122: partition 3's mux 0.084 ns early, one buffer). The route then moved the four mux inputs by up to 0.021 ns, so a later build can still land a few picoseconds off; the flat band check judges the result.
+- The stricter antenna deck (``make antenna-strict``, a report) marks no shape on the top's GDS with the partitions' layout in it (release_124). Sign-off's antenna check and the kit's deck pass.
+- The balance of the partitions' clock muxes is mended by the top's hold stage on the extraction before its own route. In release 1.2.4 the four mux inputs arrived at 1.904 to 1.927 ns on the extraction before that route, so no buffer was added, and at 1.890 to 1.918 ns after it (release_124). A route can move them by some picoseconds after the mend; the flat band check judges the result.

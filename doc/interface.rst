@@ -63,7 +63,7 @@ Top ports
      - out
      - 1
      - ``hclk``
-     - interrupt, active high, from a register
+     - interrupt, active high, from a register; follows a change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` within one ``clk_meas`` cycle and four ``hclk`` cycles
    * - ``clk_test``
      - in
      - 1
@@ -164,12 +164,12 @@ Test clocks and their phase
 
 A two-flop Johnson counter on ``clk_test`` makes the four 25 MHz shift clocks. ``clk_shift0`` and ``clk_shift1`` are its two flops and ``clk_shift2`` and ``clk_shift3`` their inverses, each driven by a kit buffer or inverter after the flop, so they rise 0, 10, 20 and 30 ns after a rising edge of ``clk_shift0``. While ``test_mode`` or ``rst_meas_n`` is low, the counter is held at its start state, with ``clk_shift0`` and ``clk_shift1`` low and ``clk_shift2`` and ``clk_shift3`` high. ``test_mode`` is taken through a two-flop synchronizer on ``clk_test`` that is cleared by the same condition, so ``clk_shift0`` first rises at the third ``clk_test`` rising edge after ``test_mode`` and ``rst_meas_n`` are both high. ``scan_phase`` is low until then and toggles at each rising edge of ``clk_shift0``, so the tester finds the phase from its edges. ``scan_phase`` is low whenever ``test_mode`` is low.
 
-In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizer is bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset. The shift clocks stop while ``rst_meas_n`` is low, and both ``rst_meas_n`` and ``hresetn`` must be high while the chains shift. ``test_mode`` should change only while ``rst_meas_n`` and ``hresetn`` are both low, because the clock muxes switch without glitch protection, and the ``hclk`` side's flops sit behind one too. From release 1.1 on, the reset of one domain alone, as the table below gives it, holds in every mode. Release 1.0.1 needs ``hresetn`` to fall in the test modes only while ``rst_meas_n`` is low: there both halves of the bridge run on ``clk_shift0``, so its two-flop synchronizers do not separate them, and after ``hresetn`` alone the first read could return the ID word or the data of the read it cut, with OKAY.
+In test mode each partition's clock port gets its own shift clock through a clock mux, and the top's flops of both functional domains get ``clk_shift0``. The reset synchronizer is bypassed, so ``rst_meas_n`` acts directly as an asynchronous reset. The shift clocks stop while ``rst_meas_n`` is low, and both ``rst_meas_n`` and ``hresetn`` must be high while the chains shift. ``test_mode`` should change only while ``rst_meas_n`` and ``hresetn`` are both low, because the clock muxes switch without glitch protection, and the ``hclk`` side's flops sit behind one too. The reset of one domain alone, as the table under Resets gives it, holds in every mode.
 
 Time base and slots
 -------------------
 
-The time base counts ``clk_meas`` cycles. After ``rst_meas_n`` rises, its synchronizer releases the domain at the third rising edge of ``clk_meas`` (release 1.2.2: the second), and the time base reads 0 in the cycle that follows that edge, 1 after the fourth edge, and so on. An edge belongs to the cycle at whose end the ``tdcK_*`` pins are sampled, and its coarse time is the time base value of that cycle. A simulation that releases ``rst_meas_n`` away from a clock edge can therefore place every edge at a known coarse time.
+The time base counts ``clk_meas`` cycles. After ``rst_meas_n`` rises, its synchronizer releases the domain at the third rising edge of ``clk_meas``, and the time base reads 0 in the cycle that follows that edge, 1 after the fourth edge, and so on. An edge belongs to the cycle at whose end the ``tdcK_*`` pins are sampled, and its coarse time is the time base value of that cycle. A simulation that releases ``rst_meas_n`` away from a clock edge can therefore place every edge at a known coarse time.
 
 Resets
 ------
@@ -190,9 +190,9 @@ Resets
      - all of the above, and the bridge's request registers
      - SRAM contents
 
-``rst_meas_n`` may fall at any time. In functional mode it is taken by a three-stage synchronizer on ``clk_meas``, whose output both asserts and releases the ``clk_meas`` domain's reset at clock edges. The domain enters reset at the second ``clk_meas`` edge after the fall, or at the third if the fall lies inside the first edge's capture window, and runs on until then. It leaves reset at the third edge after ``rst_meas_n`` rises (release 1.2.2: the second). A pulse of at least one ``clk_meas`` cycle always resets the domain, and ``clk_meas`` must run while ``rst_meas_n`` is low. While the domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. After release the bridge's ``clk_meas`` side takes no request until its ready flag rises at the thirteenth ``clk_meas`` edge, and the ``hclk`` side learns of it through a two-flop synchronizer, so a transfer whose address phase ends within 13 ``clk_meas`` periods (111 ns) after ``rst_meas_n`` rises may still end with ERROR (release 1.2.2: 11 periods, 94 ns). Every later transfer completes normally. In the test modes the synchronizer is bypassed and ``rst_meas_n`` acts at once. There a transfer whose address phase ends at one of the first ten ``clk_shift0`` edges after ``rst_meas_n`` rises ends with ERROR, and from the eleventh edge on transfers complete (release 1.2.2: the first nine edges).
+``rst_meas_n`` may fall at any time. In functional mode it is taken by a three-stage synchronizer on ``clk_meas``, whose output both asserts and releases the ``clk_meas`` domain's reset at clock edges. The domain enters reset at the second ``clk_meas`` edge after the fall, or at the third if the fall lies inside the first edge's capture window, and runs on until then. It leaves reset at the third edge after ``rst_meas_n`` rises. A pulse of at least one ``clk_meas`` cycle always resets the domain, and ``clk_meas`` must run while ``rst_meas_n`` is low. While the domain is in reset, the AHB port does not pass a transfer to it. It answers every transfer with an ERROR response instead. After release the bridge's ``clk_meas`` side takes no request until its ready flag rises at the thirteenth ``clk_meas`` edge, and the ``hclk`` side learns of it through a two-flop synchronizer, so a transfer whose address phase ends within 13 ``clk_meas`` periods (111 ns) after ``rst_meas_n`` rises may still end with ERROR. Every later transfer completes normally. In the test modes the synchronizer is bypassed and ``rst_meas_n`` acts at once. There a transfer whose address phase ends at one of the first ten ``clk_shift0`` edges after ``rst_meas_n`` rises ends with ERROR, and from the eleventh edge on transfers complete.
 
-Let E be the ``clk_meas`` edge at which the domain enters reset. A transfer under way then ends normally, with its own data, if the bridge took the register bus's answer at edge E-1 or earlier. Otherwise it ends with ERROR. For a table write, whose answer the bridge takes two edges after the partition gives it at edge P, a fall of ``rst_meas_n`` after P+1 therefore gives OKAY and one before P+1 gives ERROR. A fall inside the capture window of P+1 can end either way, with the word and the answer in agreement. This includes a transfer that the ``hclk`` side sends just after the domain enters reset, before it sees the domain in reset, or in the test modes at the first two ``clk_shift0`` edges after release. A transfer that ends with ERROR has had no effect. A write to a channel table (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) changes its SRAM word at the ``clk_meas`` edge at which its answer becomes final (release 1.2: two edges after the bridge issued it, up to five cycles before the answer), so it ends with OKAY and the new word or with ERROR and the old one. A register that a write answered with ERROR had reached is cleared by the reset, and a ``CTRL`` or ``BIST_CTRL`` command answered with ERROR has not started. Up to release 1.2.2 the domain's reset followed ``rst_meas_n`` at any phase, and a fall inside the capture window of the edge that decides a table write or a command could end either way.
+Let E be the ``clk_meas`` edge at which the domain enters reset. A transfer under way then ends normally, with its own data, if the bridge took the register bus's answer at edge E-1 or earlier. Otherwise it ends with ERROR. For a table write, whose answer the bridge takes two edges after the partition gives it at edge P, a fall of ``rst_meas_n`` after P+1 therefore gives OKAY and one before P+1 gives ERROR. A fall inside the capture window of P+1 can end either way, with the word and the answer in agreement. This includes a transfer that the ``hclk`` side sends just after the domain enters reset, before it sees the domain in reset, or in the test modes at the first two ``clk_shift0`` edges after release. A transfer that ends with ERROR has had no effect. In functional mode a write to a channel table (``HIST``, ``PAT_SUM``, ``PAT_COUNT``) changes its SRAM word at the ``clk_meas`` edge at which its answer becomes final, so it ends with OKAY and the new word or with ERROR and the old one. A register that a write answered with ERROR had reached is cleared by the reset, and a ``CTRL`` or ``BIST_CTRL`` command answered with ERROR has not started.
 
 ``hresetn`` is asserted at any phase of ``hclk`` and must stay low for at least one ``hclk`` cycle. It is used directly by the AHB slave, so the first transfer in the first cycle after ``hresetn`` rises is taken. ``hresetn`` alone does not clear the bridge's request registers, which the ``clk_meas`` side reads, so it has no effect on a request that has been sent. If the bridge had sent a request before ``hresetn`` fell, the ``clk_meas`` side carries it out whole and its response is discarded. The next transfer waits for that response before the bridge sends it. An interrupted write therefore either completes whole or, if it had not been sent, has no effect. Both resets low together clear the request registers and return the bridge to its start state, and the first transfer after them follows the rule for ``rst_meas_n`` above.
 
@@ -206,7 +206,7 @@ In the test modes both halves of the bridge run on ``clk_shift0``, and the teste
 AHB-Lite transfers
 ------------------
 
-Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. In functional mode a transfer holds the data phase for 9 ``hclk`` cycles at a top register and 11 to 12 at a channel register, most of it in the synchronizers (release 1.1: 6 and 8 to 9). The bridge loads a request at one edge, decides to send it at the next and flips the request toggle at the one after, so that neither ``hresetn`` nor a metastable decision can cut a request in half. The ``clk_meas`` side flips its response toggle two edges after the register bus answers, so that ``rst_meas_n`` cannot cut an answer that it has given. In the test modes, where both halves of the bridge run on ``clk_shift0``, a transfer takes 13 ``clk_shift0`` cycles at a top register and 18 at a channel register (release 1.1: 9 and 14). The first transfer after ``hresetn`` takes no longer, in every mode, unless the bridge had sent a request before ``hresetn`` fell. It then waits for that request's response first. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
+Every transfer to an address of Tabor-TIA is carried to the ``clk_meas`` domain and back, so the slave inserts wait states (``hreadyout`` low) until the response returns. A write takes effect at one ``clk_meas`` edge inside its data phase. In functional mode a transfer holds the data phase for 9 ``hclk`` cycles at a top register and 11 to 12 at a channel register, most of it in the synchronizers. The bridge loads a request at one edge, decides to send it at the next and flips the request toggle at the one after, so that neither ``hresetn`` nor a metastable decision can cut a request in half. The ``clk_meas`` side flips its response toggle two edges after the register bus answers, so that ``rst_meas_n`` cannot cut an answer that it has given. In the test modes the port is used in capture (``scan_en`` 0) only; in shift its flops shift scan data. There both halves of the bridge run on ``clk_shift0``, and a transfer takes 13 ``clk_shift0`` cycles at a top register, 18 at a register of partitions 1 to 3 and 19 at partition 0. The SRAMs are held off there: a table write ends with OKAY and has no effect, and a table read returns an unknown word, so tables are read and written in functional mode only. The first transfer after ``hresetn`` takes no longer, in every mode, unless the bridge had sent a request before ``hresetn`` fell. It then waits for that request's response first. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response when:
 
 - ``hsize`` is not a word (2), or ``haddr[1:0]`` is not 0,
 - the address is not mapped,
@@ -252,7 +252,7 @@ Top registers
      - ``CTRL``
      - WO
      - 0
-     - bit 0 ``ARM``, bit 1 ``CLEAR``, bit 2 ``ABORT``; write 1 to act, reads 0
+     - bit 0 ``ARM``, bit 1 ``CLEAR``, bit 2 ``ABORT``; write 1 to act, reads 0; bits 31:3 are ignored, and a write with no command bit set has no effect
    * - 0x002
      - ``STATUS``
      - RO
@@ -302,12 +302,12 @@ Top registers
      - ``BIST_CTRL``
      - WO
      - 0
-     - bit 0 ``START``; write 1 to act, reads 0
+     - bit 0 ``START``; write 1 to act, reads 0; bits 31:1 are ignored, and a write with no command bit set has no effect
    * - 0x00C
      - ``BIST_STATUS``
      - RO
      - 0
-     - bit 0 running, bit 1 done, bit 2 any fail; bits 27:16 fail flags, bit 16+3K+M for channel K and memory M (0 histogram, 1 sums, 2 counts)
+     - bit 0 running, bit 1 done, bit 2 any fail; bits 27:16 fail flags, bit 16+3K+M for channel K and memory M (0 histogram, 1 sums, 2 counts); bits 1, 2 and 27:16 hold until the next ``START`` or a reset
 
 Writes to ``GATE_*``, ``CH_ENABLE`` and ``IRQ_ENABLE`` are accepted in any state. Gate and enable values are sampled when the acquisition is armed.
 
@@ -317,10 +317,10 @@ Sequencer
 The time base counts ``clk_meas`` cycles from 0 after reset and wraps at 2^40. An acquisition runs as follows:
 
 1. ``CTRL.CLEAR`` (state clear) zeroes every histogram bin, pattern sum and count, returns the statistics and ``UI`` to their reset values, and clears the saturation flags and the PLL of every channel, which takes at most 520 cycles. It sets ``IRQ_STATUS`` bit 2 at the end.
-2. ``CTRL.ARM`` (state armed) starts the PLLs of the enabled channels. The first valid edge of each channel starts its PLL. A channel's tables are updated for each later edge whose coarse time lies inside the gate window, ``GATE_START`` <= t < ``GATE_START`` + ``GATE_LENGTH`` (modulo 2^40).
-3. When the time base reaches the window's end, or on ``CTRL.ABORT``, which closes the window at once, the sequencer waits 32 cycles for the pipelines to empty (state drain), stops the PLLs, returns to idle and sets ``IRQ_STATUS`` bit 0.
+2. ``CTRL.ARM`` (state armed) starts the PLLs of the enabled channels: the sequencer enters the armed state at the edge at which the write takes effect, and each enabled channel's PLL starts on its first valid edge in a slot after that edge. A channel's tables are updated for each later edge whose coarse time lies inside the gate window, ``GATE_START`` <= t < ``GATE_START`` + ``GATE_LENGTH`` (modulo 2^40).
+3. When the time base reaches the window's end, or on ``CTRL.ABORT``, which closes the window at once, the sequencer waits 32 cycles for the pipelines to empty (state drain), stops the PLLs, returns to idle and sets ``IRQ_STATUS`` bit 0. The PLLs run through the slot whose time base value is 32 after the window's end, or after the cycle in which ``ABORT`` acts, and stop after it.
 
-The window is taken from the second time base value after the arm, so a window that starts earlier is cut there. A window whose end has already passed at that point is taken as the next one, 2^40 cycles later, so such an acquisition ends only with ``CTRL.ABORT``. ``CTRL.ARM`` and ``CTRL.CLEAR`` are refused with ERROR outside the idle state and while BIST runs. ``CTRL.ABORT`` in idle or clear has no effect. A write with several ``CTRL`` bits set is refused with ERROR.
+The window is taken from the second time base value after the arm, so a window that starts earlier is cut there. A window whose end has already passed at that point is taken as the next one, 2^40 cycles later, so such an acquisition ends only with ``CTRL.ABORT``. ``CTRL.ARM`` and ``CTRL.CLEAR`` are refused with ERROR outside the idle state and while BIST runs. ``CTRL.ABORT`` in idle or clear has no effect. A write with several command bits set is refused with ERROR.
 
 Channel registers
 -----------------
@@ -349,12 +349,12 @@ Each channel window holds its three tables, its calibration table and its regist
      - ``PAT_COUNT[index]``
      - RW, idle only
      - not reset
-     - bits 15:0 edge count, reads 0 above
+     - bits 15:0 edge count
    * - 0x400 to 0x47F
      - ``CAL[segment]``
      - RW, idle only
      - identity
-     - bits 9:0 ``BASE``, bits 23:16 ``SLOPE``; only segments below ``CAL_ENTRIES`` exist
+     - bits 9:0 ``BASE``, bits 23:16 ``SLOPE``; only segments below ``CAL_ENTRIES`` exist, and words from 0x400 + ``CAL_ENTRIES`` up (0x440 to 0x47F at 64 entries) end with ERROR
    * - 0x500
      - ``CONFIG``
      - RW, idle only
@@ -421,7 +421,7 @@ Each channel window holds its three tables, its calibration table and its regist
      - 0
      - timestamp of the last counted edge
 
-"Idle only" means that the access is answered with ERROR while the sequencer is not idle or BIST runs. Reads of the read-only registers are answered in any state. Writes to read-only registers and accesses to unlisted words of a window end with ERROR. The statistics and ``STATUS`` bits 1 and 2 are cleared by ``CTRL.CLEAR`` and by reset.
+Bits outside a register's fields, in the top's registers and the channels', read 0, and writes to them are ignored. "Idle only" means that the access is answered with ERROR while the sequencer is not idle or BIST runs. Reads of the read-only registers are answered in any state. Writes to read-only registers and accesses to unlisted words of a window end with ERROR. The statistics and ``STATUS`` bits 1 and 2 are cleared by ``CTRL.CLEAR`` and by reset.
 
 Where requests meet
 -------------------
@@ -439,16 +439,20 @@ Where requests meet
      - ERROR, no effect
    * - ``BIST_CTRL.START`` while the sequencer is not idle, or while BIST runs
      - ERROR, no effect
-   * - a register read while an acquisition updates it
+   * - a register read while an acquisition or a clear updates it
      - the value of some cycle during the access; the order is free
    * - ``CTRL.ABORT`` during the drain
      - no effect
+   * - write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event sets it
+     - the bit stays set
    * - TDC edges while idle or in clear
      - ignored
    * - ``hresetn`` with a request sent to the ``clk_meas`` side
      - that access completes whole, its response is dropped, the next access follows it
    * - ``rst_meas_n`` during a transfer
      - OKAY with the transfer's own data if the bridge took the answer at least one ``clk_meas`` edge before the edge at which the domain enters reset, otherwise ERROR with no effect
+   * - ``rst_meas_n`` during an acquisition
+     - each table keeps the updates of the counted edges up to a slot within the pipeline's depth before the domain enters reset, and of none after it
    * - a bin count or pattern count at its maximum
      - it stays there; the pattern sum stops with its count; the sticky flag in ``STATUS`` is set
 

@@ -25,7 +25,7 @@ After reset the table is the identity: ``BASE[s] = s * 2^OFS * 4`` and ``SLOPE[s
 Phase detector, NCO and loop filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The PLL state is the predicted ideal edge ``P`` (48 bits, 8 fraction bits, modulo 2^48), the unit interval ``U`` (24 bits, 8 fraction bits), the ideal-edge index ``N`` and the index of the last edge ``L`` (16 bits each, modulo 2^16), the bit history ``H`` (8 bits) and the flag ``started``. ``S(k) = (t(k) mod 2^30) * 2^18`` is the start of slot k in the same units as ``P``. The unit interval is at least one clock period, so the NCO moves by at most one ideal edge per slot and no divider is needed.
+The PLL state is the predicted ideal edge ``P`` (48 bits, 8 fraction bits, modulo 2^48), the unit interval ``U`` (24 bits, 8 fraction bits), the ideal-edge index ``N`` and the index of the last edge ``L`` (16 bits each, modulo 2^16), the bit history ``H`` (8 bits) and the flag ``started``. ``S(k) = (t(k) mod 2^30) * 2^18`` is the start of slot k in the same units as ``P``. From the start slot's NCO step on, the clamp keeps the unit interval at least one clock period, so the NCO moves by at most one ideal edge per slot and no divider is needed; a ``UI_INIT`` below 0x4_0000 is used unclamped by that one step.
 
 While the channel runs, each slot k does, in this order:
 

@@ -333,6 +333,28 @@ One row for each run that decided something. Slack is in ns at the slow corner u
      - 0
      - 22,625 and 6,713
      - 392,253 and 140,179
+   * - `rebuild_124`_
+     - 5512742
+     - both
+     - release 1.2.4 built again from an empty folder, ``make channel-final top-final``, ``make checks`` and the top's sign-off timing, for figures that release_124's record lacks; every shared figure the same
+     - +0.099 top (sign-off timing)
+     - 0.000
+     - +0.240 / +0.050 top, typical +0.134; flat test-mode hold +0.018 fast
+     - not read
+     - not run
+     - as release_124
+     - as release_124
+   * - `drain_1`_
+     - 5133995
+     - RTL and model
+     - the slot of the PLLs' last NCO step after the window's end: ``tia_sequencer`` alone in Icarus, and the bench's ``gate`` case with edges through the drain in Verilator against the model with drains of 32 and 33 cycles; the RTL steps one slot more than the model
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - none
 
 .. _channel_place_1: channel_place_1.rst
 .. _top_floorplan_1: top_floorplan_1.rst
@@ -362,3 +384,5 @@ One row for each run that decided something. Slack is in ns at the slow corner u
 .. _release_122: release_122.rst
 .. _release_123: release_123.rst
 .. _release_124: release_124.rst
+.. _rebuild_124: rebuild_124.rst
+.. _drain_1: drain_1.rst
