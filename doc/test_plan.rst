@@ -39,13 +39,22 @@ The first five runs are model cases. ``tests/cases/gen_cases.py`` builds each ca
    * - ``regs``
      - ID and reset values, read-back of every RW register, ERROR for read-only writes, unmapped words, sizes and alignment, IDLE and BUSY, the calibration table, and the interrupt.
    * - ``window``
-     - Edges while idle and in clear, a window that starts before the arm, values taken at the arm, one-cycle and 66,000-cycle windows, a far window ended by ABORT, the UI and TIE clamps, and a second start without a clear.
+     - Edges while idle and in clear, a window that starts before the arm, values taken at the arm, one-cycle and 66,000-cycle windows, a far window ended by ABORT, the UI and TIE clamps, a second start without a clear, and the drain: ``STATUS`` inside it, ``irq`` after it and the slot in which the PLLs stop (see Drain below).
 
 Two capture checks rest on the test-mode hold of the SRAMs. The SRAM wrappers hold every macro off in the test modes, so a macro returns the same word, unknown to us, for every read. We therefore only require that a host read of an SRAM word in capture does not return the word stored there, which is a marker that no other SRAM word holds. March C- expects zeros in its second element and ones in its third, so a macro that returns one word for every read must fail by the third element, whatever that word is. The bench reads ``BIST_STATUS`` 1,700 cycles after the start, once the third element has begun, and requires all twelve fail flags.
 
 The 66,000-cycle window carries ``EDGE_COUNT`` past 2^16. Its bits 17 to 31 and its saturation are not reached by any run, because they take 2^17 to 2^32 edges.
 
 The twelve runs take 44 s of wall time together on release 1.2's RTL with the checks for F2 and F3 (design review) added (the top's bench check, ``signoff run signoff/tia_top.toml --only bench -j 1``, on a shared machine with a load of about 6), against a limit of 40 s. ``reset_fab`` takes 12.0 s of it, nearly all in capture mode, ``reset_meas`` 1.4 s and ``scan_shift`` 0.8 s. The same check before those additions, at a load of about 2, gave 27 s. The additions lengthen ``reset_meas`` from 157 to 239 us of simulated time and ``scan_shift`` from 139 to 142 us, about 0.3 s of wall time at that load, so the rest of the rise is the machine's load. The limit is therefore met only on a quiet machine. Should a change push the total past 40 s, the capture-mode part of ``reset_fab`` can move to an extra bench of the top's configuration, which loses the planted fault that shows it failing.
+
+Drain
+~~~~~
+
+The last part of ``window`` checks the drain from the pins alone (interface note, Sequencer, step 3). With E = ``GATE_START`` + ``GATE_LENGTH`` and a 100-cycle window, every channel gets an edge at code 0 in every slot from ten slots before the window to its end, which with ``UI_INIT`` at one period, ``GAIN_P`` at its reset value and ``GAIN_I`` 0x010 makes no correction, and then one edge at code 100: none on channel 0, slot E + 15 on channel 1, E + 29 on channel 2 and E + 30 on channel 3. The PLLs run through slot E + 32, and the NCO step of slot k adds the correction of slot k - 3 (specification, Phase detector, NCO and loop filter), so ``UI`` must move on channels 1 and 2 and stay at 0x4_0000 on channels 0 and 3. A ``STATUS`` read that starts in slot E + 2 and ends before slot E + 31 must read 3 (drain). With ``IRQ_ENABLE`` bit 0 set, ``irq`` must rise no earlier than slot E + 33, the first after the 32 cycles of drain, and no later than one ``clk_meas`` cycle and four ``hclk`` cycles after it (E + 44 at 8.503 ns; interface note, Top ports). ``EDGE_COUNT`` must be 100 on every channel, so no edge after the window is counted. The pins are driven at the falling edge from the time base of that cycle, as the edge stimulus drives them; ``wait_meas`` returns at the rising edge that ends the cycle it waits for, so a pin driven at the next falling edge lies one slot later.
+
+On release 1.2.4's RTL (``signoff run signoff/tia_top.toml --only lock,design,bench -j 4``) the read ran from slot E + 2 to E + 25 and returned 3, ``irq`` rose in slot E + 41, ``UI`` read 0x4_1900 on channels 1 and 2 and 0x4_0000 on channels 0 and 3, and the window run takes 696 us of simulated time.
+
+``tests/faults/sequencer_drain.patch`` plants a drain that ends after its first cycle (``if (!(count == '0))`` in the drain state of ``tia_sequencer``). Sign-off's faults check requires ``window`` to fail on it, and it fails with four errors: ``STATUS`` reads 0 inside the drain, ``irq`` rises in slot E + 10, and ``UI`` does not move on channels 1 and 2 (``signoff run signoff/tia_top.toml -j 4 --only faults``). Two more changes of the drain's length were built on copies of ``rtl/`` with Verilator and run as ``+test=window``, outside the repository and not as planted faults: a drain of 31 cycles (``DRAIN_CYCLES`` 30) fails on channel 2's ``UI`` alone, and one of 33 cycles (a 6-bit count loaded with 32) on channel 3's ``UI`` alone, so the part fixes the last slot of the PLLs on both sides. The ``irq`` bounds are wider than one cycle and caught neither. The drain after ``CTRL.ABORT`` is not timed by any run: ``window`` only requires ``IRQ_STATUS`` bit 0 and idle after the far window's abort.
 
 ``hresetn`` alone in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,8 +197,11 @@ Planted faults
    * - ``tests/faults/release_101_bridge.patch``
      - release 1.0.1's bridge and wiring
      - ``reset_fab`` (``reset_meas`` fails on it as well)
+   * - ``tests/faults/sequencer_drain.patch``
+     - a drain that ends after its first cycle
+     - ``window``
 
-The two bridge patches are written by ``tests/faults/bridge_releases.sh`` from git, as the reverse difference between the working tree's ``tia_ahb_bridge_fab``, ``tia_ahb_bridge_meas``, ``tia_ahb_slave`` and ``tia_top`` and those of commit 2e1032c (release 1.1's RTL) and of its parent 8cdb6c3 (release 1.0.1's). They must be written again after every change to those files. The faults check ran with ``signoff run signoff/tia_top.toml -j 4 --only faults``, which needs no layout, and all three were caught.
+The two bridge patches are written by ``tests/faults/bridge_releases.sh`` from git, as the reverse difference between the working tree's ``tia_ahb_bridge_fab``, ``tia_ahb_bridge_meas``, ``tia_ahb_slave`` and ``tia_top`` and those of commit 2e1032c (release 1.1's RTL) and of its parent 8cdb6c3 (release 1.0.1's). They must be written again after every change to those files. The faults check ran with ``signoff run signoff/tia_top.toml -j 4 --only faults``, which needs no layout, and all four were caught.
 
 Time base
 ~~~~~~~~~

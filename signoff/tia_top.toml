@@ -192,3 +192,8 @@ fails = "bench:run/test=reset_meas"
 [[fault]]
 patch = "tests/faults/release_101_bridge.patch"
 fails = "bench:run/test=reset_fab"
+
+# The drain of the acquisition sequencer cut to its first cycle.
+[[fault]]
+patch = "tests/faults/sequencer_drain.patch"
+fails = "bench:run/test=window"

@@ -474,6 +474,9 @@ module tia_tb;
     reset_all();
   endtask
 
+  // Returns at once if meas_time is already value or more, and else at the rising edge
+  // that ends the cycle in which it reads value, before meas_time counts on. A pin driven at
+  // the next falling edge therefore lies in slot value + 1.
   task automatic wait_meas(input longint value);
     while (meas_time < value)
       @(posedge clk_meas);
@@ -1147,6 +1150,105 @@ module tia_tb;
     for (int i = 0; i < 4; i++)
       reg_check(channel_addr(2, PAT_COUNT + indices[i]), 32'd1,
                 $sformatf("channel 2 PAT_COUNT[%0d] of the second acquisition", indices[i]));
+
+    test_drain();
+  endtask
+
+  // DRAIN
+  // After the time base reaches the window's end E = GATE_START + GATE_LENGTH, the sequencer waits
+  // 32 cycles in state drain, and the PLLs run through slot E + 32 (interface note, Sequencer,
+  // step 3). The NCO step of slot k adds the correction of slot k - 3 (specification, Phase
+  // detector, NCO and loop filter), so the edge of slot E + 29 is the last whose correction
+  // reaches UI. Every channel gets an edge at code 0 in every slot from before the window to its
+  // end, which with a unit interval of one period makes no correction, and then one edge at code
+  // 100 at most: channel 0 none, channel 1 in slot E + 15, channel 2 in E + 29 and channel 3 in
+  // E + 30. UI must move on channels 1 and 2 alone. A STATUS read that starts in slot E + 2 and
+  // ends before slot E + 31 must read drain, and irq, enabled for IRQ_STATUS bit 0, must rise no
+  // earlier than slot E + 33, the first after the drain, and at most one clk_meas cycle and four
+  // hclk cycles after slot E + 33 (interface note, Top ports). The pins are driven at the falling
+  // edge by the time base of that cycle, as the edge stimulus does.
+  longint irq_rise_time = -1;
+
+  always @(posedge irq)
+    irq_rise_time = meas_time;
+
+  task automatic test_drain();
+    longint      start;
+    longint      window_end;
+    longint      read_first;
+    longint      read_last;
+    longint      late;
+    logic [31:0] data;
+    int          drain_slot [4] = '{-1, 15, 29, 30};             // -1: none
+    logic [3:0]  moves = 4'b0110;
+    string       what;
+
+    $display("CHECK drain: STATUS in the drain, irq after it, UI moved by edges up to slot E + 29 and not by one in E + 30");
+    clear_tables();
+    reg_write(top_addr(IRQ_STATUS), 32'h7);
+    for (int k = 0; k < 4; k++) begin
+      reg_write(channel_addr(k, GAIN_P), 32'h0000_0440);
+      reg_write(channel_addr(k, GAIN_I), 32'h0000_0010);
+      reg_write(channel_addr(k, UI_INIT), 32'h0004_0000);
+    end
+    reg_write(top_addr(IRQ_ENABLE), 32'h1);
+    irq_rise_time = -1;
+    arm_window(300, 100, 4'hF, start);
+    window_end = start + 100;
+    manual_lanes = 4'hF;
+    fork
+      begin
+        @(negedge clk_meas);
+        while (meas_time <= window_end + 31) begin
+          for (int k = 0; k < 4; k++) begin
+            tdc_valid[k] = (meas_time >= start - 10 && meas_time < window_end) ||
+                           (drain_slot[k] >= 0 && meas_time == window_end + drain_slot[k]);
+            tdc_edge[k] = 1'(meas_time % 2);
+            tdc_code[k] = meas_time < window_end ? 8'd0 : 8'd100;
+          end
+          @(negedge clk_meas);
+        end
+        for (int k = 0; k < 4; k++)
+          tdc_valid[k] = 1'b0;
+      end
+      begin
+        while (meas_time < window_end + 2)
+          @(negedge clk_meas);
+        read_first = meas_time;
+        reg_read(top_addr(STATUS), data);
+        read_last = meas_time;
+      end
+    join
+    manual_lanes = 4'h0;
+    $display("CHECK drain: STATUS read from slot E + %0d to E + %0d: 0x%h", read_first - window_end, read_last - window_end, data);
+    expect_true($sformatf("STATUS read from slot E + %0d to E + %0d lies inside the drain", read_first - window_end,
+                          read_last - window_end),
+                read_first == window_end + 2 && read_last < window_end + 31);
+    expect_equal("STATUS inside the drain", data, 32'h3);
+
+    late = window_end + 33 + 1 + longint'($ceil(4.0 * HCLK_PERIOD_NS / period_ns));
+    wait_meas(late + 1);
+    $display("CHECK drain: irq rose in slot E + %0d, bounds E + 33 to E + %0d", irq_rise_time - window_end, late - window_end);
+    expect_true($sformatf("irq rose in slot E + %0d, within E + 33 to E + %0d", irq_rise_time - window_end, late - window_end),
+                irq_rise_time >= window_end + 33 && irq_rise_time <= late);
+    wait_idle(10);
+    reg_check(top_addr(IRQ_STATUS), 32'h1, "IRQ_STATUS after the drain");
+    for (int k = 0; k < 4; k++) begin
+      reg_read(channel_addr(k, UI), data);
+      if (drain_slot[k] < 0)
+        what = $sformatf("channel %0d UI with no edge after the window", k);
+      else
+        what = $sformatf("channel %0d UI with an edge in slot E + %0d", k, drain_slot[k]);
+      $display("CHECK drain: %s: 0x%06h", what, data);
+      if (moves[k])
+        expect_true({what, " moved"}, data != 32'h0004_0000);
+      else
+        expect_equal({what, " unmoved"}, data, 32'h0004_0000);
+      reg_check(channel_addr(k, EDGE_COUNT), 32'd100, $sformatf("channel %0d EDGE_COUNT, no drain edge counted", k));
+    end
+    reg_write(top_addr(IRQ_ENABLE), 32'h0);
+    reg_write(top_addr(IRQ_STATUS), 32'h1);
+    wait_irq_pin(1'b0, 20);
   endtask
 
   // RUN: RESET_MEAS

@@ -4,7 +4,7 @@ Tabor-TIA is the digital back end of a tester timing-measurement chip: a four-ch
 
 ![Routed tia_top of release 1.2.4, drawn from its GDS with the partitions' own layout](runs/img/release_124_top.png)
 
-**Status.** The current release is 1.2.4, the build of commit 5512742 from an empty build folder (run record `runs/release_124.rst`). It is a new layout of the top with the outline and pins of release 1.2.3 and release 1.2.3's partition, byte for byte. Its top's clock tree hook moves late branch buffers to earlier drivers, which brings every `clk_meas` sink into its band, and its time base counts in five 8-bit segments with registered carries, proved equal to a 40-bit count. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded with `--record` and again with `--release`, and `make handoff` built its views and passed both of its checks. Every own check passes and `signoff/pending` is empty. The top's two recorded runs were made a second time on the same databases, after the first failed to compile the planted faults on a full disk (run record). The figures in this README come from that build; later commits add only its run record, documents, and the records of two runs on the same commit that changed nothing in it: `runs/rebuild_124.rst`, a second build that gave release_124's figures again and the integration notes' figures that its record lacked, and `runs/drain_1.rst`.
+**Status.** The current release is 1.2.4, the build of commit 5512742 from an empty build folder (run record `runs/release_124.rst`). It is a new layout of the top with the outline and pins of release 1.2.3 and release 1.2.3's partition, byte for byte. Its top's clock tree hook moves late branch buffers to earlier drivers, which brings every `clk_meas` sink into its band, and its time base counts in five 8-bit segments with registered carries, proved equal to a 40-bit count. `signoff` gives SIGNOFF PASS on `tia_channel` and on `tia_top`, each in the functional-peak run and in the shift-workload run, recorded with `--record` and again with `--release`, and `make handoff` built its views and passed both of its checks. Every own check passes and `signoff/pending` is empty. The top's two recorded runs were made a second time on the same databases, after the first failed to compile the planted faults on a full disk (run record). The figures in this README come from that build; later commits add only its run record, documents, the records of two runs on the same commit that changed nothing in it (`runs/rebuild_124.rst`, a second build that gave release_124's figures again and the integration notes' figures that its record lacked, and `runs/drain_1.rst`), and a check of the sequencer's drain in the bench's `window` run with a planted fault that it must catch (test plan, Drain). That check changes no RTL, constraint or flow input, so release 1.2.4's layout stands; sign-off's bench and faults checks passed with it on the RTL, and its gate-level runs have not been made.
 
 ## Targets
 
@@ -101,5 +101,5 @@ make check-faults                         # each own check on a planted fault, w
 - The time base's upper segments are reached by the proof only; the bench cannot run the 65,536 cycles to segment 2's first step.
 - The fixes of the design review's findings F1 and F4 rest on argument, not on simulation, and the top's mutant that holds `handshake_clear_n` at 1 survives the bench (test plan, Scan load and both resets).
 - The functional port budgets take their reference register from the sign-off installation's `at_mean_arrival`, which in flat timing takes the partitions' registers into the mean while the top's sign-off does not. Flat functional timing passes with it; the test-mode budgets have one reference (specification, Test-mode budgets).
-- The reference model stops a channel's PLL one slot earlier than the RTL. In the model the last NCO step is in the slot whose time base value is 31 after the window's end; in the RTL it is 32 after it, as the interface note gives (Sequencer). `UI` read after an acquisition therefore differs where an edge 29 slots after the window's end carries a loop correction. The generated cases are built so that no expected word depends on the drain (`tests/cases/gen_cases.py` keeps only cases whose words are the same with drains of 20 and 48 cycles), so no test of the project sees the difference. Run record `runs/drain_1.rst` shows it on the whole chip: the bench's `gate` case rebuilt with edges through the drain and the loop's integral gain on, outside the repository, gives in Verilator every word that the model gives with a 33-cycle drain, and differs from the model's 32 in `UI` only. Neither the model nor the RTL has been changed.
+- The reference model stops a channel's PLL one slot earlier than the RTL. In the model the last NCO step is in the slot whose time base value is 31 after the window's end; in the RTL it is 32 after it, as the interface note gives (Sequencer). `UI` read after an acquisition therefore differs where an edge 29 slots after the window's end carries a loop correction. The generated cases are built so that no expected word depends on the drain (`tests/cases/gen_cases.py` keeps only cases whose words are the same with drains of 20 and 48 cycles), so no comparison with the model sees the difference. The bench's `window` run checks the RTL's slot from the pins alone: an edge 29 slots after the window's end must move `UI` and one 30 slots after it must not (test plan, Drain). Run record `runs/drain_1.rst` shows it on the whole chip: the bench's `gate` case rebuilt with edges through the drain and the loop's integral gain on, outside the repository, gives in Verilator every word that the model gives with a 33-cycle drain, and differs from the model's 32 in `UI` only. Neither the model nor the RTL has been changed.
 - No Liberty view is written for the test modes; the stand-alone constraints with the netlists and SPEF are the test-mode views (integration notes, Timing views).
